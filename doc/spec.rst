@@ -1,0 +1,373 @@
+..
+   ==========================================================================
+   spec.rst : Moulins-AME design specification
+   ==========================================================================
+
+==================================
+Moulins-AME design specification
+==================================
+
+1. Design
+=========
+
+Moulins-AME refines the control-point motion vectors (CPMVs) of one affine
+coding unit (CU) at a time for a VVC encoder core. A job names a CU of 8x8
+to 32x32 luma samples, its two or three CPMVs, their predictors and a
+Lagrange multiplier. The block runs the job's number of steps and returns
+the refined CPMVs and the cost of the last step's winner.
+
+The block is one flat level, ``ame``, closed on ASAP7 at 1.188 GHz
+(842 ps) at the SS corner, 0.63 V and 100 C with on-chip variation. It
+holds about 50,000 cells and nine SRAM macros in an L-shaped outline. The
+transcoder carries four encoder cores, so the same database ships four
+times. The compute clock is twice the 594 MHz pixel clock of a 4K60 stream,
+which gives each core a budget of two cycles per luma sample.
+
+The ports, the descriptor and result packing, the register map and the
+ordering rules are given in the Moulins-AME interface specification. This
+document gives the function, the structure, the clocking and the physical
+plan.
+
+2. Function
+===========
+
+The cost of every candidate is computed exactly as below. The reference
+model (``tb/ame_model_pkg.sv``) and the RTL agree bit for bit. All shifts of
+signed values are arithmetic, so ``>>`` rounds toward minus infinity.
+
+2.1 Steps and candidates
+------------------------
+
+Let n be 2 for the 4-parameter model and 3 for the 6-parameter model. Step
+s (from 0) refines corner c = s mod n. Four candidates are formed from the
+current CPMV set by adding one of the following offsets to CPMV c, in
+1/16 sample:
+
+=========  ========
+Candidate  Offset
+=========  ========
+0          (+1, 0)
+1          (-1, 0)
+2          (0, +1)
+3          (0, -1)
+=========  ========
+
+A component that would leave the 18-bit range saturates at -131072 or
+131071, so a candidate can equal the current set. The candidate with the
+lowest cost wins, and on equal costs the lowest index wins. The next step
+starts from the winner's CPMV set. The current set itself is not a
+candidate, so every step moves a corner.
+
+2.2 Subblock vectors
+--------------------
+
+The CU is split into 4x4 subblocks, numbered in raster order. With
+W = 2^log2W and H = 2^log2H the CU size and mv0, mv1, mv2 the candidate's
+CPMVs, each subblock (i, j) gets one vector by the derivation of motion
+vector arrays from affine control point motion vectors in the standard
+(ITU-T H.266, Versatile video coding, clause 8.5.5.9):
+
+- dHorX = (mv1.x - mv0.x) << (7 - log2W), dVerX = (mv1.y - mv0.y) << (7 - log2W);
+- 6-parameter model: dHorY = (mv2.x - mv0.x) << (7 - log2H),
+  dVerY = (mv2.y - mv0.y) << (7 - log2H);
+- 4-parameter model: dHorY = -dVerX, dVerY = dHorX;
+- with xc = 4i + 2 and yc = 4j + 2,
+  vx = (mv0.x << 7) + dHorX * xc + dHorY * yc and
+  vy = (mv0.y << 7) + dVerX * xc + dVerY * yc;
+- each component is rounded as in the standard's rounding process for
+  motion vectors with a right shift of 7,
+  v' = (v + 64 - (v >= 0 ? 1 : 0)) >> 7;
+- and clipped to -131072 to 131071.
+
+The intermediate values need at most 32 bits signed.
+
+2.3 Reference positions and the window edge
+-------------------------------------------
+
+The window holds samples R(x, y) for x and y from 0 to 71. For subblock
+(i, j) with vector (vx, vy), let X = pos_x + 4i + (vx >> 4),
+Y = pos_y + 4j + (vy >> 4), fx = vx & 15 and fy = vy & 15. The filter
+reads rows Y - 2 to Y + 6 and, in each, columns X - 2 to X + 6. A row or
+column outside 0 to 71 is replaced by the nearest of 0 and 71. A job whose
+reads replace any row or column, in any candidate of any step, gets the
+result's clamp flag.
+
+2.4 Interpolation
+-----------------
+
+The filter is the 6-tap luma interpolation filter for affine motion of the
+standard's luma sample interpolation filtering process (ITU-T H.266, clause
+8.5.6.3.2): the 8-tap table for 1/16 positions with its outer taps zero.
+Its phases are given in the following table. Tap t0 multiplies the sample
+two positions before the integer position.
+
+=====  ======================  =====  ======================
+Phase  Taps t0 to t5           Phase  Taps t0 to t5
+=====  ======================  =====  ======================
+0      0, 0, 64, 0, 0, 0       8      3, -11, 40, 40, -11, 3
+1      1, -3, 63, 4, -2, 1     9      3, -10, 34, 45, -11, 3
+2      1, -5, 62, 8, -3, 1     10     3, -10, 31, 47, -9, 2
+3      2, -8, 60, 13, -4, 1    11     2, -8, 26, 52, -11, 3
+4      3, -10, 58, 17, -5, 1   12     1, -5, 17, 58, -10, 3
+5      3, -11, 52, 26, -8, 2   13     1, -4, 13, 60, -8, 2
+6      2, -9, 47, 31, -10, 3   14     1, -3, 8, 62, -5, 1
+7      3, -11, 45, 34, -10, 3  15     1, -2, 4, 63, -3, 1
+=====  ======================  =====  ======================
+
+For each of the nine rows r = 0 to 8 and output column c = 0 to 3:
+
+  h(r, c) = (sum over t of f[fx][t] * R(X - 2 + c + t, Y - 2 + r)) >> 2
+
+and for each output row q = 0 to 3:
+
+  v(q, c) = (sum over t of f[fy][t] * h(q + t, c)) >> 6
+
+Both lie outside 14 bits (h from -5,627 to 21,994 and v from -15,122 to
+31,488), so each is held as a 16-bit signed value. The prediction is
+P(q, c) = Clip3(0, 1023, (v(q, c) + 8) >> 4), as in the standard's default
+uni-prediction. This separable form gives the standard's result at every
+phase, including fx = 0 or fy = 0.
+
+2.5 Distortion
+--------------
+
+For each subblock, D = S - P with S the CU's source samples at rows
+4j to 4j + 3 and columns 4i to 4i + 3. The 4x4 Hadamard transform
+T = M D M with
+
+  M = [[1, 1, 1, 1], [1, -1, 1, -1], [1, 1, -1, -1], [1, -1, -1, 1]]
+
+is taken, and the subblock's SATD is (sum of |T| + 1) >> 1. A subblock's
+SATD is at most 32,736, and the candidate's SATD is the sum over its
+subblocks.
+
+2.6 Rate
+--------
+
+For each CPMV component in use (four for the 4-parameter model, six for
+the 6-parameter model), d = CPMV - predictor is a 19-bit signed value. Its
+code number is u = 2d - 1 for d > 0 and u = -2d otherwise, and its
+signed order-0 exp-Golomb length is 2 x floor(log2(u + 1)) + 1. ``bits`` is
+the sum of the lengths, at most 6 x 39 = 234. The rate is
+(lambda x bits + 2^15) >> 16 with lambda the descriptor's unsigned Q16
+value, at most 234.
+
+2.7 Cost and decision
+---------------------
+
+The cost of a candidate is its SATD plus its rate. It is at most
+64 x 32,736 + 234 = 2,095,338, which fits in 21 bits, so the 24-bit cost
+needs no saturation. The reference model asserts the bound.
+
+The decision is a 4-input minimum network of three 2-comparators in two
+levels: candidates 0 and 1, 2 and 3, then the two winners. Each comparator
+passes its lower-index input on equal costs, so the network returns the
+lowest index among the minima. The comparison network model of Sorting
+Networks Using k-Comparators (Y. B. Chiang, chapter 2, section 2.1) is the
+basis: a minimum network is the first output of a comparison network, and
+two levels are the least depth for four inputs.
+
+2.8 Result
+----------
+
+After the last step, the result carries the winner's CPMV set and cost,
+and the clamp flag of section 2.3. An illegal descriptor runs no step
+(interface specification, section 3).
+
+3. Units and pipeline
+=====================
+
+3.1 Units
+---------
+
+The units are listed with their size at four lanes in the following
+table. Cell counts are from the first synthesis (runs/ has the figures).
+
+==================  ==================================================================
+Unit                Contents
+==================  ==================================================================
+``ame_lane``        candidate, subblock vectors, window address and clamp, two
+                    reference macros, read-data hold, horizontal filter, column store,
+                    vertical filter, conversion, Hadamard, SATD accumulator
+``ame_seq``         job intake, descriptor check, store flags, step, corner and pass
+                    counters, step start, winner update, source read schedule, result
+``ame_rate``        exp-Golomb lengths and the rate of each candidate
+``ame_compare``     4-input minimum network, lowest index on ties
+``ame_src_store``   source macro, loader, source row broadcast registers
+``ame_ref_load``    input register, one write register set per lane
+``ame_res_queue``   2-entry result queue, the stall register and its copies
+``ame_regs``        AHB-Lite register block and the crossing
+wrappers            ``ame_ref_ram``, ``ame_src_ram``, ``ame_clock_gate``, ``ame_sync``,
+                    ``ame_reset_sync``
+==================  ==================================================================
+
+3.2 Lane interface
+------------------
+
+Every lane evaluates one candidate (index pass x LANES + lane number) over
+every subblock of the CU, one subblock every 9 cycles. The lanes run in
+lock step. Lane time is counted in cycles in which the lane's stall copy
+is low, from the edge at which the lane registers ``step_start`` (cycle 0
+follows that edge). With nsb subblocks the lane:
+
+- reads reference row r of subblock k in cycle 9k + r + 5 (the macro
+  edge ends that cycle), so its last read is in cycle 9 nsb + 4;
+- takes source row r of subblock k from ``src_row`` in cycle
+  ``SRC_LEAD`` + 9k + r;
+- gives ``satd_valid`` for one cycle, cycle 9 nsb + ``SATD_LAT``, with the
+  candidate's SATD and clamp flag.
+
+A lane accepts a new ``step_start`` 9 nsb cycles after the previous one,
+so passes follow each other without a gap. The constants are in
+``ame_pkg``.
+
+3.3 Corner-to-corner loop
+-------------------------
+
+The loop from the registered SATD of one step to registered reference data
+of the next takes nine edges, against the limit of ten. It cannot be
+pipelined further, because each edge below is needed by the next step.
+
+====  ====================================================================
+Edge  Register
+====  ====================================================================
+1     cost = SATD + rate, in the rate adder
+2     winner index and winning CPMV set, after the minimum network
+3     CPMV set and ``step_start`` in every lane
+4     the lane's candidate CPMVs
+5     affine gradients
+6     first subblock vector
+7     clamped window address at the macro pins
+8     macro read
+9     read data
+====  ====================================================================
+
+A step of nsb subblocks takes 9 nsb + ``SATD_LAT`` + 3 cycles from one
+decision to the next. For a 16x16 CU (nsb = 16) this is 144 +
+``SATD_LAT`` + 3 cycles, within the limit of 176 at four lanes. With two
+lanes a step takes two passes, 9 nsb more.
+
+4. Memories
+===========
+
+Nine macros are used, all single-port kit macros behind wrappers: two
+``fakeram_256x128`` (16.72 x 84.0 um) in every lane and one
+``fakeram_256x64`` (16.72 x 42.0 um) for the source. Their pins are all on
+one long edge on M4, and their obstructions cover M1 to M4.
+
+The window is 72 x 72 samples, the 64-sample search range plus the filter
+margin rounded up to whole words. Word w of row y goes to macro A for even
+w and macro B for odd w, at address 3y + w / 2, which uses 216 of 256
+words. A 9-sample row segment starting at column x0 (clamped to 0 to 63)
+lies in words x0 / 12 and x0 / 12 + 1, one in each macro, so one read of
+each macro gives it. Clamped columns stay inside that segment. A reference
+write goes to the same macro and address in every lane at once.
+
+The source CU is stored one 4-sample row segment a word, in raster order,
+at most 256 words for 32x32.
+
+The kit's macro model drives read data unknown when the macro is not
+enabled, and a real macro may not hold it either. The design never relies
+on read data surviving a disabled cycle. In the first stalled cycle the
+read data is caught in a hold register, and in the first cycle after the
+stall the pipeline takes it from there.
+
+The kit's Verilog models OR each write into the stored word and start
+unknown, so they cannot serve a bit-exact testbench. ``models/`` holds the
+project's own model of each macro, with a plain write, old data on a read
+during a write and unknown read data after a disabled cycle. It is the
+macros' model for RTL and netlist simulation.
+
+5. Stall and clock gating
+=========================
+
+The stall is registered once, in ``ame_res_queue``, as "the queue holds two
+results after this cycle's push and pop". A result is therefore never
+pushed into a full queue, even when illegal jobs are answered in
+consecutive cycles. The register is replicated, one copy for each lane and
+one for the control hub, all with the same inputs. Synthesis keeps the
+copies, and each copy is placed at the clock gates of its region.
+
+Every register group with an enable sits behind an ``ame_clock_gate`` whose
+enable includes the stall, and whose test enable is ``scan_en``. The
+domain's synchronized reset is ORed into every gate enable, so that a
+synchronous reset reaches registers whose gate would otherwise stay
+closed. The gate's clock arrives early by the depth of the tree below it,
+and the stall path is timed against that earlier edge. Only the result
+queue, the stall registers, the synchronizers and the reset synchronizers
+run on the ungated clock.
+
+6. Clocks, resets and the crossing
+==================================
+
+``clk`` runs everything except the register block, which runs on ``hclk``.
+Both resets are asynchronous at the pins and pass through a two-stage
+reset synchronizer in their own domain, which then resets that domain's
+registers synchronously. The minimum lengths (16 ``clk`` cycles for
+``rst_n``, 8 ``hclk`` cycles for ``hresetn``) cover the synchronizer, the
+cycle through the gated clocks and one round trip of the crossing.
+
+Control crosses to ``clk`` and snapshots cross back through one four-phase
+request and acknowledge handshake with two-stage synchronizers. The
+request and acknowledge registers are the only signals that cross. The
+data travels in holding registers that have no reset and load only when a
+new handshake begins, so they are stable while the other side captures
+them, also when either domain is reset at that moment. The handshake
+restarts by itself after either reset, and both copies of CTRL agree
+within one round trip after either reset alone.
+
+The fabric side captures an AHB-Lite address phase into registers that
+have no reset whenever ``hready`` is high, so a transfer in the first
+cycles after ``hresetn`` rises is not lost. It holds such a transfer in its
+data phase with ``hreadyout`` low until its own reset has ended.
+
+7. Test
+=======
+
+Full scan uses 16 chains. Chains 0 to 14 hold the ``clk`` flops and chain 15
+the ``hclk`` flops, so no chain crosses a clock. Scan flops are swapped in
+after the floorplan and stitched by location after the first global
+placement. No chain ends on a synchronizer's first stage. In ``shift`` mode
+both clocks run at 100 MHz and ``scan_en`` is a timed input with its own
+buffer tree. The clock gates' test enables are driven by ``scan_en``, so
+every flop shifts.
+
+8. Timing
+=========
+
+At SS, 0.63 V, 100 C with 5% OCV a stage has 842 ps less 25 ps of setup
+uncertainty, about 90 ps of scan flop overhead, up to 80 ps of skew and
+about 45 ps of OCV, which leaves about 600 ps of logic and wire. Stages
+are planned at 590 ps. Filters and the Hadamard take two stages each. The
+macro read takes about 240 ps (a typical-only model derated by 10%), so
+its data is registered next to the macro before any logic. Hold is closed
+at FF with 8 ps of uncertainty.
+
+The port budgets count from the mean clock arrival at the port registers.
+They are 295 ps on the reference load, 380 ps on job and source, 420 ps on
+the result and 1.0 ns on the register port, in both directions. LVT cells
+are unrestricted and SLVT cells may be at most 35% of all cells.
+
+9. Floorplan
+============
+
+The outline is an L. Its bounding box is 3:2, and its north-east corner,
+40% of the width by 45% of the height, belongs to the reference fetch
+engine and holds no rows, grid or wires. The box is sized from the first
+synthesis at a starting utilization of 54% of the L, with room for two
+bands of upright lane tiles (runs/ has the derivation).
+
+A lane tile holds its two macros upright, pin edges facing a logic channel
+between them. Lanes 0 and 1 sit along the north edge of the west arm, lane
+1 beside the notch's west edge. Lane 3 sits under the notch's south edge
+and lane 2 below lane 1, with a channel of at least 10 um between the
+bands. The control hub (sequencer, minimum network, rate, source macro,
+result queue and register block) fills the south-west corner, near the
+job, source and register pins on the west edge and the result pins on the
+south edge. Reference-load pins sit on the notch's two inner edges.
+Macros keep a 2 um halo.
+
+Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5 and M6
+straps (also over the macros, which take supply on M4) and an M8 and M9
+mesh, with the block's supply pins on M9. The static drop stays within 3%
+per rail, with 5 mW for each 256x128 macro and 3 mW for the 256x64.

@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram_256x64.v : simulation model of the 256x64 kit macro
+// ============================================================================
+
+// Plain write, old data on a read during a write, and unknown read data
+// after any cycle in which the macro is not enabled.
+module fakeram_256x64 (
+  output reg  [63:0]    rd_out,
+  input       [7:0]     addr_in,
+  input                 we_in,
+  input       [63:0]    wd_in,
+  input                 clk,
+  input                 ce_in
+);
+
+  reg [63:0]    mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end else begin
+      rd_out <= {64{1'bx}};
+    end
+  end
+
+endmodule
