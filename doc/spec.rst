@@ -210,8 +210,9 @@ lock step. Lane time is counted in cycles in which the lane's stall copy
 is low, from the edge at which the lane registers ``step_start`` (cycle 0
 follows that edge). With nsb subblocks the lane:
 
-- reads reference row r of subblock k in cycle 9k + r + 5 (the macro
-  edge ends that cycle), so its last read is in cycle 9 nsb + 4;
+- reads reference row r of subblock k at macro edge 9k + r + 5, with the
+  address at the macro pins during the cycle before, so its last read is
+  at edge 9 nsb + 4 (``REF_READ_END``);
 - takes source row r of subblock k from ``src_row`` in cycle
   ``SRC_LEAD`` + 9k + r;
 - gives ``satd_valid`` for one cycle, cycle 9 nsb + ``SATD_LAT``, with the

@@ -54,9 +54,9 @@ package ame_pkg;
   // Counted in lane cycles t (cycles with the lane's stall copy low) after the
   // edge at which the lane registers step_start (t = 0).
   localparam int SB_CYCLES     = 9;   // one subblock every 9 cycles
-  localparam int SRC_LEAD      = 15;  // source row r of subblock k is consumed at t = SRC_LEAD + 9k + r
+  localparam int SRC_LEAD      = 18;  // source row r of subblock k is consumed at t = SRC_LEAD + 9k + r
   localparam int REF_READ_END  = 4;   // last macro read of a start is at t <= 9*nsb + REF_READ_END
-  localparam int SATD_LAT      = 13;  // satd_valid at t = 9*nsb + SATD_LAT
+  localparam int SATD_LAT      = 19;  // satd_valid at t = 9*nsb + SATD_LAT
 
   // ---------------------------------------------------------------- register map (byte offsets)
   localparam logic [11:0] REG_ID     = 12'h000;
