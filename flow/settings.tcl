@@ -1,0 +1,98 @@
+# ============================================================================
+# settings.tcl : Moulins-AME flow sizes and margins by stage
+# ============================================================================
+
+# ------------------------------------------------------------------ run
+set ame(top)               ame
+set ame(threads)           4
+set ame(platform)          [file join $::env(FLOW_HOME) platforms asap7]
+set ame(results)           $::env(AME_RESULTS)
+
+# ------------------------------------------------------------------ libraries
+# Slow and fast corners are loaded together. LVT and SLVT carry the logic,
+# RVT only the instantiated clock gate and the port driver. The macros have
+# one typical view, used at both corners.
+set ame(corners)           {slow SS fast FF}
+set ame(cell_groups)       {AO INVBUF OA SEQ SIMPLE}
+set ame(flavours)          {LVT SLVT}
+set ame(rvt_groups)        {INVBUF SEQ}
+set ame(macro_libs)        {fakeram_256x128 fakeram_256x64}
+set ame(cell_lefs)         {L SL R}
+set ame(dont_use)          {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* *_ASAP7_75t_R}
+set ame(m8_resistance)     8.4e-3
+set ame(m9_resistance)     8.9e-3
+
+# ------------------------------------------------------------------ floorplan
+# The box is 3:2 with a notch in its north-east corner. Its height is the
+# least step at which the L holds the synthesized cells and macros at the
+# starting utilization and two bands of upright lane tiles fit.
+set ame(utilization)       0.54
+set ame(aspect)            1.5
+set ame(notch_width)       0.40
+set ame(notch_height)      0.45
+set ame(core_margin)       2.16
+set ame(outline_step)      2.16
+set ame(site)              asap7sc7p5t
+set ame(notch_pin_gap)     0.5
+
+# ------------------------------------------------------------------ macros
+# Macro corners sit on a grid of whole sites, rows and M4 tracks. The lane
+# pattern takes the lane number from a macro's instance name.
+set ame(lane_master)       fakeram_256x128
+set ame(source_master)     fakeram_256x64
+set ame(lane_pattern)      {lane\D{0,3}(\d+)}
+set ame(lane_count)        4
+set ame(macro_halo)        2.0
+set ame(lane_channel)      36.0
+set ame(band_channel)      10.0
+set ame(notch_clearance)   8.0
+set ame(macro_grid_x)      0.432
+set ame(macro_grid_y)      2.16
+set ame(row_min_width)     2.0
+set ame(tap_master)        TAPCELL_ASAP7_75t_L
+set ame(tap_distance)      25
+
+# ------------------------------------------------------------------ pins
+set ame(pin_layer_vertical_edge)   M4
+set ame(pin_layer_horizontal_edge) M5
+set ame(pin_corner_clearance)      4.0
+set ame(west_ports)        {job_* src_* h* clk rst_n scan_*}
+set ame(south_ports)       {res_*}
+set ame(notch_ports)       {ref_*}
+
+# ------------------------------------------------------------------ power grid
+set ame(supply_pin_layer)  M9
+set ame(rail_width)        0.018
+set ame(rail_pitch)        0.54
+set ame(m5_strap)          {width 0.12 spacing 0.072 pitch 10.8 offset 1.5}
+set ame(m6_strap)          {width 0.288 spacing 0.096 pitch 10.8 offset 1.5}
+set ame(m8_strap)          {width 1.6 spacing 1.6 pitch 21.6 offset 5.4}
+set ame(m9_strap)          {width 1.6 spacing 1.6 pitch 21.6 offset 5.4}
+set ame(cut_pitch_m5_m8)   {0.078 0.078}
+set ame(cut_pitch_m8_m9)   {0.114 0.114}
+
+# ------------------------------------------------------------------ scan
+# Chains 0 to 14 hold the clk flops and chain 15 the hclk flops.
+set ame(scan_chains)       {clk 15 hclk 1}
+set ame(scan_enable)       scan_en
+set ame(scan_in)           scan_in
+set ame(scan_out)          scan_out
+set ame(sync_first_stage)  {*sync*stage1*}
+
+# ------------------------------------------------------------------ placement
+# A lane's region holds the cells of its lane instance; its stall copy is
+# placed among the region's clock gates.
+set ame(lane_region)       {^g_lane\\?\[(\d+)\\?\]\.}
+set ame(stall_copy)        {stall_lane_q\\?\[(\d+)\\?\]}
+set ame(place_density)     0.70
+set ame(signal_layers)     M2-M7
+set ame(clock_layers)      M4-M7
+set ame(supply_layers)     {M1 M2 M5 M6 M8 M9}
+
+# ------------------------------------------------------------------ repair
+# Extra hold uncertainty at the macro clock pins keeps room for the buffers
+# that the macros' 50 ps hold needs once the clock tree is built.
+set ame(setup_margin)      0
+set ame(hold_margin)       4
+set ame(macro_hold_margin) 20
+set ame(max_utilization)   75

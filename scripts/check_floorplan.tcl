@@ -1,0 +1,608 @@
+# ============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ============================================================================
+
+# The targets below are the specification's. The flow settings and the
+# placed DEF are held to them, and the tolerances are stated where used.
+
+set settings_file $::env(AME_CHECK_SETTINGS)
+set def_file      $::env(AME_CHECK_DEF)
+set sizes_file    $::env(AME_CHECK_SIZES)
+
+set passed 0
+set failed 0
+
+proc verdict {ok name detail} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts [format "PASS  %-34s %s" $name $detail]
+    } else {
+        incr failed
+        puts [format "FAIL  %-34s %s" $name $detail]
+    }
+}
+
+proc near {value target tolerance} {
+    expr {abs($value - $target) <= $tolerance}
+}
+
+# ------------------------------------------------------------------ inputs
+foreach file [list $settings_file $def_file $sizes_file] {
+    if {![file readable $file]} {
+        puts "FAIL  cannot read $file"
+        puts "0 passed, 1 failed"
+        exit 1
+    }
+}
+source $settings_file
+source $sizes_file
+
+set platform $ame(platform)
+read_lef [file join $platform lef asap7_tech_1x_201209.lef]
+foreach flavour $ame(cell_lefs) {
+    read_lef [file join $platform lef asap7sc7p5t_28_${flavour}_1x_220121a.lef]
+}
+foreach macro $ame(macro_libs) {
+    read_lef [file join $platform lef $macro.lef]
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+proc um {dbu} {
+    ord::dbu_to_microns $dbu
+}
+
+# ------------------------------------------------------------------ settings
+# Starting utilization 54%, box 3:2, notch 40% by 45%, 2 um halos, at
+# least 10 um between the bands, a lane channel of about 36 um.
+verdict [near $ame(utilization) 0.54 1e-6] "setting utilization" "$ame(utilization) (0.54)"
+verdict [near $ame(aspect) 1.5 1e-6] "setting aspect" "$ame(aspect) (1.5)"
+verdict [expr {[near $ame(notch_width) 0.40 1e-6] && [near $ame(notch_height) 0.45 1e-6]}] \
+        "setting notch" "$ame(notch_width) x $ame(notch_height) (0.40 x 0.45)"
+verdict [near $ame(macro_halo) 2.0 1e-6] "setting macro halo" "$ame(macro_halo) um (2)"
+verdict [expr {$ame(band_channel) >= 10.0}] "setting band channel" "$ame(band_channel) um (10 or more)"
+verdict [near $ame(lane_channel) 36.0 4.0] "setting lane channel" "$ame(lane_channel) um (36 +- 4)"
+verdict [expr {$ame(scan_chains) eq {clk 15 hclk 1}}] "setting scan chains" "$ame(scan_chains) (clk 15 hclk 1)"
+
+# Signals on M1 to M7, supply on M1, M2, M5, M6, M8 and M9, pins on M9
+proc layer_level {name} {
+    [[ord::get_db_tech] findLayer $name] getRoutingLevel
+}
+set signal_ok 1
+foreach range [list $ame(signal_layers) $ame(clock_layers)] {
+    lassign [split $range -] low high
+    if {[layer_level $low] < 1 || [layer_level $high] > 7} {
+        set signal_ok 0
+    }
+}
+verdict $signal_ok "setting signal layers" "$ame(signal_layers), clock $ame(clock_layers) (within M1-M7)"
+verdict [expr {[lsort $ame(supply_layers)] eq {M1 M2 M5 M6 M8 M9}}] "setting supply layers" "$ame(supply_layers)"
+verdict [expr {$ame(supply_pin_layer) eq "M9"}] "setting supply pins" "$ame(supply_pin_layer) (M9)"
+
+# ------------------------------------------------------------------ outline
+set points [$block getDieAreaPolygon]
+set outline {}
+set vertices [$points getPoints]
+for {set index 0} {$index < [$vertices size]} {incr index} {
+    set point [$vertices get $index]
+    lappend outline [list [um [$point getX]] [um [$point getY]]]
+}
+if {[lindex $outline 0] eq [lindex $outline end]} {
+    set outline [lrange $outline 0 end-1]
+}
+set die [$block getDieArea]
+set width [um [$die dx]]
+set height [um [$die dy]]
+set xs [lsort -unique -real [lmap point $outline {lindex $point 0}]]
+set ys [lsort -unique -real [lmap point $outline {lindex $point 1}]]
+set notch_x [lindex $xs 1]
+set notch_y [lindex $ys 1]
+set expected [list [list 0 0] [list 0 $height] [list $notch_x $height] [list $notch_x $notch_y] \
+                   [list $width $notch_y] [list $width 0]]
+set outline_ok [expr {[llength $outline] == 6 && [llength $xs] == 3 && [llength $ys] == 3}]
+foreach corner $expected {
+    if {[lsearch -exact [lmap point $outline {format "%.3f %.3f" {*}$point}] [format "%.3f %.3f" {*}$corner]] < 0} {
+        set outline_ok 0
+    }
+}
+verdict $outline_ok "outline is an L" [format "%.3f x %.3f um, notch corner (%.3f, %.3f)" $width $height $notch_x $notch_y]
+
+# Box 3:2 within half a percent; notch within one macro grid step of its share
+verdict [near [expr {$width / $height}] 1.5 0.0075] "box aspect" [format "%.4f (1.5 +- 0.5%%)" [expr {$width / $height}]]
+verdict [expr {[near [expr {$width - $notch_x}] [expr {0.40 * $width}] $ame(macro_grid_x)]
+               && [near [expr {$height - $notch_y}] [expr {0.45 * $height}] $ame(macro_grid_y)]}] \
+        "notch size" [format "%.3f x %.3f um (%.3f x %.3f)" [expr {$width - $notch_x}] [expr {$height - $notch_y}] \
+                                                           [expr {0.40 * $width}] [expr {0.45 * $height}]]
+verdict [expr {[near $width $floorplan(width) 0.001] && [near $height $floorplan(height) 0.001]}] \
+        "outline as sized" [format "%.3f x %.3f um recorded" $floorplan(width) $floorplan(height)]
+
+# ------------------------------------------------------------------ utilization
+# The L of the core, from the rows' extent in each arm
+set margin $floorplan(core_margin)
+set core_l [expr {($width - 2 * $margin) * ($notch_y - 2 * $margin) + ($notch_x - 2 * $margin) * ($height - $notch_y)}]
+set starting [expr {100.0 * ($floorplan(cell_area) + $floorplan(macro_area)) / $core_l}]
+
+# 54% within one point, unless the two bands of lane tiles set the height:
+# then one outline step less must leave too little room for them.
+set band_room [expr {$height - 2 * $margin - 2 * 84.0 - $ame(band_channel) - 2 * $ame(macro_halo)}]
+set band_bound [expr {$band_room < $ame(outline_step) + 2 * $ame(macro_grid_y)}]
+set utilization_ok [expr {abs($starting - 54.0) <= 1.0 || ($starting < 54.0 && $band_bound)}]
+verdict $utilization_ok "starting utilization" \
+        [format "%.2f%% of the L (54 +- 1, lower only where the bands set the height: %s)" $starting \
+                [expr {$band_bound ? "they do" : "they do not"}]]
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set placed [expr {100.0 * $placed_area / $core_l}]
+verdict [expr {$placed <= $ame(max_utilization)}] "placed utilization" \
+        [format "%.2f%% of the L (at most %s)" $placed $ame(max_utilization)]
+
+# ------------------------------------------------------------------ keep-outs
+proc overlaps {box x0 y0 x1 y1} {
+    expr {[um [$box xMax]] > $x0 + 1e-6 && [um [$box xMin]] < $x1 - 1e-6
+          && [um [$box yMax]] > $y0 + 1e-6 && [um [$box yMin]] < $y1 - 1e-6}
+}
+
+set in_notch {}
+foreach row [$block getRows] {
+    if {[overlaps [$row getBBox] $notch_x $notch_y $width $height]} {
+        lappend in_notch "row [$row getName]"
+    }
+}
+foreach inst [$block getInsts] {
+    if {[overlaps [$inst getBBox] $notch_x $notch_y $width $height]} {
+        lappend in_notch "cell [$inst getName]"
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[overlaps $box $notch_x $notch_y $width $height]} {
+                lappend in_notch "[$net getName] on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+verdict [expr {[llength $in_notch] == 0}] "notch empty" \
+        [expr {[llength $in_notch] ? [lrange $in_notch 0 4] : "no rows, cells or grid"}]
+
+set hard_blockage 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [um [$box xMin]] <= $notch_x + 1e-6 && [um [$box yMin]] <= $notch_y + 1e-6
+        && [um [$box xMax]] >= $width - 1e-6 && [um [$box yMax]] >= $height - 1e-6} {
+        set hard_blockage 1
+    }
+}
+set blocked_layers {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [um [$box xMin]] <= $notch_x + 1.0
+        && [um [$box yMin]] <= $notch_y + 1.0 && [um [$box xMax]] >= $width - 1e-6 && [um [$box yMax]] >= $height - 1e-6} {
+        lappend blocked_layers [$layer getName]
+    }
+}
+set routing_layers [lmap layer [$tech getLayers] {expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]}}]
+set unblocked [lmap layer $routing_layers {expr {$layer in $blocked_layers ? [continue] : $layer}}]
+verdict [expr {$hard_blockage && [llength $unblocked] == 0}] "notch blockages" \
+        [expr {[llength $unblocked] ? "no routing blockage on $unblocked" : "placement and all [llength $routing_layers] routing layers"}]
+
+# ------------------------------------------------------------------ macros
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+verdict [expr {[llength $macros] == 9}] "macro count" "[llength $macros] (9)"
+
+set halo $ame(macro_halo)
+set crowded {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    set x0 [expr {[um [$box xMin]] - $halo}]
+    set y0 [expr {[um [$box yMin]] - $halo}]
+    set x1 [expr {[um [$box xMax]] + $halo}]
+    set y1 [expr {[um [$box yMax]] + $halo}]
+    foreach row [$block getRows] {
+        if {[overlaps [$row getBBox] $x0 $y0 $x1 $y1]} {
+            lappend crowded "row [$row getName] at [$macro getName]"
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {$inst ne $macro && [overlaps [$inst getBBox] $x0 $y0 $x1 $y1]} {
+            lappend crowded "[$inst getName] at [$macro getName]"
+        }
+    }
+}
+verdict [expr {[llength $crowded] == 0}] "macro halos empty" \
+        [expr {[llength $crowded] ? [lrange $crowded 0 3] : "$halo um around each macro"}]
+
+# Upright (N or FN), on the grid of sites and rows
+set row_box [[lindex [$block getRows] 0] getBBox]
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set off_grid {}
+set tilted {}
+foreach macro $macros {
+    lassign [$macro getLocation] x y
+    set dx [expr {[um $x] - [um [$row_box xMin]]}]
+    set dy [expr {[um $y] - [um [$row_box yMin]]}]
+    if {abs($dx / $site_width - round($dx / $site_width)) > 1e-3 || abs($dy / $row_height - round($dy / $row_height)) > 1e-3} {
+        lappend off_grid [$macro getName]
+    }
+    if {[$macro getOrient] ni {R0 MY}} {
+        lappend tilted "[$macro getName] [$macro getOrient]"
+    }
+}
+verdict [expr {[llength $off_grid] == 0}] "macros on placement grid" \
+        [expr {[llength $off_grid] ? $off_grid : "site $site_width um, row $row_height um"}]
+verdict [expr {[llength $tilted] == 0}] "macros upright" [expr {[llength $tilted] ? $tilted : "N or FN"}]
+
+# Lane tiles: two macros, pin edges (the LEF's west edge) facing each other
+set lanes [dict create]
+set source {}
+foreach macro $macros {
+    if {[[$macro getMaster] getName] eq $ame(source_master)} {
+        lappend source $macro
+    } elseif {[regexp $ame(lane_pattern) [$macro getName] -> lane]} {
+        dict lappend lanes $lane $macro
+    }
+}
+set tiles [dict create]
+set facing {}
+dict for {lane pair} $lanes {
+    if {[llength $pair] != 2} {
+        lappend facing "lane $lane has [llength $pair] macros"
+        continue
+    }
+    lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $pair] west east
+    set channel [expr {[um [[$east getBBox] xMin]] - [um [[$west getBBox] xMax]]}]
+    if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0" || ![near $channel $ame(lane_channel) 1.0]
+        || [[$west getBBox] yMin] != [[$east getBBox] yMin]} {
+        lappend facing "lane $lane: [$west getOrient]/[$east getOrient], channel [format %.2f $channel] um"
+    }
+    dict set tiles $lane [list [um [[$west getBBox] xMin]] [um [[$west getBBox] yMin]] \
+                               [um [[$east getBBox] xMax]] [um [[$east getBBox] yMax]]]
+}
+verdict [expr {[dict size $lanes] == 4 && [llength $facing] == 0}] "lane tiles face their channel" \
+        [expr {[llength $facing] ? $facing : "4 lanes, west FN and east N, channel $ame(lane_channel) um"}]
+
+# Bands: lanes 0 and 1 on the west arm's north edge, lane 1 next to the
+# notch, lane 2 below lane 1 with 10 um between, lane 3 within 20 um under
+# the notch
+set top_edge [expr {$height - $margin}]
+set arrangement {}
+if {[dict size $tiles] == 4} {
+    lassign [dict get $tiles 0] l0x0 l0y0 l0x1 l0y1
+    lassign [dict get $tiles 1] l1x0 l1y0 l1x1 l1y1
+    lassign [dict get $tiles 2] l2x0 l2y0 l2x1 l2y1
+    lassign [dict get $tiles 3] l3x0 l3y0 l3x1 l3y1
+    set rules [list \
+        "lane 0 on north edge"   [expr {$top_edge - $l0y1 <= $halo + $ame(macro_grid_y) + 1e-6 && $l0x1 <= $notch_x}] \
+        "lane 1 on north edge"   [expr {$top_edge - $l1y1 <= $halo + $ame(macro_grid_y) + 1e-6 && $l1x1 <= $notch_x}] \
+        "lane 1 beside notch"    [expr {$l1x0 > $l0x1 && $notch_x - $l1x1 <= $ame(notch_clearance) + $halo + $margin + $ame(macro_grid_x)}] \
+        "lane 2 below lane 1"    [expr {$l2x0 < $l1x1 && $l2x1 > $l1x0 && $l1y0 - $l2y1 >= $ame(band_channel) - 1e-6}] \
+        "lane 3 under notch"     [expr {$l3x0 >= $notch_x - $margin && $l3y1 <= $notch_y && $notch_y - $l3y1 <= 20.0}] \
+    ]
+    foreach {rule ok} $rules {
+        if {!$ok} {
+            lappend arrangement $rule
+        }
+    }
+} else {
+    lappend arrangement "lanes missing"
+}
+verdict [expr {[llength $arrangement] == 0}] "lane arrangement" \
+        [expr {[llength $arrangement] ? "broken: $arrangement" : "0 and 1 north, 2 below 1, 3 under the notch"}]
+
+set source_ok [expr {[llength $source] == 1}]
+if {$source_ok} {
+    set box [[lindex $source 0] getBBox]
+    set source_ok [expr {[um [$box xMin]] - $margin <= 10.0 && [um [$box yMin]] - $margin <= 10.0}]
+}
+verdict $source_ok "source macro in south-west corner" "within 10 um of the core corner"
+
+# The control hub's cells lie, on average, in the south-west of the west arm
+set hub_x 0.0
+set hub_y 0.0
+set hub_count 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_seq|u_rate|u_compare|u_res_queue|u_regs)\.} [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        set hub_x [expr {$hub_x + [um $x]}]
+        set hub_y [expr {$hub_y + [um $y]}]
+        incr hub_count
+    }
+}
+if {$hub_count} {
+    set hub_x [expr {$hub_x / $hub_count}]
+    set hub_y [expr {$hub_y / $hub_count}]
+}
+verdict [expr {$hub_count > 0 && $hub_x < $notch_x && $hub_y < $notch_y}] "control hub south-west" \
+        [format "%d cells centred at (%.1f, %.1f)" $hub_count $hub_x $hub_y]
+
+# ------------------------------------------------------------------ pins
+# ref_* on the notch's inner edges; job_*, src_*, h*, clk, rst_n and scan_*
+# on the west edge; res_* on the south edge; supply pins on M9
+proc pin_edge {bterm} {
+    global width height notch_x notch_y
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set x1 [um [$box xMax]]
+    set y1 [um [$box yMax]]
+    if {$x0 < 1e-6} {
+        return west
+    } elseif {$y0 < 1e-6} {
+        return south
+    } elseif {abs($x1 - $notch_x) < 1e-6 && $y0 >= $notch_y - 1e-6} {
+        return notch
+    } elseif {abs($y1 - $notch_y) < 1e-6 && $x0 >= $notch_x - 1e-6} {
+        return notch
+    } elseif {abs($x1 - $width) < 1e-6} {
+        return east
+    } elseif {abs($y1 - $height) < 1e-6} {
+        return north
+    }
+    return inside
+}
+
+set wanted [list notch $ame(notch_ports) south $ame(south_ports) west $ame(west_ports)]
+set misplaced {}
+set supply {}
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne $ame(supply_pin_layer)} {
+                    lappend supply "$name on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+        continue
+    }
+    incr signal_pins
+    set edge "none"
+    foreach {side patterns} $wanted {
+        foreach pattern $patterns {
+            if {[string match $pattern $name] && $edge eq "none"} {
+                set edge $side
+            }
+        }
+    }
+    if {[llength [$bterm getBPins]] == 0} {
+        lappend misplaced "$name unplaced"
+    } elseif {[pin_edge $bterm] ne $edge} {
+        lappend misplaced "$name on [pin_edge $bterm], wanted $edge"
+    }
+}
+verdict [expr {[llength $misplaced] == 0}] "pin sides" \
+        [expr {[llength $misplaced] ? [lrange $misplaced 0 4] : "$signal_pins signal pins by interface"}]
+verdict [expr {[llength $supply] == 0}] "supply pins" [expr {[llength $supply] ? [lrange $supply 0 3] : "on $ame(supply_pin_layer)"}]
+
+# ------------------------------------------------------------------ grid layers
+set stray {}
+foreach net [$block getNets] {
+    set special [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            # Via stacks carry small fill patches on the layers they cross
+            if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {($special && $layer ni $ame(supply_layers)) || (!$special && [layer_level $layer] > 7)} {
+                lappend stray "[$net getName] on $layer"
+            }
+        }
+    }
+}
+verdict [expr {[llength $stray] == 0}] "grid layers" \
+        [expr {[llength $stray] ? [lsort -unique $stray] : "supply wires on [join $ame(supply_layers) {, }] only"}]
+
+# ------------------------------------------------------------------ scan
+# The driver of a net with its kind: an output pin, or the input port
+proc driver_of {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port $bterm]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list pin $iterm]
+        }
+    }
+    return {none {}}
+}
+
+# Repeaters pass a chain or an enable on: buffers and inverters
+proc repeater {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# The clock port behind a clock pin, through gates, buffers and inverters
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        lassign [driver_of $net] kind driver
+        if {$kind eq "port"} {
+            return [$driver getName]
+        } elseif {$kind eq "none"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Scan inputs and scan-out ports reached from a net through repeaters, as
+# pairs of kind and object; functional outputs on the way do not count
+proc scan_loads {net} {
+    global ame
+    set found {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getId]]} {
+            continue
+        }
+        dict set seen [$net getId] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match "$ame(scan_out)\\\[*" [$bterm getName]]} {
+                lappend found [list port $bterm]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[repeater $inst]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set scan_flops [dict create]
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        dict set scan_flops [$inst getName] $inst
+    } elseif {[string match DFF* $master]} {
+        lappend plain_flops [$inst getName]
+    }
+}
+verdict [expr {[llength $plain_flops] == 0 && [dict size $scan_flops] > 0}] "every flop scanned" \
+        [expr {[llength $plain_flops] ? "[llength $plain_flops] plain flops: [lrange $plain_flops 0 2]" : "[dict size $scan_flops] scan flops"}]
+
+set chain_faults {}
+set chained [dict create]
+set lengths {}
+set expected_clocks {}
+dict for {clock count} $ame(scan_chains) {
+    lappend expected_clocks {*}[lrepeat $count $clock]
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set port_in [$block findBTerm "$ame(scan_in)\[$chain\]"]
+    set port_out [$block findBTerm "$ame(scan_out)\[$chain\]"]
+    if {$port_in eq "NULL" || $port_out eq "NULL" || [$port_in getNet] eq "NULL"} {
+        lappend chain_faults "chain $chain has no ports"
+        continue
+    }
+    set clock [expr {$chain < 15 ? "clk" : "hclk"}]
+    set length 0
+    set last ""
+    set net [$port_in getNet]
+    while 1 {
+        set loads [scan_loads $net]
+        set flops [lmap load $loads {expr {[lindex $load 0] eq "flop" ? [lindex $load 1] : [continue]}}]
+        set ports [lmap load $loads {expr {[lindex $load 0] eq "port" ? [lindex $load 1] : [continue]}}]
+        if {[llength $flops] + [llength $ports] != 1} {
+            lappend chain_faults "chain $chain forks or stops after $length flops"
+            break
+        }
+        if {[llength $ports]} {
+            if {[lindex $ports 0] ne $port_out} {
+                lappend chain_faults "chain $chain ends at [[lindex $ports 0] getName]"
+            }
+            break
+        }
+        set flop [lindex $flops 0]
+        if {[dict exists $chained [$flop getName]]} {
+            lappend chain_faults "chain $chain meets [$flop getName] twice"
+            break
+        }
+        dict set chained [$flop getName] $chain
+        if {[clock_port [$flop findITerm CLK]] ne $clock} {
+            lappend chain_faults "chain $chain holds [$flop getName] of [clock_port [$flop findITerm CLK]]"
+        }
+        set last $flop
+        incr length
+        set net [[$flop findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            lappend chain_faults "chain $chain stops at [$flop getName]"
+            break
+        }
+    }
+    if {$last ne "" && [string match $ame(sync_first_stage) [$last getName]]} {
+        lappend chain_faults "chain $chain ends on synchronizer stage [$last getName]"
+    }
+    lappend lengths $length
+}
+set unchained [expr {[dict size $scan_flops] - [dict size $chained]}]
+if {$unchained} {
+    lappend chain_faults "$unchained scan flops in no chain"
+}
+verdict [expr {[llength $chain_faults] == 0}] "16 scan chains" \
+        [expr {[llength $chain_faults] ? [lrange $chain_faults 0 3] : "0-14 on clk, 15 on hclk, lengths $lengths"}]
+
+# scan_en reaches every SE pin through a tree of repeaters, each driving at
+# most 100 pins
+set enable [[$block findBTerm $ame(scan_enable)] getNet]
+set reached [dict create]
+set fanout_max 0
+set foreign {}
+set nets [list $enable]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set fanout_max [expr {max($fanout_max, [llength $loads])}]
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SE"} {
+            dict set reached [$inst getName] 1
+        } elseif {[repeater $inst]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend nets [$out getNet]
+                }
+            }
+        } else {
+            lappend foreign "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+set missing 0
+dict for {name inst} $scan_flops {
+    if {![dict exists $reached $name]} {
+        incr missing
+    }
+}
+set port_loads [llength [lmap iterm [$enable getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+verdict [expr {$missing == 0 && [llength $foreign] == 0 && $port_loads <= 4 && $fanout_max <= 100}] "scan enable tree" \
+        [format "%d SE pins, %d scan flops missed, %d at the port, largest fanout %d%s" [dict size $reached] $missing \
+                $port_loads $fanout_max [expr {[llength $foreign] ? ", other loads [lrange $foreign 0 2]" : ""}]]
+
+# ------------------------------------------------------------------ verdict
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
