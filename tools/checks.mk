@@ -1,0 +1,116 @@
+# ============================================================================
+# checks.mk : equivalence, simulation and layout checks
+# ============================================================================
+
+# Included at the end of the Makefile, which sets BUILD, RTL, THREADS and
+# CHECK_DEF. Inputs can be given on the command line to check another file.
+
+CHECKS        ?= $(BUILD)/checks
+LIBERTY_DIR   := $(PLATFORM_DIR)/lib/NLDM
+CELL_MODELS   := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+MACRO_MODELS  := models/fakeram_256x128.v models/fakeram_256x64.v
+
+SIM           := poppy sim
+SIM_FLAGS     := --threads $(THREADS) --build-threads $(THREADS) -nospecify
+
+.PHONY: equiv xcheck xcheck-rtl xcheck-netlist scan-sim check-slvt clock-skew
+
+# ------------------------------------------------------------------ layout netlist
+CHECK_NETLIST := $(CHECKS)/layout.v
+
+$(CHECK_NETLIST): $(CHECK_DEF) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	AME_NETLIST_DEF=$(CHECK_DEF) AME_NETLIST=$@ $(VIEWER_RUN) -threads $(THREADS) scripts/write_netlist.tcl \
+	  > $(CHECKS)/layout_netlist.log 2>&1 || { tail -5 $(CHECKS)/layout_netlist.log; exit 1; }
+
+# ------------------------------------------------------------------ equivalence
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs in in/.
+EQUIV         := $(CHECKS)/equiv
+EQUIV_NETLIST ?= $(CHECK_NETLIST)
+EQUIV_LIBS    := $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+                   $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*))) \
+                 $(foreach group,INVBUF SEQ,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib*)) \
+                 $(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeram_256x64.lib
+
+$(EQUIV)/in/ref.v: $(RTL)
+	@mkdir -p $(@D)
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --threads $(THREADS) --findings $(EQUIV)/in/ref.findings -o $@ $(RTL) > $(EQUIV)/ref.log 2>&1 \
+	  || { tail -5 $(EQUIV)/ref.log; exit 1; }
+
+$(EQUIV)/in/layout.v: $(EQUIV_NETLIST) scripts/netlist_copy.py
+	@mkdir -p $(@D)
+	python3 scripts/netlist_copy.py $(EQUIV_NETLIST) $@ --drop-port scan_out
+
+$(EQUIV)/job.yaml: tools/equiv.yaml
+	@mkdir -p $(@D)
+	libraries=$$(printf "'%s', " $(EQUIV_LIBS)); \
+	sed -e "s|@LIBERTY_FILES@|$${libraries%, }|" -e "s|@THREADS@|$(THREADS)|" $< > $@
+
+equiv: $(EQUIV)/in/ref.v $(EQUIV)/in/layout.v $(EQUIV)/job.yaml
+	cd "$$(realpath $(EQUIV))"; \
+	start=$$(date +%s); \
+	eqcheck --config job.yaml 2>&1 | tee equiv.log; \
+	echo "equiv: passed in $$(( $$(date +%s) - start )) s"
+
+# ------------------------------------------------------------------ reset from unknown
+# The kit's cell models are RVT only, so the netlist copy takes their names.
+XCHECK         := $(CHECKS)/xcheck
+XCHECK_BENCH   := tests/xcheck/ame_xcheck_tb.sv
+XCHECK_RTL     ?= $(RTL)
+XCHECK_NETLIST ?= $(BUILD)/synth.v
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl: $(XCHECK_BENCH) $(XCHECK_RTL)
+	@mkdir -p $(XCHECK)
+	$(SIM) $(SIM_FLAGS) --top ame_xcheck_tb $(XCHECK_BENCH) $(XCHECK_RTL) $(MACRO_MODELS) $(CELL_MODELS) \
+	  2>&1 | tee $(XCHECK)/rtl.log
+	grep -qx "XCHECK PASS" $(XCHECK)/rtl.log
+
+$(XCHECK)/netlist.v: $(XCHECK_NETLIST) scripts/netlist_copy.py
+	@mkdir -p $(@D)
+	python3 scripts/netlist_copy.py $(XCHECK_NETLIST) $@ --flavour R
+
+xcheck-netlist: $(XCHECK_BENCH) $(XCHECK)/netlist.v
+	$(SIM) $(SIM_FLAGS) --top ame_xcheck_tb $(XCHECK_BENCH) $(XCHECK)/netlist.v $(MACRO_MODELS) $(CELL_MODELS) \
+	  2>&1 | tee $(XCHECK)/netlist.log
+	grep -qx "XCHECK PASS" $(XCHECK)/netlist.log
+
+# ------------------------------------------------------------------ scan shift
+SCAN_SIM      := $(CHECKS)/scan_sim
+SCAN_BENCH    := tests/scan/ame_scan_tb.sv
+SCAN_NETLIST  ?= $(CHECK_NETLIST)
+SCAN_CHAINS   ?= $(BUILD)/scan_chains.txt
+
+$(BUILD)/scan_chains.txt: $(BUILD)/scan_stitch.odb
+
+$(SCAN_SIM)/netlist.v: $(SCAN_NETLIST) scripts/netlist_copy.py
+	@mkdir -p $(@D)
+	python3 scripts/netlist_copy.py $(SCAN_NETLIST) $@ --flavour R
+
+scan-sim: $(SCAN_BENCH) $(SCAN_SIM)/netlist.v $(SCAN_CHAINS) scripts/scan_chain_args.py
+	chains=$$(python3 scripts/scan_chain_args.py $(SCAN_CHAINS)); \
+	$(SIM) $(SIM_FLAGS) --top ame_scan_tb $(SCAN_BENCH) $(SCAN_SIM)/netlist.v $(MACRO_MODELS) $(CELL_MODELS) \
+	  $$chains 2>&1 | tee $(SCAN_SIM)/scan_sim.log
+	grep -qx "SCAN PASS" $(SCAN_SIM)/scan_sim.log
+
+# ------------------------------------------------------------------ threshold mix
+check-slvt: $(CHECK_DEF)
+	AME_CHECK_DEF=$(CHECK_DEF) $(VIEWER_RUN) -threads $(THREADS) scripts/check_threshold.tcl
+
+# ------------------------------------------------------------------ clock tree
+# Needs a database with a clock tree. CLOCK_SPEF names the routed SPEF of
+# each corner with % standing for the corner (route_%.spef). Without it the
+# placement estimate is used.
+CLOCK_DB      ?= $(BUILD)/cts.odb
+CLOCK_SDC     ?= $(BUILD)/synth.sdc
+CLOCK_SPEF    ?=
+
+clock-skew:
+	@mkdir -p $(CHECKS)
+	for corner in slow fast; do \
+	  AME_SKEW_CORNER=$$corner AME_SKEW_DB=$(CLOCK_DB) AME_SKEW_SDC=$(CLOCK_SDC) $(if $(CLOCK_SPEF),AME_SKEW_SPEF=$(subst %,$$corner,$(CLOCK_SPEF))) \
+	  $(PNR_RUN) scripts/clock_skew.tcl 2>&1 | tee $(CHECKS)/clock_skew_$$corner.log; \
+	done
