@@ -124,14 +124,12 @@ set margin $floorplan(core_margin)
 set core_l [expr {($width - 2 * $margin) * ($notch_y - 2 * $margin) + ($notch_x - 2 * $margin) * ($height - $notch_y)}]
 set starting [expr {100.0 * ($floorplan(cell_area) + $floorplan(macro_area)) / $core_l}]
 
-# 54% within one point, unless the two bands of lane tiles set the height:
-# then one outline step less must leave too little room for them.
-set band_room [expr {$height - 2 * $margin - 2 * 84.0 - $ame(band_channel) - 2 * $ame(macro_halo)}]
-set band_bound [expr {$band_room < $ame(outline_step) + 2 * $ame(macro_grid_y)}]
-set utilization_ok [expr {abs($starting - 54.0) <= 1.0 || ($starting < 54.0 && $band_bound)}]
-verdict $utilization_ok "starting utilization" \
-        [format "%.2f%% of the L (54 +- 1, lower only where the bands set the height: %s)" $starting \
-                [expr {$band_bound ? "they do" : "they do not"}]]
+# 54% at most, and at most half a point below. The box grows two rows
+# (0.54 um) at a time, which adds about 2 x 0.54 / H of the L, 0.33 point
+# at H = 181 um; flooring the notch corners to their grids moves it by
+# under 0.1 point more. The first box that holds the netlist lands there.
+set utilization_ok [expr {$starting <= 54.0 + 1e-6 && $starting >= 53.5}]
+verdict $utilization_ok "starting utilization" [format "%.2f%% of the L (53.5 to 54)" $starting]
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -224,12 +222,11 @@ foreach macro $macros {
 verdict [expr {[llength $crowded] == 0}] "macro halos empty" \
         [expr {[llength $crowded] ? [lrange $crowded 0 3] : "$halo um around each macro"}]
 
-# Upright (N or FN), on the grid of sites and rows
+# On the grid of sites and rows
 set row_box [[lindex [$block getRows] 0] getBBox]
 set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set off_grid {}
-set tilted {}
 foreach macro $macros {
     lassign [$macro getLocation] x y
     set dx [expr {[um $x] - [um [$row_box xMin]]}]
@@ -237,15 +234,38 @@ foreach macro $macros {
     if {abs($dx / $site_width - round($dx / $site_width)) > 1e-3 || abs($dy / $row_height - round($dy / $row_height)) > 1e-3} {
         lappend off_grid [$macro getName]
     }
-    if {[$macro getOrient] ni {R0 MY}} {
-        lappend tilted "[$macro getName] [$macro getOrient]"
-    }
 }
 verdict [expr {[llength $off_grid] == 0}] "macros on placement grid" \
         [expr {[llength $off_grid] ? $off_grid : "site $site_width um, row $row_height um"}]
-verdict [expr {[llength $tilted] == 0}] "macros upright" [expr {[llength $tilted] ? $tilted : "N or FN"}]
 
-# Lane tiles: two macros, pin edges (the LEF's west edge) facing each other
+# The edge of a macro that holds its signal pins, read from the placed
+# pin shapes, so that any rotation or flip is judged the same way
+proc pin_side {macro} {
+    set box [$macro getBBox]
+    set sides [dict create west 0 east 0 south 0 north 0]
+    set pins 0
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        incr pins
+        foreach {side distance} [list west [expr {[$pin xMin] - [$box xMin]}] east [expr {[$box xMax] - [$pin xMax]}] \
+                                      south [expr {[$pin yMin] - [$box yMin]}] north [expr {[$box yMax] - [$pin yMax]}]] {
+            if {$distance == 0} {
+                dict incr sides $side
+            }
+        }
+    }
+    dict for {side count} $sides {
+        if {$pins > 0 && $count == $pins} {
+            return $side
+        }
+    }
+    return mixed
+}
+
+# Lane tiles: two macros whose pin edges face each other across the channel
 set lanes [dict create]
 set source {}
 foreach macro $macros {
@@ -257,26 +277,45 @@ foreach macro $macros {
 }
 set tiles [dict create]
 set facing {}
+set forms {}
 dict for {lane pair} $lanes {
     if {[llength $pair] != 2} {
         lappend facing "lane $lane has [llength $pair] macros"
         continue
     }
-    lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $pair] west east
-    set channel [expr {[um [[$east getBBox] xMin]] - [um [[$west getBBox] xMax]]}]
-    if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0" || ![near $channel $ame(lane_channel) 1.0]
-        || [[$west getBBox] yMin] != [[$east getBBox] yMin]} {
-        lappend facing "lane $lane: [$west getOrient]/[$east getOrient], channel [format %.2f $channel] um"
+    lassign $pair one two
+    set box_one [$one getBBox]
+    set box_two [$two getBBox]
+    if {[$box_one xMax] <= [$box_two xMin] || [$box_two xMax] <= [$box_one xMin]} {
+        lassign [expr {[$box_one xMin] < [$box_two xMin] ? [list $one $two] : [list $two $one]}] near far
+        set wanted {east west}
+        set channel [expr {[um [[$far getBBox] xMin]] - [um [[$near getBBox] xMax]]}]
+        set aligned [expr {[[$near getBBox] yMin] == [[$far getBBox] yMin] && [[$near getBBox] yMax] == [[$far getBBox] yMax]}]
+        lappend forms "$lane side by side"
+    } else {
+        lassign [expr {[$box_one yMin] < [$box_two yMin] ? [list $one $two] : [list $two $one]}] near far
+        set wanted {north south}
+        set channel [expr {[um [[$far getBBox] yMin]] - [um [[$near getBBox] yMax]]}]
+        set aligned [expr {[[$near getBBox] xMin] == [[$far getBBox] xMin] && [[$near getBBox] xMax] == [[$far getBBox] xMax]}]
+        lappend forms "$lane stacked"
     }
-    dict set tiles $lane [list [um [[$west getBBox] xMin]] [um [[$west getBBox] yMin]] \
-                               [um [[$east getBBox] xMax]] [um [[$east getBBox] yMax]]]
+    set sides [list [pin_side $near] [pin_side $far]]
+    if {$sides ne $wanted || !$aligned || $channel < 36.0 - 1e-6 || $channel > 37.0} {
+        lappend facing [format "lane %s: pins %s, want %s, channel %.2f um%s" $lane [join $sides /] [join $wanted /] \
+                               $channel [expr {$aligned ? "" : ", not aligned"}]]
+    }
+    set x0 [expr {min([um [$box_one xMin]], [um [$box_two xMin]])}]
+    set y0 [expr {min([um [$box_one yMin]], [um [$box_two yMin]])}]
+    set x1 [expr {max([um [$box_one xMax]], [um [$box_two xMax]])}]
+    set y1 [expr {max([um [$box_one yMax]], [um [$box_two yMax]])}]
+    dict set tiles $lane [list $x0 $y0 $x1 $y1]
 }
-verdict [expr {[dict size $lanes] == 4 && [llength $facing] == 0}] "lane tiles face their channel" \
-        [expr {[llength $facing] ? $facing : "4 lanes, west FN and east N, channel $ame(lane_channel) um"}]
+verdict [expr {[dict size $lanes] == 4 && [llength $facing] == 0}] "lane macros face their channel" \
+        [expr {[llength $facing] ? $facing : "[join $forms {, }], channel 36 to 37 um"}]
 
 # Bands: lanes 0 and 1 on the west arm's north edge, lane 1 next to the
 # notch, lane 2 below lane 1 with 10 um between, lane 3 within 20 um under
-# the notch
+# the notch and east of lane 2
 set top_edge [expr {$height - $margin}]
 set arrangement {}
 if {[dict size $tiles] == 4} {
@@ -290,6 +329,7 @@ if {[dict size $tiles] == 4} {
         "lane 1 beside notch"    [expr {$l1x0 > $l0x1 && $notch_x - $l1x1 <= $ame(notch_clearance) + $halo + $margin + $ame(macro_grid_x)}] \
         "lane 2 below lane 1"    [expr {$l2x0 < $l1x1 && $l2x1 > $l1x0 && $l1y0 - $l2y1 >= $ame(band_channel) - 1e-6}] \
         "lane 3 under notch"     [expr {$l3x0 >= $notch_x - $margin && $l3y1 <= $notch_y && $notch_y - $l3y1 <= 20.0}] \
+        "lane 2 west of lane 3"  [expr {$l2x1 + 2 * $halo <= $l3x0 && $l2y0 < $l3y1 && $l3y0 < $l2y1}] \
     ]
     foreach {rule ok} $rules {
         if {!$ok} {
@@ -300,7 +340,7 @@ if {[dict size $tiles] == 4} {
     lappend arrangement "lanes missing"
 }
 verdict [expr {[llength $arrangement] == 0}] "lane arrangement" \
-        [expr {[llength $arrangement] ? "broken: $arrangement" : "0 and 1 north, 2 below 1, 3 under the notch"}]
+        [expr {[llength $arrangement] ? "broken: $arrangement" : "0 and 1 north, 2 below 1, 3 under the notch east of 2"}]
 
 set source_ok [expr {[llength $source] == 1}]
 if {$source_ok} {
