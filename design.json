@@ -53,14 +53,10 @@
   "bench": {
     "top": "ame_tb",
     "files": [
-      "models/fakeram_256x128.v",
-      "models/fakeram_256x64.v",
       "tb/ame_model_pkg.sv",
       "tb/ame_tb.sv"
     ],
-    "inc": [
-      "."
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
@@ -68,17 +64,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=smoke +seed=1",
-      "+test=random +seed=1",
-      "+test=stalls +seed=1",
-      "+test=ahead +seed=1",
-      "+test=backpressure +seed=1",
-      "+test=patterns +seed=1",
-      "+test=rst_compute +seed=1",
-      "+test=rst_fabric +seed=1",
-      "+test=rst_both +seed=1",
-      "+test=illegal +seed=1",
-      "+test=registers +seed=1",
-      "+test=workload +seed=1"
+      "+test=random +seed=2",
+      "+test=stalls +seed=3",
+      "+test=ahead +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=patterns +seed=6",
+      "+test=rst_compute +seed=7",
+      "+test=rst_fabric +seed=8",
+      "+test=rst_both +seed=9",
+      "+test=illegal +seed=10",
+      "+test=registers +seed=11",
+      "+test=workload +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
