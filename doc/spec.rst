@@ -79,7 +79,9 @@ vector arrays from affine control point motion vectors in the standard
   v' = (v + 64 - (v >= 0 ? 1 : 0)) >> 7;
 - and clipped to -131072 to 131071.
 
-The intermediate values need at most 32 bits signed.
+The unrounded sums need 29 bits signed at the extremes, for example an
+8x32 CU with the 4-parameter model and CPMVs (-131072, -131072) and
+(-131072, 131071), whose last subblock row sums to -142,605,856.
 
 2.3 Reference positions and the window edge
 -------------------------------------------

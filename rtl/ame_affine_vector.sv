@@ -119,11 +119,11 @@ module ame_affine_vector (
   assign ver_y_next = model6 ? 21'(diff2_y) <<< height_shift : hor_x_next;
 
   // Vector at the first subblock centre (2, 2)
-  logic signed [24:0] first_x;
-  logic signed [24:0] first_y;
+  logic signed [25:0] first_x;
+  logic signed [25:0] first_y;
 
-  assign first_x = (25'(mv0_x) <<< 4) + 25'(hor_x_next) + 25'(hor_y_next);
-  assign first_y = (25'(mv0_y) <<< 4) + 25'(ver_x_next) + 25'(ver_y_next);
+  assign first_x = (26'(mv0_x) <<< 4) + 26'(hor_x_next) + 26'(hor_y_next);
+  assign first_y = (26'(mv0_y) <<< 4) + 26'(ver_x_next) + 26'(ver_y_next);
 
   logic               gradient_clk;
   logic signed [20:0] hor_x;
@@ -150,10 +150,10 @@ module ame_affine_vector (
   // ==========================================================================
 
   // Unrounded vectors of the next subblock and of the start of its row
-  logic signed [24:0] current_x;
-  logic signed [24:0] current_y;
-  logic signed [24:0] row_start_x;
-  logic signed [24:0] row_start_y;
+  logic signed [25:0] current_x;
+  logic signed [25:0] current_y;
+  logic signed [25:0] row_start_x;
+  logic signed [25:0] row_start_y;
 
   // Window position of the next subblock's top-left sample less 2
   logic signed [15:0] base_x;
@@ -165,13 +165,13 @@ module ame_affine_vector (
   assign origin_x = 16'(pos_x) - 16'sd2;
   assign origin_y = 16'(pos_y) - 16'sd2;
 
-  logic signed [24:0] step_x;
-  logic signed [24:0] step_y;
-  logic signed [24:0] walk_x;
-  logic signed [24:0] walk_y;
+  logic signed [25:0] step_x;
+  logic signed [25:0] step_y;
+  logic signed [25:0] walk_x;
+  logic signed [25:0] walk_y;
 
-  assign step_x = row_end ? 25'(hor_y) <<< 1 : 25'(hor_x) <<< 1;
-  assign step_y = row_end ? 25'(ver_y) <<< 1 : 25'(ver_x) <<< 1;
+  assign step_x = row_end ? 26'(hor_y) <<< 1 : 26'(hor_x) <<< 1;
+  assign step_y = row_end ? 26'(ver_y) <<< 1 : 26'(ver_x) <<< 1;
   assign walk_x = (row_end ? row_start_x : current_x) + step_x;
   assign walk_y = (row_end ? row_start_y : current_y) + step_y;
 
@@ -214,21 +214,21 @@ module ame_affine_vector (
   // vector is replaced by 131071 * 16 or -131072 * 16 eighths, which round
   // to the limits. The rounding offset 63 + (v < 0) and the position then
   // share one adder: bits [26:11] give X - 2 and bits [10:7] the fraction.
-  logic signed [24:0] clipped_x;
-  logic signed [24:0] clipped_y;
+  logic signed [25:0] clipped_x;
+  logic signed [25:0] clipped_y;
 
-  assign clipped_x = (current_x >= 25'sd2097145) ? 25'sd2097136
-                   : (current_x < -25'sd2097160) ? -25'sd2097152
+  assign clipped_x = (current_x >= 26'sd2097145) ? 26'sd2097136
+                   : (current_x < -26'sd2097160) ? -26'sd2097152
                    : current_x;
-  assign clipped_y = (current_y >= 25'sd2097145) ? 25'sd2097136
-                   : (current_y < -25'sd2097160) ? -25'sd2097152
+  assign clipped_y = (current_y >= 26'sd2097145) ? 26'sd2097136
+                   : (current_y < -26'sd2097160) ? -26'sd2097152
                    : current_y;
 
   logic [26:0] rounded_x;
   logic [26:0] rounded_y;
 
-  assign rounded_x = {clipped_x[23:0], 3'd0} + {base_x, 11'd63} + 27'(clipped_x[24]);
-  assign rounded_y = {clipped_y[23:0], 3'd0} + {base_y, 11'd63} + 27'(clipped_y[24]);
+  assign rounded_x = {clipped_x[23:0], 3'd0} + {base_x, 11'd63} + 27'(clipped_x[25]);
+  assign rounded_y = {clipped_y[23:0], 3'd0} + {base_y, 11'd63} + 27'(clipped_y[25]);
 
   logic top_clk;
 
