@@ -24,7 +24,7 @@ FLOW_COMMON := flow/load.tcl flow/settings.tcl $(BUILD)/synth.sdc
 
 STAGES      := floorplan macros pins pdn scan_swap global_place scan_stitch repair detail_place
 
-.PHONY: all synth place picture check-floorplan early clean FORCE $(subst _,-,$(STAGES))
+.PHONY: all synth place picture check-floorplan early gate-faults clean FORCE $(subst _,-,$(STAGES))
 
 all: place picture
 
@@ -104,6 +104,18 @@ check-floorplan: $(CHECK_DEF)
 # Constraints and taps of the placed design, judged early by the sign-off tool
 early: $(BUILD)/detail_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/detail_place.def -j $(THREADS)
+
+# The integration gate must stop on each kind of fault: run it on a placed
+# database with one fault of each kind planted, and expect all four.
+gate-faults: $(BUILD)/global_place.odb
+	@mkdir -p $(BUILD)/faults
+	sed 's/{job_valid /{jobs_valid /' constraints/ame_func.sdc > $(BUILD)/faults/func.sdc
+	! AME_GATE_SDCS="$(BUILD)/faults/func.sdc constraints/ame_shift.sdc" $(PNR_RUN) tests/faults/gate_faults.tcl \
+	  > $(BUILD)/faults/gate.log 2>&1
+	for kind in "unconstrained endpoint" "constraints:" "macro " "supply pin"; do \
+	  grep -q "^GATE FAIL $$kind" $(BUILD)/faults/gate.log || { echo "gate missed: $$kind"; exit 1; }; \
+	done
+	@echo "gate stopped on every planted fault"
 
 clean:
 	rm -rf $(BUILD)

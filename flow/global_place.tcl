@@ -29,5 +29,7 @@ foreach inst [$block getInsts] {
     puts "[$inst getName] to the [llength $points] clock gates of lane $lane"
 }
 
+source [file join [file dirname [info script]] gate_checks.tcl]
+
 write_db $ame(results)/global_place.odb
 write_def $ame(results)/global_place.def
