@@ -24,7 +24,7 @@ FLOW_COMMON := flow/load.tcl flow/settings.tcl $(BUILD)/synth.sdc
 
 STAGES      := floorplan macros pins pdn scan_swap global_place scan_stitch repair detail_place
 
-.PHONY: all synth place picture check-floorplan early gate-faults clean FORCE $(subst _,-,$(STAGES))
+.PHONY: all synth place picture check-floorplan early gate-faults ci clean FORCE $(subst _,-,$(STAGES))
 
 all: place picture
 
@@ -116,6 +116,10 @@ gate-faults: $(BUILD)/global_place.odb
 	  grep -q "^GATE FAIL $$kind" $(BUILD)/faults/gate.log || { echo "gate missed: $$kind"; exit 1; }; \
 	done
 	@echo "gate stopped on every planted fault"
+
+# ------------------------------------------------------------------ integration
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

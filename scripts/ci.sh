@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : integration checks, one line a step and a count
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=build/ame
+logs=$build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+    tail -n 15 "$logs/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# The sign-off verdict of a partial run is PARTIAL or OPEN; FAIL and ERROR
+# exit non-zero.
+step function     signoff run signoff/ame.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step place        make place
+step gate-faults  make gate-faults
+step floorplan    make check-floorplan
+step equivalence  make equiv
+step reset-x      make xcheck
+step scan-shift   make scan-sim
+step slvt-share   make check-slvt
+step early        signoff run signoff/ame.toml --early $build/detail_place.def --out build/signoff/ci-early
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
