@@ -2415,7 +2415,8 @@ module ame_tb;
         fail($sformatf("registers: CTRL read 0x%08h after a SEQ write of 0", done.rdata));
     end
 
-    // IDLE and BUSY with select, and transfers to another slave with waits
+    // IDLE and BUSY with select, also to unmapped offsets and sizes, and
+    // transfers to another slave with waits
     ids.delete();
     ids.push_back(ahb_issue(ahb_op(1'b1, REG_CTRL, 32'h0, 3'd2, IDLE)));
     ids.push_back(ahb_issue(ahb_op(1'b1, REG_CTRL, 32'h0, 3'd2, BUSY)));
@@ -2425,6 +2426,10 @@ module ame_tb;
     ids.push_back(ahb_issue(ahb_op(1'b1, REG_CTRL, 32'h0, 3'd2, IDLE)));
     ids.push_back(ahb_issue(ahb_op(1'b0, REG_CTRL, 32'h0, 3'd2, BUSY)));
     ids.push_back(ahb_issue(ahb_op(1'b0, REG_CTRL, 32'h0, 3'd2, NONSEQ)));
+    ids.push_back(ahb_issue(ahb_op(1'b1, 12'hFF0, 32'h0, 3'd2, IDLE)));
+    ids.push_back(ahb_issue(ahb_op(1'b1, 12'h006, 32'h0, 3'd0, BUSY)));
+    ids.push_back(ahb_issue(ahb_op(1'b0, 12'h0F2, 32'h0, 3'd1, NONSEQ)));
+    ids.push_back(ahb_issue(ahb_op(1'b1, REG_ID, 32'h0, 3'd2, NONSEQ)));
     foreach (ids[n]) begin
       ahb_wait(ids[n], done);
       if ((n == 3 || n == 7) && done.rdata !== 32'h1)
