@@ -54,8 +54,8 @@ The findings on the first plan are listed in the following table.
 3. Findings on the revised plan
 ===============================
 
-A second reading of the revised plan gave the cases in the following
-table.
+A second reading of the revised plan, and the first synthesis, gave the
+cases in the following table.
 
 ==  ===========================================================================  ========  ===============================================================================  =====================================================
 #   Failing case                                                                 Severity  Fix                                                                              Cover
@@ -70,6 +70,10 @@ table.
     the slave is still in reset, and is then answered OKAY without effect                  high, and held in its data phase until the reset ends
 17  A reset of one domain changes the crossing's data while the other domain     medium    control and snapshot travel in holding registers without reset that load only   crossing check of the sign-off run; bench ``rst_both``
     captures it, so a register can go metastable or take a mixed value                     when a new handshake begins
+18  At 54% of the first synthesis (20,529 um2 with macros) the 3:2 box is        medium    lanes stand in columns of two stacked macros beside a hub strip on the west     floorplan run R06 and ``make check-floorplan``
+    271 x 181 um, whose west arm has 176.6 um of core for two 84 um bands and             edge, lane 3 in an upright tile under the notch; macros lying east-west were
+    their 10 um channel, and lowering the utilization to fit them breaks the              tried and dropped, since no wire can leave their pins (R05)
+    requirement
 ==  ===========================================================================  ========  ===============================================================================  =====================================================
 
 Finding 17 cannot be shown in a zero-delay simulation, which always takes

@@ -356,19 +356,39 @@ are unrestricted and SLVT cells may be at most 35% of all cells.
 
 The outline is an L. Its bounding box is 3:2, and its north-east corner,
 40% of the width by 45% of the height, belongs to the reference fetch
-engine and holds no rows, grid or wires. The box is sized from the first
-synthesis at a starting utilization of 54% of the L, with room for two
-bands of upright lane tiles (runs/ has the derivation).
+engine and holds no rows, grid or wires. The box is sized from the
+synthesized cells and macros at the starting utilization of 54% of the L.
+At the first synthesis (20,529 um2 with macros) this gives a box of
+271.35 x 180.90 um with a notch of 108.92 x 81.54 um.
 
-A lane tile holds its two macros upright, pin edges facing a logic channel
-between them. Lanes 0 and 1 sit along the north edge of the west arm, lane
-1 beside the notch's west edge. Lane 3 sits under the notch's south edge
-and lane 2 below lane 1, with a channel of at least 10 um between the
-bands. The control hub (sequencer, minimum network, rate, source macro,
-result queue and register block) fills the south-west corner, near the
-job, source and register pins on the west edge and the result pins on the
-south edge. Reference-load pins sit on the notch's two inner edges.
-Macros keep a 2 um halo.
+Two bands of upright lane tiles would need 84 + 10 + 84 um of the west
+arm's 176.6 um core height, so the tiles are arranged in columns instead.
+Macros lying east-west are no way out, because their pin edge then runs
+along M4 and no wire can leave a pin. The arrangement is listed in the
+following table, with lower-left corners in um.
+
+=============  ====================================================================
+Tile           Place
+=============  ====================================================================
+control hub    strip along the west edge, x 2.16 to 33.42, with the source macro
+               at (4.32, 4.32), pins facing east into the hub
+lane 0         macros stacked in one column at x 35.42, pins east, centred in the
+               arm's height (y 4.32 to 174.72)
+lanes 0 and 1  one shared logic channel, x 52.14 to 100.22 (24 um a lane)
+lane 1         macros stacked at x 100.22, pins west
+lane 2         macros stacked at x 119.23, pins east, with its channel up to the
+               notch's west edge and into the strip under the notch
+lane 3         upright tile under the notch's south edge: macro A at x 180.58, a
+               36.4 um channel, macro B at x 233.71, pins facing the channel
+=============  ====================================================================
+
+The control hub (sequencer, minimum network, rate, source macro, result
+queue and register block) sits next to the job, source and register pins
+on the west edge and the result pins on the south edge. Reference-load
+pins sit on the notch's two inner edges, next to lanes 2 and 3. The
+farthest lane is about 200 um from the minimum network, so the loop's
+compare and broadcast edges each have a full cycle for the wire. Macros
+keep a 2 um halo, and every macro pin lies on a routing track.
 
 Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5 and M6
 straps (also over the macros, which take supply on M4) and an M8 and M9

@@ -35,10 +35,8 @@ foreach inst [$block getInsts] {
 lassign $lane_macro macro_width macro_height
 
 # ------------------------------------------------------------------ outline
-# Grow the box in whole steps until the L holds cells and macros at the
-# starting utilization and the lane tiles fit. Lanes 0 and 1 sit along the
-# north edge of the west arm, lane 1 beside the notch; lane 2 sits below
-# lane 1 and lane 3 under the notch's south edge.
+# Grow the box two rows at a time until the L holds cells and macros at the
+# starting utilization.
 proc floor_to {value grid} {
     expr {floor($value / $grid + 1e-6) * $grid}
 }
@@ -47,39 +45,78 @@ proc ceil_to {value grid} {
 }
 
 set margin $ame(core_margin)
-set halo $ame(macro_halo)
-set clearance $ame(notch_clearance)
-set grid_x $ame(macro_grid_x)
-set grid_y $ame(macro_grid_y)
-set east_offset [ceil_to [expr {$macro_width + $ame(lane_channel)}] $grid_x]
-set tile_width [expr {$east_offset + $macro_width}]
 set needed [expr {($cell_area + $macro_area) / $ame(utilization)}]
 set height $ame(outline_step)
 while 1 {
     set width [expr {$ame(aspect) * $height}]
-    set notch_x [floor_to [expr {(1 - $ame(notch_width)) * $width}] $grid_x]
-    set notch_y [floor_to [expr {(1 - $ame(notch_height)) * $height}] $grid_y]
+    set notch_x [floor_to [expr {(1 - $ame(notch_width)) * $width}] $ame(macro_grid_x)]
+    set notch_y [floor_to [expr {(1 - $ame(notch_height)) * $height}] $ame(outline_step)]
     set core_l [expr {($width - 2 * $margin) * ($notch_y - 2 * $margin) + ($notch_x - 2 * $margin) * ($height - $notch_y)}]
-
-    set north_y [floor_to [expr {$height - $margin - $halo - $macro_height}] $grid_y]
-    set south_y [floor_to [expr {min($north_y - $ame(band_channel), $notch_y - $margin - $halo - $clearance) - $macro_height}] $grid_y]
-    set lane1_x [floor_to [expr {$notch_x - $margin - $halo - $clearance - $tile_width}] $grid_x]
-    set lane0_x [floor_to [expr {($margin + $halo + $lane1_x - $tile_width) / 2}] $grid_x]
-    set lane3_x [floor_to [expr {($notch_x + $width - $margin - $tile_width) / 2}] $grid_x]
-    set source_x [ceil_to [expr {$margin + $halo}] $grid_x]
-    set source_y [ceil_to [expr {$margin + $halo}] $grid_y]
-
-    set fits [expr {$south_y >= $margin + $halo
-                    && $lane0_x >= $margin + $halo
-                    && $lane1_x - $lane0_x - $tile_width >= 2 * $halo
-                    && $lane3_x >= $lane1_x + $tile_width + 2 * $halo
-                    && $lane3_x + $tile_width <= $width - $margin - $halo}]
-    if {$core_l >= $needed && $fits} {
+    if {$core_l >= $needed} {
         break
     }
     set height [expr {$height + $ame(outline_step)}]
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_l}]
+
+# ------------------------------------------------------------------ lane tiles
+# From west to east the west arm holds the control hub strip with the
+# source macro, then the columns of lanes 0, 1 and 2. A column is two
+# macros, one above the other and centred in the arm's height, with both
+# pin edges toward the lane's channel. Lanes 0 and 1 face each other across
+# a shared channel. Lane 2 stands back to back with lane 1 and faces the
+# notch's west edge, so its channel opens into the strip under the notch.
+# Lane 3 is a tile in that strip, its macros facing each other across the
+# lane channel, and keeps the clearance from the notch for the reference
+# pins.
+set halo $ame(macro_halo)
+set grid_x $ame(macro_grid_x)
+set grid_y $ame(macro_grid_y)
+set channel $ame(column_channel)
+set west_edge $margin
+set arm_edge [expr {$notch_x - $margin}]
+set bottom_edge $margin
+set top_edge [expr {$height - $margin}]
+
+set upper_offset [ceil_to [expr {$macro_height + $halo}] $grid_y]
+set column_height [expr {$upper_offset + $macro_height}]
+set column_y [floor_to [expr {($bottom_edge + $top_edge - $column_height) / 2}] $grid_y]
+set back_offset [ceil_to [expr {$macro_width + $halo}] $grid_x]
+set facing_offset [ceil_to [expr {$macro_width + 2 * $channel}] $grid_x]
+
+set lane2_x [floor_to [expr {$arm_edge - $channel - $macro_width}] $grid_x]
+set lane1_x [expr {$lane2_x - $back_offset}]
+set lane0_x [expr {$lane1_x - $facing_offset}]
+
+set east_offset [ceil_to [expr {$macro_width + $ame(lane_channel)}] $grid_x]
+set tile_width [expr {$east_offset + $macro_width}]
+set lane3_x [floor_to [expr {($notch_x + $width - $margin - $tile_width) / 2}] $grid_x]
+set lane3_y [floor_to [expr {$notch_y - $margin - $ame(notch_clearance) - $halo - $macro_height}] $grid_y]
+
+set source_master [[ord::get_db] findMaster $ame(source_master)]
+set source_width [ord::dbu_to_microns [$source_master getWidth]]
+set source_x [ceil_to [expr {$west_edge + $halo}] $grid_x]
+set source_y [ceil_to [expr {$bottom_edge + $halo}] $grid_y]
+
+# The utilization is fixed, so a box that leaves no room for the tiles
+# stops the flow here. The arrangement must then change, not the box.
+set room [list \
+    "columns inside the arm's height"   [expr {$column_y >= $bottom_edge + $halo && $column_y + $column_height <= $top_edge - $halo}] \
+    "hub strip wider than its macro"    [expr {$lane0_x - $halo - $source_x - $source_width - $halo >= $ame(row_min_width)}] \
+    "lane 3 under the notch"            [expr {$lane3_x >= $notch_x - $margin + $halo}] \
+    "lane 3 inside the east edge"       [expr {$lane3_x + $tile_width <= $width - $margin - $halo}] \
+    "lane 3 inside the south edge"      [expr {$lane3_y >= $bottom_edge + $halo}] \
+]
+set short {}
+foreach {rule ok} $room {
+    if {!$ok} {
+        lappend short $rule
+    }
+}
+if {[llength $short]} {
+    error [format "lane tiles do not fit the %.2f x %.2f um box at %.1f%%: %s" \
+                  $width $height [expr {100 * $ame(utilization)}] [join $short ", "]]
+}
 
 set die [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
 set core [list $margin $margin \
@@ -113,10 +150,12 @@ set record [open $ame(results)/floorplan_sizes.tcl w]
 foreach {name value} [list width $width height $height notch_x $notch_x notch_y $notch_y \
                            core_margin $margin cell_area $cell_area macro_area $macro_area \
                            core_area $core_l utilization $utilization \
-                           lane_x [list $lane0_x $lane1_x $lane1_x $lane3_x] \
-                           lane_y [list $north_y $north_y $south_y $south_y] \
-                           east_offset $east_offset source_x $source_x source_y $source_y] {
-    puts $record [list set floorplan($name) [lmap number $value {format %.4f $number}]]
+                           lane_form {column column column tile} lane_pins {east west east inward} \
+                           lane_x [list $lane0_x $lane1_x $lane2_x $lane3_x] \
+                           lane_y [list $column_y $column_y $column_y $lane3_y] \
+                           upper_offset $upper_offset east_offset $east_offset \
+                           source_x $source_x source_y $source_y] {
+    puts $record [list set floorplan($name) [lmap item $value {expr {[string is double $item] ? [format %.4f $item] : $item}}]]
 }
 close $record
 puts [format "Outline %.3f x %.3f um, notch from (%.3f, %.3f), L core %.1f um2" $width $height $notch_x $notch_y $core_l]

@@ -36,8 +36,9 @@ if {[llength $sources] != 1} {
 }
 
 # ------------------------------------------------------------------ place
-# Both macros of a tile stand upright with their pin edges facing the
-# logic channel between them: the west one mirrored, the east one as drawn.
+# A macro as drawn has its pins on the west edge, mirrored on the east
+# edge. Neither orientation flips it north to south, which would move its
+# pins half an M4 pitch off the tracks.
 proc place_at {inst x y orientation} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
@@ -48,12 +49,27 @@ dict for {lane insts} $lanes {
         error "lane $lane has [llength $insts] macros"
     }
     set named [lsort -index 0 [lmap inst $insts {list [$inst getName] $inst}]]
-    set west [lindex $named 0 1]
-    set east [lindex $named 1 1]
+    set first [lindex $named 0 1]
+    set second [lindex $named 1 1]
     set x [lindex $floorplan(lane_x) $lane]
     set y [lindex $floorplan(lane_y) $lane]
-    place_at $west $x $y MY
-    place_at $east [expr {$x + $floorplan(east_offset)}] $y R0
+    switch [lindex $floorplan(lane_form) $lane]-[lindex $floorplan(lane_pins) $lane] {
+        column-east {
+            place_at $first $x $y MY
+            place_at $second $x [expr {$y + $floorplan(upper_offset)}] MY
+        }
+        column-west {
+            place_at $first $x $y R0
+            place_at $second $x [expr {$y + $floorplan(upper_offset)}] R0
+        }
+        tile-inward {
+            place_at $first $x $y MY
+            place_at $second [expr {$x + $floorplan(east_offset)}] $y R0
+        }
+        default {
+            error "lane $lane has no known form"
+        }
+    }
 }
 
 # The source macro faces the control hub, east of it
@@ -61,8 +77,9 @@ place_at [lindex $sources 0] $floorplan(source_x) $floorplan(source_y) MY
 
 # ------------------------------------------------------------------ halos
 # Rows are cut around each macro, and a hard blockage keeps global
-# placement out of the same ring. Slivers left between a halo and the core
-# edge go too, since no strap reaches them.
+# placement out of the same ring. Row pieces narrower than the minimum,
+# left between a halo and the core edge or another halo, go too, since
+# they take no tap and hardly any strap.
 set halo $ame(macro_halo)
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $ame(row_min_width)
 foreach inst [concat {*}[dict values $lanes] $sources] {

@@ -14,6 +14,10 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# Setup repair would otherwise rebuild the scan enable's port net into a
+# fan-out of its own; the tree below the port buffers stays free.
+set_dont_touch [get_nets -of_objects [get_ports $ame(scan_enable)]]
+
 # ------------------------------------------------------------------ setup
 # Both corners are loaded, so setup is repaired where it is worst, at SS
 repair_timing -setup -setup_margin $ame(setup_margin)

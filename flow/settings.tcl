@@ -24,31 +24,34 @@ set ame(m9_resistance)     8.9e-3
 
 # ------------------------------------------------------------------ floorplan
 # The box is 3:2 with a notch in its north-east corner. Its height is the
-# least step at which the L holds the synthesized cells and macros at the
-# starting utilization and two bands of upright lane tiles fit.
+# least step of two rows at which the L holds the synthesized cells and
+# macros at the starting utilization; the lane tiles are then fitted to it.
 set ame(utilization)       0.54
 set ame(aspect)            1.5
 set ame(notch_width)       0.40
 set ame(notch_height)      0.45
 set ame(core_margin)       2.16
-set ame(outline_step)      2.16
+set ame(outline_step)      0.54
 set ame(site)              asap7sc7p5t
 set ame(notch_pin_gap)     0.5
 
 # ------------------------------------------------------------------ macros
-# Macro corners sit on a grid of whole sites, rows and M4 tracks. The lane
-# pattern takes the lane number from a macro's instance name.
+# Macros sit on a grid of whole sites, rows and M4 tracks. The lane
+# pattern takes the lane number from a macro's instance name. Lanes 0 to 2
+# stand as columns of two macros in the west arm, each with a column
+# channel in front of its pins. Lane 3 is a tile of two macros facing each
+# other across the lane channel.
 set ame(lane_master)       fakeram_256x128
 set ame(source_master)     fakeram_256x64
 set ame(lane_pattern)      {lane\D{0,3}(\d+)}
 set ame(lane_count)        4
 set ame(macro_halo)        2.0
+set ame(column_channel)    24.0
 set ame(lane_channel)      36.0
-set ame(band_channel)      10.0
-set ame(notch_clearance)   8.0
+set ame(notch_clearance)   6.0
 set ame(macro_grid_x)      0.432
 set ame(macro_grid_y)      2.16
-set ame(row_min_width)     2.0
+set ame(row_min_width)     5.0
 set ame(tap_master)        TAPCELL_ASAP7_75t_L
 set ame(tap_distance)      25
 

@@ -55,15 +55,16 @@ proc um {dbu} {
 }
 
 # ------------------------------------------------------------------ settings
-# Starting utilization 54%, box 3:2, notch 40% by 45%, 2 um halos, at
-# least 10 um between the bands, a lane channel of about 36 um.
+# Starting utilization 54%, box 3:2, notch 40% by 45%, 2 um halos, a
+# lane channel of about 36 um and a column channel of 20 to 24 um.
 verdict [near $ame(utilization) 0.54 1e-6] "setting utilization" "$ame(utilization) (0.54)"
 verdict [near $ame(aspect) 1.5 1e-6] "setting aspect" "$ame(aspect) (1.5)"
 verdict [expr {[near $ame(notch_width) 0.40 1e-6] && [near $ame(notch_height) 0.45 1e-6]}] \
         "setting notch" "$ame(notch_width) x $ame(notch_height) (0.40 x 0.45)"
 verdict [near $ame(macro_halo) 2.0 1e-6] "setting macro halo" "$ame(macro_halo) um (2)"
-verdict [expr {$ame(band_channel) >= 10.0}] "setting band channel" "$ame(band_channel) um (10 or more)"
 verdict [near $ame(lane_channel) 36.0 4.0] "setting lane channel" "$ame(lane_channel) um (36 +- 4)"
+verdict [expr {$ame(column_channel) >= 20.0 && $ame(column_channel) <= 24.0}] "setting column channel" \
+        "$ame(column_channel) um (20 to 24)"
 verdict [expr {$ame(scan_chains) eq {clk 15 hclk 1}}] "setting scan chains" "$ame(scan_chains) (clk 15 hclk 1)"
 
 # Signals on M1 to M7, supply on M1, M2, M5, M6, M8 and M9, pins on M9
@@ -265,7 +266,65 @@ proc pin_side {macro} {
     return mixed
 }
 
-# Lane tiles: two macros whose pin edges face each other across the channel
+# The router reaches a macro pin only along its layer's own direction and
+# only on one of that layer's tracks. A pin on a horizontal layer must sit
+# on a west or east edge, one on a vertical layer on a south or north edge,
+# and the middle of each pin on a track.
+proc track_set {layer} {
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        return {}
+    }
+    set tracks [dict create]
+    foreach coordinate [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}] {
+        dict set tracks $coordinate 1
+    }
+    return $tracks
+}
+
+set unreachable {}
+set tracks [dict create]
+set pin_count 0
+foreach macro $macros {
+    set side [pin_side $macro]
+    set off_track 0
+    set wrong_edge {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        incr pin_count
+        set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+        if {![dict exists $tracks [$layer getName]]} {
+            dict set tracks [$layer getName] [track_set $layer]
+        }
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        if {$side ni [expr {$horizontal ? {west east} : {south north}}]} {
+            set wrong_edge "[$layer getName] pins on its $side edge"
+        }
+        set box [$iterm getBBox]
+        set middle [expr {$horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+        if {![dict exists $tracks [$layer getName] $middle]} {
+            incr off_track
+        }
+    }
+    if {$wrong_edge ne ""} {
+        lappend unreachable "[$macro getName] ($wrong_edge)"
+    }
+    if {$off_track} {
+        lappend unreachable "[$macro getName] ($off_track pins off the tracks)"
+    }
+}
+verdict [expr {$pin_count > 0 && [llength $unreachable] == 0}] "macro pins reachable" \
+        [expr {[llength $unreachable] ? $unreachable : "$pin_count pins of [llength $macros] macros on tracks, on edges across their layer"}]
+
+# ------------------------------------------------------------------ arrangement
+# Lanes 0 to 2 are columns in the west arm, each of two macros one above
+# the other with both pin edges toward one side. Lanes 0 and 1 face each
+# other across a shared channel, and lane 2 faces the notch's west edge.
+# Lane 3 is a tile under the notch, its two macros facing each other across
+# the channel. The hub strip, with the source macro, lies west of the
+# columns.
 set lanes [dict create]
 set source {}
 foreach macro $macros {
@@ -275,61 +334,126 @@ foreach macro $macros {
         dict lappend lanes $lane $macro
     }
 }
-set tiles [dict create]
+
+set arm_east [expr {$notch_x - $margin}]
+set strip_top [expr {$notch_y - $margin}]
+set bottom_edge $margin
+set top_edge [expr {$height - $margin}]
+
+# Open width in front of a pin edge at x, east or west, over y0 to y1, and
+# the macro that ends it, if any
+proc room {x y0 y1 side} {
+    global macros margin width arm_east strip_top
+    set limit [expr {$side eq "west" ? $margin : ($y1 > $strip_top ? $arm_east : $width - $margin)}]
+    set stop ""
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {[um [$box yMax]] <= $y0 || [um [$box yMin]] >= $y1} {
+            continue
+        }
+        if {$side eq "east" && [um [$box xMin]] >= $x - 1e-6 && [um [$box xMin]] < $limit} {
+            set limit [um [$box xMin]]
+            set stop $macro
+        } elseif {$side eq "west" && [um [$box xMax]] <= $x + 1e-6 && [um [$box xMax]] > $limit} {
+            set limit [um [$box xMax]]
+            set stop $macro
+        }
+    }
+    list [expr {abs($limit - $x)}] $stop
+}
+
+# Each lane's channel as x0 y0 x1 y1, from the macros alone. A column
+# facing another column across open space gets half of it.
+set channels [dict create]
+set forms [dict create]
 set facing {}
-set forms {}
 dict for {lane pair} $lanes {
     if {[llength $pair] != 2} {
         lappend facing "lane $lane has [llength $pair] macros"
         continue
     }
-    lassign $pair one two
+    set corners [lmap macro $pair {list [[$macro getBBox] yMin] [[$macro getBBox] xMin] $macro}]
+    lassign [lmap corner [lsort -integer -index 0 [lsort -integer -index 1 $corners]] {lindex $corner 2}] one two
     set box_one [$one getBBox]
     set box_two [$two getBBox]
-    if {[$box_one xMax] <= [$box_two xMin] || [$box_two xMax] <= [$box_one xMin]} {
-        lassign [expr {[$box_one xMin] < [$box_two xMin] ? [list $one $two] : [list $two $one]}] near far
-        set wanted {east west}
-        set channel [expr {[um [[$far getBBox] xMin]] - [um [[$near getBBox] xMax]]}]
-        set aligned [expr {[[$near getBBox] yMin] == [[$far getBBox] yMin] && [[$near getBBox] yMax] == [[$far getBBox] yMax]}]
-        lappend forms "$lane side by side"
+    set sides [list [pin_side $one] [pin_side $two]]
+    if {[$box_one xMin] < [$box_two xMax] && [$box_two xMin] < [$box_one xMax]} {
+        dict set forms $lane column
+        set side [lindex $sides 0]
+        set aligned [expr {[$box_one xMin] == [$box_two xMin] && [$box_one xMax] == [$box_two xMax]}]
+        set y0 [um [$box_one yMin]]
+        set y1 [um [$box_two yMax]]
+        if {!$aligned || [lindex $sides 1] ne $side || $side ni {east west}} {
+            lappend facing "lane $lane: column pins [join $sides /][expr {$aligned ? "" : ", not aligned"}]"
+            continue
+        }
+        set edge [um [expr {$side eq "east" ? [$box_one xMax] : [$box_one xMin]}]]
+        lassign [room $edge $y0 $y1 $side] open stop
+        set shared [expr {$stop ne "" && [pin_side $stop] eq [dict get {east west west east} $side]}]
+        set share [expr {$shared ? $open / 2 : $open}]
+        set far [expr {$side eq "east" ? $edge + $share : $edge - $share}]
+        dict set channels $lane [list [expr {min($edge, $far)}] $y0 [expr {max($edge, $far)}] $y1 $side $stop]
+        if {$share < 20.0 - 1e-6 || $share > $ame(column_channel) + $ame(macro_grid_x) + 1e-6} {
+            lappend facing [format "lane %s: %.2f um of channel in front of its %s pins" $lane $share $side]
+        }
     } else {
-        lassign [expr {[$box_one yMin] < [$box_two yMin] ? [list $one $two] : [list $two $one]}] near far
-        set wanted {north south}
-        set channel [expr {[um [[$far getBBox] yMin]] - [um [[$near getBBox] yMax]]}]
-        set aligned [expr {[[$near getBBox] xMin] == [[$far getBBox] xMin] && [[$near getBBox] xMax] == [[$far getBBox] xMax]}]
-        lappend forms "$lane stacked"
+        dict set forms $lane tile
+        set aligned [expr {[$box_one yMin] == [$box_two yMin] && [$box_one yMax] == [$box_two yMax]}]
+        set channel [expr {[um [$box_two xMin]] - [um [$box_one xMax]]}]
+        dict set channels $lane [list [um [$box_one xMax]] [um [$box_one yMin]] [um [$box_two xMin]] [um [$box_one yMax]] inward ""]
+        if {$sides ne {east west} || !$aligned || $channel < 36.0 - 1e-6 || $channel > 37.0} {
+            lappend facing [format "lane %s: tile pins %s, channel %.2f um%s" $lane [join $sides /] $channel \
+                                   [expr {$aligned ? "" : ", not aligned"}]]
+        }
     }
-    set sides [list [pin_side $near] [pin_side $far]]
-    if {$sides ne $wanted || !$aligned || $channel < 36.0 - 1e-6 || $channel > 37.0} {
-        lappend facing [format "lane %s: pins %s, want %s, channel %.2f um%s" $lane [join $sides /] [join $wanted /] \
-                               $channel [expr {$aligned ? "" : ", not aligned"}]]
-    }
-    set x0 [expr {min([um [$box_one xMin]], [um [$box_two xMin]])}]
-    set y0 [expr {min([um [$box_one yMin]], [um [$box_two yMin]])}]
-    set x1 [expr {max([um [$box_one xMax]], [um [$box_two xMax]])}]
-    set y1 [expr {max([um [$box_one yMax]], [um [$box_two yMax]])}]
-    dict set tiles $lane [list $x0 $y0 $x1 $y1]
 }
+dict for {lane box} $channels {
+    dict for {other other_box} $channels {
+        if {$other > $lane && [lindex $box 0] < [lindex $other_box 2] - 1e-6 && [lindex $other_box 0] < [lindex $box 2] - 1e-6
+            && [lindex $box 1] < [lindex $other_box 3] - 1e-6 && [lindex $other_box 1] < [lindex $box 3] - 1e-6} {
+            lappend facing "lanes $lane and $other face the same channel"
+        }
+    }
+}
+set widths [lmap lane [lsort -integer [dict keys $channels]] {
+    set box [dict get $channels $lane]
+    format "%s %s %.1f um" $lane [dict get $forms $lane] [expr {[lindex $box 2] - [lindex $box 0]}]
+}]
 verdict [expr {[dict size $lanes] == 4 && [llength $facing] == 0}] "lane macros face their channel" \
-        [expr {[llength $facing] ? $facing : "[join $forms {, }], channel 36 to 37 um"}]
+        [expr {[llength $facing] ? $facing : [join $widths ", "]}]
 
-# Bands: lanes 0 and 1 on the west arm's north edge, lane 1 next to the
-# notch, lane 2 below lane 1 with 10 um between, lane 3 within 20 um under
-# the notch and east of lane 2
-set top_edge [expr {$height - $margin}]
+# Columns 0, 1 and 2 from west to east in the west arm and centred in its
+# height, lane 3 within 20 um under the notch
 set arrangement {}
-if {[dict size $tiles] == 4} {
-    lassign [dict get $tiles 0] l0x0 l0y0 l0x1 l0y1
-    lassign [dict get $tiles 1] l1x0 l1y0 l1x1 l1y1
-    lassign [dict get $tiles 2] l2x0 l2y0 l2x1 l2y1
-    lassign [dict get $tiles 3] l3x0 l3y0 l3x1 l3y1
+set column_boxes {}
+set form_list [lmap lane {0 1 2 3} {expr {[dict exists $forms $lane] ? [dict get $forms $lane] : "none"}}]
+if {[dict size $channels] == 4 && $form_list eq {column column column tile}} {
+    foreach lane {0 1 2} {
+        lassign [dict get $lanes $lane] one two
+        set x0 [um [[$one getBBox] xMin]]
+        set x1 [um [[$one getBBox] xMax]]
+        set y0 [expr {min([um [[$one getBBox] yMin]], [um [[$two getBBox] yMin]])}]
+        set y1 [expr {max([um [[$one getBBox] yMax]], [um [[$two getBBox] yMax]])}]
+        lappend column_boxes [list $x0 $y0 $x1 $y1]
+    }
+    lassign $column_boxes column0 column1 column2
+    lassign [dict get $channels 0] - - - - side0 stop0
+    lassign [dict get $channels 1] - - - - side1 stop1
+    lassign [dict get $channels 2] c2x0 - c2x1 - side2 stop2
+    lassign [dict get $channels 3] c3x0 c3y0 c3x1 c3y1
+    set centred 1
+    foreach column $column_boxes {
+        if {abs(([lindex $column 1] + [lindex $column 3]) / 2 - ($bottom_edge + $top_edge) / 2) > $ame(macro_grid_y)} {
+            set centred 0
+        }
+    }
     set rules [list \
-        "lane 0 on north edge"   [expr {$top_edge - $l0y1 <= $halo + $ame(macro_grid_y) + 1e-6 && $l0x1 <= $notch_x}] \
-        "lane 1 on north edge"   [expr {$top_edge - $l1y1 <= $halo + $ame(macro_grid_y) + 1e-6 && $l1x1 <= $notch_x}] \
-        "lane 1 beside notch"    [expr {$l1x0 > $l0x1 && $notch_x - $l1x1 <= $ame(notch_clearance) + $halo + $margin + $ame(macro_grid_x)}] \
-        "lane 2 below lane 1"    [expr {$l2x0 < $l1x1 && $l2x1 > $l1x0 && $l1y0 - $l2y1 >= $ame(band_channel) - 1e-6}] \
-        "lane 3 under notch"     [expr {$l3x0 >= $notch_x - $margin && $l3y1 <= $notch_y && $notch_y - $l3y1 <= 20.0}] \
-        "lane 2 west of lane 3"  [expr {$l2x1 + 2 * $halo <= $l3x0 && $l2y0 < $l3y1 && $l3y0 < $l2y1}] \
+        "columns in the west arm"    [expr {[lindex $column2 2] <= $arm_east && [lindex $column0 0] >= $margin}] \
+        "columns west to east"       [expr {[lindex $column0 2] < [lindex $column1 0] && [lindex $column1 2] < [lindex $column2 0]}] \
+        "columns centred"            $centred \
+        "lanes 0 and 1 face"         [expr {$side0 eq "east" && $side1 eq "west" && $stop0 in [dict get $lanes 1]}] \
+        "lane 2 faces the notch"     [expr {$side2 eq "east" && $stop2 eq "" && abs($c2x1 - $arm_east) < 1e-6}] \
+        "lane 3 under notch"         [expr {$c3x0 >= $notch_x && $c3y1 <= $notch_y && $notch_y - $c3y1 <= 20.0}] \
     ]
     foreach {rule ok} $rules {
         if {!$ok} {
@@ -337,36 +461,42 @@ if {[dict size $tiles] == 4} {
         }
     }
 } else {
-    lappend arrangement "lanes missing"
+    lappend arrangement "lanes missing or of the wrong form"
 }
 verdict [expr {[llength $arrangement] == 0}] "lane arrangement" \
-        [expr {[llength $arrangement] ? "broken: $arrangement" : "0 and 1 north, 2 below 1, 3 under the notch east of 2"}]
+        [expr {[llength $arrangement] ? "broken: $arrangement" : "columns 0, 1, 2 west to east, 0 and 1 face, 2 faces the notch, 3 under it"}]
 
+# The source macro stands at the west edge facing the hub strip, which
+# ends at the halo of the first column. At least two thirds of the hub's
+# cells, and their middle, lie in the strip.
+set hub_east [expr {[llength $column_boxes] ? [lindex $column_boxes 0 0] - $halo : $margin}]
 set source_ok [expr {[llength $source] == 1}]
 if {$source_ok} {
     set box [[lindex $source 0] getBBox]
-    set source_ok [expr {[um [$box xMin]] - $margin <= 10.0 && [um [$box yMin]] - $margin <= 10.0}]
+    set source_ok [expr {[um [$box xMin]] - $margin <= 10.0 && [um [$box xMax]] + $halo <= $hub_east
+                         && [pin_side [lindex $source 0]] eq "east"}]
 }
-verdict $source_ok "source macro in south-west corner" "within 10 um of the core corner"
+verdict $source_ok "source macro in the hub strip" [format "west edge to %.1f um, facing east" $hub_east]
 
-# The control hub's cells lie, on average, in the south-west of the west arm
 set hub_x 0.0
-set hub_y 0.0
 set hub_count 0
+set hub_inside 0
 foreach inst [$block getInsts] {
     if {[regexp {^(u_seq|u_rate|u_compare|u_res_queue|u_regs)\.} [$inst getName]]} {
-        lassign [$inst getLocation] x y
-        set hub_x [expr {$hub_x + [um $x]}]
-        set hub_y [expr {$hub_y + [um $y]}]
+        set x [um [lindex [$inst getLocation] 0]]
+        set hub_x [expr {$hub_x + $x}]
         incr hub_count
+        if {$x < $hub_east} {
+            incr hub_inside
+        }
     }
 }
 if {$hub_count} {
     set hub_x [expr {$hub_x / $hub_count}]
-    set hub_y [expr {$hub_y / $hub_count}]
 }
-verdict [expr {$hub_count > 0 && $hub_x < $notch_x && $hub_y < $notch_y}] "control hub south-west" \
-        [format "%d cells centred at (%.1f, %.1f)" $hub_count $hub_x $hub_y]
+verdict [expr {$hub_count > 0 && $hub_x < $hub_east && 3 * $hub_inside >= 2 * $hub_count}] "control hub strip" \
+        [format "%d cells, %.1f%% in the strip, middle at x %.1f" $hub_count \
+                [expr {$hub_count ? 100.0 * $hub_inside / $hub_count : 0}] $hub_x]
 
 # ------------------------------------------------------------------ pins
 # ref_* on the notch's inner edges; job_*, src_*, h*, clk, rst_n and scan_*
