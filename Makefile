@@ -20,11 +20,15 @@ export AME_RESULTS  := $(abspath $(BUILD))
 
 RTL         := rtl/ame_pkg.sv $(filter-out rtl/ame_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC    := constraints/ame_func.sdc
-FLOW_COMMON := flow/load.tcl flow/settings.tcl $(BUILD)/synth.sdc
+SHIFT_SDC   := constraints/ame_shift.sdc
+FLOW_COMMON := flow/load.tcl flow/settings.tcl $(PNR_OPTIONS) $(BUILD)/synth.sdc
+ROUTED      := flow/stage_report.tcl $(FLOW_COMMON)
 
-STAGES      := floorplan macros pins pdn scan_swap global_place scan_stitch repair detail_place
+STAGES      := floorplan macros pins pdn scan_swap global_place scan_stitch repair detail_place \
+               cts global_route detail_route eco final
 
-.PHONY: all synth place picture check-floorplan early gate-faults ci clean FORCE $(subst _,-,$(STAGES))
+.PHONY: all synth place route gds handoff signoff signoff-tree picture check-floorplan early gate-faults power-sources ci \
+        clean FORCE $(subst _,-,$(STAGES))
 
 all: place picture
 
@@ -61,6 +65,11 @@ INPUTS_global_place := flow/global_place.tcl $(FLOW_COMMON) $(BUILD)/scan_swap.o
 INPUTS_scan_stitch  := flow/scan_stitch.tcl $(FLOW_COMMON) $(BUILD)/global_place.odb
 INPUTS_repair       := flow/repair.tcl $(FLOW_COMMON) $(BUILD)/scan_stitch.odb
 INPUTS_detail_place := flow/detail_place.tcl $(FLOW_COMMON) $(BUILD)/repair.odb
+INPUTS_cts          := flow/cts.tcl $(ROUTED) $(BUILD)/detail_place.odb
+INPUTS_global_route := flow/global_route.tcl $(ROUTED) $(BUILD)/cts.odb
+INPUTS_detail_route := flow/detail_route.tcl $(ROUTED) $(BUILD)/global_route.odb $(BUILD)/floorplan_sizes.tcl
+INPUTS_eco          := flow/eco.tcl $(ROUTED) $(BUILD)/detail_route.odb
+INPUTS_final        := flow/final.tcl $(FLOW_COMMON) $(BUILD)/eco.odb
 
 $(foreach stage,$(STAGES),$(eval VERSION_$(stage) := $(PNR_VERSION)))
 
@@ -73,10 +82,68 @@ $(BUILD)/%.odb: $(DIGESTS)/%.sha
 
 $(BUILD)/floorplan_sizes.tcl: $(BUILD)/floorplan.odb
 $(BUILD)/detail_place.def: $(BUILD)/detail_place.odb
+$(BUILD)/eco.spef: $(BUILD)/eco.odb
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 $(foreach stage,$(STAGES),$(eval $(subst _,-,$(stage)): $(BUILD)/$(stage).odb))
 
 place: $(BUILD)/detail_place.odb
+route: $(BUILD)/detail_route.odb
+
+# ------------------------------------------------------------------ GDS
+# The cells' layouts are merged into the final DEF with the platform's
+# layer map; the macros have none and stay outlines from their LEF.
+LEF_FILES       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS        := $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+LAYER_MAP       := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+INPUTS_gds      := flow/stream_gds.py $(BUILD)/final.def
+VERSION_gds     := $(STREAM_VERSION)
+
+gds: $(BUILD)/final.gds
+
+$(DIGESTS)/gds.sha: $(BUILD)/final.def
+
+$(BUILD)/final.gds: $(DIGESTS)/gds.sha
+	$(STREAM_RUN) flow/stream_gds.py --def $(BUILD)/final.def --tech $(LAYER_MAP) --top $(DESIGN) \
+	  $(addprefix --lef ,$(LEF_FILES)) $(addprefix --gds ,$(CELL_GDS)) --out $@ 2>&1 | tee $(LOGS)/gds.log
+
+# ------------------------------------------------------------------ hand-off
+# Views for the level above: layout, abstract, netlist, timing and
+# parasitics of each corner, and the constraints of each mode.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_VIEWS   := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+                   $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(BUILD)/final.odb flow/handoff_views.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	$(PNR_RUN) flow/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_views.log
+
+# The timing views are written from constraints without the port drivers,
+# which the views would otherwise count into every arc from an input.
+$(HANDOFF)/$(DESIGN)_model.sdc: $(BUILD)/synth.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final.odb $(HANDOFF)/$(DESIGN)_model.sdc \
+                                                        flow/handoff_corner.tcl flow/settings.tcl
+	AME_CORNER=$* $(PNR_RUN) flow/handoff_corner.tcl 2>&1 | tee $(LOGS)/handoff_$*.log
+
+$(HANDOFF)/$(DESIGN)_func.sdc: $(FUNC_SDC) $(HANDOFF)/$(DESIGN)_slow.spef flow/handoff_mode.tcl
+	AME_MODE=func AME_MODE_SDC=$(FUNC_SDC) $(PNR_RUN) flow/handoff_mode.tcl 2>&1 | tee $(LOGS)/handoff_func.log
+
+$(HANDOFF)/$(DESIGN)_shift.sdc: $(SHIFT_SDC) $(HANDOFF)/$(DESIGN)_slow.spef flow/handoff_mode.tcl
+	AME_MODE=shift AME_MODE_SDC=$(SHIFT_SDC) $(PNR_RUN) flow/handoff_mode.tcl 2>&1 | tee $(LOGS)/handoff_shift.log
 
 # ------------------------------------------------------------------ picture
 INPUTS_picture  := flow/picture.tcl $(BUILD)/detail_place.def
@@ -117,9 +184,39 @@ gate-faults: $(BUILD)/global_place.odb
 	done
 	@echo "gate stopped on every planted fault"
 
+# ------------------------------------------------------------------ power sources
+# Bump feed points for the sign-off IR check, from the routed layout; the
+# written file is committed with this rule as its generator.
+power-sources: $(BUILD)/final.def
+	AME_DEF=$(BUILD)/final.def AME_SOURCES=signoff/power_sources.toml $(VIEWER_RUN) scripts/power_sources.tcl
+
 # ------------------------------------------------------------------ integration
 ci:
 	scripts/ci.sh
+
+# ------------------------------------------------------------------ sign-off
+# Sign-off judges what the committed files build: the stages rebuild from
+# them, then the sign-off run and the project's own checks read the final
+# layout and netlist. SIGNOFF_DIRTY=1 lets a work tree with changes run.
+SIGNOFF_SOURCES := rtl constraints flow tools scripts signoff models tb tests design.json Makefile
+SIGNOFF_CHECKS  := xcheck scan-sim equiv $(if $(wildcard scripts/clock_skew.tcl),clock-skew)
+SIGNOFF_VIEWS   := CHECK_DEF=$(BUILD)/final.def XCHECK_NETLIST=$(BUILD)/final.v \
+                   CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/eco.spef
+
+signoff-tree:
+	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES)); \
+	if [ -n "$$changed" ] && [ -z "$(SIGNOFF_DIRTY)" ]; then \
+	  echo "signoff: these files differ from the last commit:"; echo "$$changed"; exit 1; \
+	fi
+
+signoff: signoff-tree
+	$(MAKE) --no-print-directory $(BUILD)/final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_VIEWS) || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

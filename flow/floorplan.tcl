@@ -62,8 +62,8 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_l}]
 # ------------------------------------------------------------------ lane tiles
 # From west to east the west arm holds the control hub strip with the
 # source macro, then the columns of lanes 0, 1 and 2. A column is two
-# macros, one above the other and centred in the arm's height, with both
-# pin edges toward the lane's channel. Lanes 0 and 1 face each other across
+# macros, one above the other, with both pin edges toward the lane's
+# channel. Lanes 0 and 1 face each other across
 # a shared channel. Lane 2 stands back to back with lane 1 and faces the
 # notch's west edge, so its channel opens into the strip under the notch.
 # Lane 3 is a tile in that strip, its macros facing each other across the
@@ -78,9 +78,12 @@ set arm_edge [expr {$notch_x - $margin}]
 set bottom_edge $margin
 set top_edge [expr {$height - $margin}]
 
-set upper_offset [ceil_to [expr {$macro_height + $halo}] $grid_y]
+# The columns stand flush with the core's south and north edges, so that
+# the gap between a column's two macros, the only way across a column
+# below M5, is as wide as the grid allows.
+set column_y $bottom_edge
+set upper_offset [floor_to [expr {$top_edge - $macro_height - $column_y}] $grid_y]
 set column_height [expr {$upper_offset + $macro_height}]
-set column_y [floor_to [expr {($bottom_edge + $top_edge - $column_height) / 2}] $grid_y]
 set back_offset [ceil_to [expr {$macro_width + $halo}] $grid_x]
 set facing_offset [ceil_to [expr {$macro_width + 2 * $channel}] $grid_x]
 
@@ -101,7 +104,7 @@ set source_y [ceil_to [expr {$bottom_edge + $halo}] $grid_y]
 # The utilization is fixed, so a box that leaves no room for the tiles
 # stops the flow here. The arrangement must then change, not the box.
 set room [list \
-    "columns inside the arm's height"   [expr {$column_y >= $bottom_edge + $halo && $column_y + $column_height <= $top_edge - $halo}] \
+    "columns inside the arm's height"   [expr {$column_y >= $bottom_edge && $column_y + $column_height <= $top_edge}] \
     "hub strip wider than its macro"    [expr {$lane0_x - $halo - $source_x - $source_width - $halo >= $ame(row_min_width)}] \
     "lane 3 under the notch"            [expr {$lane3_x >= $notch_x - $margin + $halo}] \
     "lane 3 inside the east edge"       [expr {$lane3_x + $tile_width <= $width - $margin - $halo}] \

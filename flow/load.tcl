@@ -5,6 +5,20 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $ame(threads)
 
+# ------------------------------------------------------------------ tool options
+# Options that only the layout tool takes come from a file of the tool
+# layer, named by the environment; without it each step runs plain.
+proc tool_options {step} {
+    global tool_options
+    if {[info exists tool_options($step)]} {
+        return $tool_options($step)
+    }
+    return {}
+}
+if {[info exists ::env(AME_TOOL_OPTIONS)]} {
+    source $::env(AME_TOOL_OPTIONS)
+}
+
 # ------------------------------------------------------------------ corners
 set lib_dir [file join $ame(platform) lib NLDM]
 define_corners {*}[dict keys $ame(corners)]
@@ -26,16 +40,29 @@ dict for {corner tag} $ame(corners) {
     }
 }
 
+# ------------------------------------------------------------------ constraints
+# The flow leaves the scan enable free, so that it gets a port buffer and a
+# buffer tree; sign-off's functional mode holds it low. Behind the clock
+# tree the scan ports and the enable are timed too, from the mean arrival
+# as in shift mode, so that their hold, which only shift mode checks, is
+# repaired.
+proc read_constraints {} {
+    global ame
+    read_sdc $ame(results)/synth.sdc
+    unset_case_analysis [get_ports $ame(scan_enable)]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        unset_path_exceptions -from [get_ports $ame(scan_in)*]
+        unset_path_exceptions -to [get_ports $ame(scan_out)*]
+        set_input_delay {*}[at_mean_arrival clk] 0 [get_ports $ame(scan_enable)]
+    }
+}
+
 # ------------------------------------------------------------------ design
 # The floorplan starts from the netlist, every later stage from the
 # database of the stage before it.
 if {[info exists stage_input]} {
     read_db $stage_input
-    read_sdc $ame(results)/synth.sdc
-
-    # The flow leaves the scan enable free, so that it gets a port buffer and
-    # a buffer tree; sign-off's functional mode holds it low.
-    unset_case_analysis [get_ports $ame(scan_enable)]
+    read_constraints
 
     source [file join $ame(platform) setRC.tcl]
     set_layer_rc -layer M8 -resistance $ame(m8_resistance)

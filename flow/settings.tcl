@@ -99,3 +99,38 @@ set ame(setup_margin)      0
 set ame(hold_margin)       4
 set ame(macro_hold_margin) 20
 set ame(max_utilization)   75
+
+# ------------------------------------------------------------------ clock tree
+# The skew is the specification's limit. The clock pin slew is sign-off's
+# limit at the typical corner, held here at the slow one. Clock wires are
+# estimated on M5, where the trees are routed.
+set ame(clock_skew)        80
+set ame(clock_slew)        60
+set ame(clock_wire_layer)  M5
+set ame(macro_clock_pin)   clk
+set ame(cts_hold_margin)   10
+
+# ------------------------------------------------------------------ routing
+# Signals keep to M2 to M7 and leave M8 and M9 to the grid; M1 carries only
+# the cells' own pins. The global router holds back a share of each layer's
+# tracks for the detailed router, except on M6, the only horizontal layer
+# over the macros, where the lane tiles' crossings need all of it.
+set ame(layer_adjustment)  {M2-M5 0.15 M6 0.0 M7 0.15}
+set ame(route_hold_margin) 10
+
+# ------------------------------------------------------------------ fill
+# Gaps in the rows take decap cells, the widest first, and plain fillers
+# the last sites; fillers alone would add half a million instances. Every
+# threshold flavour is named, since a gap takes the implant of its cells.
+set ame(filler_masters)    {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                            DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set ame(rc_rules)          rcx_patterns.rules
+
+# ------------------------------------------------------------------ ECO
+# The last round mends setup below the setup margin and hold below this
+# one, on the routed extraction.
+set ame(eco_hold_margin)   5
+
+# ------------------------------------------------------------------ hand-off
+# Timing views and parasitics are written for each corner, one a session.
+set ame(handoff_corners)   {slow SS typical TT fast FF}
