@@ -157,6 +157,10 @@ $(BUILD)/layout.png: $(DIGESTS)/picture.sha
 	@mkdir -p $(LOGS)
 	AME_DEF=$(BUILD)/detail_place.def AME_PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
+# The README's small picture of the routed layout; committed with this rule
+doc/layout.png: $(BUILD)/final.def flow/picture.tcl
+	AME_DEF=$(BUILD)/final.def AME_PICTURE=$@ AME_PICTURE_WIDTH=900 $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/doc_picture.log
+
 # ------------------------------------------------------------------ checks
 # The floorplan and scan check reads a placed DEF; give another one, or
 # another settings file, on the command line to check that instead.

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : placed layout as a picture
+# picture.tcl : placed or routed layout as a picture
 # ============================================================================
 
 set platform [file join $::env(FLOW_HOME) platforms asap7]
@@ -18,4 +18,8 @@ set options {}
 foreach layer {M1 M2 M3 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 2400 {*}$options $::env(AME_PICTURE)
+set width 2400
+if {[info exists ::env(AME_PICTURE_WIDTH)]} {
+    set width $::env(AME_PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(AME_PICTURE)

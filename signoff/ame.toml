@@ -54,3 +54,69 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # scripts/power_sources.tcl (make power-sources).
 [power]
 workload = "test=workload,seed=12"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync.stage1"]
+reason = "the compute reset pin, asynchronous, into its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_hrst_sync.stage1", "u_fabric_rst_sync.stage1"]
+reason = "the fabric reset pin, asynchronous, into its own synchronizer and into the compute-side one that clears the event flags"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req_q", "u_regs.ack_q", "u_rst_sync.stage2"]
+reason = "request and acknowledge of the four-phase handshake, and the compute domain's reset state for STATUS.CLK_RESET"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ctrl_hold_q", "u_regs.snap_hold_q"]
+reason = "holding registers without reset that load only when a new handshake begins; the synchronized request and acknowledge take them"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "htrans[0]",
+    "hwdata[1]",
+    "hwdata[2]",
+    "hwdata[3]",
+    "hwdata[4]",
+    "hwdata[5]",
+    "hwdata[6]",
+    "hwdata[7]",
+    "hwdata[10]",
+    "hwdata[11]",
+    "hwdata[12]",
+    "hwdata[13]",
+    "hwdata[14]",
+    "hwdata[15]",
+    "hwdata[16]",
+    "hwdata[17]",
+    "hwdata[18]",
+    "hwdata[19]",
+    "hwdata[20]",
+    "hwdata[21]",
+    "hwdata[22]",
+    "hwdata[23]",
+    "hwdata[24]",
+    "hwdata[25]",
+    "hwdata[26]",
+    "hwdata[27]",
+    "hwdata[28]",
+    "hwdata[29]",
+    "hwdata[30]",
+    "hwdata[31]",
+]
+reason = "write data bits of reserved register fields and the low bit of htrans, which only tells SEQ from NONSEQ"
