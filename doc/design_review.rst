@@ -14,8 +14,8 @@ The plan was worked through by concrete cases for faults in ordinary
 operation, at limits, on errors and at mode changes, and its budgets were
 recomputed. Each finding that could be shown with a failing case is listed
 below with the fix taken into the specification and the test or run that
-covers it. Bench runs are named by their plusargs (``+test=NAME``). The
-result column gives the state at the run named in runs/.
+covers it. Bench runs are named by their plusargs (``+test=NAME``), and each cover
+entry gives its result at the run named in runs/.
 
 2. Findings on the first plan
 =============================
@@ -25,29 +25,29 @@ The findings on the first plan are listed in the following table.
 ==  ===========================================================================  ========  ===============================================================================  =====================================================
 #   Failing case                                                                 Severity  Fix                                                                              Cover
 ==  ===========================================================================  ========  ===============================================================================  =====================================================
-1   Window 0 closes at T, its job arrives at T+100, window 1 loads from T+1 and  high      full flag per store, set when the last word is in every lane and cleared by the  bench ``ahead``
+1   Window 0 closes at T, its job arrives at T+100, window 1 loads from T+1 and  high      full flag per store, set when the last word is in every lane and cleared by the  bench ``ahead``: pass (R07)
     overwrites the only store before job 0 reads it                                        owning job's last read; an illegal job waits for and frees its stores
-2   res_ready low for 200 cycles while a window loads: the stall freezes the     high      every input ready is ANDed with its region's stall copy                           bench ``backpressure``
+2   res_ready low for 200 cycles while a window loads: the stall freezes the     high      every input ready is ANDed with its region's stall copy                           bench ``backpressure``: pass (R07)
     write registers, ref_ready stays high and 199 words are lost
-3   The kit's macro models OR each write and start unknown, so a second window   high      own macro models with a plain write, named as the macro model                    bench ``patterns``
+3   The kit's macro models OR each write and start unknown, so a second window   high      own macro models with a plain write, named as the macro model                    bench ``patterns``: pass (R07)
     over the first reads back as the OR of both
-4   Two 70 um lane tiles and a channel do not fit the 106 um under the notch     high      lane 3 alone under the notch, lane 2 below lane 1, box sized from synthesis      floorplan run and ``make check-floorplan``
-5   A synchronous reset never reaches registers whose clock gate stays closed,   high      the synchronized reset is ORed into every gate enable                           bench ``rst_compute``, four-state reset simulation
+4   Two 70 um lane tiles and a channel do not fit the 106 um under the notch     high      lane 3 alone under the notch, lane 2 below lane 1, box sized from synthesis      floorplan check: pass, 53.64% (R06)
+5   A synchronous reset never reaches registers whose clock gate stays closed,   high      the synchronized reset is ORed into every gate enable                            ``rst_compute`` and ``make xcheck``: pass (R07)
     so the queue count survives rst_n and res_valid is high after reset
-6   After rst_n alone the compute copy of CTRL is 0 while the register reads 1,  high      continuous handshake carrying the whole CTRL value and a full snapshot            bench ``rst_compute`` and ``rst_fabric``
+6   After rst_n alone the compute copy of CTRL is 0 while the register reads 1,  high      continuous handshake carrying the whole CTRL value and a full snapshot            ``rst_compute``, ``rst_fabric``: pass (R07)
     and job_ready stays low; hresetn alone gives the mirror case
-7   A write in the first cycle after hresetn rises is dropped while the slave's  medium    the slave captures the address phase and holds hreadyout low until its reset      bench ``rst_fabric``
+7   A write in the first cycle after hresetn rises is dropped while the slave's  medium    the slave captures the address phase and holds hreadyout low until its reset      bench ``rst_fabric``: pass (R07)
     synchronized reset still holds its registers                                           has ended
-8   With one result queued and res_ready low, a push at t-1 and an illegal job   medium    the stall is registered from the count after this cycle's push and pop           bench ``illegal``
+8   With one result queued and res_ready low, a push at t-1 and an illegal job   medium    the stall is registered from the count after this cycle's push and pop           bench ``illegal``: pass (R07)
     answered at t admit a third result into the 2-entry queue
-9   The cost can never exceed 2,095,338, so a 24-bit clamp is dead logic         medium    no clamp; the bound is stated and the model asserts it                           model assertion in every run
-10  Samples 0, 0, 1023, 1023, 0, 0 at phase 8 give 20,460, which wraps in        medium    horizontal and vertical outputs held as 16-bit signed values                     directed case ``high_contrast``, bench ``smoke``
+9   The cost can never exceed 2,095,338, so a 24-bit clamp is dead logic         medium    no clamp; the bound is stated and the model asserts it                           model assertion, every run: pass (R07)
+10  Samples 0, 0, 1023, 1023, 0, 0 at phase 8 give 20,460, which wraps in        medium    horizontal and vertical outputs held as 16-bit signed values                     case ``edge_phase8`` in ``smoke``: pass (R07)
     14 bits and predicts 255 in place of 1023
-11  A stage filled to 680 ps misses by about 80 ps once the 80 ps of skew is     medium    stages planned at 590 ps                                                         placed timing run, skew script after the clock tree
+11  A stage filled to 680 ps misses by about 80 ps once the 80 ps of skew is     medium    stages planned at 590 ps                                                         setup +25.2 ps, skew 15.0 ps (R07)
     counted
-12  A lane holds about 2,500 flops and 2,700 filter partial-product bits, so     medium    cells counted at the first synthesis, LANES and the box set from the count       first synthesis run
+12  A lane holds about 2,500 flops and 2,700 filter partial-product bits, so     medium    cells counted at the first synthesis, LANES and the box set from the count       first synthesis: 59,712 cells (R01)
     four lanes may reach 57,000 to 79,000 cells
-13  Three lanes in two passes take as long as two lanes, yet a per-pass bound   medium    the goal bounds step_cycles x lanes / 4 by 176; three lanes need a spread        bench ``workload`` (FIGURE step_cycles, lanes)
+13  Three lanes in two passes take as long as two lanes, yet a per-pass bound    medium    the goal bounds step_cycles x lanes / 4 by 176; three lanes need a spread         ``workload``: 166 cycles, 4 lanes (R07)
     would pass them                                                                         schedule
 ==  ===========================================================================  ========  ===============================================================================  =====================================================
 
@@ -60,19 +60,19 @@ cases in the following table.
 ==  ===========================================================================  ========  ===============================================================================  =====================================================
 #   Failing case                                                                 Severity  Fix                                                                              Cover
 ==  ===========================================================================  ========  ===============================================================================  =====================================================
-14  Windows sent back to back: the ref_last word is taken at cycle 0 and         high      the store closes in the cycle after the ref_last word is taken, and ready falls  bench ``ahead`` (no pause between windows)
+14  Windows sent back to back: the ref_last word is taken at cycle 0 and         high      the store closes in the cycle after the ref_last word is taken, and ready falls  ``ahead``, no pause between windows: pass (R07)
     reaches the macros at cycle 2, so ready stays high for two more words of               at once; the full flag for job start is still set after the write
     the next window, which overwrite row 0 of the current one
-15  A CU whose motion is about -100 samples needs its undisplaced position near  high      the CU position is a 15-bit signed offset from the window origin, and the       directed case ``large_motion``, bench ``random``
-    x = 128, which a 7-bit field cannot hold, and shifting the vectors instead            CPMVs stay absolute
+15  A CU whose motion is about -100 samples needs its undisplaced position near  high      the CU position is a 15-bit signed offset from the window origin, and the        case ``large_motion``, ``random``: pass (R07)
+    x = 128, which a 7-bit field cannot hold, and shifting the vectors instead             CPMVs stay absolute
     changes the standard's sign-dependent rounding (-1599 against -1600)
-16  The first AHB-Lite transfer after hresetn completes its address phase while  medium    the address phase is captured in registers without reset whenever hready is     bench ``rst_fabric`` (fabric-driven hready)
+16  The first AHB-Lite transfer after hresetn completes its address phase while  medium    the address phase is captured in registers without reset whenever hready is      ``rst_fabric``, fabric-driven hready: pass (R07)
     the slave is still in reset, and is then answered OKAY without effect                  high, and held in its data phase until the reset ends
-17  A reset of one domain changes the crossing's data while the other domain     medium    control and snapshot travel in holding registers without reset that load only   crossing check of the sign-off run; bench ``rst_both``
+17  A reset of one domain changes the crossing's data while the other domain     medium    control and snapshot travel in holding registers without reset that load only    crossings check and ``rst_both``: pass (R08)
     captures it, so a register can go metastable or take a mixed value                     when a new handshake begins
-18  At 54% of the first synthesis (20,529 um2 with macros) the 3:2 box is        medium    lanes stand in columns of two stacked macros beside a hub strip on the west     floorplan run R06 and ``make check-floorplan``
-    271 x 181 um, whose west arm has 176.6 um of core for two 84 um bands and             edge, lane 3 in an upright tile under the notch; macros lying east-west were
-    their 10 um channel, and lowering the utilization to fit them breaks the              tried and dropped, since no wire can leave their pins (R05)
+18  At 54% of the first synthesis (20,529 um2 with macros) the 3:2 box is        medium    lanes stand in columns of two stacked macros beside a hub strip on the west      floorplan check: pass (R06, R07)
+    271 x 181 um, whose west arm has 176.6 um of core for two 84 um bands and              edge, lane 3 in an upright tile under the notch; macros lying east-west were
+    their 10 um channel, and lowering the utilization to fit them breaks the               tried and dropped, since no wire can leave their pins (R05)
     requirement
 ==  ===========================================================================  ========  ===============================================================================  =====================================================
 

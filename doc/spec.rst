@@ -28,6 +28,10 @@ ordering rules are given in the Moulins-AME interface specification. This
 document gives the function, the structure, the clocking and the physical
 plan.
 
+The RTL is frozen at commit 697a24e. A later RTL change needs a reason
+from a sign-off report, a review finding or a failing test, and is made
+as an ECO on the frozen design.
+
 2. Function
 ===========
 
@@ -139,7 +143,8 @@ T = M D M with
 
   M = [[1, 1, 1, 1], [1, -1, 1, -1], [1, 1, -1, -1], [1, -1, -1, 1]]
 
-is taken, and the subblock's SATD is (sum of |T| + 1) >> 1. A subblock's
+is taken, and the subblock's SATD is (S + 1) >> 1 with S the sum of the
+absolute values of T. A subblock's
 SATD is at most 32,736, and the candidate's SATD is the sum over its
 subblocks.
 

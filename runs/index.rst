@@ -10,7 +10,9 @@ Moulins-AME runs
 Each run that decided something is listed in the following table, with its
 record. Slack is at SS for setup and at FF for hold, in ps, on ``clk``.
 Overflow is the global-route overflow, and DRC the router's violations.
-A dash marks a figure that the stage does not give. Areas are standard
+A dash marks a figure that the stage does not give. R07's slack is the
+sign-off command's, on extracted parasitics, and its DRC count is that of
+the KLayout deck's rules that stock blocks do not break. Areas are standard
 cells without macros, in um2.
 
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
@@ -22,4 +24,6 @@ R03   vector overflow      6e98744    RTL bench        --       --     --     --
 R04   first mutants        31caf14    RTL mutants      --       --     --     --        --   --        ``r04_first_mutants.rst``
 R05   lying south band     1e96dff+   detailed place   +11.3    0      +3.8   --        --   10,062    ``r05_lying_macros.rst``
 R06   stacked columns      c287af3    detailed place   +9.5     0      +3.5   0 (GR)    --   10,112    ``r06_stacked_columns.rst``
+R07   first sign-off       b58acce    GDS, sign-off    +25.2    0      +4.7   0         118  10,523    ``r07_first_signoff.rst``
+R08   crossings listed     72ba400    sign-off groups  --       --     --     --        --   --        ``r08_crossings_listed.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================

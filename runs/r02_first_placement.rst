@@ -3,9 +3,9 @@
    r02_first_placement.rst : first placement with two upright bands
    ==========================================================================
 
-====================================
+=====================================
 R02 First placement, two bands at 50%
-====================================
+=====================================
 
 The first layout kept the plan's two bands of upright lane tiles and grew
 the box until they fitted: 281.88 x 187.92 um with a 112.97 x 86.40 um

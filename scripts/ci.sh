@@ -28,7 +28,7 @@ step() {
 
 # The sign-off verdict of a partial run is PARTIAL or OPEN; FAIL and ERROR
 # exit non-zero.
-step function     signoff run signoff/ame.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step function     signoff run signoff/ame.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step place        make place
 step gate-faults  make gate-faults
 step floorplan    make check-floorplan
