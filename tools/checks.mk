@@ -110,7 +110,7 @@ CLOCK_SPEF    ?=
 
 clock-skew:
 	@mkdir -p $(CHECKS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  AME_SKEW_CORNER=$$corner AME_SKEW_DB=$(CLOCK_DB) AME_SKEW_SDC=$(CLOCK_SDC) $(if $(CLOCK_SPEF),AME_SKEW_SPEF=$(subst %,$$corner,$(CLOCK_SPEF))) \
 	  $(PNR_RUN) scripts/clock_skew.tcl 2>&1 | tee $(CHECKS)/clock_skew_$$corner.log; \
 	done
