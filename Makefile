@@ -188,6 +188,46 @@ gate-faults: $(BUILD)/global_place.odb
 	done
 	@echo "gate stopped on every planted fault"
 
+# Each of the project's own checks must stop on a planted fault: the
+# flow settings with M8 among the signal layers, a DEF with every LVT cell
+# turned SLVT, an RTL copy whose result count leaves reset unknown, a chain
+# list one flop too long.
+FAULTS       := $(BUILD)/faults
+FAULT_RTL    := $(patsubst rtl/%,$(FAULTS)/rtl/%,$(RTL))
+FAULT_CHECKS := floorplan slvt xcheck scan-sim
+
+.PHONY: check-faults skew-fault
+
+check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.txt
+	@mkdir -p $(FAULTS)/rtl
+	sed 's/^set ame(signal_layers) .*/set ame(signal_layers)     M2-M8/' flow/settings.tcl > $(FAULTS)/settings.tcl
+	! $(MAKE) --no-print-directory check-floorplan CHECK_SETTINGS=$(FAULTS)/settings.tcl > $(FAULTS)/floorplan.log 2>&1
+	grep -q "^FAIL  setting signal layers" $(FAULTS)/floorplan.log
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/detail_place.def > $(FAULTS)/slvt.def
+	! $(MAKE) --no-print-directory check-slvt CHECK_DEF=$(FAULTS)/slvt.def > $(FAULTS)/slvt.log 2>&1
+	grep -q "^FAIL  SLVT share" $(FAULTS)/slvt.log
+	cp rtl/*.sv $(FAULTS)/rtl/
+	sed -i "s/count_q      <= 2'd0;/count_q      <= 2'bxx;/" $(FAULTS)/rtl/ame_res_queue.sv
+	grep -q "2'bxx" $(FAULTS)/rtl/ame_res_queue.sv
+	! $(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(FAULT_RTL)" XCHECK=$(FAULTS)/xcheck > $(FAULTS)/xcheck.log 2>&1
+	grep -q "res_valid is x" $(FAULTS)/xcheck/rtl.log
+	awk 'NR == 2 { $$3 = $$3 + 1 } { print }' $(BUILD)/scan_chains.txt > $(FAULTS)/scan_chains.txt
+	! $(MAKE) --no-print-directory scan-sim SCAN_CHAINS=$(FAULTS)/scan_chains.txt SCAN_SIM=$(FAULTS)/scan_sim \
+	  > $(FAULTS)/scan_sim.log 2>&1
+	grep -q "SCAN FAIL: 1 of 16 chains" $(FAULTS)/scan_sim/scan_sim.log
+	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS)"
+
+# The skew check must stop on a register clocked from the port. It needs
+# the routed database, so it runs with sign-off rather than in CI.
+skew-fault: $(BUILD)/final.odb tests/faults/skew_unbalance.tcl
+	@mkdir -p $(FAULTS)
+	AME_FAULT_DB=$(BUILD)/final.odb AME_FAULT_OUT=$(FAULTS)/skew.odb $(PNR_RUN) tests/faults/skew_unbalance.tcl \
+	  > $(FAULTS)/skew_plant.log 2>&1
+	! AME_SKEW_CORNER=fast AME_SKEW_DB=$(FAULTS)/skew.odb AME_SKEW_SDC=$(BUILD)/synth.sdc \
+	  $(PNR_RUN) scripts/clock_skew.tcl > $(FAULTS)/skew.log 2>&1
+	grep -q "^FAIL  clk skew" $(FAULTS)/skew.log
+	@echo "clock skew check stopped on a register clocked from the port"
+
 # ------------------------------------------------------------------ power sources
 # Bump feed points for the sign-off IR check, from the routed layout; the
 # written file is committed with this rule as its generator.
@@ -203,7 +243,7 @@ ci:
 # them, then the sign-off run and the project's own checks read the final
 # layout and netlist. SIGNOFF_DIRTY=1 lets a work tree with changes run.
 SIGNOFF_SOURCES := rtl constraints flow tools scripts signoff models tb tests design.json Makefile
-SIGNOFF_CHECKS  := xcheck scan-sim equiv $(if $(wildcard scripts/clock_skew.tcl),clock-skew)
+SIGNOFF_CHECKS  := xcheck scan-sim equiv clock-skew skew-fault
 SIGNOFF_VIEWS   := CHECK_DEF=$(BUILD)/final.def XCHECK_NETLIST=$(BUILD)/final.v \
                    CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/eco.spef
 

@@ -36,6 +36,7 @@ step equivalence  make equiv
 step reset-x      make xcheck
 step scan-shift   make scan-sim
 step slvt-share   make check-slvt
+step own-faults   make check-faults
 step early        signoff run signoff/ame.toml --early $build/detail_place.def --out build/signoff/ci-early
 
 echo "$passed passed, $failed failed"

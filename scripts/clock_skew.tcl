@@ -9,9 +9,10 @@ set corner   $::env(AME_SKEW_CORNER)
 set database $::env(AME_SKEW_DB)
 set sdc      $::env(AME_SKEW_SDC)
 set spef     [expr {[info exists ::env(AME_SKEW_SPEF)] ? $::env(AME_SKEW_SPEF) : ""}]
+set limit    [expr {[info exists ::env(AME_SKEW_LIMIT)] ? $::env(AME_SKEW_LIMIT) : 80.0}]
 
-if {![dict exists $ame(corners) $corner]} {
-    puts "FAIL  unknown corner '$corner' (known: [dict keys $ame(corners)])"
+if {![dict exists $ame(handoff_corners) $corner]} {
+    puts "FAIL  unknown corner '$corner' (known: [dict keys $ame(handoff_corners)])"
     exit 1
 }
 foreach file [concat $database $sdc $spef] {
@@ -23,7 +24,7 @@ foreach file [concat $database $sdc $spef] {
 
 # ------------------------------------------------------------------ libraries
 # One corner a run, so that every arrival below belongs to it
-set tag [dict get $ame(corners) $corner]
+set tag [dict get $ame(handoff_corners) $corner]
 set lib_dir [file join $ame(platform) lib NLDM]
 set files {}
 foreach flavour $ame(flavours) {
@@ -139,6 +140,7 @@ if {[llength $unclocked]} {
 # ------------------------------------------------------------------ report
 puts "Clock latency at $corner ($tag), $source, ps"
 puts [format "%-6s %-5s %-10s %6s %8s %8s %8s %8s" corner clock sinks count minimum mean maximum skew]
+set skews [dict create]
 foreach clock {clk hclk} {
     set all {}
     set groups {}
@@ -161,4 +163,17 @@ foreach clock {clk hclk} {
         puts [format "%-6s %-5s %-10s %6d %8.1f %8.1f %8.1f %8.1f" $corner $clock $kind [llength $values] \
                      $minimum $mean $maximum [expr {$maximum - $minimum}]]
     }
+    dict set skews $clock [expr {$maximum - $minimum}]
 }
+
+# ------------------------------------------------------------------ verdict
+set over 0
+dict for {clock skew} $skews {
+    if {$skew > $limit} {
+        puts [format "FAIL  %s skew %.1f ps at %s is over %.1f ps" $clock $skew $corner $limit]
+        incr over
+    } else {
+        puts [format "PASS  %s skew %.1f ps at %s (at most %.1f ps)" $clock $skew $corner $limit]
+    }
+}
+exit [expr {$over > 0}]
