@@ -13,7 +13,7 @@ MACRO_MODELS  := models/fakeram_256x128.v models/fakeram_256x64.v
 SIM           := poppy sim
 SIM_FLAGS     := --threads $(THREADS) --build-threads $(THREADS) -nospecify
 
-.PHONY: equiv xcheck xcheck-rtl xcheck-netlist scan-sim check-slvt clock-skew
+.PHONY: equiv xcheck xcheck-rtl xcheck-netlist loop-check scan-sim check-slvt clock-skew
 
 # ------------------------------------------------------------------ layout netlist
 CHECK_NETLIST := $(CHECKS)/layout.v
@@ -77,6 +77,18 @@ xcheck-netlist: $(XCHECK_BENCH) $(XCHECK)/netlist.v
 	$(SIM) $(SIM_FLAGS) --top ame_xcheck_tb $(XCHECK_BENCH) $(XCHECK)/netlist.v $(MACRO_MODELS) $(CELL_MODELS) \
 	  2>&1 | tee $(XCHECK)/netlist.log
 	grep -qx "XCHECK PASS" $(XCHECK)/netlist.log
+
+# ------------------------------------------------------------------ corner-to-corner loop
+LOOP          := $(CHECKS)/loop
+LOOP_BENCH    := tests/loop/ame_loop_tb.sv
+LOOP_RTL      ?= $(RTL)
+LOOP_ARGS     ?=
+
+loop-check: $(LOOP_BENCH) $(LOOP_RTL)
+	@mkdir -p $(LOOP)
+	$(SIM) $(SIM_FLAGS) --top ame_loop_tb $(LOOP_BENCH) $(LOOP_RTL) $(MACRO_MODELS) $(CELL_MODELS) $(LOOP_ARGS) \
+	  2>&1 | tee $(LOOP)/loop.log
+	grep -qx "LOOP PASS" $(LOOP)/loop.log
 
 # ------------------------------------------------------------------ scan shift
 SCAN_SIM      := $(CHECKS)/scan_sim
