@@ -190,11 +190,13 @@ gate-faults: $(BUILD)/global_place.odb
 
 # Each of the project's own checks must stop on a planted fault: the
 # flow settings with M8 among the signal layers, a DEF with every LVT cell
-# turned SLVT, an RTL copy whose result count leaves reset unknown, a chain
-# list one flop too long.
-FAULTS       := $(BUILD)/faults
-FAULT_RTL    := $(patsubst rtl/%,$(FAULTS)/rtl/%,$(RTL))
-FAULT_CHECKS := floorplan slvt xcheck scan-sim
+# turned SLVT, an RTL copy whose result count leaves reset unknown, an RTL
+# copy whose step decision is registered two cycles late, a chain list one
+# flop too long. One late cycle would still meet the loop limit of ten.
+FAULTS         := $(BUILD)/faults
+FAULT_RTL      := $(patsubst rtl/%,$(FAULTS)/rtl/%,$(RTL))
+FAULT_LOOP_RTL := $(patsubst rtl/%,$(FAULTS)/loop_rtl/%,$(RTL))
+FAULT_CHECKS   := floorplan slvt xcheck loop scan-sim
 
 .PHONY: check-faults skew-fault
 
@@ -211,6 +213,15 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	grep -q "2'bxx" $(FAULTS)/rtl/ame_res_queue.sv
 	! $(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(FAULT_RTL)" XCHECK=$(FAULTS)/xcheck > $(FAULTS)/xcheck.log 2>&1
 	grep -q "res_valid is x" $(FAULTS)/xcheck/rtl.log
+	@mkdir -p $(FAULTS)/loop_rtl
+	cp rtl/*.sv $(FAULTS)/loop_rtl/
+	sed -i -e 's/logic               decide_q;/logic [2:0]         decide_q;/' \
+	  -e 's/decide_q         <= costs_in;/decide_q         <= {decide_q[1:0], costs_in};/' \
+	  -e 's/(decide_q)/(decide_q[2])/' -e 's/= decide_q;/= decide_q[2];/' -e 's/(decide_q &/(decide_q[2] \&/' \
+	  $(FAULTS)/loop_rtl/ame_seq.sv
+	[ "$$(grep -c 'decide_q\[2\]' $(FAULTS)/loop_rtl/ame_seq.sv)" = 3 ]
+	! $(MAKE) --no-print-directory loop-check LOOP_RTL="$(FAULT_LOOP_RTL)" LOOP=$(FAULTS)/loop > $(FAULTS)/loop.log 2>&1
+	grep -q "LOOP FAIL: .*longest 11 cycles (limit 10)" $(FAULTS)/loop/loop.log
 	awk 'NR == 2 { $$3 = $$3 + 1 } { print }' $(BUILD)/scan_chains.txt > $(FAULTS)/scan_chains.txt
 	! $(MAKE) --no-print-directory scan-sim SCAN_CHAINS=$(FAULTS)/scan_chains.txt SCAN_SIM=$(FAULTS)/scan_sim \
 	  > $(FAULTS)/scan_sim.log 2>&1
@@ -243,7 +254,7 @@ ci:
 # them, then the sign-off run and the project's own checks read the final
 # layout and netlist. SIGNOFF_DIRTY=1 lets a work tree with changes run.
 SIGNOFF_SOURCES := rtl constraints flow tools scripts signoff models tb tests design.json Makefile
-SIGNOFF_CHECKS  := xcheck scan-sim equiv clock-skew skew-fault
+SIGNOFF_CHECKS  := xcheck loop-check scan-sim equiv clock-skew skew-fault
 SIGNOFF_VIEWS   := CHECK_DEF=$(BUILD)/final.def XCHECK_NETLIST=$(BUILD)/final.v \
                    CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/eco.spef
 

@@ -34,6 +34,7 @@ step gate-faults  make gate-faults
 step floorplan    make check-floorplan
 step equivalence  make equiv
 step reset-x      make xcheck
+step loop         make loop-check
 step scan-shift   make scan-sim
 step slvt-share   make check-slvt
 step own-faults   make check-faults
