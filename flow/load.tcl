@@ -54,6 +54,11 @@ proc read_constraints {} {
         unset_path_exceptions -from [get_ports $ame(scan_in)*]
         unset_path_exceptions -to [get_ports $ame(scan_out)*]
         set_input_delay {*}[at_mean_arrival clk] 0 [get_ports $ame(scan_enable)]
+        # Setup from the enable is left to shift mode, whose 10 ns period
+        # gives it 7.5 ns: at the functional period its tree of several
+        # hundred um can never meet, and repair then gives up on every
+        # real path. Functional mode holds the enable constant.
+        set_false_path -setup -from [get_ports $ame(scan_enable)]
     }
 }
 

@@ -26,8 +26,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# pdngen's default cut arrays above M6 break the via spacing rules
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $ame(cut_pitch_m5_m8)
+# pdngen's default cut arrays above M6 break the via spacing rules. The
+# stack from M5 to M8 spans the M8 strap with pads on M6 and M7, so its
+# rows are held to what the widest M6 pad allows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $ame(cut_pitch_m5_m8) -max_rows $ame(m5_m8_cut_rows)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $ame(cut_pitch_m8_m9)
 
 # ------------------------------------------------------------------ macros

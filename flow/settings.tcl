@@ -67,11 +67,14 @@ set ame(notch_ports)       {ref_*}
 set ame(supply_pin_layer)  M9
 set ame(rail_width)        0.018
 set ame(rail_pitch)        0.54
-set ame(m5_strap)          {width 0.12 spacing 0.072 pitch 10.8 offset 1.5}
-set ame(m6_strap)          {width 0.288 spacing 0.096 pitch 10.8 offset 1.5}
+# The M5 and M6 straps stand 5.4 um apart: at 10.8 the static drop passed
+# 3% on either rail at the macros and along the north edge.
+set ame(m5_strap)          {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
+set ame(m6_strap)          {width 0.288 spacing 0.096 pitch 5.4 offset 1.5}
 set ame(m8_strap)          {width 1.6 spacing 1.6 pitch 21.6 offset 5.4}
 set ame(m9_strap)          {width 1.6 spacing 1.6 pitch 21.6 offset 5.4}
 set ame(cut_pitch_m5_m8)   {0.078 0.078}
+set ame(m5_m8_cut_rows)    8
 set ame(cut_pitch_m8_m9)   {0.114 0.114}
 
 # ------------------------------------------------------------------ scan
