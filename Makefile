@@ -254,6 +254,9 @@ ci:
 # them, then the sign-off run and the project's own checks read the final
 # layout and netlist. SIGNOFF_DIRTY=1 lets a work tree with changes run.
 SIGNOFF_SOURCES := rtl constraints flow tools scripts signoff models tb tests design.json Makefile
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_JOBS    ?= $(THREADS)
+SIGNOFF_ARGS    ?=
 SIGNOFF_CHECKS  := xcheck loop-check scan-sim equiv clock-skew skew-fault
 SIGNOFF_VIEWS   := CHECK_DEF=$(BUILD)/final.def XCHECK_NETLIST=$(BUILD)/final.v \
                    CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/eco.spef
@@ -267,7 +270,7 @@ signoff-tree:
 signoff: signoff-tree
 	$(MAKE) --no-print-directory $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_VIEWS) || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
