@@ -257,7 +257,7 @@ SIGNOFF_SOURCES := rtl constraints flow tools scripts signoff models tb tests de
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_JOBS    ?= $(THREADS)
 SIGNOFF_ARGS    ?=
-SIGNOFF_CHECKS  := xcheck loop-check scan-sim equiv clock-skew skew-fault
+SIGNOFF_CHECKS  := xcheck loop-check scan-sim equiv clock-skew skew-fault check-floorplan check-slvt
 SIGNOFF_VIEWS   := CHECK_DEF=$(BUILD)/final.def XCHECK_NETLIST=$(BUILD)/final.v \
                    CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/eco.spef
 

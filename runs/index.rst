@@ -10,10 +10,10 @@ Moulins-AME runs
 Each run that decided something is listed in the following table, with its
 record. Slack is at SS for setup and at FF for hold, in ps, on ``clk``.
 Overflow is the global-route overflow, and DRC the router's violations.
-A dash marks a figure that the stage does not give. R07's slack is the
-sign-off command's, on extracted parasitics, and its DRC count is that of
-the KLayout deck's rules that stock blocks do not break. Areas are standard
-cells without macros, in um2.
+A dash marks a figure that the stage does not give. The slack of R07, R09
+and R10 is the sign-off command's, on extracted parasitics, and their DRC
+count is that of the KLayout deck's rules that stock blocks do not break.
+Areas are standard cells without macros, in um2.
 
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 Run   Name                 Commit     Stage reached    WNS      TNS    Hold   Overflow  DRC  Area      Record
@@ -26,4 +26,6 @@ R05   lying south band     1e96dff+   detailed place   +11.3    0      +3.8   --
 R06   stacked columns      c287af3    detailed place   +9.5     0      +3.5   0 (GR)    --   10,112    ``r06_stacked_columns.rst``
 R07   first sign-off       b58acce    GDS, sign-off    +25.2    0      +4.7   0         118  10,523    ``r07_first_signoff.rst``
 R08   crossings listed     72ba400    sign-off groups  --       --     --     --        --   --        ``r08_crossings_listed.rst``
+R09   denser straps        46663bd    sign-off groups  +17.8    0      +7.8   0         0    10,484    ``r09_grid_and_scan_enable.rst``
+R10   sign-off pass        a1f7fc1    GDS, sign-off    +17.8    0      +7.8   0         0    10,484    ``r10_signoff_pass.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================

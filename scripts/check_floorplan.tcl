@@ -132,9 +132,13 @@ set starting [expr {100.0 * ($floorplan(cell_area) + $floorplan(macro_area)) / $
 set utilization_ok [expr {$starting <= 54.0 + 1e-6 && $starting >= 53.5}]
 verdict $utilization_ok "starting utilization" [format "%.2f%% of the L (53.5 to 54)" $starting]
 
+# Fill cells, which the final layout has in every gap, do not count
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set placed [expr {100.0 * $placed_area / $core_l}]
@@ -595,9 +599,10 @@ proc driver_of {net} {
     return {none {}}
 }
 
-# Repeaters pass a chain or an enable on: buffers and inverters
+# Repeaters pass a chain or an enable on: buffers and inverters, the
+# clock inverters that repair also uses among them
 proc repeater {inst} {
-    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]
 }
 
 # The clock port behind a clock pin, through gates, buffers and inverters
