@@ -80,6 +80,9 @@ block is held within 3% of the supply at the workload's power with 5 mW
 for each 256x128 macro and 3 mW for the 256x64. The core's grid adds its
 own drop above the block's pins, so the limit of the whole chain is shared
 between the levels, and the core must keep its part within what remains.
+With bumps on a 43.2 um pitch for each rail over the block, its own drop
+is 2.58% on VDD and 2.92% on VSS at 103 mW (run R10). A core that feeds
+the M9 pins from farther away must allow for that share.
 
 6. Test
 =======
