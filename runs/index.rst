@@ -10,8 +10,8 @@ Moulins-AME runs
 Each run that decided something is listed in the following table, with its
 record. Slack is at SS for setup and at FF for hold, in ps, on ``clk``.
 Overflow is the global-route overflow, and DRC the router's violations.
-A dash marks a figure that the stage does not give. The slack of R07, R09
-and R10 is the sign-off command's, on extracted parasitics, and their DRC
+A dash marks a figure that the stage does not give. The slack of R07 and
+R09 to R11 is the sign-off command's, on extracted parasitics, and their DRC
 count is that of the KLayout deck's rules that stock blocks do not break.
 Areas are standard cells without macros, in um2.
 
@@ -28,4 +28,5 @@ R07   first sign-off       b58acce    GDS, sign-off    +25.2    0      +4.7   0 
 R08   crossings listed     72ba400    sign-off groups  --       --     --     --        --   --        ``r08_crossings_listed.rst``
 R09   denser straps        46663bd    sign-off groups  +17.8    0      +7.8   0         0    10,484    ``r09_grid_and_scan_enable.rst``
 R10   sign-off pass        a1f7fc1    GDS, sign-off    +17.8    0      +7.8   0         0    10,484    ``r10_signoff_pass.rst``
+R11   clean rebuild        0e7ed5c    GDS, sign-off    +17.8    0      +7.8   0         0    10,484    ``r11_clean_rebuild.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================

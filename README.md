@@ -17,11 +17,12 @@ L-shaped outline.
 The design is **signed off**: the whole sign-off run R10 (commit a1f7fc1,
 `runs/r10_signoff_pass.rst`) ended SIGNOFF PASS with 28 checks passed
 and the project's own checks passing on the routed layout, and
-`signoff/pending` is empty. The following table gives the specification's
-targets against the measured results. All timing figures rest on the
-fakeram macros' typical-only views derated by 10%, so they are estimates
-where a path touches a macro, and power and IR drop take the macros at
-the power that the specification assumes.
+`signoff/pending` is empty. A clean clone of commit 0e7ed5c rebuilt every
+stage and passed again with the same figures (R11). The following table
+gives the specification's targets against the measured results. All
+timing figures rest on the fakeram macros' typical-only views derated by
+10%, so they are estimates where a path touches a macro, and power and IR
+drop take the macros at the power that the specification assumes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
