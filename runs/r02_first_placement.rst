@@ -22,7 +22,7 @@ on ``hclk``). The detailed placement report gave:
    clk  10.7  21  g_lane[1].u_lane.u_hfilter.taps[22]  g_lane[1].u_lane.u_hfilter.filtered[23]
    Cells 72303 (10181.8 um2), SLVT 13424 (18.6%)
 
-Placed timing met the issue's bar with margin, and the worst paths were in
+Placed timing met the bar of 5% of the period with margin, and the worst paths were in
 the lanes' horizontal and vertical filters, 19 to 21 cell stages. The CI
 run of the floorplan check then failed on the starting utilization
 (50.0% against 54%), since the requirement keeps 54% and changes the tile
