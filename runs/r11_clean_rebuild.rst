@@ -24,3 +24,8 @@ The project's own checks then passed on the rebuilt layout, the floorplan
 and SLVT checks among them (32 of 32 floorplan checks, SLVT 27.1%). The
 ``lock`` item was not applicable in the clone, which has no copy of the
 locked limits beside it; it passed in R10 in the working repository.
+
+The DRC check judges a sample of 107 of the die's 532 windows. Three
+further draws on the same layout (``signoff run --only drc --seed N`` for
+N = 2, 3 and 4) passed as well, so four draws in all, which can overlap,
+found no marker outside the rules that stock blocks break.

@@ -53,7 +53,8 @@ Known weaknesses are listed plainly. Two mutants survive (R04, R10): the
 rate registers' clock gate held open, and the stall ignored at the cost
 register; neither changes a port, since the block holds one job at a
 time. DRC is judged on a sample of 107 of the die's 532 windows, as the
-sign-off command draws them. The crossing check holds the structure of
+sign-off command draws them; the default draw and three others passed
+(R11), and the rest of the windows are unchecked. The crossing check holds the structure of
 the register handshake, and a zero-delay simulation cannot show the
 metastability that its holding registers guard against.
 
