@@ -46,17 +46,20 @@ drop take the macros at the power that the specification assumes.
 The RTL is frozen at commit 697a24e: every sign-off, coverage and
 mutant figure above comes from that RTL, and a later change needs a
 reason from a report, a review or a failing test. The IR drop on VSS
-leaves 0.08% of the limit, so a change to the grid or the power needs a
-new run of the `ir` check.
+leaves 0.08 points of the 3% limit, so a change to the grid or to the
+power needs a new run of the `ir` check.
 
-Known weaknesses are listed plainly. Two mutants survive (R04, R10): the
-rate registers' clock gate held open, and the stall ignored at the cost
-register; neither changes a port, since the block holds one job at a
-time. DRC is judged on a sample of 107 of the die's 532 windows, as the
-sign-off command draws them; the default draw and three others passed
-(R11), and the rest of the windows are unchecked. The crossing check holds the structure of
-the register handshake, and a zero-delay simulation cannot show the
-metastability that its holding registers guard against.
+The following weaknesses remain and are not covered by any check:
+
+- Two mutants survive (R04, R10): the rate registers' clock gate held
+  open, and the stall ignored at the cost register. Neither changes a
+  port, because the block holds one job at a time.
+- DRC is judged on a sample of 107 of the die's 532 windows a draw. The
+  default draw and three others passed (R11), and windows outside them
+  are unchecked.
+- The crossing check holds the structure of the register handshake, and
+  a zero-delay simulation cannot show the metastability that its holding
+  registers guard against.
 
 ## Documents
 
