@@ -96,3 +96,13 @@ load_ff   = 3.0
 figure = "step_cycles_at_four_lanes"
 value  = "bench_step_cycles * bench_lanes / 4"
 max    = 176
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Bounding box of the L at the starting utilization of 54%,
+# 271.35 x 180.90 um = 49,087.2 um2, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 49100
