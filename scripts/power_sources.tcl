@@ -3,9 +3,11 @@
 # ============================================================================
 
 # Writes the sign-off configuration's power sources from a routed DEF. Each
-# rail is fed from bumps on a square pitch, the two rails in a checkerboard,
-# and a bump feeds the M9 strap under its pad at five points. Bumps fall
-# only inside the L, so none lands on the notch.
+# rail is fed from bumps on a square pitch. The two rails share the bump
+# columns and alternate along them, half a pitch apart, so that the macro
+# column at the west edge has bumps of both rails over it. A bump feeds the
+# M9 strap under its pad at five points. Bumps fall only inside the L, so
+# none lands on the notch.
 
 set def_file  $::env(AME_DEF)
 set out_file  $::env(AME_SOURCES)
@@ -14,7 +16,7 @@ set platform  [file join $::env(FLOW_HOME) platforms asap7]
 set bump_pitch  43.2
 set pad_size    16.0
 set points      5
-set bump_origin {VDD {10.8 12.0} VSS {32.4 33.6}}
+set bump_origin {VDD {10.8 12.0} VSS {10.8 33.6}}
 
 read_lef [file join $platform lef asap7_tech_1x_201209.lef]
 foreach flavour {L SL R} {
