@@ -162,32 +162,26 @@ gate-faults: $(BUILD)/global_place.odb
 # copy whose step decision is registered two cycles late, a chain list one
 # flop too long. One late cycle would still meet the loop limit of ten.
 FAULTS         := $(BUILD)/faults
-FAULT_RTL      := $(patsubst rtl/%,$(FAULTS)/rtl/%,$(RTL))
-FAULT_LOOP_RTL := $(patsubst rtl/%,$(FAULTS)/loop_rtl/%,$(RTL))
+FAULT_RTL      := $(patsubst rtl/%,$(FAULTS)/xcheck_tree/rtl/%,$(RTL))
+FAULT_LOOP_RTL := $(patsubst rtl/%,$(FAULTS)/loop_tree/rtl/%,$(RTL))
 FAULT_CHECKS   := floorplan slvt xcheck loop scan-sim
 
 .PHONY: check-faults skew-fault
 
 check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.txt
-	@mkdir -p $(FAULTS)/rtl
+	@mkdir -p $(FAULTS)
 	sed 's/^set ame(signal_layers) .*/set ame(signal_layers)     M2-M8/' flow/settings.tcl > $(FAULTS)/settings.tcl
 	! $(MAKE) --no-print-directory check-floorplan CHECK_SETTINGS=$(FAULTS)/settings.tcl > $(FAULTS)/floorplan.log 2>&1
 	grep -q "^FAIL  setting signal layers" $(FAULTS)/floorplan.log
 	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/detail_place.def > $(FAULTS)/slvt.def
 	! $(MAKE) --no-print-directory check-slvt CHECK_DEF=$(FAULTS)/slvt.def > $(FAULTS)/slvt.log 2>&1
 	grep -q "^FAIL  SLVT share" $(FAULTS)/slvt.log
-	cp rtl/*.sv $(FAULTS)/rtl/
-	sed -i "s/count_q      <= 2'd0;/count_q      <= 2'bxx;/" $(FAULTS)/rtl/ame_res_queue.sv
-	grep -q "2'bxx" $(FAULTS)/rtl/ame_res_queue.sv
+	rm -rf $(FAULTS)/xcheck_tree && mkdir -p $(FAULTS)/xcheck_tree/rtl && cp rtl/*.sv $(FAULTS)/xcheck_tree/rtl/
+	patch -s -p1 -d $(FAULTS)/xcheck_tree < tests/faults/xcheck_unknown_count.patch
 	! $(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(FAULT_RTL)" XCHECK=$(FAULTS)/xcheck > $(FAULTS)/xcheck.log 2>&1
 	grep -q "res_valid is x" $(FAULTS)/xcheck/rtl.log
-	@mkdir -p $(FAULTS)/loop_rtl
-	cp rtl/*.sv $(FAULTS)/loop_rtl/
-	sed -i -e 's/logic               decide_q;/logic [2:0]         decide_q;/' \
-	  -e 's/decide_q         <= costs_in;/decide_q         <= {decide_q[1:0], costs_in};/' \
-	  -e 's/(decide_q)/(decide_q[2])/' -e 's/= decide_q;/= decide_q[2];/' -e 's/(decide_q &/(decide_q[2] \&/' \
-	  $(FAULTS)/loop_rtl/ame_seq.sv
-	[ "$$(grep -c 'decide_q\[2\]' $(FAULTS)/loop_rtl/ame_seq.sv)" = 3 ]
+	rm -rf $(FAULTS)/loop_tree && mkdir -p $(FAULTS)/loop_tree/rtl && cp rtl/*.sv $(FAULTS)/loop_tree/rtl/
+	patch -s -p1 -d $(FAULTS)/loop_tree < tests/faults/loop_late_decision.patch
 	! $(MAKE) --no-print-directory loop-check LOOP_RTL="$(FAULT_LOOP_RTL)" LOOP=$(FAULTS)/loop > $(FAULTS)/loop.log 2>&1
 	grep -q "LOOP FAIL: .*longest 11 cycles (limit 10)" $(FAULTS)/loop/loop.log
 	awk 'NR == 2 { $$3 = $$3 + 1 } { print }' $(BUILD)/scan_chains.txt > $(FAULTS)/scan_chains.txt
@@ -198,10 +192,18 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 
 # The skew check must stop on a register clocked from the port. It needs
 # the routed database, so it runs with sign-off rather than in CI.
-skew-fault: $(BUILD)/final.odb tests/faults/skew_unbalance.tcl
+SKEW_PLANT_DB  ?= $(BUILD)/final.odb
+SKEW_PLANT_OUT ?= $(FAULTS)/skew.odb
+
+.PHONY: skew-plant
+
+skew-plant: tests/faults/skew_unbalance.tcl
 	@mkdir -p $(FAULTS)
-	AME_FAULT_DB=$(BUILD)/final.odb AME_FAULT_OUT=$(FAULTS)/skew.odb $(PNR_RUN) tests/faults/skew_unbalance.tcl \
+	AME_FAULT_DB=$(SKEW_PLANT_DB) AME_FAULT_OUT=$(SKEW_PLANT_OUT) $(PNR_RUN) tests/faults/skew_unbalance.tcl \
 	  > $(FAULTS)/skew_plant.log 2>&1
+
+skew-fault: $(BUILD)/final.odb
+	$(MAKE) --no-print-directory skew-plant
 	! AME_SKEW_CORNER=fast AME_SKEW_DB=$(FAULTS)/skew.odb AME_SKEW_SDC=$(BUILD)/synth.sdc \
 	  $(PNR_RUN) scripts/clock_skew.tcl > $(FAULTS)/skew.log 2>&1
 	grep -q "^FAIL  clk skew" $(FAULTS)/skew.log

@@ -120,3 +120,53 @@ names  = [
     "hwdata[31]",
 ]
 reason = "write data bits of reserved register fields and the low bit of htrans, which only tells SEQ from NONSEQ"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+# Each own check that make signoff runs is shown to stop on a planted bad
+# input. The checks read the routed layout, which the faults copy; -o
+# keeps make from rebuilding it from the changed sources.
+
+[[fault]]
+name    = "floorplan_signal_layers"
+build   = "sed -i 's/^set ame(signal_layers) .*/set ame(signal_layers)     M2-M8/' flow/settings.tcl"
+command = "make --no-print-directory -o build/ame/final.def check-floorplan CHECK_DEF=build/ame/final.def"
+says    = "FAIL  setting signal layers"
+needs   = ["build/ame/final.def", "build/ame/floorplan_sizes.tcl"]
+
+[[fault]]
+name    = "slvt_share"
+build   = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/ame/final.def"
+command = "make --no-print-directory -o build/ame/final.def check-slvt CHECK_DEF=build/ame/final.def"
+says    = "FAIL  SLVT share"
+needs   = ["build/ame/final.def"]
+
+[[fault]]
+name    = "xcheck_unknown_count"
+patch   = "tests/faults/xcheck_unknown_count.patch"
+command = "make --no-print-directory xcheck-rtl"
+says    = "res_valid is x"
+
+[[fault]]
+name    = "loop_late_decision"
+patch   = "tests/faults/loop_late_decision.patch"
+command = "make --no-print-directory loop-check"
+says    = "longest 11 cycles (limit 10)"
+
+[[fault]]
+name    = "scan_chain_length"
+build   = "awk 'NR == 2 { $3 = $3 + 1 } { print }' build/ame/scan_chains.txt > scan_chains.txt && mv scan_chains.txt build/ame/scan_chains.txt"
+command = "make --no-print-directory -o build/ame/final.def -o build/ame/scan_chains.txt scan-sim CHECK_DEF=build/ame/final.def"
+says    = "SCAN FAIL: 1 of 16 chains"
+needs   = ["build/ame/final.def", "build/ame/scan_chains.txt"]
+
+# The planted clock pin has no extracted parasitics, so the skew check runs
+# with placement estimates of the wires here
+[[fault]]
+name    = "clock_skew_port_register"
+build   = "make --no-print-directory skew-plant SKEW_PLANT_OUT=build/ame/final.odb"
+command = "make --no-print-directory clock-skew CLOCK_DB=build/ame/final.odb"
+says    = "FAIL  clk skew"
+needs   = ["build/ame/final.odb", "build/ame/synth.sdc"]
