@@ -35,8 +35,10 @@ shared columns, VSS at      2.58%      2.50%      clock buffer (97.6, 176.0)
 ==========================  =========  =========  ==============================
 
 The VDD pattern is the same in all three, so its figure does not move.
-With shared columns VSS has 110 feed points, since one more row of its
-bumps fits under the north edge of the west arm, and VDD keeps 100. Both
+With shared columns VSS has 110 feed points (22 bumps) and VDD keeps 100
+(20 bumps): at the east end of the south arm the seventh column's VSS bump
+lands on a VSS strap 3.2 um from its centre, while no VDD strap lies under
+its VDD bump. Both
 rails now peak at the clock buffers on the north edge of the west arm,
 with 0.42 and 0.50 points of margin. The grid, the layout and the DEF are
 unchanged; only ``signoff/power_sources.toml`` (written by ``make
