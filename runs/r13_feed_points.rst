@@ -42,4 +42,4 @@ its VDD bump. Both
 rails now peak at the clock buffers on the north edge of the west arm,
 with 0.42 and 0.50 points of margin. The grid, the layout and the DEF are
 unchanged; only ``signoff/power_sources.toml`` (written by ``make
-power-sources``) moved. The whole run of this record's layout is R16.
+power-sources``) moved. The whole run of this record's layout is R17.
