@@ -223,11 +223,12 @@ ci:
 # Sign-off judges what the committed files build: the stages rebuild from
 # them, then the sign-off run and the project's own checks read the final
 # layout and netlist. SIGNOFF_DIRTY=1 lets a work tree with changes run.
-SIGNOFF_SOURCES := rtl constraints flow tools scripts signoff models tb tests design.json Makefile
+SIGNOFF_SOURCES := rtl constraints flow tools scripts signoff models tb tests views design.json Makefile
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_JOBS    ?= $(THREADS)
 SIGNOFF_ARGS    ?=
-SIGNOFF_CHECKS  := xcheck loop-check scan-sim equiv clock-skew skew-fault check-floorplan check-slvt
+SIGNOFF_CHECKS  := xcheck loop-check scan-sim equiv clock-skew skew-fault check-floorplan check-slvt \
+                   handoff-check handoff-faults
 SIGNOFF_VIEWS   := CHECK_DEF=$(BUILD)/final.def XCHECK_NETLIST=$(BUILD)/final.v \
                    CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/eco.spef
 
@@ -238,7 +239,7 @@ signoff-tree:
 	fi
 
 signoff: signoff-tree
-	$(MAKE) --no-print-directory $(BUILD)/final.gds
+	$(MAKE) --no-print-directory $(BUILD)/final.gds handoff
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \

@@ -10,67 +10,170 @@ Moulins-AME integration notes
 1. Hand-off
 ===========
 
-The block is delivered as one hard macro, ``ame``, for each of the four
-encoder cores. ``make handoff`` writes the views into
-``build/ame/handoff/``. They are listed in the following table.
+The block is delivered as one hard macro, ``ame``, and the same views
+serve each of the four encoder cores. ``make handoff`` writes every view
+from the one routed database into ``build/ame/handoff/``. The timing views
+and parasitics are written one corner a session, so that no corner takes
+another's delays. ASAP7 has one set of extraction rules, so the three SPEF
+files agree to rounding. The views are listed in the following table.
 
-=====================  ====================================================
-View                   Contents
-=====================  ====================================================
-``ame.gds``            routed layout with standard cells and macros merged
-``ame.lef``            abstract with the L outline, pins and obstructions
-``ame_<corner>.lib``   timing views at SS and FF, one session per corner
-``ame.v``              gate netlist after scan stitching and routing
-``ame_<corner>.spef``  extracted parasitics at SS and FF
-``ame_func.sdc``       functional mode constraints
-``ame_shift.sdc``      scan shift mode constraints
-=====================  ====================================================
+==========================  =============================================================
+View                        Contents
+==========================  =============================================================
+``ame.gds``                 routed layout with standard cells and macros merged
+``ame.lef``                 abstract with the L outline, pins and obstructions
+``ame.v``                   gate netlist after scan stitching and routing
+``ame_slow.lib``            timing view at SS, 0.63 V, 100 C
+``ame_typical.lib``         timing view at TT
+``ame_fast.lib``            timing view at FF
+``ame_slow.spef``           extracted parasitics for the SS session
+``ame_typical.spef``        extracted parasitics for the TT session
+``ame_fast.spef``           extracted parasitics for the FF session
+``ame_func.sdc``            functional mode constraints
+``ame_shift.sdc``           scan shift mode constraints
+``ame_scan_chains.txt``     ports, clock, length, flop order and inversion of each chain
+==========================  =============================================================
 
-The views of one hand-off come from one routed database. Figures that
-rest on the fakeram timing views are estimates, because those views are
-typical-only models derated by 10%.
+``make views`` copies the abstract, the three timing views, both SDC files
+and the scan chain description into ``views/``, where they are committed
+for readers without the flow. Sign-off holds each committed copy to the one
+just built. The GDS, the netlist and the SPEF stay build products. Every
+view is written without dates, host names or paths, so a view built again
+from the same database is byte-equal (run R15).
+
+The SDC files hold plain values. Each port budget names the register that
+lies nearest the mean clock arrival at the slow corner as its reference
+pin, and no file is sourced.
 
 2. Outline and pins
 ===================
 
-The outline is an L. The north-east corner of the bounding box, 40% of its
-width by 45% of its height, belongs to the reference fetch engine: the
-block has no rows, grid, wires or obstructions there, and the abstract
-leaves it free. The pins are placed by interface as listed in the
-following table.
+The outline is an L of 271.35 x 180.90 um. Its north-east corner, from
+(162.432, 99.36) um to the box's corner, is the notch of 108.918 x 81.54
+um that belongs to the reference fetch engine. The block has no rows,
+grid, wires or obstructions there, so the fetch engine may use the whole
+notch up to the block's inner edges. The pins are placed by interface as
+listed in the following table, with their counts in the abstract (R15).
 
-====================================================  ========================================
-Pins                                                  Edge
-====================================================  ========================================
-``ref_*``                                             the notch's west and south inner edges
-``job_*``, ``src_*``, AHB-Lite ``h*``, ``clk``,        west edge
+====================================================  ============================  =====  ======
+Pins                                                  Edge                          Layer  Count
+====================================================  ============================  =====  ======
+``job_*``, ``src_*``, AHB-Lite ``h*``, ``clk``,        west edge, x = 0              M4     449
 ``rst_n``, ``scan_*``
-``res_*``                                             south edge
-``VDD``, ``VSS``                                      M9 mesh over the whole L
-====================================================  ========================================
+``ref_addr``, 49 bits of ``ref_data``                 notch's west edge             M4     59
+``ref_valid``, ``ref_ready``, ``ref_last``,            notch's south edge            M5     82
+79 bits of ``ref_data``
+``res_*``                                             south edge, y = 0             M5     146
+``VDD``, ``VSS``                                      over the whole L              M9     2
+====================================================  ============================  =====  ======
 
-Signal pins and wires use M1 to M7. M8 and M9 carry the grid, so the core
-can route over the block on M8 and above only where its own grid allows.
+The abstract blocks every routing layer from M1 to M9 over both arms of the
+L, so the core routes no wire across the block. It reaches the signal pins
+at the edges and takes the supply from the 12 VDD and 13 VSS straps of the
+block's M9 mesh, which run north and south at a 21.6 um pitch. The notch
+carries no obstruction on any layer.
 
 3. Clocks and resets
 ====================
 
-``clk`` (1.188 GHz) and ``hclk`` (500 MHz) are asynchronous. The block
-holds its own two-stage reset synchronizers and takes ``rst_n`` and
-``hresetn`` asynchronously, with the minimum lengths of the interface
-specification, section 8. Port timing is given against the mean clock
-arrival at the port registers, so the core's clock tree must balance the
-block's clock pins against its own sinks by the insertion delay that the
-timing views give.
+``clk`` (842 ps, 1.188 GHz) and ``hclk`` (2.0 ns, 500 MHz) are
+asynchronous. The insertion delay of each clock and the capacitance of its
+pin are given in the following table, in ps and fF. The earliest and
+latest arrivals are the timing views' clock-tree arcs, nominal and counted
+from an ideal edge at the pin. The mean is taken over the registers with
+the OCV derates, which is where the port budgets count from.
+
+======  =========  ========  ======  ========  =========  ========  ======  ========
+Corner  ``clk``                                ``hclk``
+------  -------------------------------------  -------------------------------------
+\       earliest   mean      latest  pin cap   earliest   mean      latest  pin cap
+======  =========  ========  ======  ========  =========  ========  ======  ========
+SS      211.0      226.7     245.5   2.71      80.9       85.6      92.9    5.56
+TT      163.2      174.3     187.0   2.90      60.6       64.7      69.6    5.79
+FF      136.1      146.5     156.1   3.20      48.7       53.4      56.5    6.14
+======  =========  ========  ======  ========  =========  ========  ======  ========
+
+The figures are from the hand-off run R15. With the SDC's BUFx4 driver at
+the pin, sign-off measured a mean of 237.7 ps on ``clk`` at SS (R10). The
+core's tree must bring its own interface registers to the block's mean
+arrival. The block's port registers lie within 13.4 ps of that mean (R10),
+against sign-off's bar of 5% of the period, which is 42.1 ps on ``clk``
+and 100 ps on ``hclk``. The core may therefore add up to 28.7 ps of skew
+on ``clk`` and 86.6 ps on ``hclk`` at the block's pins, and its own
+interface paths must absorb whatever it adds.
+
+The block holds its own two-stage reset synchronizers and takes ``rst_n``
+and ``hresetn`` asynchronously, so the timing views carry no arc for
+either. The core must deliver each reset free of glitches and hold it for
+the minimum length of the interface specification, section 8, with both
+clocks running. The minimum lengths and what each reset alone does at the
+ports are given in the following table.
+
+===========  ==============================  ================================================================
+Reset        Minimum length                  Effect at the ports, from two cycles of its clock after it falls
+===========  ==============================  ================================================================
+``rst_n``    16 ``clk`` cycles, 13.47 ns     ``ref_ready``, ``src_ready``, ``job_ready`` and ``res_valid`` are
+                                             held low until two cycles after it rises. The job in progress,
+                                             the waiting descriptor and both queued results are discarded.
+                                             The register port keeps working, with STATUS.CLK_RESET set and
+                                             the compute-side fields reading 0.
+``hresetn``  8 ``hclk`` cycles, 16.0 ns      ``hreadyout`` is high and ``hresp`` OKAY, and the bus is
+                                             ignored. CTRL is cleared, so job intake stops after the next
+                                             round trip, while jobs in progress finish and give their
+                                             results. ILLEGAL_SEEN and CLAMP_SEEN are cleared, and the
+                                             counters keep their values.
+===========  ==============================  ================================================================
 
 4. Timing budgets
 =================
 
-The block meets its port budgets as seen from outside: 295 ps of input and
-output delay on the reference load, 380 ps on job and source, 420 ps on
-the result and 1.0 ns on the AHB-Lite port, each in both directions, with
-a BUFx4 driver and 3 fF of load. The reference-load pins sit next to the
-fetch engine, whose own paths must fit the same 295 ps.
+The block meets its port budgets as seen from outside. Each budget counts
+from the mean clock arrival at the port registers, in both directions, as
+listed in the following table.
+
+=====================================  ========  ==========  ===========
+Ports                                  Clock     Input (ps)  Output (ps)
+=====================================  ========  ==========  ===========
+``ref_*`` (reference load)             ``clk``   295         295
+``job_*``, ``src_*`` (job and source)  ``clk``   380         380
+``res_*`` (result)                     ``clk``   420         420
+AHB-Lite ``h*``                        ``hclk``  1000        1000
+=====================================  ========  ==========  ===========
+
+Sign-off held the budgets with a BUFx4 driver at every input and 3 fF of
+load on every output (R10). The reference-load pins sit next to the fetch
+engine, whose own paths must fit the same 295 ps. In shift mode every port
+has 2.5 ns against the 10 ns shift clock.
+
+The timing views count no clock uncertainty. Their setup and hold values
+carry the block's 5% OCV derate, while their clock-to-output arcs take the
+derate of the level that reads them, as the arcs of any cell do. Read with
+a 5% derate, each view gives every port's setup, hold and clock-to-output
+at 3 fF within 0.7 ps of the flat routed block at its corner (R15). The
+one exception is the hold of ``src_valid``, which the views give 2.5 to
+6.1 ps higher than the flat block, on the safe side. The views keep the
+arcs of the scan ports and of ``scan_en`` for shift mode. ``scan_en`` has
+a setup of 912 ps to ``clk`` at SS (R15), so in functional mode the core
+must hold it at 0 by case analysis.
+
+No port path starts or ends at a macro, so the views' port figures do not
+rest on the fakeram views. The block's internal slack does, because the
+fakeram macros have a typical view only, used at every corner with twice
+the derate. The worst slack of the hand-off netlist, timed again with each
+corner's SPEF and each mode's SDC, is given in the following table in ps
+(R15), beside sign-off's (R10). Both are estimates where a path touches a
+macro.
+
+======  ======  ===========  ===========  ==========  ==========
+Corner  Mode    Setup (R15)  Setup (R10)  Hold (R15)  Hold (R10)
+======  ======  ===========  ===========  ==========  ==========
+SS      func    +13.7        +17.8        +25.1       +23.7
+SS      shift   +604.0       +607.5       +24.3       +23.7
+TT      func    +147.0       +145.2       +15.2       +14.3
+TT      shift   +672.4       +674.9       +15.2       +14.3
+FF      func    +200.7       +198.0       +8.6        +7.8
+FF      shift   +708.6       +710.5       +8.6        +7.8
+======  ======  ===========  ===========  ==========  ==========
 
 5. Power
 ========
@@ -87,8 +190,30 @@ the M9 pins from farther away must allow for that share.
 6. Test
 =======
 
-Scan uses 16 chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on
-``clk`` and chain 15 on ``hclk``. Both clocks run at 100 MHz in shift mode
-with ``scan_en`` high. The scan flops have only an inverting output, so a
-chain of odd length inverts the shifted data. ``build/ame/scan_chains.txt``
-gives each chain's length, order and inversion for the tester.
+Scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Both clocks run
+at 100 MHz in shift mode with ``scan_en`` at 1, and every chain shifts on
+the rising edge of its clock. The chains are listed in the following
+table.
+
+======  =========  ======  =============
+Chains  Clock      Flops   Inverted
+======  =========  ======  =============
+0-14    ``clk``    758     no
+15      ``hclk``   166     no
+======  =========  ======  =============
+
+The scan flops have only an inverting output, so the flops of a chain hold
+the shifted bit and its complement in turn. Every chain has an even
+length and no inverter between its flops, so ``scan_out`` gives each bit as
+it entered. ``ame_scan_chains.txt`` lists each chain's flops in shift order
+with the polarity of each, under the instance names of the netlist (R15).
+
+7. Four instances
+=================
+
+The four instances in the encoder cores are the same database, and
+nothing in their layout, netlist or views differs. What makes them
+distinct is the core's. It wires each instance's 16 chains into its own
+scan network, decodes ``hsel`` from its own address map for the 4 KB
+register window, and places each instance. The notch and the pins follow
+any rotation or mirroring that the core applies.

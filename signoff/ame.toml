@@ -170,3 +170,29 @@ build   = "make --no-print-directory skew-plant SKEW_PLANT_OUT=build/ame/final.o
 command = "make --no-print-directory clock-skew CLOCK_DB=build/ame/final.odb"
 says    = "FAIL  clk skew"
 needs   = ["build/ame/final.odb", "build/ame/synth.sdc"]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The views that the level above reads without the flow, committed by
+# make views, against the ones that make handoff has just written
+[[rebuilt]]
+committed = "views/ame.lef"
+built     = "build/ame/handoff/ame.lef"
+
+[[rebuilt]]
+committed = "views/ame_*.lib"
+built     = "build/ame/handoff/ame_*.lib"
+
+[[rebuilt]]
+committed = "views/ame_func.sdc"
+built     = "build/ame/handoff/ame_func.sdc"
+
+[[rebuilt]]
+committed = "views/ame_shift.sdc"
+built     = "build/ame/handoff/ame_shift.sdc"
+
+[[rebuilt]]
+committed = "views/ame_scan_chains.txt"
+built     = "build/ame/handoff/ame_scan_chains.txt"

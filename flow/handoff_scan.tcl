@@ -1,0 +1,170 @@
+# ============================================================================
+# handoff_scan.tcl : scan chains of the routed block, as tester data
+# ============================================================================
+
+source [file join [file dirname [info script]] handoff_common.tcl]
+read_db $ame(results)/final.odb
+set block [ord::get_db_block]
+
+# Buffers and inverters carry a chain on; repair also puts clock
+# inverters into chains
+proc repeater {inst} {
+    regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]
+}
+
+proc inverting {inst} {
+    regexp {^(INV|CKINV)} [[$inst getMaster] getName]
+}
+
+# The clock port behind a clock pin, through gates and repeaters
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$driver findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Scan inputs and scan-out ports that a net reaches through repeaters, each
+# with the number of inversions on the way, modulo 2
+proc scan_loads {net parity} {
+    global ame
+    set found {}
+    set queue [list [list $net $parity]]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net parity
+        if {[dict exists $seen [$net getId]]} {
+            continue
+        }
+        dict set seen [$net getId] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match "$ame(scan_out)\\\[*" [$bterm getName]]} {
+                lappend found [list port $bterm $parity]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst $parity]
+            } elseif {[repeater $inst]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [list [$out getNet] [expr {($parity + [inverting $inst]) % 2}]]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc plain {name} {
+    string map {\\ ""} $name
+}
+
+# ------------------------------------------------------------------ trace
+set expected_clocks {}
+dict for {clock count} $ame(scan_chains) {
+    lappend expected_clocks {*}[lrepeat $count $clock]
+}
+set chains {}
+set faults {}
+for {set chain 0} {$chain < [llength $expected_clocks]} {incr chain} {
+    set scan_in [$block findBTerm "$ame(scan_in)\[$chain\]"]
+    set scan_out [$block findBTerm "$ame(scan_out)\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL"} {
+        lappend faults "chain $chain has no ports"
+        continue
+    }
+    set flops {}
+    set clocks {}
+    set net [$scan_in getNet]
+    set parity 0
+    while 1 {
+        set loads [scan_loads $net $parity]
+        if {[llength $loads] != 1} {
+            lappend faults "chain $chain forks or stops after [llength $flops] flops"
+            break
+        }
+        lassign [lindex $loads 0] kind object parity
+        if {$kind eq "port"} {
+            if {[$object getName] ne [$scan_out getName]} {
+                lappend faults "chain $chain ends at [$object getName]"
+            }
+            break
+        }
+        lappend flops [list [plain [$object getName]] $parity]
+        dict set clocks [clock_port [$object findITerm CLK]] 1
+        set output [$object findITerm QN]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength $flops] > 100000} {
+            lappend faults "chain $chain stops at [plain [$object getName]]"
+            break
+        }
+        set net [$output getNet]
+        set parity [expr {1 - $parity}]
+    }
+    set clock [lindex $expected_clocks $chain]
+    if {[dict keys $clocks] ne [list $clock]} {
+        lappend faults "chain $chain is clocked by [dict keys $clocks], not $clock alone"
+    }
+    lappend chains [list $chain [$scan_in getName] [$scan_out getName] $clock $parity $flops]
+}
+if {[llength $faults]} {
+    error "scan chains: [join $faults {; }]"
+}
+
+# ------------------------------------------------------------------ description
+set channel [open $handoff/ame_scan_chains.txt w]
+puts $channel "# Generated by make handoff (flow/handoff_scan.tcl), copied by make views. Do not edit."
+puts $channel "#"
+puts $channel "# Scan chains of $ame(top), traced on the routed block. Every chain shifts while"
+puts $channel "# $ame(scan_enable) is 1, on the rising edge of its clock. Position 1 is the flop"
+puts $channel "# next to scan_in, so the first bit shifted in ends in the last position."
+puts $channel "# 'inverted' is 1 where a flop holds, or scan_out gives, the complement of the"
+puts $channel "# bit that entered at scan_in. Instance names are those of the netlist."
+puts $channel ""
+puts $channel [format "%-5s  %-12s  %-12s  %-5s  %6s  %8s" chain scan_in scan_out clock length inverted]
+foreach entry $chains {
+    lassign $entry chain scan_in scan_out clock parity flops
+    puts $channel [format "%-5d  %-12s  %-12s  %-5s  %6d  %8d" $chain $scan_in $scan_out $clock [llength $flops] $parity]
+}
+foreach entry $chains {
+    lassign $entry chain scan_in scan_out clock parity flops
+    puts $channel ""
+    puts $channel "chain $chain"
+    puts $channel [format "%-8s  %8s  %s" position inverted instance]
+    set position 0
+    foreach flop $flops {
+        lassign $flop name inverted
+        puts $channel [format "%-8d  %8d  %s" [incr position] $inverted $name]
+    }
+}
+close $channel
