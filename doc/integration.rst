@@ -178,14 +178,42 @@ FF      shift   +708.6       +710.5       +8.6        +7.8
 5. Power
 ========
 
-The block takes VDD and VSS on its M9 mesh. The static drop inside the
-block is held within 3% of the supply at the workload's power with 5 mW
-for each 256x128 macro and 3 mW for the 256x64. The core's grid adds its
-own drop above the block's pins, so the limit of the whole chain is shared
-between the levels, and the core must keep its part within what remains.
-With bumps on a 43.2 um pitch for each rail over the block, its own drop
-is 2.58% on VDD and 2.92% on VSS at 103 mW (run R10). A core that feeds
-the M9 pins from farther away must allow for that share.
+The block takes VDD and VSS on its M9 mesh: vertical straps 1.6 um wide,
+VDD and VSS 3.2 um apart in pairs on a 21.6 um pitch, over the whole L
+and nowhere over the notch. The static drop inside the block is held
+within 3% of the 0.7 V supply at the workload's power, with 5 mW for each
+256x128 macro and 3 mW for the 256x64.
+
+The drop is computed with ideal supplies at the following feed points,
+which are a requirement on the core's grid. Coordinates are in the
+block's frame (origin at its south-west corner, R0), in um.
+
+====  ================================  ===========================  =====
+Rail  Bump centres (um)                 Indices                      Bumps
+====  ================================  ===========================  =====
+VDD   (10.8 + 43.2 i, 12.0 + 43.2 j)    i = 0 to 5 for j = 0 and 1,  20
+                                        i = 0 to 3 for j = 2 and 3
+VSS   (10.8 + 43.2 i, 33.6 + 43.2 j)    i = 0 to 6 for j = 0 and 1,  22
+                                        i = 0 to 3 for j = 2 and 3
+====  ================================  ===========================  =====
+
+Each bump is a 16 um pad on M9 that lands on the strap of its rail
+nearest its centre and feeds it over the pad's length (five points in the
+analysis). The two rails share the bump columns and alternate along them,
+half a pitch apart, so the west macro column has bumps of both rails over
+it. No bump lies over the notch. The seventh column (x = 270.0) holds only VSS
+bumps, since no VDD strap lies within its pad.
+``signoff/power_sources.toml`` lists every feed point; ``make
+power-sources`` writes it from the routed layout.
+
+At these points the block's own drop is 2.58% on VDD (18.0 mV) and 2.50%
+on VSS (17.5 mV) at 103 mW (runs R13 and R16), both at the clock buffers
+on the north edge of the west arm. The drops of the two levels add, so
+the core's grid and bumps must hold the drop from the supply to these
+feed points within the rest of the 3%: 0.42% (2.9 mV) on VDD and 0.50%
+(3.5 mV) on VSS. A core that feeds the block from fewer or farther points
+raises the block's share, and needs a new run of the drop with its own
+feed points.
 
 6. Test
 =======
