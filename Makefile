@@ -160,11 +160,14 @@ gate-faults: $(BUILD)/global_place.odb
 # flow settings with M8 among the signal layers, a DEF with every LVT cell
 # turned SLVT, an RTL copy whose result count leaves reset unknown, an RTL
 # copy whose step decision is registered two cycles late, a chain list one
-# flop too long. One late cycle would still meet the loop limit of ten.
+# flop too long, an RTL copy whose rate gate is held open, and one whose
+# stall rises a cycle late. One late cycle would still meet the loop limit
+# of ten.
 FAULTS         := $(BUILD)/faults
 FAULT_RTL      := $(patsubst rtl/%,$(FAULTS)/xcheck_tree/rtl/%,$(RTL))
 FAULT_LOOP_RTL := $(patsubst rtl/%,$(FAULTS)/loop_tree/rtl/%,$(RTL))
-FAULT_CHECKS   := floorplan slvt xcheck loop scan-sim
+FAULT_GATING_RTL := $(patsubst rtl/%,$(FAULTS)/gating_tree/rtl/%,$(RTL))
+FAULT_CHECKS   := floorplan slvt xcheck loop scan-sim gating stall-hold
 
 .PHONY: check-faults skew-fault
 
@@ -188,6 +191,14 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	! $(MAKE) --no-print-directory scan-sim SCAN_CHAINS=$(FAULTS)/scan_chains.txt SCAN_SIM=$(FAULTS)/scan_sim \
 	  > $(FAULTS)/scan_sim.log 2>&1
 	grep -q "SCAN FAIL: 1 of 16 chains" $(FAULTS)/scan_sim/scan_sim.log
+	for fault in gate_rate_open:"u_rate.u_gate_rate (rate pipeline) opened with no job in the block" \
+	             start_ignores_full:"GATING stall while the control hub holds job data"; do \
+	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree/rtl && cp rtl/*.sv $(FAULTS)/gating_tree/rtl/; \
+	  patch -s -p1 -d $(FAULTS)/gating_tree < tests/faults/$${fault%%:*}.patch; \
+	  ! $(MAKE) --no-print-directory gating-check GATING_RTL="$(FAULT_GATING_RTL)" GATING=$(FAULTS)/$${fault%%:*} \
+	    > $(FAULTS)/$${fault%%:*}.log 2>&1; \
+	  grep -q "$${fault#*:}" $(FAULTS)/$${fault%%:*}.log || { echo "gating check missed $${fault%%:*}"; exit 1; }; \
+	done
 	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS)"
 
 # The skew check must stop on a register clocked from the port. It needs
@@ -227,7 +238,7 @@ SIGNOFF_SOURCES := rtl constraints flow tools scripts signoff models tb tests vi
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_JOBS    ?= $(THREADS)
 SIGNOFF_ARGS    ?=
-SIGNOFF_CHECKS  := xcheck loop-check scan-sim equiv clock-skew skew-fault check-floorplan check-slvt \
+SIGNOFF_CHECKS  := xcheck loop-check gating-check scan-sim equiv clock-skew skew-fault check-floorplan check-slvt \
                    handoff-check handoff-faults
 SIGNOFF_VIEWS   := CHECK_DEF=$(BUILD)/final.def XCHECK_NETLIST=$(BUILD)/final.v \
                    CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/eco.spef

@@ -46,6 +46,18 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Gating bench
+# ----------------------------------------------------------------------------
+
+# Checks every clock gate against the gating rule of the specification,
+# section 5, and holds the stall to the one-job rule; it reaches into the
+# design, so it is not the design's own bench
+[[extra_bench]]
+top      = "ame_gating_tb"
+files    = ["tests/gating/ame_gating_rules.sv", "tests/gating/ame_gating_tb.sv"]
+plusargs = ["+test=stalls +seed=1", "+test=resets +seed=2"]
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
@@ -161,6 +173,18 @@ build   = "awk 'NR == 2 { $3 = $3 + 1 } { print }' build/ame/scan_chains.txt > s
 command = "make --no-print-directory -o build/ame/final.def -o build/ame/scan_chains.txt scan-sim CHECK_DEF=build/ame/final.def"
 says    = "SCAN FAIL: 1 of 16 chains"
 needs   = ["build/ame/final.def", "build/ame/scan_chains.txt"]
+
+[[fault]]
+name    = "gate_rate_open"
+patch   = "tests/faults/gate_rate_open.patch"
+command = "make --no-print-directory gating-check"
+says    = "u_rate.u_gate_rate (rate pipeline) opened with no job in the block"
+
+[[fault]]
+name    = "start_ignores_full"
+patch   = "tests/faults/start_ignores_full.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING stall while the control hub holds job data"
 
 # The planted clock pin has no extracted parasitics, so the skew check runs
 # with placement estimates of the wires here

@@ -1,0 +1,422 @@
+// ============================================================================
+// ame_gating_rules.sv : clock gate probes, group rules and hold assertions
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package ame_gating_pkg;
+
+  // --------------------------------------------------------------------------
+  // Gate table
+  // --------------------------------------------------------------------------
+
+  // How the ports and the stall decide when a group may take a new value
+  typedef enum int {
+    FREE,          // every cycle out of the stall
+    QUALIFIED,     // on its own enable, never in a stall
+    JOB,           // only while a job is in the block, never in a stall
+    JOB_PORT,      // exactly on a descriptor transfer
+    REF_PORT,      // exactly on a reference word transfer
+    SRC_PORT,      // exactly on a source word transfer
+    RESULT_PORT,   // exactly on a result transfer
+    STALL_COUNT,   // exactly in stall cycles
+    STALL_CHANGE,  // exactly where the stall differs from the cycle before
+    STALL_FIRST,   // exactly in the first cycle of a stall
+    STALL_TAIL,    // in a stall and in the cycle after it
+    SOURCE_HOLD,   // at most in the first cycle of a stall
+    CROSSING,      // handshake state, judged by its reset alone
+    BUS            // exactly on hready
+  } kind_t;
+
+  typedef enum int {CLK, HCLK} domain_t;
+
+  typedef enum int {
+    COMPUTE,          // rst_n through its synchronizer on clk
+    FABRIC,           // hresetn through its synchronizer on hclk
+    FABRIC_ON_CLK,    // hresetn through its synchronizer on clk
+    COMPUTE_ON_HCLK,  // the compute reset synchronized to hclk
+    NO_RESET          // holding registers without reset
+  } reset_t;
+
+  typedef struct {
+    string   name;
+    kind_t   kind;
+    domain_t domain;
+    reset_t  reset;
+    string   group;
+  } gate_t;
+
+  // Gates by their instance path below dut, with every index written [*]
+  localparam int ROWS = 58;
+
+  function automatic gate_t row(int number);
+    case (number)
+       0: return '{"u_seq.u_gate_desc",                          JOB_PORT,     CLK,  COMPUTE,         "job descriptor"};
+       1: return '{"u_seq.u_gate_ctl",                           FREE,         CLK,  COMPUTE,         "job control"};
+       2: return '{"u_seq.u_gate_jobs",                          RESULT_PORT,  CLK,  COMPUTE,         "finished-job count"};
+       3: return '{"u_seq.u_gate_steps",                         JOB,          CLK,  COMPUTE,         "step count"};
+       4: return '{"u_seq.u_gate_busy",                          JOB,          CLK,  COMPUTE,         "busy-cycle count"};
+       5: return '{"u_seq.u_gate_stall",                         STALL_COUNT,  CLK,  COMPUTE,         "stall-cycle count"};
+       6: return '{"u_rate.u_gate_rate",                         JOB,          CLK,  COMPUTE,         "rate pipeline"};
+       7: return '{"u_rate.g_pass[*].u_gate_cost",               JOB,          CLK,  COMPUTE,         "cost adders"};
+       8: return '{"u_compare.u_gate_cand",                      JOB,          CLK,  COMPUTE,         "candidate vectors"};
+       9: return '{"u_compare.g_corner[*].u_gate_corner",        JOB,          CLK,  COMPUTE,         "current corner vector"};
+      10: return '{"u_compare.u_gate_cost",                      JOB,          CLK,  COMPUTE,         "winning cost"};
+      11: return '{"u_ref_load.u_gate_in_ctrl",                  FREE,         CLK,  COMPUTE,         "reference port flags"};
+      12: return '{"u_ref_load.u_gate_in_data",                  REF_PORT,     CLK,  COMPUTE,         "reference port word"};
+      13: return '{"u_ref_load.g_lane[*].u_gate_en",             FREE,         CLK,  COMPUTE,         "lane write enables"};
+      14: return '{"u_ref_load.g_lane[*].u_gate_data",           QUALIFIED,    CLK,  COMPUTE,         "lane write word"};
+      15: return '{"u_ref_load.u_gate_flag",                     FREE,         CLK,  COMPUTE,         "window flags"};
+      16: return '{"u_src_store.u_gate_in_data",                 SRC_PORT,     CLK,  COMPUTE,         "source port word"};
+      17: return '{"u_src_store.u_gate_seq",                     FREE,         CLK,  COMPUTE,         "source read sequencer"};
+      18: return '{"u_src_store.u_gate_prev",                    STALL_TAIL,   CLK,  COMPUTE,         "source stall flag"};
+      19: return '{"u_src_store.u_gate_hold",                    SOURCE_HOLD,  CLK,  COMPUTE,         "source read hold"};
+      20: return '{"u_src_store.u_gate_data",                    JOB,          CLK,  COMPUTE,         "source read data"};
+      21: return '{"u_src_store.g_lane[*].u_gate_copy",          JOB,          CLK,  COMPUTE,         "source row copy"};
+      22: return '{"g_lane[*].u_lane.u_gate_step",               JOB,          CLK,  COMPUTE,         "step registers"};
+      23: return '{"g_lane[*].u_lane.u_gate_control",            FREE,         CLK,  COMPUTE,         "start tokens and phase"};
+      24: return '{"g_lane[*].u_lane.u_gate_walk",               JOB,          CLK,  COMPUTE,         "subblock walk"};
+      25: return '{"g_lane[*].u_lane.u_gate_pulse",              FREE,         CLK,  COMPUTE,         "subblock pulses"};
+      26: return '{"g_lane[*].u_lane.u_gate_first",              JOB,          CLK,  COMPUTE,         "subblock flags, address stage"};
+      27: return '{"g_lane[*].u_lane.u_gate_second",             JOB,          CLK,  COMPUTE,         "subblock flags, transform stage"};
+      28: return '{"g_lane[*].u_lane.u_gate_third",              JOB,          CLK,  COMPUTE,         "subblock flags, sum stage"};
+      29: return '{"g_lane[*].u_lane.u_vector.u_gate_candidate", JOB,          CLK,  COMPUTE,         "moved CPMV component"};
+      30: return '{"g_lane[*].u_lane.u_vector.u_gate_gradient",  JOB,          CLK,  COMPUTE,         "affine gradients"};
+      31: return '{"g_lane[*].u_lane.u_vector.u_gate_current",   JOB,          CLK,  COMPUTE,         "next subblock vector"};
+      32: return '{"g_lane[*].u_lane.u_vector.u_gate_row",       JOB,          CLK,  COMPUTE,         "row start vector"};
+      33: return '{"g_lane[*].u_lane.u_vector.u_gate_top",       JOB,          CLK,  COMPUTE,         "window position"};
+      34: return '{"g_lane[*].u_lane.u_address.u_gate_address",  FREE,         CLK,  COMPUTE,         "macro addresses"};
+      35: return '{"g_lane[*].u_lane.u_read.u_gate_stalled",     STALL_CHANGE, CLK,  COMPUTE,         "read stall flag"};
+      36: return '{"g_lane[*].u_lane.u_read.u_gate_hold",        STALL_FIRST,  CLK,  COMPUTE,         "read data hold"};
+      37: return '{"g_lane[*].u_lane.u_read.u_gate_word",        FREE,         CLK,  COMPUTE,         "read data"};
+      38: return '{"g_lane[*].u_lane.u_hfilter.u_gate_align",    QUALIFIED,    CLK,  COMPUTE,         "row alignment"};
+      39: return '{"g_lane[*].u_lane.u_hfilter.u_gate_taps",     QUALIFIED,    CLK,  COMPUTE,         "horizontal taps"};
+      40: return '{"g_lane[*].u_lane.u_hfilter.u_gate_pipe",     FREE,         CLK,  COMPUTE,         "horizontal filter"};
+      41: return '{"g_lane[*].u_lane.u_vfilter.u_gate_taps",     QUALIFIED,    CLK,  COMPUTE,         "vertical taps"};
+      42: return '{"g_lane[*].u_lane.u_vfilter.u_gate_pipe",     FREE,         CLK,  COMPUTE,         "column store and vertical filter"};
+      43: return '{"g_lane[*].u_lane.u_hadamard.u_gate_pipe",    FREE,         CLK,  COMPUTE,         "source row and coefficients"};
+      44: return '{"g_lane[*].u_lane.u_hadamard.u_gate_store",   JOB,          CLK,  COMPUTE,         "transformed rows"};
+      45: return '{"g_lane[*].u_lane.u_satd.u_gate_sum",         JOB,          CLK,  COMPUTE,         "SATD accumulator"};
+      46: return '{"g_lane[*].u_lane.u_satd.u_gate_valid",       FREE,         CLK,  COMPUTE,         "SATD valid"};
+      47: return '{"u_regs.u_gate_ack",                          CROSSING,     CLK,  COMPUTE,         "acknowledge"};
+      48: return '{"u_regs.u_gate_enable",                       CROSSING,     CLK,  COMPUTE,         "compute copy of CTRL"};
+      49: return '{"u_regs.u_gate_event",                        CROSSING,     CLK,  FABRIC_ON_CLK,   "result events"};
+      50: return '{"u_regs.u_gate_snap",                         CROSSING,     CLK,  NO_RESET,        "snapshot holding register"};
+      51: return '{"u_regs.u_gate_ap",                           BUS,          HCLK, NO_RESET,        "address phase"};
+      52: return '{"u_regs.u_gate_hold",                         CROSSING,     HCLK, FABRIC,          "reset hold count"};
+      53: return '{"u_regs.u_gate_err",                          CROSSING,     HCLK, FABRIC,          "error response"};
+      54: return '{"u_regs.u_gate_req",                          CROSSING,     HCLK, FABRIC,          "request"};
+      55: return '{"u_regs.u_gate_ctrl",                         CROSSING,     HCLK, FABRIC,          "CTRL and sticky bits"};
+      56: return '{"u_regs.u_gate_ctrl_hold",                    CROSSING,     HCLK, NO_RESET,        "control holding register"};
+      57: return '{"u_regs.u_gate_shadow",                       CROSSING,     HCLK, COMPUTE_ON_HCLK, "snapshot copy"};
+      default: return '{"", FREE, CLK, COMPUTE, ""};
+    endcase
+  endfunction
+
+  function automatic gate_t describe(string name);
+    for (int number = 0; number < ROWS; number++)
+      if (row(number).name == name)
+        return row(number);
+    return '{"", FREE, CLK, COMPUTE, ""};
+  endfunction
+
+  // Instance path below dut, from a path that %m gave
+  function automatic string below_dut(string path);
+    string name;
+
+    name = "";
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] != "\\" && path[i] != " ")
+        name = {name, path.substr(i, i)};
+    for (int i = 0; i + 4 <= name.len(); i++)
+      if (name.substr(i, i + 3) == "dut.")
+        return name.substr(i + 4, name.len() - 1);
+    return name;
+  endfunction
+
+  // Path of the scope that holds the last name of a path
+  function automatic string parent_of(string path);
+    for (int i = path.len() - 1; i > 0; i--)
+      if (path[i] == ".")
+        return path.substr(0, i - 1);
+    return "";
+  endfunction
+
+  // Every [n] written [*]
+  function automatic string generic(string name);
+    string result;
+    bit    in_index;
+
+    result = "";
+    in_index = 1'b0;
+    for (int i = 0; i < name.len(); i++) begin
+      if (name[i] == "[") begin
+        result = {result, "[*]"};
+        in_index = 1'b1;
+      end else if (name[i] == "]") begin
+        in_index = 1'b0;
+      end else if (!in_index) begin
+        result = {result, name.substr(i, i)};
+      end
+    end
+    return result;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Registers of probes and checkers
+  // --------------------------------------------------------------------------
+
+  string       cell_names[$];
+  int unsigned cell_pulses[$];
+  string       group_names[$];
+  int          wrappers     = 0;
+  string       hold_names[$];
+  int unsigned hold_cycles[$];
+
+  bit          armed        = 1'b0;
+  int          violations   = 0;
+  int          printed      = 0;
+
+  localparam int PRINT_LIMIT = 12;
+
+  function automatic int enrol_cell(string path);
+    cell_names.push_back(path);
+    cell_pulses.push_back(0);
+    return cell_names.size() - 1;
+  endfunction
+
+  function automatic void enrol_group(string name);
+    group_names.push_back(name);
+  endfunction
+
+  function automatic int enrol_hold(string name);
+    hold_names.push_back(name);
+    hold_cycles.push_back(0);
+    return hold_names.size() - 1;
+  endfunction
+
+  function automatic void violation(string text);
+    violations++;
+    if (printed < PRINT_LIMIT) begin
+      printed++;
+      $display("GATING violation at %0.3f ns: %s", $realtime, text);
+    end
+  endfunction
+
+endpackage
+
+// ============================================================================
+// Cell probe, on every clock gate cell of the design
+// ============================================================================
+
+// The kit cell stands in the RTL and in a flattened netlist alike, so this
+// probe sees every gate whichever form the design is simulated in.
+module ame_gating_cell (
+  input wire CLK,
+  input wire GCLK
+);
+
+  int index = -1;
+
+  // The probe stands in the cell, which stands in the wrapper instance
+  initial index = ame_gating_pkg::enrol_cell(
+    ame_gating_pkg::below_dut(ame_gating_pkg::parent_of(ame_gating_pkg::parent_of($sformatf("%m")))));
+
+  always @(posedge GCLK)
+    if (index >= 0)
+      ame_gating_pkg::cell_pulses[index]++;
+
+endmodule
+
+bind ICGx1_ASAP7_75t_R ame_gating_cell u_gating_cell (.CLK(CLK), .GCLK(GCLK));
+
+// ============================================================================
+// Wrapper marker, present only where the hierarchy is kept
+// ============================================================================
+
+module ame_gating_wrapper;
+  initial ame_gating_pkg::wrappers++;
+endmodule
+
+bind ame_clock_gate ame_gating_wrapper u_gating_wrapper ();
+
+// ============================================================================
+// Group rule
+// ============================================================================
+
+// The gate of a group opens at an edge exactly when, in the cycle before,
+// the group's own enable was high and its stall copy low, or the reset
+// that the gate takes was high. Sampled on the falling edge, between the
+// register updates and the edge that uses them.
+module ame_gating_group #(
+  parameter string GATE = ""
+) (
+  input logic clk,
+  input logic gated_clk,
+  input logic load,
+  input logic stall,
+  input logic reset
+);
+
+  string name;
+  string group;
+  bit    opened   = 1'b0;
+  bit    expected = 1'b0;
+  bit    judged   = 1'b0;
+
+  initial begin
+    name  = {ame_gating_pkg::below_dut(ame_gating_pkg::parent_of($sformatf("%m"))), ".", GATE};
+    group = ame_gating_pkg::describe(ame_gating_pkg::generic(name)).group;
+    ame_gating_pkg::enrol_group(name);
+  end
+
+  always @(posedge gated_clk)
+    opened = 1'b1;
+
+  always @(negedge clk) begin
+    if (judged && opened != expected)
+      ame_gating_pkg::violation($sformatf("%s (%s) %s", name, group,
+        opened ? "opened while its group was idle" : "stayed closed while its group loaded"));
+    expected = (load & ~stall) | reset;
+    opened   = 1'b0;
+    judged   = ame_gating_pkg::armed;
+  end
+
+endmodule
+
+// ============================================================================
+// Hold assertion
+// ============================================================================
+
+// The block holds one job at a time and pushes its result after the job's
+// last cost, so the queue cannot fill while a job is inside. A stall copy
+// must therefore be low in every cycle in which its region holds job data.
+module ame_gating_hold #(
+  parameter string REGION = ""
+) (
+  input logic clk,
+  input logic stall,
+  input logic reset,
+  input logic holding
+);
+
+  int index = -1;
+
+  initial index = ame_gating_pkg::enrol_hold(REGION);
+
+  always @(negedge clk)
+    if (ame_gating_pkg::armed && !reset) begin
+      ame_gating_pkg::hold_cycles[index] += holding;
+      no_stall_while_holding: assert (!(stall && holding))
+        else $error("GATING stall while %s holds job data", REGION);
+    end
+
+endmodule
+
+// ============================================================================
+// Binds of the group rules, one a gate
+// ============================================================================
+
+// -------------------------------------------------------------- sequencer
+bind ame_seq ame_gating_group #("u_gate_desc")  u_gating_desc  (.clk(clk), .gated_clk(desc_clk),  .load(job_valid & job_ready), .stall(stall), .reset(rst));
+bind ame_seq ame_gating_group #("u_gate_ctl")   u_gating_ctl   (.clk(clk), .gated_clk(ctl_clk),   .load(1'b1),     .stall(stall), .reset(rst));
+bind ame_seq ame_gating_group #("u_gate_jobs")  u_gating_jobs  (.clk(clk), .gated_clk(jobs_clk),  .load(pop),      .stall(1'b0),  .reset(rst));
+bind ame_seq ame_gating_group #("u_gate_steps") u_gating_steps (.clk(clk), .gated_clk(steps_clk), .load(decide_q), .stall(stall), .reset(rst));
+bind ame_seq ame_gating_group #("u_gate_busy")  u_gating_busy  (.clk(clk), .gated_clk(busy_clk),  .load(busy_q),   .stall(1'b0),  .reset(rst));
+bind ame_seq ame_gating_group #("u_gate_stall") u_gating_stall (.clk(clk), .gated_clk(stall_clk), .load(stall),    .stall(1'b0),  .reset(rst));
+
+// -------------------------------------------------------------- rate and minimum network
+bind ame_rate    ame_gating_group #("g_pass[0].u_gate_cost")     u_gating_cost    (.clk(clk), .gated_clk(g_pass[0].cost_clk),     .load(satd_valid & (collect_pass == 2'd0)), .stall(stall), .reset(rst));
+bind ame_rate    ame_gating_group #("u_gate_rate")               u_gating_rate    (.clk(clk), .gated_clk(rate_clk),               .load(run),                                 .stall(stall), .reset(rst));
+bind ame_compare ame_gating_group #("u_gate_cand")               u_gating_cand    (.clk(clk), .gated_clk(cand_clk),               .load(run),                                 .stall(stall), .reset(rst));
+bind ame_compare ame_gating_group #("g_corner[0].u_gate_corner") u_gating_corner0 (.clk(clk), .gated_clk(g_corner[0].corner_clk), .load(load | (decide & (corner == 2'd0))),  .stall(stall), .reset(rst));
+bind ame_compare ame_gating_group #("g_corner[1].u_gate_corner") u_gating_corner1 (.clk(clk), .gated_clk(g_corner[1].corner_clk), .load(load | (decide & (corner == 2'd1))),  .stall(stall), .reset(rst));
+bind ame_compare ame_gating_group #("g_corner[2].u_gate_corner") u_gating_corner2 (.clk(clk), .gated_clk(g_corner[2].corner_clk), .load(load | (decide & (corner == 2'd2))),  .stall(stall), .reset(rst));
+bind ame_compare ame_gating_group #("u_gate_cost")               u_gating_cost    (.clk(clk), .gated_clk(cost_clk),               .load(load | decide),                       .stall(stall), .reset(rst));
+
+// -------------------------------------------------------------- reference load
+bind ame_ref_load ame_gating_group #("u_gate_in_ctrl")         u_gating_in_ctrl (.clk(clk), .gated_clk(in_ctrl_clk),        .load(1'b1),       .stall(stall),         .reset(rst));
+bind ame_ref_load ame_gating_group #("u_gate_in_data")         u_gating_in_data (.clk(clk), .gated_clk(in_data_clk),        .load(take),       .stall(stall),         .reset(rst));
+bind ame_ref_load ame_gating_group #("u_gate_flag")            u_gating_flag    (.clk(clk), .gated_clk(flag_clk),           .load(1'b1),       .stall(stall),         .reset(rst));
+bind ame_ref_load ame_gating_group #("g_lane[0].u_gate_en")    u_gating_en0     (.clk(clk), .gated_clk(g_lane[0].en_clk),   .load(1'b1),       .stall(stall_lane[0]), .reset(rst));
+bind ame_ref_load ame_gating_group #("g_lane[1].u_gate_en")    u_gating_en1     (.clk(clk), .gated_clk(g_lane[1].en_clk),   .load(1'b1),       .stall(stall_lane[1]), .reset(rst));
+bind ame_ref_load ame_gating_group #("g_lane[2].u_gate_en")    u_gating_en2     (.clk(clk), .gated_clk(g_lane[2].en_clk),   .load(1'b1),       .stall(stall_lane[2]), .reset(rst));
+bind ame_ref_load ame_gating_group #("g_lane[3].u_gate_en")    u_gating_en3     (.clk(clk), .gated_clk(g_lane[3].en_clk),   .load(1'b1),       .stall(stall_lane[3]), .reset(rst));
+bind ame_ref_load ame_gating_group #("g_lane[0].u_gate_data")  u_gating_data0   (.clk(clk), .gated_clk(g_lane[0].data_clk), .load(in_valid_q), .stall(stall_lane[0]), .reset(rst));
+bind ame_ref_load ame_gating_group #("g_lane[1].u_gate_data")  u_gating_data1   (.clk(clk), .gated_clk(g_lane[1].data_clk), .load(in_valid_q), .stall(stall_lane[1]), .reset(rst));
+bind ame_ref_load ame_gating_group #("g_lane[2].u_gate_data")  u_gating_data2   (.clk(clk), .gated_clk(g_lane[2].data_clk), .load(in_valid_q), .stall(stall_lane[2]), .reset(rst));
+bind ame_ref_load ame_gating_group #("g_lane[3].u_gate_data")  u_gating_data3   (.clk(clk), .gated_clk(g_lane[3].data_clk), .load(in_valid_q), .stall(stall_lane[3]), .reset(rst));
+
+// -------------------------------------------------------------- source store
+bind ame_src_store ame_gating_group #("u_gate_in_data")        u_gating_in_data (.clk(clk), .gated_clk(in_data_clk),        .load(take),                                 .stall(stall),         .reset(rst));
+bind ame_src_store ame_gating_group #("u_gate_seq")            u_gating_seq     (.clk(clk), .gated_clk(seq_clk),            .load(1'b1),                                 .stall(stall),         .reset(rst));
+bind ame_src_store ame_gating_group #("u_gate_prev")           u_gating_prev    (.clk(clk), .gated_clk(prev_clk),           .load(stall | stall_prev_q),                 .stall(1'b0),          .reset(rst));
+bind ame_src_store ame_gating_group #("u_gate_hold")           u_gating_hold    (.clk(clk), .gated_clk(hold_clk),           .load(stall & ~stall_prev_q & rd_valid_q),   .stall(1'b0),          .reset(rst));
+bind ame_src_store ame_gating_group #("u_gate_data")           u_gating_data    (.clk(clk), .gated_clk(data_clk),           .load(rd_valid_q),                           .stall(stall),         .reset(rst));
+bind ame_src_store ame_gating_group #("g_lane[0].u_gate_copy") u_gating_copy0   (.clk(clk), .gated_clk(g_lane[0].copy_clk), .load(data_valid_q),                         .stall(stall_lane[0]), .reset(rst));
+bind ame_src_store ame_gating_group #("g_lane[1].u_gate_copy") u_gating_copy1   (.clk(clk), .gated_clk(g_lane[1].copy_clk), .load(data_valid_q),                         .stall(stall_lane[1]), .reset(rst));
+bind ame_src_store ame_gating_group #("g_lane[2].u_gate_copy") u_gating_copy2   (.clk(clk), .gated_clk(g_lane[2].copy_clk), .load(data_valid_q),                         .stall(stall_lane[2]), .reset(rst));
+bind ame_src_store ame_gating_group #("g_lane[3].u_gate_copy") u_gating_copy3   (.clk(clk), .gated_clk(g_lane[3].copy_clk), .load(data_valid_q),                         .stall(stall_lane[3]), .reset(rst));
+
+// -------------------------------------------------------------- lane
+bind ame_lane ame_gating_group #("u_gate_step")    u_gating_step    (.clk(clk), .gated_clk(step_clk),    .load(step_start),                  .stall(stall), .reset(rst));
+bind ame_lane ame_gating_group #("u_gate_control") u_gating_control (.clk(clk), .gated_clk(control_clk), .load(1'b1),                        .stall(stall), .reset(rst));
+bind ame_lane ame_gating_group #("u_gate_walk")    u_gating_walk    (.clk(clk), .gated_clk(walk_clk),    .load(start_top | next_subblock),   .stall(stall), .reset(rst));
+bind ame_lane ame_gating_group #("u_gate_pulse")   u_gating_pulse   (.clk(clk), .gated_clk(pulse_clk),   .load(1'b1),                        .stall(stall), .reset(rst));
+bind ame_lane ame_gating_group #("u_gate_first")   u_gating_first   (.clk(clk), .gated_clk(first_clk),   .load(subblock_start),              .stall(stall), .reset(rst));
+bind ame_lane ame_gating_group #("u_gate_second")  u_gating_second  (.clk(clk), .gated_clk(second_clk),  .load(pulse[PULSE_SECOND]),        .stall(stall), .reset(rst));
+bind ame_lane ame_gating_group #("u_gate_third")   u_gating_third   (.clk(clk), .gated_clk(third_clk),   .load(pulse[PULSE_THIRD]),         .stall(stall), .reset(rst));
+
+bind ame_affine_vector  ame_gating_group #("u_gate_candidate") u_gating_candidate (.clk(clk), .gated_clk(candidate_clk), .load(start_candidate),                    .stall(stall), .reset(rst));
+bind ame_affine_vector  ame_gating_group #("u_gate_gradient")  u_gating_gradient  (.clk(clk), .gated_clk(gradient_clk),  .load(start_gradient),                     .stall(stall), .reset(rst));
+bind ame_affine_vector  ame_gating_group #("u_gate_current")   u_gating_current   (.clk(clk), .gated_clk(current_clk),   .load(start_gradient | advance),           .stall(stall), .reset(rst));
+bind ame_affine_vector  ame_gating_group #("u_gate_row")       u_gating_row       (.clk(clk), .gated_clk(row_clk),       .load(start_gradient | (advance & row_end)), .stall(stall), .reset(rst));
+bind ame_affine_vector  ame_gating_group #("u_gate_top")       u_gating_top       (.clk(clk), .gated_clk(top_clk),       .load(load_top),                           .stall(stall), .reset(rst));
+bind ame_window_address ame_gating_group #("u_gate_address")   u_gating_address   (.clk(clk), .gated_clk(address_clk),   .load(1'b1),                               .stall(stall), .reset(rst));
+bind ame_window_read    ame_gating_group #("u_gate_stalled")   u_gating_stalled   (.clk(clk), .gated_clk(stalled_clk),   .load(stall ^ stalled),                    .stall(1'b0),  .reset(rst));
+bind ame_window_read    ame_gating_group #("u_gate_hold")      u_gating_hold      (.clk(clk), .gated_clk(hold_clk),      .load(stall & ~stalled),                   .stall(1'b0),  .reset(rst));
+bind ame_window_read    ame_gating_group #("u_gate_word")      u_gating_word      (.clk(clk), .gated_clk(word_clk),      .load(1'b1),                               .stall(stall), .reset(rst));
+bind ame_hfilter        ame_gating_group #("u_gate_align")     u_gating_align     (.clk(clk), .gated_clk(align_clk),     .load(load_align),                         .stall(stall), .reset(rst));
+bind ame_hfilter        ame_gating_group #("u_gate_taps")      u_gating_taps      (.clk(clk), .gated_clk(taps_clk),      .load(load_taps),                          .stall(stall), .reset(rst));
+bind ame_hfilter        ame_gating_group #("u_gate_pipe")      u_gating_pipe      (.clk(clk), .gated_clk(pipe_clk),      .load(1'b1),                               .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("u_gate_taps")      u_gating_taps      (.clk(clk), .gated_clk(taps_clk),      .load(load_taps),                          .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("u_gate_pipe")      u_gating_pipe      (.clk(clk), .gated_clk(pipe_clk),      .load(1'b1),                               .stall(stall), .reset(rst));
+bind ame_hadamard       ame_gating_group #("u_gate_pipe")      u_gating_pipe      (.clk(clk), .gated_clk(pipe_clk),      .load(1'b1),                               .stall(stall), .reset(rst));
+bind ame_hadamard       ame_gating_group #("u_gate_store")     u_gating_store     (.clk(clk), .gated_clk(store_clk),     .load(row_load),                           .stall(stall), .reset(rst));
+bind ame_satd           ame_gating_group #("u_gate_sum")       u_gating_sum       (.clk(clk), .gated_clk(sum_clk),       .load(accumulate),                         .stall(stall), .reset(rst));
+bind ame_satd           ame_gating_group #("u_gate_valid")     u_gating_valid     (.clk(clk), .gated_clk(valid_clk),     .load(1'b1),                               .stall(stall), .reset(rst));
+
+// -------------------------------------------------------------- register block
+bind ame_regs ame_gating_group #("u_gate_ap")        u_gating_ap        (.clk(hclk), .gated_clk(ap_clk),        .load(hready),                                       .stall(1'b0), .reset(1'b0));
+bind ame_regs ame_gating_group #("u_gate_hold")      u_gating_hold      (.clk(hclk), .gated_clk(hold_clk),      .load(held_in_reset | (hold_count_q != 2'd0)),      .stall(1'b0), .reset(hrst));
+bind ame_regs ame_gating_group #("u_gate_err")       u_gating_err       (.clk(hclk), .gated_clk(err_clk),       .load(ap_valid_q | err_second_q),                    .stall(1'b0), .reset(hrst));
+bind ame_regs ame_gating_group #("u_gate_req")       u_gating_req       (.clk(hclk), .gated_clk(req_clk),       .load(req_q == ack_seen),                            .stall(1'b0), .reset(hrst));
+bind ame_regs ame_gating_group #("u_gate_ctrl")      u_gating_ctrl      (.clk(hclk), .gated_clk(ctrl_clk),      .load(write_ctrl | write_status | capture),          .stall(1'b0), .reset(hrst));
+bind ame_regs ame_gating_group #("u_gate_ctrl_hold") u_gating_ctrl_hold (.clk(hclk), .gated_clk(ctrl_hold_clk), .load(request_start),                                .stall(1'b0), .reset(1'b0));
+bind ame_regs ame_gating_group #("u_gate_shadow")    u_gating_shadow    (.clk(hclk), .gated_clk(shadow_clk),    .load(capture),                                      .stall(1'b0), .reset(clk_in_reset));
+bind ame_regs ame_gating_group #("u_gate_ack")       u_gating_ack       (.clk(clk),  .gated_clk(ack_clk),       .load(ack_q ^ req_seen),                             .stall(1'b0), .reset(rst));
+bind ame_regs ame_gating_group #("u_gate_enable")    u_gating_enable    (.clk(clk),  .gated_clk(enable_clk),    .load(take),                                         .stall(1'b0), .reset(rst));
+bind ame_regs ame_gating_group #("u_gate_event")     u_gating_event     (.clk(clk),  .gated_clk(event_clk),     .load(illegal_given | clamp_given | take),           .stall(1'b0), .reset(fabric_rst));
+bind ame_regs ame_gating_group #("u_gate_snap")      u_gating_snap      (.clk(clk),  .gated_clk(snap_clk),      .load(take),                                         .stall(1'b0), .reset(1'b0));
+
+// ============================================================================
+// Binds of the hold assertions
+// ============================================================================
+
+// A lane holds job data from the step start it is given until its SATD is
+// valid. The control hub holds the job from the descriptor's edge until
+// the push of its result, which spans the compare stage's load, its
+// decisions and the push that reads the winning set.
+bind ame_lane ame_gating_hold #("a lane") u_gating_hold (
+  .clk     (clk),
+  .stall   (stall),
+  .reset   (rst),
+  .holding (step_start | start_candidate | start_gradient | start_top | active | (|pulse) | satd_valid)
+);
+
+bind ame_seq ame_gating_hold #("the control hub") u_gating_hold (
+  .clk     (clk),
+  .stall   (stall),
+  .reset   (rst),
+  .holding (busy_q)
+);

@@ -1,0 +1,701 @@
+// ============================================================================
+// ame_gating_tb.sv : clock gating and stall hold testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module ame_gating_tb;
+
+  import ame_gating_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Constants
+  // --------------------------------------------------------------------------
+
+  localparam real       HCLK_PERIOD_NS      = 2.0;
+  localparam real       HCLK_DRIVE_NS       = 0.25;
+  localparam int        CLK_RESET_CYCLES    = 16;
+  localparam int        FABRIC_RESET_CYCLES = 8;
+  localparam int        SETTLE_CYCLES       = 120;
+  localparam int        STALL_CYCLES        = 60;
+  localparam int        WATCHDOG_CYCLES     = 60000;
+  localparam int        LANES               = 4;
+
+  localparam int        WINDOW_ROWS         = 72;
+  localparam int        WINDOW_WORDS        = 6;
+
+  localparam bit [11:0] REG_CTRL            = 12'h004;
+  localparam bit [11:0] REG_STATUS          = 12'h008;
+  localparam bit [11:0] REG_STALLS          = 12'h01C;
+  localparam bit [1:0]  IDLE                = 2'b00;
+  localparam bit [1:0]  NONSEQ              = 2'b10;
+
+  // --------------------------------------------------------------------------
+  // Ports
+  // --------------------------------------------------------------------------
+
+  logic          clk       = 1'b0;
+  logic          rst_n     = 1'b0;
+  logic          ref_valid = 1'b0;
+  wire           ref_ready;
+  logic [9:0]    ref_addr  = '0;
+  logic          ref_last  = 1'b0;
+  logic [127:0]  ref_data  = '0;
+  logic          src_valid = 1'b0;
+  wire           src_ready;
+  logic          src_last  = 1'b0;
+  logic [39:0]   src_data  = '0;
+  logic          job_valid = 1'b0;
+  wire           job_ready;
+  logic [280:0]  job_data  = '0;
+  wire           res_valid;
+  logic          res_ready = 1'b0;
+  wire  [143:0]  res_data;
+  logic          hclk      = 1'b0;
+  logic          hresetn   = 1'b0;
+  logic          hsel      = 1'b0;
+  logic [11:0]   haddr     = '0;
+  logic [1:0]    htrans    = IDLE;
+  logic          hwrite    = 1'b0;
+  logic [31:0]   hwdata    = '0;
+  wire           hready;
+  wire           hreadyout;
+  wire           hresp;
+  wire  [31:0]   hrdata;
+  wire  [15:0]   scan_out;
+
+  // The block is the only slave on the bus, so it drives hready itself
+  assign hready = hreadyout;
+
+  ame dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ref_valid (ref_valid),
+    .ref_ready (ref_ready),
+    .ref_addr  (ref_addr),
+    .ref_last  (ref_last),
+    .ref_data  (ref_data),
+    .src_valid (src_valid),
+    .src_ready (src_ready),
+    .src_last  (src_last),
+    .src_data  (src_data),
+    .job_valid (job_valid),
+    .job_ready (job_ready),
+    .job_data  (job_data),
+    .res_valid (res_valid),
+    .res_ready (res_ready),
+    .res_data  (res_data),
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (3'd2),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata),
+    .scan_en   (1'b0),
+    .scan_in   (16'd0),
+    .scan_out  (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  real clk_period = 0.842;
+  real clk_drive  = 0.105;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk_drive = clk_period / 8.0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  always #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+    #(clk_drive);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets as the ports give them
+  // --------------------------------------------------------------------------
+
+  // Each reset pin passes two flops of its domain before it acts, and the
+  // compute reset passes two more of hclk to clear the snapshot copy. The
+  // copies start out of reset, so that they show a reset only once the
+  // pins have reached them as they reach the design's flops.
+  logic [1:0] compute_stages      = 2'b11;
+  logic [1:0] fabric_stages       = 2'b11;
+  logic [1:0] fabric_clk_stages   = 2'b11;
+  logic [1:0] compute_hclk_stages = 2'b00;
+  logic       compute_reset;
+  logic       fabric_reset;
+  logic       fabric_reset_on_clk;
+  logic       compute_reset_on_hclk;
+
+  always @(posedge clk) begin
+    compute_stages    <= {compute_stages[0], rst_n};
+    fabric_clk_stages <= {fabric_clk_stages[0], hresetn};
+  end
+
+  always @(posedge hclk) begin
+    fabric_stages       <= {fabric_stages[0], hresetn};
+    compute_hclk_stages <= {compute_hclk_stages[0], compute_reset};
+  end
+
+  assign compute_reset         = ~compute_stages[1];
+  assign fabric_reset          = ~fabric_stages[1];
+  assign fabric_reset_on_clk   = ~fabric_clk_stages[1];
+  assign compute_reset_on_hclk = compute_hclk_stages[1];
+
+  // Checks start once every reset has been seen to act
+  always @(negedge clk)
+    if (compute_reset && fabric_reset && fabric_reset_on_clk && compute_reset_on_hclk)
+      armed = 1'b1;
+
+  // --------------------------------------------------------------------------
+  // Gate survey
+  // --------------------------------------------------------------------------
+
+  gate_t       gates[$];
+  int unsigned seen[$];
+  int unsigned loads[$];
+  int          stall_witness = -1;
+  bit          surveyed      = 1'b0;
+  int          errors        = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("GATING error at %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  // Every gate cell must have a row of the table, and every row a gate. With
+  // the hierarchy kept, every gate must also have its group rule.
+  function automatic void survey();
+    int  used[string];
+    int  ruled[string];
+    bit  flat;
+
+    foreach (group_names[i])
+      ruled[group_names[i]] = 1;
+    foreach (cell_names[i]) begin
+      gate_t gate;
+
+      gate = describe(generic(cell_names[i]));
+      if (gate.name == "")
+        fail($sformatf("gate %s has no row in the gate table", cell_names[i]));
+      gates.push_back(gate);
+      seen.push_back(cell_pulses[i]);
+      loads.push_back(0);
+      used[gate.name] = 1;
+      if (gate.kind == STALL_COUNT)
+        stall_witness = i;
+      if (wrappers != 0 && !ruled.exists(cell_names[i]))
+        fail($sformatf("gate %s (%s) has no group rule", cell_names[i], gate.group));
+    end
+    for (int number = 0; number < ROWS; number++)
+      if (!used.exists(row(number).name))
+        fail($sformatf("no gate of the design matches %s (%s)", row(number).name, row(number).group));
+    if (stall_witness < 0)
+      fail("the stall-cycle count's gate was not found, so the stall cannot be seen");
+
+    flat = wrappers == 0;
+    if (flat && (group_names.size() != 0 || hold_names.size() != 0))
+      fail($sformatf("%0d group rules and %0d hold assertions stand in a design without wrappers",
+                     group_names.size(), hold_names.size()));
+    if (!flat && (wrappers != cell_names.size() || group_names.size() != cell_names.size() || hold_names.size() != LANES + 1))
+      fail($sformatf("%0d gate cells, %0d wrappers, %0d group rules and %0d hold assertions (%0d expected)",
+                     cell_names.size(), wrappers, group_names.size(), hold_names.size(), LANES + 1));
+    $display("GATING %0d gate cells in %0d groups; %s", cell_names.size(), ROWS,
+             flat ? "the design is flattened, so the group rules and hold assertions are not bound and the cell rules stand alone"
+                  : $sformatf("%0d group rules and %0d hold assertions bound", group_names.size(), hold_names.size()));
+    surveyed = 1'b1;
+  endfunction
+
+  initial begin
+    @(negedge clk);
+    survey();
+  end
+
+  // --------------------------------------------------------------------------
+  // Cell rules, compute domain
+  // --------------------------------------------------------------------------
+
+  // Judged on the falling edge: a gate opened at the last rising edge if its
+  // cell counted a pulse since the falling edge before, and the conditions
+  // of the cycle that ended there were sampled then. The stall of a cycle is
+  // read from the stall-cycle count's gate, which the register STALLS checks.
+  typedef struct packed {
+    bit reset;
+    bit fabric;
+    bit job_take;
+    bit ref_take;
+    bit src_take;
+    bit pop;
+    bit idle;
+  } cycle_t;
+
+  cycle_t previous       = '0;
+  bit     judging        = 1'b0;
+  bit     stall_now      = 1'b0;
+  bit     stall_previous = 1'b0;
+  int     jobs_taken     = 0;
+  int     results_taken  = 0;
+  int     stall_total    = 0;
+  int     stalled_cycles = 0;
+  int     idle_cycles    = 0;
+  int     reset_cycles   = 0;
+  int     judged         = 0;
+
+  function automatic string broken(gate_t gate, bit opened, bit stall);
+    bit in_reset;
+
+    in_reset = gate.reset == COMPUTE       ? previous.reset
+             : gate.reset == FABRIC_ON_CLK ? previous.fabric
+             : 1'b0;
+    if (in_reset)
+      return opened ? "" : "stayed closed in its reset";
+    case (gate.kind)
+      FREE:         if (opened == stall) return opened ? "opened in a stall" : "stayed closed out of a stall";
+      QUALIFIED:    if (opened && stall) return "opened in a stall";
+      JOB:          if (opened && stall) return "opened in a stall";
+                    else if (opened && previous.idle) return "opened with no job in the block";
+      JOB_PORT:     if (opened != previous.job_take) return opened ? "opened with no descriptor taken" : "missed a descriptor";
+      REF_PORT:     if (opened != previous.ref_take) return opened ? "opened with no reference word taken" : "missed a reference word";
+      SRC_PORT:     if (opened != previous.src_take) return opened ? "opened with no source word taken" : "missed a source word";
+      RESULT_PORT:  if (opened != previous.pop) return opened ? "opened with no result taken" : "missed a result";
+      STALL_CHANGE: if (opened != (stall != stall_previous)) return "did not follow a change of the stall";
+      STALL_FIRST:  if (opened != (stall && !stall_previous)) return "did not open in exactly the first stalled cycle";
+      STALL_TAIL:   if (opened != (stall || stall_previous)) return "did not open in exactly the stall and the cycle after";
+      SOURCE_HOLD:  if (opened && !(stall && !stall_previous)) return "opened outside the first stalled cycle";
+      default:      ;
+    endcase
+    return "";
+  endfunction
+
+  always @(negedge clk) begin
+    if (surveyed && stall_witness >= 0) begin
+      stall_now = !previous.reset && cell_pulses[stall_witness] != seen[stall_witness];
+      foreach (cell_names[i]) begin
+        if (gates[i].domain == CLK) begin
+          bit    opened;
+          string why;
+
+          opened    = cell_pulses[i] != seen[i];
+          seen[i]   = cell_pulses[i];
+          why       = judging ? broken(gates[i], opened, stall_now) : "";
+          judged   += judging;
+          loads[i] += judging && opened && !previous.reset && !previous.fabric;
+          if (why != "")
+            violation($sformatf("%s (%s) %s", cell_names[i], gates[i].group, why));
+        end
+      end
+
+      if (judging) begin
+        stalled_cycles += stall_now;
+        idle_cycles    += previous.idle && !previous.reset;
+        reset_cycles   += previous.reset;
+        stall_total     = previous.reset ? 0 : stall_total + stall_now;
+      end
+      stall_previous = stall_now;
+
+      previous.reset    = compute_reset;
+      previous.fabric   = fabric_reset_on_clk;
+      previous.job_take = job_valid && job_ready;
+      previous.ref_take = ref_valid && ref_ready;
+      previous.src_take = src_valid && src_ready;
+      previous.pop      = res_valid && res_ready;
+      previous.idle     = jobs_taken == results_taken + int'(res_valid);
+      if (compute_reset) begin
+        jobs_taken    = 0;
+        results_taken = 0;
+      end else begin
+        jobs_taken    += previous.job_take;
+        results_taken += previous.pop;
+      end
+      judging = armed;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Cell rules, fabric domain
+  // --------------------------------------------------------------------------
+
+  bit fabric_previous          = 1'b0;
+  bit compute_on_hclk_previous = 1'b0;
+  bit hready_previous          = 1'b0;
+  bit fabric_judging           = 1'b0;
+
+  always @(negedge hclk) begin
+    if (surveyed) begin
+      foreach (cell_names[i]) begin
+        if (gates[i].domain == HCLK) begin
+          bit    opened;
+          bit    in_reset;
+          string why;
+
+          opened    = cell_pulses[i] != seen[i];
+          seen[i]   = cell_pulses[i];
+          loads[i] += fabric_judging && opened && !fabric_previous && !compute_on_hclk_previous;
+          in_reset  = gates[i].reset == FABRIC          ? fabric_previous
+                    : gates[i].reset == COMPUTE_ON_HCLK ? compute_on_hclk_previous
+                    : 1'b0;
+          why = "";
+          if (in_reset && !opened)
+            why = "stayed closed in its reset";
+          else if (!in_reset && gates[i].kind == BUS && opened != hready_previous)
+            why = "did not follow hready";
+          if (fabric_judging && why != "")
+            violation($sformatf("%s (%s) %s", cell_names[i], gates[i].group, why));
+        end
+      end
+      fabric_previous          = fabric_reset;
+      compute_on_hclk_previous = compute_reset_on_hclk;
+      hready_previous          = hready;
+      fabric_judging           = armed;
+    end
+  end
+
+  // Groups whose gates never opened out of reset, for the record
+  function automatic void report_unloaded();
+    int    count[string];
+    int    opened[string];
+    string names;
+
+    foreach (cell_names[i]) begin
+      count[gates[i].name]  += 1;
+      opened[gates[i].name] += loads[i] != 0;
+    end
+    names = "";
+    foreach (count[name])
+      if (opened[name] == 0)
+        names = {names, " ", name};
+    $display("GATING groups never loaded out of reset:%s", names == "" ? " none" : names);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Register port
+  // --------------------------------------------------------------------------
+
+  // Transfers are sampled on the falling edge of hclk, like the cell rules
+  task automatic bus(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
+    @(posedge hclk);
+    #(HCLK_DRIVE_NS);
+    hsel   = 1'b1;
+    haddr  = addr;
+    htrans = NONSEQ;
+    hwrite = write;
+    do @(negedge hclk); while (!hready);
+
+    @(posedge hclk);
+    #(HCLK_DRIVE_NS);
+    hsel   = 1'b0;
+    htrans = IDLE;
+    hwrite = 1'b0;
+    hwdata = wdata;
+    do @(negedge hclk); while (!hready);
+    rdata = hrdata;
+  endtask
+
+  task automatic reg_write(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] unused;
+
+    bus(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_read(bit [11:0] addr, output bit [31:0] data);
+    bus(1'b0, addr, '0, data);
+  endtask
+
+  task automatic set_enable();
+    reg_write(REG_CTRL, 32'h1);
+    cycles(SETTLE_CYCLES);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Streams
+  // --------------------------------------------------------------------------
+
+  function automatic bit [9:0] sample(int x, int y, int salt);
+    return 10'((x * 37 + y * 11 + salt * 101 + ((x * y) >> 3)) % 1024);
+  endfunction
+
+  task automatic send_window(int salt);
+    for (int row = 0; row < WINDOW_ROWS; row++) begin
+      for (int word = 0; word < WINDOW_WORDS; word++) begin
+        @(posedge clk);
+        #(clk_drive);
+        ref_valid = 1'b1;
+        ref_addr  = {7'(row), 3'(word)};
+        ref_last  = (row == WINDOW_ROWS - 1) && (word == WINDOW_WORDS - 1);
+        for (int k = 0; k < 12; k++)
+          ref_data[10 * k +: 10] = sample(12 * word + k, row, salt);
+        do @(negedge clk); while (!ref_ready);
+      end
+    end
+    @(posedge clk);
+    #(clk_drive);
+    ref_valid = 1'b0;
+  endtask
+
+  // The source is the window moved by one sample, so that costs differ
+  task automatic send_source(int width, int height, int pos, int salt);
+    for (int word = 0; word < width * height / 4; word++) begin
+      @(posedge clk);
+      #(clk_drive);
+      src_valid = 1'b1;
+      src_last  = word == width * height / 4 - 1;
+      for (int k = 0; k < 4; k++)
+        src_data[10 * k +: 10] = sample(pos + 1 + 4 * (word % (width / 4)) + k, pos + word / (width / 4), salt);
+      do @(negedge clk); while (!src_ready);
+    end
+    @(posedge clk);
+    #(clk_drive);
+    src_valid = 1'b0;
+  endtask
+
+  task automatic send_job(bit [7:0] tag, int width, int height, bit six, int steps, int pos);
+    bit [280:0] job;
+
+    job          = '0;
+    job[7:0]     = tag;
+    job[9:8]     = 2'($clog2(width) - 3);
+    job[11:10]   = 2'($clog2(height) - 3);
+    job[12]      = six;
+    job[27:13]   = 15'(pos);
+    job[42:28]   = 15'(pos);
+    job[48:43]   = 6'(steps);
+    job[64:49]   = 16'h3000;
+    job[82:65]   = 18'(3);
+    job[100:83]  = -18'sd2;
+    job[118:101] = 18'(5);
+    job[136:119] = 18'(1);
+    job[154:137] = -18'sd4;
+    job[172:155] = 18'(6);
+    job[190:173] = 18'(2);
+    job[226:209] = 18'(4);
+
+    @(posedge clk);
+    #(clk_drive);
+    job_valid = 1'b1;
+    job_data  = job;
+    do @(negedge clk); while (!job_ready);
+    @(posedge clk);
+    #(clk_drive);
+    job_valid = 1'b0;
+  endtask
+
+  // A job with its window and source, all offered at once. An illegal job
+  // (steps 0) still takes a window and a source.
+  task automatic offer(bit [7:0] tag, int width, int height, bit six, int steps);
+    fork
+      send_window(int'(tag));
+      send_source(width, height, 24, int'(tag));
+      send_job(tag, width, height, six, steps, 24);
+    join
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Results
+  // --------------------------------------------------------------------------
+
+  int         ready_percent = 100;
+  bit [7:0]   tags[$];
+
+  always @(posedge clk) begin
+    #(clk_drive);
+    res_ready = ($urandom % 100) < ready_percent;
+  end
+
+  // Nothing is judged before the reset has acted
+  always @(negedge clk)
+    if (armed && res_valid && res_ready)
+      tags.push_back(res_data[7:0]);
+
+  task automatic wait_results(int count);
+    while (tags.size() < count)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_stall(int count);
+    int left;
+
+    left = count;
+    while (left > 0) begin
+      @(negedge clk);
+      #(clk_drive);
+      if (stall_now)
+        left--;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  task automatic compute_pulse();
+    @(posedge clk);
+    #(clk_drive);
+    rst_n = 1'b0;
+    cycles(CLK_RESET_CYCLES);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic fabric_pulse();
+    @(posedge hclk);
+    #(HCLK_DRIVE_NS);
+    hresetn = 1'b0;
+    repeat (FABRIC_RESET_CYCLES) @(posedge hclk);
+    #(HCLK_DRIVE_NS);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic power_on();
+    fork
+      begin
+        cycles(CLK_RESET_CYCLES);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (FABRIC_RESET_CYCLES) @(posedge hclk);
+        #(HCLK_DRIVE_NS);
+        hresetn = 1'b1;
+      end
+    join
+    cycles(8);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests
+  // --------------------------------------------------------------------------
+
+  // Results are held back until the queue fills, first behind an illegal
+  // job and then with the next window half loaded, so that the stall meets
+  // words in the lane write registers and the read data hold.
+  task automatic test_stalls();
+    set_enable();
+
+    offer(8'h01, 8, 8, 1'b0, 2);
+    wait_results(1);
+
+    ready_percent = 0;
+    offer(8'h02, 16, 8, 1'b1, 1);
+    offer(8'h03, 8, 8, 1'b0, 0);
+    fork
+      offer(8'h04, 8, 16, 1'b0, 1);
+      begin
+        bit [31:0] status;
+
+        // The register block keeps its handshake running through the stall
+        wait_stall(STALL_CYCLES);
+        reg_read(REG_STATUS, status);
+        if (status[0] || status[3:2] != 2'd2)
+          fail($sformatf("STATUS reads 0x%08h in the stall, expected not busy and two results queued", status));
+        ready_percent = 100;
+      end
+    join
+    wait_results(3);
+
+    ready_percent = 0;
+    offer(8'h05, 8, 8, 1'b1, 1);
+    fork
+      offer(8'h06, 8, 8, 1'b0, 1);
+      begin
+        wait_stall(STALL_CYCLES);
+        ready_percent = 30;
+      end
+    join
+    offer(8'h07, 16, 16, 1'b0, 1);
+    ready_percent = 100;
+    wait_results(7);
+  endtask
+
+  // A compute reset in the middle of a job, a fabric reset and a compute
+  // reset in a stall, then a job to the end
+  task automatic test_resets();
+    set_enable();
+
+    offer(8'h11, 16, 16, 1'b1, 2);
+    cycles(90);
+    compute_pulse();
+    cycles(SETTLE_CYCLES);
+
+    ready_percent = 0;
+    offer(8'h12, 8, 8, 1'b0, 1);
+    offer(8'h13, 8, 8, 1'b0, 0);
+    wait_stall(10);
+    fabric_pulse();
+    wait_stall(10);
+    compute_pulse();
+    set_enable();
+
+    ready_percent = 100;
+    offer(8'h14, 8, 16, 1'b1, 1);
+    wait_results(1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Watchdog
+  // --------------------------------------------------------------------------
+
+  initial begin
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    $display("BENCH FAIL: watchdog after %0d clk cycles, %0d results", WATCHDOG_CYCLES, tags.size());
+    $finish;
+  end
+
+  // --------------------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------------------
+
+  string       test_name     = "stalls";
+  int unsigned seed          = 1;
+  int          least_stalled = 0;
+  bit [7:0]    expected[$];
+
+  initial begin
+    bit [31:0] stalls;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    power_on();
+    case (test_name)
+      "stalls": begin least_stalled = 2 * STALL_CYCLES; expected = '{1, 2, 3, 4, 5, 6, 7}; test_stalls(); end
+      "resets": begin least_stalled = 20; expected = '{8'h14}; test_resets(); end
+      default:  fail($sformatf("no test named %s", test_name));
+    endcase
+
+    ready_percent = 100;
+    cycles(SETTLE_CYCLES);
+    reg_read(REG_STALLS, stalls);
+    if (stalls != 32'(stall_total))
+      fail($sformatf("STALLS reads %0d, the stall-cycle count's gate opened in %0d stalled cycles", stalls, stall_total));
+    if (tags != expected)
+      fail($sformatf("results came with tags %p, expected %p", tags, expected));
+    if (stalled_cycles < least_stalled || idle_cycles == 0 || reset_cycles == 0)
+      fail($sformatf("the run saw %0d stalled, %0d idle and %0d reset cycles", stalled_cycles, idle_cycles, reset_cycles));
+
+    foreach (hold_names[i])
+      if (hold_cycles[i] == 0)
+        fail($sformatf("%s never held job data, so its hold assertion judged nothing", hold_names[i]));
+    report_unloaded();
+
+    $display("GATING %0d gate-cycles judged: %0d stalled, %0d idle and %0d reset cycles; results %p",
+             judged, stalled_cycles, idle_cycles, reset_cycles, tags);
+    if (violations != 0 || errors != 0) begin
+      $display("BENCH FAIL: %0d gate-cycles broke the gating rule, %0d other errors", violations, errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
