@@ -90,6 +90,28 @@ loop-check: $(LOOP_BENCH) $(LOOP_RTL)
 	  2>&1 | tee $(LOOP)/loop.log
 	grep -qx "LOOP PASS" $(LOOP)/loop.log
 
+# ------------------------------------------------------------------ clock gating rule
+# The gating bench checks every clock gate against the rule of the
+# specification, section 5, and holds the stall to the one-job rule.
+GATING        := $(CHECKS)/gating
+GATING_BENCH  := tests/gating/ame_gating_rules.sv tests/gating/ame_gating_tb.sv
+GATING_RTL    ?= $(RTL)
+GATING_RUNS   := stalls,1 resets,2
+
+.PHONY: gating-check
+
+gating-check: $(GATING_BENCH) $(GATING_RTL)
+	@mkdir -p $(GATING)
+	for run in $(GATING_RUNS); do \
+	  log=$(GATING)/$${run%,*}.log; \
+	  if ! $(SIM) $(SIM_FLAGS) --top ame_gating_tb $(GATING_BENCH) $(GATING_RTL) $(MACRO_MODELS) $(CELL_MODELS) \
+	         +test=$${run%,*} +seed=$${run#*,} > $$log 2>&1 || ! grep -qx "BENCH PASS" $$log; then \
+	    { grep -m3 "violation" $$log; grep -m3 "Error\|ERROR" $$log; grep "BENCH FAIL" $$log; } || true; \
+	    exit 1; \
+	  fi; \
+	  echo "gating: $${run%,*} passed"; \
+	done
+
 # ------------------------------------------------------------------ scan shift
 SCAN_SIM      := $(CHECKS)/scan_sim
 SCAN_BENCH    := tests/scan/ame_scan_tb.sv
