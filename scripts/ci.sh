@@ -35,6 +35,7 @@ step floorplan    make check-floorplan
 step equivalence  make equiv
 step reset-x      make xcheck
 step loop         make loop-check
+step gating       make gating-check
 step scan-shift   make scan-sim
 step slvt-share   make check-slvt
 step own-faults   make check-faults
