@@ -300,7 +300,14 @@ Every register group with an enable sits behind an ``ame_clock_gate`` whose
 enable includes the stall, and whose test enable is ``scan_en``. The
 domain's synchronized reset is ORed into every gate enable, so that a
 synchronous reset reaches registers whose gate would otherwise stay
-closed. The gate's clock arrives early by the depth of the tree below it,
+closed. There are exceptions to both rules. The result, busy and stall
+counters, the groups that track the stall itself and the register block
+have enables without the stall. The address phase and the control and
+snapshot holding registers have no reset term, and two groups take the
+other domain's reset: the event flags use the fabric reset synchronized
+to ``clk``, and the snapshot copy the compute reset synchronized to
+``hclk``. The gating bench holds every gate to these rules. The gate's
+clock arrives early by the depth of the tree below it,
 and the stall path is timed against that earlier edge. Only the result
 queue, the stall registers, the synchronizers and the reset synchronizers
 run on the ungated clock.

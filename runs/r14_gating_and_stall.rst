@@ -51,7 +51,7 @@ the testbench checks that count against the register STALL_CYCLES at the
 end of each run. A cell without a row in the gate table, a row without a
 cell, or a gate without its group rule where the hierarchy is kept, fails
 the run. The two runs and what they judged are listed in the following
-table (RTL, first simulator of the sign-off command).
+table (RTL, as the sign-off command simulates it).
 
 =================  ====  =======  =======  =====  ======  =======================
 Run                Jobs  Results  Stalled  Idle   Reset   Gate-cycles judged
@@ -91,27 +91,34 @@ prover did not decide within its minute.
 =================
 
 Each check was seen to fail on a planted fault, as the following table
-gives. Both patches are in ``tests/faults/``.
+gives. Both patches are in ``tests/faults/``, and the failures are those of
+the stall run on the RTL.
 
-==========================  ==============================================  ==============================================
-Patch                       Fault                                           Failure seen
-==========================  ==============================================  ==============================================
-``gate_rate_open``          rate group's gate enable tied high (survivor 1)  ``u_rate.u_gate_rate (rate pipeline) opened
-                                                                            with no job in the block``, 3,799 gate-cycles
-``start_ignores_full``      stall register from this cycle's level, so a     ``no_stall_while_holding`` in ``u_seq`` at
-                            descriptor is taken into a full queue            1394 ns, and the busy count's gate open in a
-                                                                            stall
-==========================  ==============================================  ==============================================
+========================  =========================================  ==========================================
+Patch                     Fault                                      Failure seen
+========================  =========================================  ==========================================
+``gate_rate_open``        the rate group's gate enable tied high,    ``u_rate.u_gate_rate (rate pipeline)
+                          as survivor 1                              opened with no job in the block``, in
+                                                                     3,799 gate-cycles
+``start_ignores_full``    the stall register set from this cycle's   ``no_stall_while_holding`` in ``u_seq`` at
+                          level, so it rises a cycle late and a      1394 ns
+                          descriptor is taken into a full queue
+========================  =========================================  ==========================================
+
+The reset run stops on the first fault too (2,818 gate-cycles) and passes
+with the second, which needs a descriptor waiting as the queue fills. In
+the project's simulator the second fault also opens the busy count's gate
+in a stall, which the cell rules report.
 
 On the flattened netlist of the mutants check, with no mutant on, both
-runs pass, and with survivor 1 on they fail with 411 and 548 gate-cycles
-on the cell rules alone.
+runs pass from a start of zeros and of ones. With survivor 1 on they fail
+in 411 and 548 gate-cycles on the cell rules alone.
 
 4. Mutants
 ==========
 
 ``signoff run --only mutants`` with the gating testbench as an extra bench
-took 222 s on 4 jobs and drew the same mutants as R10. The figures are
+took 219 s on 4 jobs and drew the same 54 mutants as R10. The figures are
 compared in the following table.
 
 =======================  ================  ================
