@@ -1740,6 +1740,7 @@ module ame_tb;
 
   `include "tests/cases/edge_phase8.svh"
   `include "tests/cases/window_clamp.svh"
+  `include "tests/cases/lane_edges.svh"
   `include "tests/cases/vector_extremes.svh"
   `include "tests/cases/cu_sizes.svh"
   `include "tests/cases/affine_models.svh"
@@ -1750,6 +1751,7 @@ module ame_tb;
     directed.delete();
     add_edge_phase8_cases();
     add_window_clamp_cases();
+    add_lane_edge_cases();
     add_vector_extreme_cases();
     add_cu_size_cases();
     add_affine_model_cases();
@@ -1998,6 +2000,22 @@ module ame_tb;
     end
     wait_idle("patterns");
     check_counters("patterns");
+
+    // Long 8x8 jobs carry the step count past 512, so that every low bit
+    // of STEPS has turned over at least once
+    for (int n = 0; n < 9; n++) begin
+      pattern       = stim.fresh_window(n + 7);
+      job           = stim.random_job(p);
+      job.wcode     = 2'd0;
+      job.hcode     = 2'd0;
+      job.steps     = 6'd60;
+      source        = stim.make_source(job, pattern, 0);
+      push_bundle(job, pattern, source, plain_opts());
+    end
+    wait_idle("patterns, long jobs");
+    if (steps_given < 512)
+      fail($sformatf("patterns: only %0d steps given, the bench needs 512", steps_given));
+    check_counters("patterns, long jobs");
   endtask
 
   // Illegal jobs with single-word windows fill the result queue quickly.
