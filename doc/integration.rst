@@ -207,7 +207,7 @@ bumps, since no VDD strap lies within its pad.
 power-sources`` writes it from the routed layout.
 
 At these points the block's own drop is 2.58% on VDD (18.0 mV) and 2.50%
-on VSS (17.5 mV) at 103 mW (runs R13 and R16), both at the clock buffers
+on VSS (17.5 mV) at 103 mW (runs R13 and R18), both at the clock buffers
 on the north edge of the west arm. The drops of the two levels add, so
 the core's grid and bumps must hold the drop from the supply to these
 feed points within the rest of the 3%: 0.42% (2.9 mV) on VDD and 0.50%

@@ -408,7 +408,7 @@ mesh, with the block's supply pins on M9. The static drop stays within 3%
 per rail, with 5 mW for each 256x128 macro and 3 mW for the 256x64. The
 M5 and M6 straps stand 5.4 um apart and the M8 and M9 mesh 21.6 um apart.
 At a 10.8 um strap pitch the drop reached 4.26% on VDD (run R07). At 5.4 um it
-is 2.58% on VDD and 2.50% on VSS at 103 mW (run R16), fed from bumps on a 43.2 um
+is 2.58% on VDD and 2.50% on VSS at 103 mW (run R18), fed from bumps on a 43.2 um
 pitch for each rail, the two rails sharing columns half a pitch apart. The
 integration notes, section 5, give the feed points as a requirement on the
 core's grid. The stack from M5 to M8 holds at most eight rows of

@@ -10,8 +10,8 @@ Moulins-AME runs
 Each run that decided something is listed in the following table, with its
 record. Slack is at SS for setup and at FF for hold, in ps, on ``clk``.
 Overflow is the global-route overflow, and DRC the router's violations.
-A dash marks a figure that the stage does not give. The slack of R07 and
-R09 to R11 is the sign-off command's, on extracted parasitics, and their DRC
+A dash marks a figure that the stage does not give. The slack of R07,
+R09 to R11 and R16 to R19 is the sign-off command's, on extracted parasitics, and their DRC
 count is that of the KLayout deck's rules that stock blocks do not break.
 Areas are standard cells without macros, in um2.
 
@@ -29,4 +29,33 @@ R08   crossings listed     72ba400    sign-off groups  --       --     --     --
 R09   denser straps        46663bd    sign-off groups  +17.8    0      +7.8   0         0    10,484    ``r09_grid_and_scan_enable.rst``
 R10   sign-off pass        a1f7fc1    GDS, sign-off    +17.8    0      +7.8   0         0    10,484    ``r10_signoff_pass.rst``
 R11   clean rebuild        0e7ed5c    GDS, sign-off    +17.8    0      +7.8   0         0    10,484    ``r11_clean_rebuild.rst``
+R12   outline goal         8017d89    sign-off groups  --       --     --     --        --   10,484    ``r12_outline_goal.rst``
+R13   feed points          8017d89    sign-off ir      --       --     --     --        --   10,484    ``r13_feed_points.rst``
+R14   gating bench         fc79588    RTL mutants      --       --     --     --        --   --        ``r14_gating_and_stall.rst``
+R15   hand-off views       f5272d1    hand-off views   +13.7    0      +8.6   --        --   --        ``r15_handoff_views.rst``
+R16   release bars, try    2003fc1    GDS, sign-off    +17.8    0      +7.8   0         0    10,484    ``r16_release_trial.rst``
+R17   whole run, draw 5    42f86d9    GDS, sign-off    +17.8    0      +7.8   0         0    10,484    ``r17_whole_run_seed5.rst``
+R18   whole run, draw 6    2d7c19b    GDS, sign-off    +17.8    0      +7.8   0         0    10,484    ``r18_release_signoff.rst``
+R19   release bars         2d7c19b    GDS, sign-off    +17.8    0      +7.8   0         0    10,484    ``r18_release_signoff.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
+
+R15's slack is the hand-off netlist's, timed again with the views' SPEF.
+
+DRC window draws
+================
+
+Each whole run draws 107 of the die's 532 windows of 10 um for the deck;
+``--seed`` gives another draw. The draws run so far and their results are
+listed in the following table. The union of their windows was not
+computed, so the share of the die checked lies between one draw's 20% and
+the sum of the draws; every window outside them is unchecked.
+
+=========  ===========================  =========
+Draw       Runs                         Result
+=========  ===========================  =========
+default    R07 (118 markers), R09,      0 since
+           R10, R16, R19                R09
+2, 3, 4    R11 (``--only drc``)         0
+5          R17                          0
+6          R18                          0
+=========  ===========================  =========
