@@ -25,9 +25,9 @@ FLOW_COMMON := flow/load.tcl flow/settings.tcl $(PNR_OPTIONS) $(BUILD)/synth.sdc
 ROUTED      := flow/stage_report.tcl $(FLOW_COMMON)
 
 STAGES      := floorplan macros pins pdn scan_swap global_place scan_stitch repair detail_place \
-               cts global_route detail_route eco final
+               cts global_route detail_route eco spares final
 
-.PHONY: all synth place route gds handoff signoff signoff-tree picture check-floorplan early gate-faults power-sources ci \
+.PHONY: all synth place route gds handoff signoff signoff-tree picture check-floorplan check-spares early gate-faults power-sources ci \
         clean FORCE $(subst _,-,$(STAGES))
 
 all: place picture
@@ -69,7 +69,8 @@ INPUTS_cts          := flow/cts.tcl $(ROUTED) $(BUILD)/detail_place.odb
 INPUTS_global_route := flow/global_route.tcl $(ROUTED) $(BUILD)/cts.odb
 INPUTS_detail_route := flow/detail_route.tcl $(ROUTED) $(BUILD)/global_route.odb $(BUILD)/floorplan_sizes.tcl
 INPUTS_eco          := flow/eco.tcl $(ROUTED) $(BUILD)/detail_route.odb
-INPUTS_final        := flow/final.tcl $(FLOW_COMMON) $(BUILD)/eco.odb
+INPUTS_spares       := flow/spares.tcl flow/spare_settings.tcl $(ROUTED) $(BUILD)/eco.odb
+INPUTS_final        := flow/final.tcl $(FLOW_COMMON) $(BUILD)/spares.odb
 
 $(foreach stage,$(STAGES),$(eval VERSION_$(stage) := $(PNR_VERSION)))
 
@@ -83,6 +84,7 @@ $(BUILD)/%.odb: $(DIGESTS)/%.sha
 $(BUILD)/floorplan_sizes.tcl: $(BUILD)/floorplan.odb
 $(BUILD)/detail_place.def: $(BUILD)/detail_place.odb
 $(BUILD)/eco.spef: $(BUILD)/eco.odb
+$(BUILD)/spares.spef: $(BUILD)/spares.odb
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 $(foreach stage,$(STAGES),$(eval $(subst _,-,$(stage)): $(BUILD)/$(stage).odb))
@@ -136,9 +138,17 @@ CHECK_DEF      ?= $(BUILD)/detail_place.def
 CHECK_SETTINGS ?= flow/settings.tcl
 CHECK_SIZES    ?= $(BUILD)/floorplan_sizes.tcl
 
+# The spare clusters of the final layout against their mix, ties, reach
+# and the channel mouths
+SPARE_SETTINGS ?= flow/spare_settings.tcl
+
+check-spares: $(CHECK_DEF)
+	AME_CHECK_DEF=$(CHECK_DEF) AME_CHECK_SETTINGS=$(CHECK_SETTINGS) AME_CHECK_SPARES=$(SPARE_SETTINGS) \
+	  $(VIEWER_RUN) scripts/check_spares.tcl
+
 check-floorplan: $(CHECK_DEF)
 	AME_CHECK_DEF=$(CHECK_DEF) AME_CHECK_SETTINGS=$(CHECK_SETTINGS) AME_CHECK_SIZES=$(CHECK_SIZES) \
-	  $(VIEWER_RUN) scripts/check_floorplan.tcl
+	  AME_CHECK_SPARES=$(SPARE_SETTINGS) $(VIEWER_RUN) scripts/check_floorplan.tcl
 
 # Constraints and taps of the placed design, judged early by the sign-off tool
 early: $(BUILD)/detail_place.def
@@ -238,10 +248,10 @@ SIGNOFF_SOURCES := rtl constraints flow tools scripts signoff models tb tests vi
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_JOBS    ?= $(THREADS)
 SIGNOFF_ARGS    ?=
-SIGNOFF_CHECKS  := xcheck loop-check gating-check scan-sim equiv clock-skew skew-fault check-floorplan check-slvt \
+SIGNOFF_CHECKS  := xcheck loop-check gating-check scan-sim equiv clock-skew skew-fault check-floorplan check-spares check-slvt \
                    handoff-check handoff-faults
 SIGNOFF_VIEWS   := CHECK_DEF=$(BUILD)/final.def XCHECK_NETLIST=$(BUILD)/final.v \
-                   CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/eco.spef
+                   CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/spares.spef
 
 signoff-tree:
 	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES)); \

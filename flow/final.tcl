@@ -2,7 +2,7 @@
 # final.tcl : final database, DEF and netlist with their checks
 # ============================================================================
 
-set stage_input $::env(AME_RESULTS)/eco.odb
+set stage_input $::env(AME_RESULTS)/spares.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 

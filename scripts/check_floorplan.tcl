@@ -667,18 +667,28 @@ proc scan_loads {net} {
     return $found
 }
 
+# Spare flops stand outside the chains, with their inputs tied low; the
+# spare check holds them to that
+set spare_prefix ""
+if {[info exists ::env(AME_CHECK_SPARES)]} {
+    source $::env(AME_CHECK_SPARES)
+    set spare_prefix $spare(prefix)
+}
 set scan_flops [dict create]
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {$spare_prefix ne "" && [string match $spare_prefix* [$inst getName]]} {
+        incr spare_flops [string match SDFH* $master]
+    } elseif {[string match SDFH* $master]} {
         dict set scan_flops [$inst getName] $inst
     } elseif {[string match DFF* $master]} {
         lappend plain_flops [$inst getName]
     }
 }
 verdict [expr {[llength $plain_flops] == 0 && [dict size $scan_flops] > 0}] "every flop scanned" \
-        [expr {[llength $plain_flops] ? "[llength $plain_flops] plain flops: [lrange $plain_flops 0 2]" : "[dict size $scan_flops] scan flops"}]
+        [expr {[llength $plain_flops] ? "[llength $plain_flops] plain flops: [lrange $plain_flops 0 2]" : "[dict size $scan_flops] scan flops, $spare_flops spares apart"}]
 
 set chain_faults {}
 set chained [dict create]
