@@ -413,3 +413,74 @@ pitch for each rail, the two rails sharing columns half a pitch apart. The
 integration notes, section 5, give the feed points as a requirement on the
 core's grid. The stack from M5 to M8 holds at most eight rows of
 cuts, so that its pad on M6 stays within the 640 nm width limit.
+
+10. Spare cells
+===============
+
+Release 1.1 adds spare cells, so that a late change to the function can
+be made on metal alone. The block ships four times from one database,
+and a change on metal keeps the base layers of every copy. The spares are
+added into the gaps of the routed release 1.0 layout, whose cells, wires,
+pins and clock tree are kept (section 10.3).
+
+10.1 Mix and count
+------------------
+
+A cluster holds the cells of a typical fix in one register group, a
+changed condition of up to a dozen gates with one new flop and one new
+clock gate. Its mix is given in the following table.
+
+==========================  ======  ===  ============================
+Cell                        Count   Vt   Use
+==========================  ======  ===  ============================
+``INVx2``                   2       LVT  inversion, small buffer
+``BUFx2``                   2       LVT  buffer
+``NAND2x1``                 2       LVT  logic
+``NOR2x1``                  2       LVT  logic
+``AOI21x1``, ``OAI21x1``    1 each  LVT  complex gates
+``AOI22x1``, ``OAI22x1``    1 each  LVT  two-way select
+``XOR2x1``, ``XNOR2x1``     1 each  LVT  compare, parity
+``SDFHx1``                  1       LVT  scan flop, as in the design
+``ICGx1``                   1       RVT  clock gate, as in the design
+``TIELOx1``                 1       LVT  tie cell of the cluster
+==========================  ======  ===  ============================
+
+The spares are 1% of the functional cells (every cell but fill, decap and
+taps), rounded up to whole clusters of 16. At 70,125 cells this is 44
+clusters. A register farther than the reach from every cluster gets one
+more, and release 1.1 has 45 clusters, 720 spares and 45 tie cells.
+
+10.2 Placement, ties and names
+------------------------------
+
+Every register lies within 40 um (Manhattan) of a cluster's centre, the
+mean of its cells' centres, so both arms hold clusters. The clusters
+follow the registers' density. No spare stands in the mouth of a channel
+between two macros, the strip 8 um either side of the open end of a gap
+of at most 50 um between two macro edges, because wires into the macros
+and the lane channels crowd there.
+
+Every input of a spare, the flop's clock and the clock gate's clock
+included, is tied to its cluster's tie cell. A metal-only change frees an
+input by cutting its wire from the tie net. No output of a spare drives a
+net. The spare flop and clock gate are therefore off the clock tree. A
+change that uses one connects its clock pin to the nearest leaf net of
+the register group that it joins, whose skew and load are timed again on
+the changed database.
+
+Every spare is named ``spare_cNN_MM`` (cluster NN, cell MM). The
+cluster's tie cell ``spare_cNN_tie`` drives its tie net ``spare_cNN_low``.
+Every check names the spares by the prefix ``spare_``. The spares and tie nets are marked so that no repair
+moves or resizes them.
+
+10.3 Layout
+-----------
+
+The spare stage reads the routed release 1.0 database. It removes the
+fill and decap cells under each spare, places the spares on the row
+sites, the widest first and nearest the cluster's centre, routes the tie
+nets alone and fills the gaps again. Release 1.0's cells do not move, and
+its wires stay as they were. The sign-off configuration compares the
+release 1.1 layout with the release 1.0 database for ports, netlist,
+logic, clock tree, placement, pins, pin order and outline, with the
+spares as the only exception.
