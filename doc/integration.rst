@@ -32,10 +32,11 @@ View                        Contents
 ``ame_func.sdc``            functional mode constraints
 ``ame_shift.sdc``           scan shift mode constraints
 ``ame_scan_chains.txt``     ports, clock, length, flop order and inversion of each chain
+``ame_spares.txt``          spare clusters, their centres and tie nets, and each spare cell
 ==========================  =============================================================
 
-``make views`` copies the abstract, the three timing views, both SDC files
-and the scan chain description into ``views/``, where they are committed
+``make views`` copies the abstract, the three timing views, both SDC files,
+the scan chain description and the list of spare cells into ``views/``, where they are committed
 for readers without the flow. Sign-off holds each committed copy to the one
 just built. The GDS, the netlist and the SPEF stay build products. Every
 view is written without dates, host names or paths, so a view built again
@@ -245,3 +246,27 @@ distinct is the core's. It wires each instance's 16 chains into its own
 scan network, decodes ``hsel`` from its own address map for the 4 KB
 register window, and places each instance. The notch and the pins follow
 any rotation or mirroring that the core applies.
+
+8. Spare cells and metal-only changes
+=====================================
+
+Release 1.1 holds 45 clusters of spare cells, 720 spares and 45 tie
+cells, spread over both arms so that every register lies within 40 um
+of a cluster's centre. The specification, section 10, gives the mix and
+the rules. ``views/ame_spares.txt`` lists each cluster's centre and tie
+net, and every spare with its cell, place and orientation. Every spare
+input is tied low and no spare output drives a net, so the spares add
+leakage and no switching power.
+
+A late change to the function is made on the block's database, never on
+the GDS or in the core. The change is designed from the RTL, mapped onto
+the spares nearest the registers it touches, and wired by a scripted ECO
+that cuts the used inputs from their tie nets, connects them and routes
+only the changed nets. A spare flop or clock gate is then joined to the
+nearest leaf net of the clock tree of its register group. The changed
+database goes through the whole sign-off again, and ``[frozen]``
+compares it with release 1.1 with the base layers held (cells, places
+and fill unchanged), so that only metal and via masks differ. It is
+delivered as a new GDS with the same base layers and a new set of views.
+The four instances then take the same new metal masks.
+

@@ -15,8 +15,9 @@ HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(co
 HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
 HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 HANDOFF_SCAN    := $(HANDOFF)/$(DESIGN)_scan_chains.txt
+HANDOFF_SPARES  := $(HANDOFF)/$(DESIGN)_spares.txt
 HANDOFF_VIEWS   := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
-                   $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_SCAN)
+                   $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_SCAN) $(HANDOFF_SPARES)
 HANDOFF_COMMON  := flow/handoff_common.tcl flow/settings.tcl
 HANDOFF_RUN     := AME_HANDOFF=$(abspath $(HANDOFF)) $(PNR_RUN)
 
@@ -37,6 +38,10 @@ $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(BUILD)/final.odb $(BUILD)/f
 $(HANDOFF_SCAN): $(BUILD)/final.odb flow/handoff_scan.tcl $(HANDOFF_COMMON)
 	@mkdir -p $(@D) $(LOGS)
 	$(HANDOFF_RUN) flow/handoff_scan.tcl 2>&1 | tee $(LOGS)/handoff_scan.log
+
+$(HANDOFF_SPARES): $(BUILD)/final.odb flow/handoff_spares.tcl flow/spare_settings.tcl $(HANDOFF_COMMON)
+	@mkdir -p $(@D) $(LOGS)
+	$(HANDOFF_RUN) flow/handoff_spares.tcl 2>&1 | tee $(LOGS)/handoff_spares.log
 
 # The timing views are written from the functional constraints without
 # the port drivers, which the views would otherwise count into every arc
@@ -61,7 +66,7 @@ $(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(HANDOFF)/$(DESIGN)_slo
 # views/, each as make handoff wrote it, so that sign-off can hold the
 # committed copy to a rebuilt one.
 VIEWS_DIR  := views
-VIEW_FILES := $(DESIGN).lef $(notdir $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_SCAN))
+VIEW_FILES := $(DESIGN).lef $(notdir $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_SCAN) $(HANDOFF_SPARES))
 
 views: $(addprefix $(HANDOFF)/,$(VIEW_FILES))
 	@mkdir -p $(VIEWS_DIR)
