@@ -94,6 +94,19 @@ from   = ["u_regs.ctrl_hold_q", "u_regs.snap_hold_q"]
 reason = "holding registers without reset that load only when a new handshake begins; the synchronized request and acknowledge take them"
 
 # ----------------------------------------------------------------------------
+# Release 1.1 against release 1.0
+# ----------------------------------------------------------------------------
+
+# The spare clusters are added into the gaps of the routed release 1.0
+# database (the last stage before the spares), whose cells, wires, pins and
+# clock tree stay as they were
+[frozen]
+start  = "build/ame/eco.def"
+keep   = ["ports", "netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "the spare clusters and their tie nets are the only cells and nets added"
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 
@@ -186,6 +199,43 @@ patch   = "tests/faults/start_ignores_full.patch"
 command = "make --no-print-directory gating-check"
 says    = "GATING stall while the control hub holds job data"
 
+[[fault]]
+name    = "lane_stall_on_level"
+patch   = "tests/faults/lane_stall_on_level.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING stall while a lane holds job data"
+
+[[fault]]
+name    = "source_open_early"
+patch   = "tests/faults/source_open_early.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING source word taken while the source store reads"
+
+[[fault]]
+name    = "walk_row_end_early"
+patch   = "tests/faults/walk_row_end_early.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING walk reached a row end at its first subblock"
+
+[[fault]]
+name    = "gate_clock_inverted"
+patch   = "tests/faults/gate_clock_inverted.patch"
+command = "make --no-print-directory gating-check"
+says    = "u_gate_hold pulsed while its clk was low"
+
+[[fault]]
+name    = "fabric_reset_late"
+patch   = "tests/faults/fabric_reset_late.patch"
+command = "make --no-print-directory bench-check BENCH_RUNS=rst_fabric,8"
+says    = "AHB write 0x004: 2 wait states, expected 1"
+
+[[fault]]
+name    = "spare_reach"
+build   = "sed -i 's/^set spare(reach) .*/set spare(reach)           10.0/' flow/spare_settings.tcl"
+command = "make --no-print-directory -o build/ame/final.def check-spares CHECK_DEF=build/ame/final.def"
+says    = "FAIL  spare reach"
+needs   = ["build/ame/final.def"]
+
 # The planted clock pin has no extracted parasitics, so the skew check runs
 # with placement estimates of the wires here
 [[fault]]
@@ -220,3 +270,7 @@ built     = "build/ame/handoff/ame_shift.sdc"
 [[rebuilt]]
 committed = "views/ame_scan_chains.txt"
 built     = "build/ame/handoff/ame_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/ame_spares.txt"
+built     = "build/ame/handoff/ame_spares.txt"
