@@ -170,14 +170,17 @@ gate-faults: $(BUILD)/global_place.odb
 # flow settings with M8 among the signal layers, a DEF with every LVT cell
 # turned SLVT, an RTL copy whose result count leaves reset unknown, an RTL
 # copy whose step decision is registered two cycles late, a chain list one
-# flop too long, an RTL copy whose rate gate is held open, and one whose
-# stall rises a cycle late. One late cycle would still meet the loop limit
-# of ten.
+# flop too long, an RTL copy whose rate gate is held open, one whose stall
+# rises a cycle late, and four more against the gating testbench's hold,
+# load, walk and edge rules. One late cycle would still meet the loop limit
+# of ten. The design's testbench must stop on a fabric domain that leaves
+# reset a cycle late.
 FAULTS         := $(BUILD)/faults
 FAULT_RTL      := $(patsubst rtl/%,$(FAULTS)/xcheck_tree/rtl/%,$(RTL))
 FAULT_LOOP_RTL := $(patsubst rtl/%,$(FAULTS)/loop_tree/rtl/%,$(RTL))
 FAULT_GATING_RTL := $(patsubst rtl/%,$(FAULTS)/gating_tree/rtl/%,$(RTL))
-FAULT_CHECKS   := floorplan slvt xcheck loop scan-sim gating stall-hold
+FAULT_BENCH_RTL := $(patsubst rtl/%,$(FAULTS)/bench_tree/rtl/%,$(RTL))
+FAULT_CHECKS   := floorplan slvt xcheck loop scan-sim gating stall-hold source-load walk gate-edge bench-reset-hold
 
 .PHONY: check-faults skew-fault
 
@@ -202,13 +205,22 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	  > $(FAULTS)/scan_sim.log 2>&1
 	grep -q "SCAN FAIL: 1 of 16 chains" $(FAULTS)/scan_sim/scan_sim.log
 	for fault in gate_rate_open:"u_rate.u_gate_rate (rate pipeline) opened with no job in the block" \
-	             start_ignores_full:"GATING stall while the control hub holds job data"; do \
+	             start_ignores_full:"GATING stall while the control hub holds job data" \
+	             lane_stall_on_level:"GATING stall while a lane holds job data" \
+	             source_open_early:"GATING source word taken while the source store reads" \
+	             walk_row_end_early:"GATING walk reached a row end at its first subblock" \
+	             gate_clock_inverted:"u_gate_hold pulsed while its clk was low"; do \
 	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree/rtl && cp rtl/*.sv $(FAULTS)/gating_tree/rtl/; \
 	  patch -s -p1 -d $(FAULTS)/gating_tree < tests/faults/$${fault%%:*}.patch; \
 	  ! $(MAKE) --no-print-directory gating-check GATING_RTL="$(FAULT_GATING_RTL)" GATING=$(FAULTS)/$${fault%%:*} \
 	    > $(FAULTS)/$${fault%%:*}.log 2>&1; \
 	  grep -q "$${fault#*:}" $(FAULTS)/$${fault%%:*}.log || { echo "gating check missed $${fault%%:*}"; exit 1; }; \
 	done
+	rm -rf $(FAULTS)/bench_tree && mkdir -p $(FAULTS)/bench_tree/rtl && cp rtl/*.sv $(FAULTS)/bench_tree/rtl/
+	patch -s -p1 -d $(FAULTS)/bench_tree < tests/faults/fabric_reset_late.patch
+	! $(MAKE) --no-print-directory bench-check BENCH_RTL="$(FAULT_BENCH_RTL)" BENCH=$(FAULTS)/bench BENCH_RUNS=rst_fabric,8 \
+	  > $(FAULTS)/fabric_reset_late.log 2>&1
+	grep -q "AHB write 0x004: 2 wait states, expected 1" $(FAULTS)/fabric_reset_late.log
 	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS)"
 
 # The skew check must stop on a register clocked from the port. It needs
@@ -268,8 +280,33 @@ signoff: signoff-tree
 	done; \
 	exit $$status
 
+# ------------------------------------------------------------------ release 1.0
+# Release 1.0 has no spares. Its sources are exported from their commit
+# into a folder of their own, where its layout and views are built again.
+RELEASE_1_0        := 2d7c19b23bdc0005e33c50e2c87b2aa97e19b9b1
+RELEASE_1_0_FOLDER ?= build/release-1.0
+
+.PHONY: release-1.0
+
+release-1.0:
+	rm -rf $(RELEASE_1_0_FOLDER) && mkdir -p $(RELEASE_1_0_FOLDER)
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_FOLDER)
+	$(MAKE) -C $(RELEASE_1_0_FOLDER) build/ame/final.gds handoff
+
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------ DRC windows
+# The windows that the listed sign-off runs drew, as NAME=FOLDER, their
+# markers and the share of the die's windows covered; it lists the windows
+# never drawn, and DRC_REQUIRE_ALL=--require-all fails while any remain.
+DRC_RUNS        ?= default=build/signoff/$(DESIGN)
+DRC_REQUIRE_ALL ?=
+
+.PHONY: drc-union
+
+drc-union: $(BUILD)/final.def
+	$(STREAM) scripts/drc_windows.py --def $(BUILD)/final.def --jobs $(THREADS) $(DRC_REQUIRE_ALL) $(DRC_RUNS)
 
 # ------------------------------------------------------------------ further checks
 -include tools/checks.mk
