@@ -112,7 +112,116 @@ gating bench, which catches survivor 1, is an extra bench. Nothing was
 open, and ``signoff/pending`` stayed empty. The run took 38 minutes on
 four cores beside R18.
 
-3. Not run
+3. Worst paths
+==============
+
+The five worst setup paths at SS and hold paths at FF were read from
+R18's timing reports and classed by their start and end points and the
+cells between them:
+
+.. code-block:: text
+
+   python3 scripts/worst_paths.py build/signoff/ame
+
+Each class was checked against the cells along the path in the report
+and the RTL that the registers come from.
+
+3.1 Setup at SS
+---------------
+
+The five worst setup paths in functional mode are listed in the following
+table. The clock period is 842 ps.
+
+====  ==========================================  ================================================  ==========  ==============================================================================================
+Rank  Start                                       End                                               Slack (ps)  Class
+====  ==========================================  ================================================  ==========  ==============================================================================================
+1     ``g_lane[3].u_lane.u_vfilter.half[10]``     ``g_lane[3].u_lane.u_hadamard.rows[37]``          17.8        vertical filter into the Hadamard rows (difference and row butterfly), a ripple of full adders
+2     ``g_lane[3].u_lane.output_row[0]``          ``g_lane[3].u_lane.u_hadamard.coefficients[14]``  20.1        output row sign select into the Hadamard coefficients, a ripple of full adders
+3     ``g_lane[1].u_lane.u_hadamard.rows[143]``   ``g_lane[1].u_lane.u_hadamard.coefficients[59]``  20.2        Hadamard column sum into the coefficients, a ripple of full adders
+4     ``g_lane[3].u_lane.output_row[0]``          ``g_lane[3].u_lane.u_hadamard.coefficients[28]``  20.3        output row sign select into the Hadamard coefficients, a ripple of full adders
+5     ``g_lane[2].u_lane.u_vector.component[0]``  ``g_lane[2].u_lane.u_vector.current_y[21]``       20.5        candidate CPMV select through the gradient adders into the subblock walk
+====  ==========================================  ================================================  ==========  ==============================================================================================
+
+All five lie in the lanes' datapath and are launched and captured through
+the lanes' clock gates, within 3 ps of each other. The worst path leaves
+the vertical filter's output register (``half``, the prediction) and
+passes the difference of source and prediction and both butterfly stages
+of the row transform before the row store. It is 9 full adders and 4
+majority gates deep, most of them LVT. Paths 2 and 4 start at
+``output_row[0]``, which selects the sign of each stored row in the
+column sum and drives 28 loads through one buffer (``rebuffer718``).
+Path 3 is the same column sum, started from a stored row. Path 5 compares
+the moved component of the candidate with each CPMV, subtracts two CPMVs
+for the gradient and adds the first subblock's vector into
+``current_y``.
+
+By the sign-off's list of endpoints, 381 setup endpoints have less than 50
+ps, all in the lanes but 3. The subblock walk of the affine vector
+(``current_*``, ``row_start_*``) holds 206 of them, the horizontal
+filter's output 71, the Hadamard unit 53 and the vertical filter's sums
+26.
+
+3.2 Hold at FF
+--------------
+
+The five worst hold paths in functional mode are listed in the following
+table.
+
+====  ==============================================  =====================================================  ==========  ===============================================================
+Rank  Start                                           End                                                    Slack (ps)  Class
+====  ==============================================  =====================================================  ==========  ===============================================================
+1     ``g_lane[1].u_lane.u_read.word_b[51]``          ``g_lane[1].u_lane.u_read.hold_b[43]/SI``              7.8         scan chain hop, QN straight into the next flop's SI
+2     ``u_res_queue.head_q[58]``                      ``u_res_queue.head_q[59]/SI``                          9.1         scan chain hop, QN straight into the next flop's SI
+3     ``u_ref_load.g_lane[1].data_q[23]``             ``g_lane[1].u_lane.u_read.u_ram_b.u_macro/wd_in[23]``  9.5         reference write data to the window macro's wd_in, hold-buffered
+4     ``g_lane[1].u_lane.u_hadamard.source[38]``      ``g_lane[1].u_lane.u_hadamard.source[26]/SI``          9.7         scan chain hop, QN straight into the next flop's SI
+5     ``g_lane[1].u_lane.u_vfilter.store_high[163]``  ``g_lane[1].u_lane.u_vfilter.store_low[35]/SI``        9.7         scan chain hop, QN straight into the next flop's SI
+====  ==============================================  =====================================================  ==========  ===============================================================
+
+Four of the five are hops of the scan chains, in which one flop's QN is
+wired to the next flop's SI with no cell between. The scan flop's hold
+check on SI has an arc without a condition beside the two that need SE
+high, so the timer keeps it in functional mode, where ``scan_en`` is held
+low. The third path is write data of the reference loader into the window
+macro of lane 1. It already carries a hold buffer (``hold8143``), and the
+macro asks 50 ps of hold.
+
+3.3 Shift mode
+--------------
+
+The worst slack of each mode is compared in the following table.
+
+===========  ===============  ==========  ===========
+Check        Functional (ps)  Shift (ps)  Shift worse
+===========  ===============  ==========  ===========
+Setup at SS  17.8             607.5       no
+Hold at FF   7.8              7.8         equal
+===========  ===============  ==========  ===========
+
+Shift mode is not worse. Its clocks have a period of 10 ns, so its worst
+setup path is the reset synchronizer's path, bounded by its maximum delay
+as in functional mode. Its five worst hold paths are those of functional
+mode, with the same slacks.
+
+3.4 If the period shrank
+------------------------
+
+The first step would be threshold voltage alone, without a change to the
+RTL. The five worst paths are ripple chains of LVT full adders, and the
+SLVT share is 27.1% against the limit of 35%, so swapping the cells of the
+Hadamard unit's row and column sums and of the affine vector's subblock
+walk to SLVT would come first. Buffering or duplicating ``output_row`` per
+column would take its 28 loads off the column sum. Neither was tried, so
+their gain is not known. A larger cut meets 381 endpoints within 50 ps,
+most of them in the subblock walk. There the candidate select, the
+gradient and the first vector share the cycle of ``start_gradient``, and
+the first vector could be summed a cycle later from the registered
+gradients. The row transform could be split at the difference of source
+and prediction. Both changes add a cycle of latency and change the
+sequencer's timing, so they would be weighed against the slack first. Hold
+would not move with the period, because the worst hold checks are scan
+hops and a macro pin, each checked on the edge that launches its data.
+
+4. Not run
 ==========
 
 Both runs leave out what the sign-off command leaves out: DRC outside the
