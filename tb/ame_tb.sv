@@ -263,6 +263,7 @@ module ame_tb;
 
   int          h_low_count      = 0;
   int          h_high_count     = 0;
+  int          h_rise_edges     = 0;
   bit [31:0]   ctrl_shadow      = '0;
   bit [31:0]   sticky_expect    = '0;
   bit [31:0]   sticky_maybe     = '0;
@@ -628,6 +629,12 @@ module ame_tb;
     end
   end
 
+  // Rising hclk edges with hresetn high since it last rose. The fabric
+  // domain leaves reset at the second, so an address phase sampled at the
+  // first is held for exactly one wait state.
+  always @(posedge hclk)
+    h_rise_edges = !hresetn ? 0 : (h_rise_edges < 1000000) ? h_rise_edges + 1 : h_rise_edges;
+
   // --------------------------------------------------------------------------
   // AHB-Lite master
   // --------------------------------------------------------------------------
@@ -663,8 +670,9 @@ module ame_tb;
     end else if (reg_legal(op)) begin
       if (resp)
         fail($sformatf("AHB %s 0x%03h: ERROR for a legal transfer", op.write ? "write" : "read", op.addr));
-      else if (waits != 0 && !(held && waits <= 4))
-        fail($sformatf("AHB %s 0x%03h: %0d wait states, expected none", op.write ? "write" : "read", op.addr, waits));
+      else if (waits != (held ? 1 : 0))
+        fail($sformatf("AHB %s 0x%03h: %0d wait states, expected %0d", op.write ? "write" : "read", op.addr, waits,
+                       held ? 1 : 0));
     end else begin
       if (!resp || waits != 1 || !error_first)
         fail($sformatf("AHB %s 0x%03h size %0d: resp %b after %0d waits (first cycle ERROR %b), expected the two-cycle ERROR",
@@ -681,7 +689,6 @@ module ame_tb;
     int      data_id;
     int      data_waits;
     bit      data_error_first;
-    bit      address_held;
     bit      data_held;
     int      other_left;
     bit      advance;
@@ -693,7 +700,6 @@ module ame_tb;
     data_id          = 0;
     data_waits       = 0;
     data_error_first = 1'b0;
-    address_held     = 1'b0;
     data_held        = 1'b0;
     other_left       = 0;
     address_op       = '{default: '0};
@@ -715,7 +721,7 @@ module ame_tb;
         data_on          = address_on;
         data_op          = address_op;
         data_id          = address_id;
-        data_held        = address_held;
+        data_held        = address_on && h_rise_edges == 0;
         data_waits       = 0;
         data_error_first = 1'b0;
         other_left       = data_on && !data_op.sel ? data_op.other_wait : 0;
@@ -740,7 +746,6 @@ module ame_tb;
         address_op   = ahb_q.pop_front();
         address_id   = ahb_q_id.pop_front();
         address_on   = 1'b1;
-        address_held = h_high_count <= 1;
       end
       if (hresetn && address_on) begin
         hsel   = address_op.sel;
@@ -2106,8 +2111,10 @@ module ame_tb;
     bit [31:0]    steps_before;
     ahb_done_t    done_write;
     ahb_done_t    done_read;
+    ahb_done_t    done_other;
     int           write_id;
     int           read_id;
+    int           other_id;
     int           waited;
     job_t         job;
     bundle_opts_t opts;
@@ -2163,6 +2170,16 @@ module ame_tb;
     reg_read(REG_JOBS, jobs_before);
     reg_read(REG_STEPS, steps_before);
     fabric_reset(FABRIC_RESET_MIN + rnd(0, 3));
+
+    // CTRL read in the second cycle after hresetn rises, behind a transfer
+    // to another slave: the fabric domain is out of reset by then
+    other_id = ahb_issue(ahb_op(1'b0, REG_ID, '0, 3'd2, NONSEQ, 1'b0));
+    read_id  = ahb_issue(ahb_op(1'b0, REG_CTRL, '0));
+    ahb_wait(other_id, done_other);
+    ahb_wait(read_id, done_read);
+    if (done_read.dropped || done_read.rdata !== 32'h0)
+      fail($sformatf("rst_fabric: CTRL read in the second cycle after the fabric reset: dropped %b data 0x%08h",
+                     done_read.dropped, done_read.rdata));
     wait_out_of_reset();
     settle();
     expect_reg(REG_CTRL, 32'h0, '1, "rst_fabric CTRL after the fabric reset");

@@ -15,6 +15,16 @@
 // sample, and its read then passes row 71, while the other three
 // candidates stay inside. The 6-parameter case does the same on the second
 // step, where corner 1 moves.
+//
+// Lane 2 alone one column past the west edge takes two steps of a
+// 4-parameter 8x8 CU at column 2 with mv0 = (0, 1) and mv1 = (0, 0). At
+// step 0 the zero predictors favour candidate 3, which returns mv0 to
+// (0, 0), and every candidate keeps its column-0 vectors at 0 or above
+// (candidate 1 rounds from -64/128 exactly). At step 1, on corner 1,
+// candidate 2 raises mv1.y, so dHorY = -16 and subblock (0, 1) gets
+// vx = -96/128. That rounds to -1, so its reads start at column -1, while
+// the other three candidates stay at -32/128 or above. Candidate 0 wins
+// step 1 on the tie, for a cost of 4 x 24 + 6.
 task automatic add_lane_edge_cases();
   directed_case dc;
   int           reads [8][3] = '{
@@ -47,4 +57,10 @@ task automatic add_lane_edge_cases();
   dc.set_cpmv(1, -320, 15);
   dc.set_cpmv(2, 0, 15);
   dc.expect_clamp(1'b1);
+
+  dc = new_case("lane 2 alone one column past the west edge", 8, 8, 1'b0, 2, 30, 2, 65535);
+  dc.window_uniform(512);
+  dc.source_uniform(509);
+  dc.set_cpmv(0, 0, 1);
+  dc.expect_result(0, 0, 1, 0, 0, 0, 102, 1'b1);
 endtask

@@ -174,6 +174,8 @@ package ame_gating_pkg;
   int unsigned hold_cycles[$];
 
   bit          armed        = 1'b0;
+  logic        clk_level    = 1'b0;
+  logic        hclk_level   = 1'b0;
   int          violations   = 0;
   int          printed      = 0;
 
@@ -216,15 +218,34 @@ module ame_gating_cell (
   input wire GCLK
 );
 
-  int index = -1;
+  int                      index = -1;
+  ame_gating_pkg::domain_t domain;
+  string                   clock_name;
 
   // The probe stands in the cell, which stands in the wrapper instance
-  initial index = ame_gating_pkg::enrol_cell(
-    ame_gating_pkg::below_dut(ame_gating_pkg::parent_of(ame_gating_pkg::parent_of($sformatf("%m")))));
+  initial begin
+    index  = ame_gating_pkg::enrol_cell(
+      ame_gating_pkg::below_dut(ame_gating_pkg::parent_of(ame_gating_pkg::parent_of($sformatf("%m")))));
+    domain = ame_gating_pkg::describe(ame_gating_pkg::generic(ame_gating_pkg::cell_names[index])).domain;
+    if (domain == ame_gating_pkg::HCLK)
+      clock_name = "hclk";
+    else
+      clock_name = "clk";
+  end
 
   always @(posedge GCLK)
     if (index >= 0)
       ame_gating_pkg::cell_pulses[index]++;
+
+  // A gated clock rises with its domain's clock, so the domain's clock is
+  // still high just after. Judged 10 ps late, past the updates of the edge.
+  always @(posedge GCLK) begin
+    #(0.01);
+    if (index >= 0 && ame_gating_pkg::armed &&
+        ((domain == ame_gating_pkg::HCLK) ? ame_gating_pkg::hclk_level : ame_gating_pkg::clk_level) !== 1'b1)
+      ame_gating_pkg::violation($sformatf("%s pulsed while its %s was low", ame_gating_pkg::cell_names[index],
+                                          clock_name));
+  end
 
 endmodule
 
@@ -309,6 +330,62 @@ module ame_gating_hold #(
       ame_gating_pkg::hold_cycles[index] += holding;
       no_stall_while_holding: assert (!(stall && holding))
         else $error("GATING stall while %s holds job data", REGION);
+    end
+
+endmodule
+
+// ============================================================================
+// Source store and walk assertions
+// ============================================================================
+
+// A source word is taken only while the store is open, and the store stays
+// closed from the last word until the last read of the job's last step. A
+// word past the store's end therefore never meets a read at the macro port,
+// so the macro stays disabled in that cycle whatever its write pin holds.
+module ame_gating_load (
+  input logic clk,
+  input logic reset,
+  input logic take,
+  input logic issue
+);
+
+  int index = -1;
+
+  initial index = ame_gating_pkg::enrol_hold("the source read schedule");
+
+  always @(negedge clk)
+    if (ame_gating_pkg::armed && !reset) begin
+      ame_gating_pkg::hold_cycles[index] += issue;
+      no_take_while_reading: assert (!(take && issue))
+        else $error("GATING source word taken while the source store reads");
+    end
+
+endmodule
+
+// Every CU is two subblocks wide or more, so the walk first needs its
+// height code at a row end after its first subblock. The step registers
+// hold one job's size codes from its first step start until its last walk
+// ends, so they agree with the walk's own copy at every subblock.
+module ame_gating_walk (
+  input logic       clk,
+  input logic       reset,
+  input logic       active,
+  input logic       subblock_start,
+  input logic       first_subblock,
+  input logic       row_end,
+  input logic [1:0] step_hcode,
+  input logic [1:0] walk_hcode
+);
+
+  int index = -1;
+
+  initial index = ame_gating_pkg::enrol_hold("a subblock walk");
+
+  always @(negedge clk)
+    if (ame_gating_pkg::armed && !reset && subblock_start) begin
+      ame_gating_pkg::hold_cycles[index] += 1;
+      walk_height_known: assert (!(first_subblock && row_end) && step_hcode == walk_hcode)
+        else $error("GATING walk reached a row end at its first subblock or lost its height code");
     end
 
 endmodule
@@ -414,9 +491,34 @@ bind ame_lane ame_gating_hold #("a lane") u_gating_hold (
   .holding (step_start | start_candidate | start_gradient | start_top | active | (|pulse) | satd_valid)
 );
 
+bind ame_src_store ame_gating_hold #("the source store") u_gating_store_hold (
+  .clk     (clk),
+  .stall   (stall | (|stall_lane)),
+  .reset   (rst),
+  .holding (waiting_q | active_q | rd_valid_q | data_valid_q)
+);
+
 bind ame_seq ame_gating_hold #("the control hub") u_gating_hold (
   .clk     (clk),
   .stall   (stall),
   .reset   (rst),
   .holding (busy_q)
+);
+
+bind ame_src_store ame_gating_load u_gating_load (
+  .clk   (clk),
+  .reset (rst),
+  .take  (take),
+  .issue (issue)
+);
+
+bind ame_lane ame_gating_walk u_gating_walk_codes (
+  .clk            (clk),
+  .reset          (rst),
+  .active         (active),
+  .subblock_start (subblock_start),
+  .first_subblock (first_subblock),
+  .row_end        (row_end),
+  .step_hcode     (step_hcode),
+  .walk_hcode     (walk_hcode)
 );

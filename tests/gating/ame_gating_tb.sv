@@ -20,6 +20,7 @@ module ame_gating_tb;
   localparam int        STALL_CYCLES        = 60;
   localparam int        WATCHDOG_CYCLES     = 60000;
   localparam int        LANES               = 4;
+  localparam int        HOLD_ASSERTIONS     = 2 * LANES + 3;
 
   localparam int        WINDOW_ROWS         = 72;
   localparam int        WINDOW_WORDS        = 6;
@@ -117,6 +118,10 @@ module ame_gating_tb;
 
   always #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
 
+  // Clock levels for the probes' edge rule
+  always @(clk)  clk_level  = clk;
+  always @(hclk) hclk_level = hclk;
+
   task automatic cycles(int count);
     repeat (count) @(posedge clk);
     #(clk_drive);
@@ -209,9 +214,10 @@ module ame_gating_tb;
     if (flat && (group_names.size() != 0 || hold_names.size() != 0))
       fail($sformatf("%0d group rules and %0d hold assertions stand in a design without wrappers",
                      group_names.size(), hold_names.size()));
-    if (!flat && (wrappers != cell_names.size() || group_names.size() != cell_names.size() || hold_names.size() != LANES + 1))
+    if (!flat && (wrappers != cell_names.size() || group_names.size() != cell_names.size() ||
+                  hold_names.size() != HOLD_ASSERTIONS))
       fail($sformatf("%0d gate cells, %0d wrappers, %0d group rules and %0d hold assertions (%0d expected)",
-                     cell_names.size(), wrappers, group_names.size(), hold_names.size(), LANES + 1));
+                     cell_names.size(), wrappers, group_names.size(), hold_names.size(), HOLD_ASSERTIONS));
     $display("GATING %0d gate cells in %0d groups; %s", cell_names.size(), ROWS,
              flat ? "the design is flattened, so the group rules and hold assertions are not bound and the cell rules stand alone"
                   : $sformatf("%0d group rules and %0d hold assertions bound", group_names.size(), hold_names.size()));
