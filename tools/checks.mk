@@ -54,6 +54,42 @@ equiv: $(EQUIV)/in/ref.v $(EQUIV)/in/layout.v $(EQUIV)/job.yaml
 	eqcheck --config job.yaml 2>&1 | tee equiv.log; \
 	echo "equiv: passed in $$(( $$(date +%s) - start )) s"
 
+# ------------------------------------------------------------------ stall at the cost register
+# The winning cost register with the stall left out of its gate enable,
+# proved against the RTL from reset. COST_CANDIDATE_RTL gives another copy
+# to prove, such as a planted fault. Only exit 0 passes.
+COST_PROOF         := $(CHECKS)/cost_enable
+COST_CANDIDATE_RTL ?= $(patsubst rtl/%,$(COST_PROOF)/rtl/%,$(RTL))
+
+$(COST_PROOF)/rtl/ame_compare.sv: $(RTL)
+	@mkdir -p $(@D)
+	cp $(filter-out rtl/ame_compare.sv,$(RTL)) $(@D)/
+	sed 's/(((load | decide) & ~stall) | rst)/((load | decide) | rst)/' rtl/ame_compare.sv > $@
+	! cmp -s rtl/ame_compare.sv $@
+
+$(COST_PROOF)/in/ref.v: $(RTL)
+	@mkdir -p $(@D)
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(THREADS) \
+	  --findings $(COST_PROOF)/in/ref.findings -o $@ $(RTL) > $(COST_PROOF)/ref.log 2>&1 \
+	  || { tail -5 $(COST_PROOF)/ref.log; exit 1; }
+
+.PHONY: cost-proof
+
+cost-proof: $(COST_PROOF)/rtl/ame_compare.sv $(COST_PROOF)/in/ref.v tools/cost_enable.yaml
+	rm -rf $(COST_PROOF)/st $(COST_PROOF)/in/candidate.v
+	$(SYNTH) --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --period 842 --same-polarity --registers keep \
+	  --provable --effort 0 --threads $(THREADS) --stages $(COST_PROOF)/st -o $(COST_PROOF)/in/candidate.v \
+	  $(COST_CANDIDATE_RTL) > $(COST_PROOF)/candidate.log 2>&1 || { tail -5 $(COST_PROOF)/candidate.log; exit 1; }
+	libraries=$$(printf "'%s', " $(EQUIV_LIBS)); \
+	sed -e "s|@LIBERTY_FILES@|$${libraries%, }|" -e "s|@THREADS@|$(THREADS)|" tools/cost_enable.yaml \
+	  > $(COST_PROOF)/job.yaml
+	cd "$$(realpath $(COST_PROOF))"; \
+	start=$$(date +%s); \
+	status=0; eqcheck --config job.yaml > proof.log 2>&1 || status=$$?; \
+	grep -h "Verdict\|diagnosis" proof.log | cut -c1-400; \
+	echo "cost-proof: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ]
+
 # ------------------------------------------------------------------ reset from unknown
 # The kit's cell models are RVT only, so the netlist copy takes their names.
 XCHECK         := $(CHECKS)/xcheck
@@ -110,6 +146,28 @@ gating-check: $(GATING_BENCH) $(GATING_RTL)
 	    exit 1; \
 	  fi; \
 	  echo "gating: $${run%,*} passed"; \
+	done
+
+# ------------------------------------------------------------------ design testbench
+# Runs of the design's own testbench in the simulator, for the planted
+# faults of its checks; BENCH_RUNS lists test,seed pairs.
+BENCH         := $(CHECKS)/bench
+BENCH_FILES   := tb/ame_model_pkg.sv tb/ame_tb.sv
+BENCH_RTL     ?= $(RTL)
+BENCH_RUNS    ?= smoke,1 rst_fabric,8
+
+.PHONY: bench-check
+
+bench-check: $(BENCH_FILES) $(BENCH_RTL)
+	@mkdir -p $(BENCH)
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH)/$${run%,*}.log; \
+	  if ! $(SIM) $(SIM_FLAGS) --top ame_tb $(BENCH_FILES) $(BENCH_RTL) $(MACRO_MODELS) $(CELL_MODELS) \
+	         +test=$${run%,*} +seed=$${run#*,} > $$log 2>&1 || ! grep -qx "BENCH PASS" $$log; then \
+	    { grep -m5 "ERROR\|Error" $$log; grep "BENCH FAIL" $$log; } || true; \
+	    exit 1; \
+	  fi; \
+	  echo "bench: $${run%,*} passed"; \
 	done
 
 # ------------------------------------------------------------------ scan shift
