@@ -152,7 +152,13 @@ derate of the level that reads them, as the arcs of any cell do. Read with
 a 5% derate, each view gives every port's setup, hold and clock-to-output
 at 3 fF within 0.7 ps of the flat routed block at its corner (R15). The
 one exception is the hold of ``src_valid``, which the views give 2.5 to
-6.1 ps higher than the flat block, on the safe side. The views keep the
+6.1 ps higher than the flat block, on the safe side. ``src_valid`` and a
+signal derived from it reach different pins of the 20 AND-OR gates that
+select the source store's address. The timing-model writer takes such
+pins as switching together, and flat timing, whose edges there arrive 87
+to 116 ps apart, does not (R20). With that setting of the writer off,
+the arc equals flat timing, but ``res_ready`` then reads 4.8 ps on the
+unsafe side, so the setting stays on. The views keep the
 arcs of the scan ports and of ``scan_en`` for shift mode. ``scan_en`` has
 a setup of 912 ps to ``clk`` at SS (R15), so in functional mode the core
 must hold it at 0 by case analysis.
