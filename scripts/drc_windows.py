@@ -37,12 +37,21 @@ def read_def(path):
         points = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
     outline = db.DPolygon([db.DPoint(x, y) for x, y in points])
 
-    # Centres of the well taps; a window cut holds its nearest one
-    taps = [(float(x) / units + 0.054, float(y) / units + 0.135)
-            for x, y in re.findall(r"TAPCELL\S*\s+\+\s+SOURCE\s+\S+\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(\d+)\s+(\d+)\s*\)", text)]
+    # Well taps by centre and by the origin of their placement in the GDS,
+    # which moves to another corner of the cell with its orientation; a
+    # window cut holds the tap whose origin lies nearest the window's centre
+    origin = {"N": (0, 0), "S": (1, 1), "FN": (1, 0), "FS": (0, 1)}
+    taps = []
+    for x, y, orient in re.findall(r"TAPCELL\S*\s+\+\s+SOURCE\s+\S+\s+\+\s+(?:FIXED|PLACED)\s+"
+                                   r"\(\s*(\d+)\s+(\d+)\s*\)\s+(\S+)", text):
+        x, y = float(x) / units, float(y) / units
+        if orient not in origin:
+            raise RunError(f"tap at ({x}, {y}) has orientation {orient}")
+        dx, dy = origin[orient]
+        taps.append((x + 0.054, y + 0.135, x + dx * 0.108, y + dy * 0.27))
     components = [(master, float(x) / units, float(y) / units) for master, x, y in
                   re.findall(r"^\s*-\s+\S+\s+(\S+)\s+.*?\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)]
-    return outline, np.array(taps).reshape(-1, 2), components
+    return outline, np.array(taps).reshape(-1, 4), components
 
 
 # ------------------------------------------------------------------ grid
@@ -89,8 +98,11 @@ class Grid:
             for column in range(self.columns):
                 for row in range(self.rows):
                     middle = self.square(column, row).center()
-                    nearest = taps[np.argmin(np.hypot(taps[:, 0] - middle.x, taps[:, 1] - middle.y))]
-                    if (np.hypot(*(nearest - centre)) < 0.2 and self.index(column, row) not in taken
+                    # Taps at equal distance are all taken as candidates, since the
+                    # cut keeps whichever comes first in its own order
+                    distance = np.hypot(taps[:, 2] - middle.x, taps[:, 3] - middle.y)
+                    nearest = taps[distance <= distance.min() + TOLERANCE_UM, :2]
+                    if (np.hypot(*(nearest - centre).T).min() < 0.2 and self.index(column, row) not in taken
                             and touches(column, row, large) and not self.holds_cells(column, row, cells)):
                         found.append((column, row))
             return found, "tap"
