@@ -113,10 +113,20 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 
 # ------------------------------------------------------------------ sinks
+# The spare flops have their clock pins on their cluster's tie net, so
+# they are counted apart
+source [file join [file dirname [info script]] .. flow spare_settings.tcl]
 set latencies [dict create]
 set unclocked {}
+set spare_pins 0
 foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
     set cell [get_property [get_property $pin instance] ref_name]
+    set net [get_nets -quiet -of_objects $pin]
+    if {[string match $spare(prefix)* [get_full_name $pin]] && $net ne ""
+            && [string match "$spare(prefix)c*_low" [get_full_name $net]]} {
+        incr spare_pins
+        continue
+    }
     if {[string match fakeram* $cell]} {
         set kind macros
     } elseif {[regexp {^(SDF|DFF)} $cell]} {
@@ -138,6 +148,7 @@ if {[llength $unclocked]} {
 }
 
 # ------------------------------------------------------------------ report
+puts "$spare_pins spare clock pins on their tie nets, left out"
 puts "Clock latency at $corner ($tag), $source, ps"
 puts [format "%-6s %-5s %-10s %6s %8s %8s %8s %8s" corner clock sinks count minimum mean maximum skew]
 set skews [dict create]

@@ -112,16 +112,29 @@ set free $::env(AME_SDC_FREE)
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set report [split [string trim [sta::redirect_string_end]] \n]
+# The spare flops and clock gates have their clock pins on their cluster's
+# tie net, so they are unclocked and counted apart.
+source [file join [file dirname [info script]] .. flow spare_settings.tcl]
 set findings {}
 set excused 0
+set spare_pins 0
+set unclocked 0
 foreach line $report {
     set name [string trim $line]
     if {$name eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $name]} {
         continue
     }
+    if {[regexp {^Warning: There (is|are) (\d+) unclocked register/latch pins?\.$} $name -> verb unclocked]} {
+        continue
+    }
     set pin [sta::find_pin $name]
     if {$pin eq "NULL"} {
         lappend findings $name
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[string match $spare(prefix)* $name] && $net ne "" && [string match "$spare(prefix)c*_low" [get_name $net]]} {
+        incr spare_pins
         continue
     }
     set starts [get_fanin -to $pin -startpoints_only -flat]
@@ -141,9 +154,12 @@ foreach line $report {
         lappend findings $name
     }
 }
+if {$unclocked != $spare_pins} {
+    lappend findings "$unclocked unclocked register pins, $spare_pins of them tied spares"
+}
 verdict [expr {[llength $findings] == 0}] "constrained" \
         [expr {[llength $findings] ? "[llength $findings] findings: [lrange $findings 0 3]" \
-                                   : "no unconstrained endpoint but $excused reached only from free ports ($free)"}]
+                                   : "no unconstrained endpoint but $excused reached only from free ports ($free), $spare_pins tied spare clock pins"}]
 
 puts "$mode: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
