@@ -108,6 +108,40 @@ task automatic add_vector_extreme_cases();
   dc.set_pred(1, 131071, -131072);
   dc.expect_result(131071, 131071, 131071, -131072, 0, 0, 4, 1'b1);
 
+  // Clip below -131072 with the reads inside the window. Candidate 3 of the
+  // 8x8 CU at pos_x 8222 has d = 8 in y, so row 0 sums to -2^24 - 256 and
+  // row 1 to -2^24 - 768, which round to -131074 and -131078 and clip to
+  // -131072: every subblock reads whole columns 30 + 4i. The source is that
+  // prediction, so candidate 3 wins with SATD 0 and 4 bits.
+  begin
+    origin_t o;
+    block_t  p;
+    vec_set_t set3;
+
+    check_hand("rounding of -2^24 - 256", round_mv(-16777472), -131074);
+    check_hand("rounding of -2^24 - 768", round_mv(-16777984), -131078);
+    dc = new_case("clip below -131072 inside the window", 8, 8, 1'b0, 8222, 30, 1, 65535);
+    dc.window_texture(41);
+    dc.set_cpmv(0, -131072, 0);
+    dc.set_cpmv(1, -131072, 7);
+    dc.set_pred(0, -131072, -1);
+    dc.set_pred(1, -131072, 7);
+    set3 = candidate(vec_set_of(dc.job.cpmv), 0, 3);
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < 2; i++) begin
+        v = subblock_vector(set3, 1'b0, 3, 3, i, j);
+        check_hand($sformatf("clip inside (%0d,%0d) x", i, j), v.x, -131072);
+        o = reference_origin(dc.job, v, i, j);
+        check_hand($sformatf("clip inside (%0d,%0d) column", i, j), o.x, 30 + 4 * i);
+        check_hand($sformatf("clip inside (%0d,%0d) phase", i, j), o.fx, 0);
+        p = predict(dc.patch_at(o.x, o.y), o.fx, o.fy);
+        for (int q = 0; q < 4; q++)
+          for (int c = 0; c < 4; c++)
+            dc.source_set(4 * i + c, 4 * j + q, int'(p[q * 4 + c]));
+      end
+    dc.expect_result(-131072, -1, -131072, 7, 0, 0, 4, 1'b0);
+  end
+
   // Largest differences: six lengths of 37 bits; SATD 4 x 8 x 512
   dc = new_case("maximum rate", 8, 8, 1'b1, 30, 30, 1, 65535);
   dc.window_uniform(512);
