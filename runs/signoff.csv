@@ -1,7 +1,7 @@
 name,figure,value
 ame,bench_lanes,4
 ame,bench_step_cycles,166
-ame,cell_area_um2,10484.4
+ame,cell_area_um2,10581.5
 ame,core_area_um2,47152.2
 ame,die_area_um2,49087.2
 ame,excepted_endpoints,604
@@ -9,9 +9,9 @@ ame,exceptions,15
 ame,hold_slack_ns,0.007776
 ame,max_delays_ns,0.842
 ame,period_ns,0.842
-ame,power_mw,103.11
-ame,setup_slack_ns,0.017806
+ame,power_mw,103.112
+ame,setup_slack_ns,0.017765
 ame,step_cycles_at_four_lanes,166
 ame,synth_cells,58809
 ame,timed_endpoints,60744
-ame,wire_length_um,486779
+ame,wire_length_um,487286
