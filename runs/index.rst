@@ -11,7 +11,7 @@ Each run that decided something is listed in the following table, with its
 record. Slack is at SS for setup and at FF for hold, in ps, on ``clk``.
 Overflow is the global-route overflow, and DRC the router's violations.
 A dash marks a figure that the stage does not give. The slack of R07,
-R09 to R11 and R16 to R19 is the sign-off command's, on extracted parasitics, and their DRC
+R09 to R11, R16 to R20 and R23 to R25 is the sign-off command's, on extracted parasitics, and their DRC
 count is that of the KLayout deck's rules that stock blocks do not break.
 Areas are standard cells without macros, in um2.
 
@@ -37,6 +37,12 @@ R16   release bars, try    2003fc1    GDS, sign-off    +17.8    0      +7.8   0 
 R17   whole run, draw 5    42f86d9    GDS, sign-off    +17.8    0      +7.8   0         0    10,484    ``r17_whole_run_seed5.rst``
 R18   whole run, draw 6    2d7c19b    GDS, sign-off    +17.8    0      +7.8   0         0    10,484    ``r18_release_signoff.rst``
 R19   release bars         2d7c19b    GDS, sign-off    +17.8    0      +7.8   0         0    10,484    ``r18_release_signoff.rst``
+R20   spare cells          83128df+   GDS, sign-off    +17.8    0      +7.8   0         0    10,582    ``r20_spare_cells.rst``
+R21   survivors            1746461    RTL mutants      --       --     --     --        --   --        ``r21_survivors.rst``
+R22   DRC window union     0ef3387    sign-off drc     --       --     --     --        0    10,582    ``r22_drc_windows.rst``
+R23   whole run, failed    0ef3387    GDS, sign-off    +17.8    0      +7.8   0         0    10,582    ``r23_release_1_1.rst``
+R24   whole run, draw 7    934d962    GDS, sign-off    +17.8    0      +7.8   0         0    10,582    ``r23_release_1_1.rst``
+R25   release bars         934d962    GDS, sign-off    +17.8    0      +7.8   0         0    10,582    ``r23_release_1_1.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 
 R15's slack is the hand-off netlist's, timed again with the views' SPEF.
@@ -44,11 +50,11 @@ R15's slack is the hand-off netlist's, timed again with the views' SPEF.
 DRC window draws
 ================
 
-Each whole run draws 107 of the die's 532 windows of 10 um for the deck;
-``--seed`` gives another draw. The draws run so far and their results are
-listed in the following table. The union of their windows was not
-computed, so the share of the die checked lies between one draw's 20% and
-the sum of the draws; every window outside them is unchecked.
+Each whole run draws 107 of the die's 532 windows of about 10 um for the
+deck, weighted by the signal wires in each; ``--seed`` gives another
+draw. The draws of release 1.0 are listed in the following table. Their
+union, computed later by ``make drc-union``, covered 232 of the 444
+windows that hold layout (52%).
 
 =========  ===========================  =========
 Draw       Runs                         Result
@@ -59,3 +65,6 @@ default    R07 (118 markers), R09,      0 since
 5          R17                          0
 6          R18                          0
 =========  ===========================  =========
+
+The draws of release 1.1, on the spare layout, and their union are
+listed in the R22 record.
