@@ -122,4 +122,6 @@ Release 1.0, whose sources are commit 2d7c19b, from the same checkout:
 ``make release-1.0`` writes release 1.0's layout and views into
 ``build/release-1.0/build/ame/``. Its committed views are those of commit
 2d7c19b (``git show 2d7c19b:views/ame.lef``). A rebuilt view is byte-equal
-to the committed one of its release (R15, R18, R24).
+to the committed one of its release (R15, R18, R24). ``make release-1.0``
+run on commit 4cc95e9 took 200 s, and gave release 1.0's DEF (SHA-256
+f4ba2f30) and its seven committed views byte for byte.
