@@ -199,9 +199,12 @@ The register port is an AHB-Lite slave with 32-bit registers. It accepts
 single transfers and bursts, each beat taken as a single transfer. IDLE and
 BUSY transfers get a zero-wait OKAY. A NONSEQ or SEQ transfer to a mapped
 register with ``hsize`` = 2 and ``haddr[1:0]`` = 0 completes with no wait
-state and an OKAY response. Any other NONSEQ or SEQ transfer gets the
-two-cycle ERROR response and has no effect. Writes to read-only registers
-are ignored with OKAY.
+state and an OKAY response, unless it is a write to a read-only register
+(ID, JOBS, STEPS, BUSY_CYCLES or STALL_CYCLES). Any other NONSEQ or SEQ
+transfer, such a write included, gets the two-cycle ERROR response and has
+no effect. Reads of every register are unchanged by this rule. CTRL is
+read-write, and a write to STATUS completes with OKAY and clears the W1C
+bits whose write data bit is 1.
 
 7.2 Register map
 ----------------
@@ -232,14 +235,22 @@ Bit    Name           Access  Meaning
 4      WINDOW_FULL    RO      the window store is closed
 5      SOURCE_FULL    RO      the source store is closed
 6      ENABLED        RO      the compute domain's copy of CTRL.ENABLE
+7      BUS_ERROR      W1C     the register port gave an ERROR response
 8      ILLEGAL_SEEN   W1C     an illegal descriptor was answered
 9      CLAMP_SEEN     W1C     a result with the clamp flag was given
 =====  =============  ======  ==================================================
 
 The counters are 32 bits wide and wrap. All bits other than CLK_RESET,
-ILLEGAL_SEEN and CLAMP_SEEN, and the four counters, come from the compute
-domain through the crossing (section 7.3). While the compute domain is in
-reset, they read as 0 with an OKAY response.
+BUS_ERROR, ILLEGAL_SEEN and CLAMP_SEEN, and the four counters, come from
+the compute domain through the crossing (section 7.3). While the compute
+domain is in reset, they read as 0 with an OKAY response.
+
+BUS_ERROR lives in the fabric domain and resets to 0 with it. It is set at
+the end of the first cycle of every ERROR response, whatever the cause, so
+every later read sees it set. A write
+to STATUS with bit 7 set clears it. Where a set and a clear fall in the
+same cycle, the bit stays set, so that no error is lost. The fabric reset
+also clears it, and a reset of the compute domain alone does not.
 
 7.3 Crossing between the domains
 --------------------------------
@@ -297,8 +308,9 @@ as in section 7.1.
 
 A reset of the fabric domain alone clears CTRL, so job intake stops in the
 compute domain after the next round trip. Jobs in progress finish and
-their results are given. It also clears ILLEGAL_SEEN and CLAMP_SEEN. The
-counters, which live in the compute domain, keep their values.
+their results are given. It also clears BUS_ERROR, ILLEGAL_SEEN and
+CLAMP_SEEN. The counters, which live in the compute domain, keep their
+values.
 
 9. Ordering where requests meet
 ===============================
@@ -319,6 +331,8 @@ two results ready in consecutive cycles         both enter the queue; the stall 
 register read against a counter update          the read returns the last snapshot, at most two round trips old
 CTRL write against a job offered at once        order free: the job is taken under the old or the new value
 W1C of a sticky bit against a new event         the event sets the bit after the clear, since events are reported once
+W1C of BUS_ERROR against an ERROR response      the bit stays set
+write to a read-only register                   ERROR response, and the register keeps its value
 ``rst_n`` in mid-transfer on any stream         the transfer in that cycle is not taken if reset has reached the domain, else it is taken and then discarded
 ``hresetn`` in mid-transfer on AHB-Lite         the transfer is dropped, and the master must restart after reset
 both resets together                            as each alone; the order in which they end is free

@@ -80,6 +80,7 @@ module ame_regs
 
   // Data phase decode
   logic        mapped;
+  logic        read_only;
   logic        legal;
   logic        held_in_reset;
   logic        held;
@@ -98,7 +99,16 @@ module ame_regs
     endcase
   end
 
-  assign legal         = mapped & (ap_size_q == 3'd2) & (ap_addr_q[1:0] == 2'b00);
+  always_comb begin
+    case (ap_addr_q)
+      REG_ID, REG_JOBS, REG_STEPS, REG_BUSY, REG_STALLS:
+        read_only = 1'b1;
+      default:
+        read_only = 1'b0;
+    endcase
+  end
+
+  assign legal         = mapped & (ap_size_q == 3'd2) & (ap_addr_q[1:0] == 2'b00) & ~(ap_write_q & read_only);
   assign held_in_reset = ap_valid_q & ap_in_reset_q & hrst;
   assign err_first     = ap_valid_q & ~hrst & ~legal & ~err_second_q;
   assign perform       = ap_valid_q & ~hrst & legal;
@@ -131,8 +141,9 @@ module ame_regs
       hold_count_q <= hold_count_q + 2'd1;
   end
 
-  // Error response, second cycle
+  // Error response, second cycle, and its sticky bit
   logic err_clk;
+  logic bus_error_q;
 
   ame_clock_gate u_gate_err (
     .clk         (hclk),
@@ -141,11 +152,15 @@ module ame_regs
     .gated_clk   (err_clk)
   );
 
+  // Every write to STATUS opens this gate, so the clear is never missed
   always_ff @(posedge err_clk) begin
-    if (hrst)
+    if (hrst) begin
       err_second_q <= 1'b0;
-    else
+      bus_error_q  <= 1'b0;
+    end else begin
       err_second_q <= err_first;
+      bus_error_q  <= (bus_error_q & ~(write_status & hwdata[7])) | err_first;
+    end
   end
 
   // Handshake, fabric end
@@ -257,7 +272,7 @@ module ame_regs
   logic [31:0] status_word;
 
   assign status_live = clk_in_reset ? 6'd0 : status_q;
-  assign status_word = {22'd0, clamp_seen_q, illegal_seen_q, 1'b0,
+  assign status_word = {22'd0, clamp_seen_q, illegal_seen_q, bus_error_q,
                         status_live[5:1], clk_in_reset, status_live[0]};
 
   always_comb begin

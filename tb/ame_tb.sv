@@ -35,6 +35,7 @@ module ame_tb;
   localparam bit [1:0]  SEQ              = 2'b11;
 
   localparam int        ST_BUSY          = 0;
+  localparam int        ST_BUS_ERROR     = 7;
   localparam int        ST_ILLEGAL_SEEN  = 8;
   localparam int        ST_CLAMP_SEEN    = 9;
 
@@ -127,11 +128,12 @@ module ame_tb;
   real         hclk_phase       = 0.0;
   real         watchdog_ns      = 100000.0;
   int          errors           = 0;
+  int          error_limit      = ERROR_LIMIT;
 
   function automatic void fail(string message);
     errors++;
     $display("ERROR at %0.3f ns: %s", $realtime, message);
-    if (errors >= ERROR_LIMIT) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
       $fatal(1, "too many errors");
     end
@@ -646,8 +648,15 @@ module ame_tb;
     endcase
   endfunction
 
+  function automatic bit reg_read_only(bit [11:0] addr);
+    case (addr)
+      REG_ID, REG_JOBS, REG_STEPS, REG_BUSY, REG_STALL: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
   function automatic bit reg_legal(ahb_op_t op);
-    return reg_mapped(op.addr) && op.size == 3'd2 && op.addr[1:0] == 2'b00;
+    return reg_mapped(op.addr) && op.size == 3'd2 && op.addr[1:0] == 2'b00 && !(op.write && reg_read_only(op.addr));
   endfunction
 
   function automatic void ahb_finish(ahb_op_t op, int id, bit resp, bit [31:0] rdata, int waits, bit error_first,
@@ -673,10 +682,15 @@ module ame_tb;
       else if (waits != (held ? 1 : 0))
         fail($sformatf("AHB %s 0x%03h: %0d wait states, expected %0d", op.write ? "write" : "read", op.addr, waits,
                        held ? 1 : 0));
+      if (op.write && op.addr == REG_STATUS) begin
+        sticky_expect &= ~(op.wdata & 32'h380);
+        sticky_maybe  &= ~(op.wdata & 32'h380);
+      end
     end else begin
       if (!resp || waits != 1 || !error_first)
         fail($sformatf("AHB %s 0x%03h size %0d: resp %b after %0d waits (first cycle ERROR %b), expected the two-cycle ERROR",
                        op.write ? "write" : "read", op.addr, op.size, resp, waits, error_first));
+      sticky_expect[ST_BUS_ERROR] = 1'b1;
     end
   endfunction
 
@@ -814,10 +828,6 @@ module ame_tb;
       fail($sformatf("register write 0x%03h dropped", addr));
     if (addr == REG_CTRL && !done.resp && !done.dropped)
       ctrl_shadow = data & 32'h1;
-    if (addr == REG_STATUS && !done.resp && !done.dropped) begin
-      sticky_expect &= ~(data & 32'h300);
-      sticky_maybe  &= ~(data & 32'h300);
-    end
   endtask
 
   // A write that a fabric reset may cut short
@@ -1805,7 +1815,8 @@ module ame_tb;
   // Tests
   // --------------------------------------------------------------------------
 
-  bit [11:0] counter_regs [4] = '{REG_JOBS, REG_STEPS, REG_BUSY, REG_STALL};
+  bit [11:0] counter_regs [4]   = '{REG_JOBS, REG_STEPS, REG_BUSY, REG_STALL};
+  bit [11:0] read_only_regs [5] = '{REG_ID, REG_JOBS, REG_STEPS, REG_BUSY, REG_STALL};
 
   task automatic expect_counters_zero(string what);
     foreach (counter_regs[n])
@@ -2356,6 +2367,8 @@ module ame_tb;
     ahb_done_t    done;
     bit [11:0]    bad_addr [15];
     bit [2:0]     bad_size [5];
+    ahb_op_t      error_ops [$];
+    string        causes [$];
     profile_t     p;
     bundle_opts_t opts;
     job_t         job;
@@ -2382,15 +2395,63 @@ module ame_tb;
     expect_reg(REG_STATUS, 32'h0, '1, "registers STATUS with ENABLE clear");
     reg_write(REG_CTRL, 32'h1);
 
-    // Read-only registers ignore writes
-    reg_write(REG_ID, 32'h5A5A_5A5A);
-    foreach (counter_regs[n])
-      reg_write(counter_regs[n], 32'h5A5A_5A5A);
-    reg_write(REG_STATUS, 32'hFFFF_FCFF);
+    // Writes to read-only registers get ERROR and change nothing
+    foreach (read_only_regs[n])
+      reg_write(read_only_regs[n], 32'h5A5A_5A5A);
     expect_reg(REG_ID, id, '1, "registers ID after a write");
-    settle();
-    expect_reg(REG_STATUS, 32'h40, '1, "registers STATUS after writes");
     expect_counters_zero("registers counter after a write");
+    settle();
+    expect_reg(REG_STATUS, 32'hC0, '1, "registers STATUS after read-only writes");
+
+    // BUS_ERROR clears only where bit 7 of the write data is set
+    reg_write(REG_STATUS, 32'hFFFF_FF7F);
+    expect_reg(REG_STATUS, 32'hC0, '1, "registers STATUS after a write with bit 7 clear");
+    reg_write(REG_STATUS, 32'hFFFF_FCFF);
+    expect_reg(REG_STATUS, 32'h40, '1, "registers STATUS after a write with bit 7 set");
+
+    // Every cause of ERROR sets BUS_ERROR
+    error_ops.push_back(ahb_op(1'b1, REG_BUSY, 32'hFFFF_FFFF));
+    causes.push_back("a read-only write");
+    error_ops.push_back(ahb_op(1'b0, 12'h020, '0));
+    causes.push_back("a read of an unmapped offset");
+    error_ops.push_back(ahb_op(1'b1, REG_CTRL, 32'h0, 3'd1));
+    causes.push_back("a halfword write");
+    error_ops.push_back(ahb_op(1'b1, 12'h006, 32'h0, 3'd2, SEQ));
+    causes.push_back("a misaligned write");
+    foreach (error_ops[n]) begin
+      ahb_wait(ahb_issue(error_ops[n]), done);
+      expect_reg(REG_STATUS, 32'hC0, '1, {"registers STATUS after ", causes[n]});
+      expect_reg(REG_CTRL, 32'h1, '1, {"registers CTRL after ", causes[n]});
+      reg_write(REG_CTRL, 32'h1);
+      expect_reg(REG_ID, id, '1, {"registers ID after ", causes[n]});
+      expect_reg(REG_STATUS, 32'hC0, '1, {"registers STATUS after OKAY transfers behind ", causes[n]});
+      reg_write(REG_STATUS, 32'h37F);
+      expect_reg(REG_STATUS, 32'hC0, '1, {"registers STATUS after a write with bit 7 clear behind ", causes[n]});
+      reg_write(REG_STATUS, 32'h80);
+      expect_reg(REG_STATUS, 32'h40, '1, {"registers STATUS after clearing BUS_ERROR behind ", causes[n]});
+    end
+
+    // Back to back, the later of an ERROR and a clear decides BUS_ERROR
+    ids.delete();
+    ids.push_back(ahb_issue(ahb_op(1'b0, 12'h024, '0)));
+    ids.push_back(ahb_issue(ahb_op(1'b1, REG_STATUS, 32'h80)));
+    ids.push_back(ahb_issue(ahb_op(1'b0, REG_STATUS, '0)));
+    ids.push_back(ahb_issue(ahb_op(1'b1, REG_JOBS, 32'h0)));
+    ids.push_back(ahb_issue(ahb_op(1'b0, REG_STATUS, '0)));
+    ids.push_back(ahb_issue(ahb_op(1'b1, REG_STATUS, 32'h80)));
+    ids.push_back(ahb_issue(ahb_op(1'b0, 12'h030, '0, 3'd0)));
+    ids.push_back(ahb_issue(ahb_op(1'b0, REG_STATUS, '0)));
+    foreach (ids[n]) begin
+      ahb_wait(ids[n], done);
+      if (n == 2 && done.rdata !== 32'h40)
+        fail($sformatf("registers: STATUS 0x%08h after a clear right behind an ERROR, expected 0x00000040", done.rdata));
+      if (n == 4 && done.rdata !== 32'hC0)
+        fail($sformatf("registers: STATUS 0x%08h read right behind an ERROR, expected 0x000000c0", done.rdata));
+      if (n == 7 && done.rdata !== 32'hC0)
+        fail($sformatf("registers: STATUS 0x%08h after an ERROR right behind a clear, expected 0x000000c0", done.rdata));
+    end
+    reg_write(REG_STATUS, 32'h80);
+    expect_reg(REG_STATUS, 32'h40, '1, "registers STATUS after the back-to-back transfers");
 
     // Back-to-back write and read of CTRL
     ids.delete();
@@ -2486,7 +2547,7 @@ module ame_tb;
     end
     ctrl_shadow = 32'h1;
     settle();
-    expect_reg(REG_STATUS, 32'h40, '1, "registers STATUS enabled and idle");
+    expect_reg(REG_STATUS, 32'hC0, '1, "registers STATUS enabled and idle, BUS_ERROR kept");
 
     // Store flags and BUSY around one long job
     p                 = default_profile();
@@ -2503,7 +2564,7 @@ module ame_tb;
     while (windows_closed == 0 || sources_closed == 0)
       @(posedge clk);
     settle();
-    expect_reg(REG_STATUS, 32'h70, '1, "registers STATUS with both stores closed");
+    expect_reg(REG_STATUS, 32'hF0, '1, "registers STATUS with both stores closed");
     wait_taken(1);
     clk_cycles(20);
     settle();
@@ -2514,6 +2575,19 @@ module ame_tb;
     settle();
     expect_reg(REG_STATUS, idle_status(), '1, "registers STATUS after the long job");
     check_counters("registers");
+
+    // Read-only writes as SEQ beats, with the counters away from zero
+    foreach (read_only_regs[n]) begin
+      reg_read(read_only_regs[n], value);
+      ids.delete();
+      ids.push_back(ahb_issue(ahb_op(1'b1, read_only_regs[n], ~value, 3'd2, SEQ)));
+      ids.push_back(ahb_issue(ahb_op(1'b0, read_only_regs[n], '0, 3'd2, SEQ)));
+      foreach (ids[k])
+        ahb_wait(ids[k], done);
+      if (done.rdata !== value)
+        fail($sformatf("registers: register 0x%03h read 0x%08h after a write of 0x%08h, expected 0x%08h",
+                       read_only_regs[n], done.rdata, ~value, value));
+    end
 
     // Illegal latency with an empty queue, then a full queue and a stall
     res_hold = 1'b1;
@@ -2549,53 +2623,67 @@ module ame_tb;
     expect_reg(REG_STEPS, steps_given, '1, "registers STEPS after the stall");
 
     // Sticky bits clear one at a time, and a new event sets its bit again
-    if (sticky_expect != 32'h300)
-      fail($sformatf("registers: bench expected both sticky bits, has 0x%08h", sticky_expect));
+    if (sticky_expect != 32'h380)
+      fail($sformatf("registers: bench expected both sticky bits and BUS_ERROR, has 0x%08h", sticky_expect));
     expect_reg(REG_STATUS, idle_status(), '1, "registers STATUS with both sticky bits");
     reg_write(REG_STATUS, 32'h0);
-    expect_reg(REG_STATUS, 32'h340, '1, "registers STATUS after writing 0");
+    expect_reg(REG_STATUS, 32'h3C0, '1, "registers STATUS after writing 0");
 
     // hwdata of another slave's waited write must not reach a W1C write
     // whose address phase waits behind it
     ids.delete();
-    ids.push_back(ahb_issue(ahb_op(1'b1, REG_STATUS, 32'h300, 3'd2, NONSEQ, 1'b0, 3)));
+    ids.push_back(ahb_issue(ahb_op(1'b1, REG_STATUS, 32'h380, 3'd2, NONSEQ, 1'b0, 3)));
     ids.push_back(ahb_issue(ahb_op(1'b1, REG_STATUS, 32'h0)));
     ids.push_back(ahb_issue(ahb_op(1'b0, REG_STATUS, 32'h0)));
     foreach (ids[n]) begin
       ahb_wait(ids[n], done);
-      if (n == 2 && done.rdata !== 32'h340)
+      if (n == 2 && done.rdata !== 32'h3C0)
         fail($sformatf("registers: STATUS 0x%08h after a W1C write of 0 behind another slave's wait states", done.rdata));
     end
     reg_write(REG_STATUS, 32'h100);
-    expect_reg(REG_STATUS, 32'h240, '1, "registers STATUS after clearing ILLEGAL_SEEN");
+    expect_reg(REG_STATUS, 32'h2C0, '1, "registers STATUS after clearing ILLEGAL_SEEN");
     reg_write(REG_STATUS, 32'h200);
-    expect_reg(REG_STATUS, 32'h040, '1, "registers STATUS after clearing CLAMP_SEEN");
+    expect_reg(REG_STATUS, 32'h0C0, '1, "registers STATUS after clearing CLAMP_SEEN");
     fill_queue(1);
     wait_idle("registers event after clear");
     settle();
-    expect_reg(REG_STATUS, 32'h140, '1, "registers STATUS after a new illegal result");
+    expect_reg(REG_STATUS, 32'h1C0, '1, "registers STATUS after a new illegal result");
 
-    // The compute reset seen from the register port
+    // The compute reset seen from the register port. BUS_ERROR lives in
+    // the fabric domain, so it reads, clears and sets as usual meanwhile.
     fork
-      compute_reset(80);
+      compute_reset(200);
       begin
         #(40 * clk_period);
         reg_read(REG_STATUS, status);
-        if (status !== 32'h102)
-          fail($sformatf("registers: STATUS 0x%08h in the compute reset, expected 0x00000102", status));
+        if (status !== 32'h182)
+          fail($sformatf("registers: STATUS 0x%08h in the compute reset, expected 0x00000182", status));
         expect_reg(REG_JOBS, 32'h0, '1, "registers JOBS in the compute reset");
+        reg_write(REG_STATUS, 32'h80);
+        expect_reg(REG_STATUS, 32'h102, '1, "registers STATUS after clearing BUS_ERROR in the compute reset");
+        reg_write(REG_JOBS, 32'h1);
+        expect_reg(REG_STATUS, 32'h182, '1, "registers STATUS after a read-only write in the compute reset");
+        if (rst_n)
+          fail("registers: the compute reset ended before the reads inside it");
       end
     join
     new_plan_epoch();
     wait_out_of_reset();
     settle();
-    expect_reg(REG_STATUS, 32'h140, '1, "registers STATUS after the compute reset");
+    expect_reg(REG_STATUS, 32'h1C0, '1, "registers STATUS after the compute reset");
     expect_counters_zero("registers counter after the compute reset");
     p.clamp_percent = 0;
     repeat (2)
       push_random(p, plain_opts());
     wait_idle("registers after compute reset");
     check_counters("registers after compute reset");
+
+    // The fabric reset clears BUS_ERROR
+    expect_reg(REG_STATUS, 32'h80, 32'h80, "registers BUS_ERROR before the fabric reset");
+    fabric_reset(FABRIC_RESET_MIN);
+    wait_out_of_reset();
+    settle();
+    expect_reg(REG_STATUS, 32'h0, '1, "registers STATUS after the fabric reset");
   endtask
 
   task automatic test_workload();
@@ -2711,6 +2799,8 @@ module ame_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 0.842;
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = ERROR_LIMIT;
     void'($urandom(seed));
     clk_drive      = clk_period / 8.0;
     hclk_phase     = real'(rnd(0, 1999)) / 1000.0;
