@@ -363,9 +363,12 @@ module ame_gating_load (
 endmodule
 
 // Every CU is two subblocks wide or more, so the walk first needs its
-// height code at a row end after its first subblock. The step registers
-// hold one job's size codes from its first step start until its last walk
-// ends, so they agree with the walk's own copy at every subblock.
+// height code at a row end after its first subblock. Its width code decides
+// no row end at the first subblock either, since column 0 is no code's last
+// column. A size code loaded a subblock late therefore changes no port, and
+// only these checks see it. The step registers hold one job's size codes
+// from its first step start until its last walk ends, so they agree with the
+// walk's own copy at every subblock, the first included.
 module ame_gating_walk (
   input logic       clk,
   input logic       reset,
@@ -373,6 +376,8 @@ module ame_gating_walk (
   input logic       subblock_start,
   input logic       first_subblock,
   input logic       row_end,
+  input logic [1:0] step_wcode,
+  input logic [1:0] walk_wcode,
   input logic [1:0] step_hcode,
   input logic [1:0] walk_hcode
 );
@@ -386,6 +391,8 @@ module ame_gating_walk (
       ame_gating_pkg::hold_cycles[index] += 1;
       walk_height_known: assert (!(first_subblock && row_end) && step_hcode == walk_hcode)
         else $error("GATING walk reached a row end at its first subblock or lost its height code");
+      walk_width_known: assert (step_wcode == walk_wcode)
+        else $error("GATING walk started a subblock with a stale width code");
     end
 
 endmodule
@@ -519,6 +526,8 @@ bind ame_lane ame_gating_walk u_gating_walk_codes (
   .subblock_start (subblock_start),
   .first_subblock (first_subblock),
   .row_end        (row_end),
+  .step_wcode     (step_wcode),
+  .walk_wcode     (walk_wcode),
   .step_hcode     (step_hcode),
   .walk_hcode     (walk_hcode)
 );

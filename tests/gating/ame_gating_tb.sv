@@ -425,6 +425,47 @@ module ame_gating_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Transfers held in the fabric reset
+  // --------------------------------------------------------------------------
+
+  // The address phase registers have no reset, so they may power up holding
+  // a transfer marked as taken in the reset. The bench gives that state by
+  // placing a read while hresetn is low, which no master does.
+  task automatic stray_transfer();
+    wait (fabric_reset);
+    #(HCLK_DRIVE_NS);
+    hsel   = 1'b1;
+    haddr  = REG_STATUS;
+    htrans = NONSEQ;
+    hwrite = 1'b0;
+    do @(negedge hclk); while (!hready);
+
+    @(posedge hclk);
+    #(HCLK_DRIVE_NS);
+    hsel   = 1'b0;
+    htrans = IDLE;
+  endtask
+
+  // A transfer placed in the first two cycles after hresetn rises must be
+  // taken and held until the domain leaves reset, so hreadyout is high from
+  // the rise until such a transfer is placed. A transfer taken while hresetn
+  // was low must have been dropped by then, however it was taken.
+  int stray_held      = 0;
+  bit placed_in_reset = 1'b0;
+
+  always @(negedge hclk) begin
+    if (!hresetn) begin
+      stray_held      += fabric_reset && hreadyout === 1'b0;
+      placed_in_reset  = 1'b0;
+    end else if (fabric_reset) begin
+      if (!placed_in_reset)
+        reset_hold_dropped: assert (hreadyout === 1'b1)
+          else $error("GATING transfer taken in the fabric reset still held after hresetn rose");
+      placed_in_reset |= hsel && htrans[1];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Streams
   // --------------------------------------------------------------------------
 
@@ -573,6 +614,7 @@ module ame_gating_tb;
         #(HCLK_DRIVE_NS);
         hresetn = 1'b1;
       end
+      stray_transfer();
     join
     cycles(8);
   endtask
@@ -693,6 +735,7 @@ module ame_gating_tb;
       if (hold_cycles[i] == 0)
         fail($sformatf("%s never held job data, so its hold assertion judged nothing", hold_names[i]));
     report_unloaded();
+    $display("GATING a read placed in the power-on fabric reset was held for %0d cycles", stray_held);
 
     $display("GATING %0d gate-cycles judged: %0d stalled, %0d idle and %0d reset cycles; results %p",
              judged, stalled_cycles, idle_cycles, reset_cycles, tags);
