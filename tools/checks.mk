@@ -206,3 +206,23 @@ clock-skew:
 	  AME_SKEW_CORNER=$$corner AME_SKEW_DB=$(CLOCK_DB) AME_SKEW_SDC=$(CLOCK_SDC) $(if $(CLOCK_SPEF),AME_SKEW_SPEF=$(subst %,$$corner,$(CLOCK_SPEF))) \
 	  $(PNR_RUN) scripts/clock_skew.tcl 2>&1 | tee $(CHECKS)/clock_skew_$$corner.log; \
 	done
+
+# ------------------------------------------------------------------ register port on a netlist
+# The design bench's register test on a gate-level netlist. The copy is
+# made on every run, so that a change of REGS_NETLIST is never masked by
+# an older copy.
+REGS_CHECK    := $(CHECKS)/regs_netlist
+REGS_NETLIST  ?= $(BUILD)/synth.v
+REGS_TEST     ?= registers
+REGS_SEED     ?= 11
+REGS_ARGS     ?=
+
+.PHONY: regs-netlist
+
+regs-netlist: $(BENCH_FILES) $(REGS_NETLIST) scripts/netlist_copy.py
+	@mkdir -p $(REGS_CHECK)
+	python3 scripts/netlist_copy.py $(REGS_NETLIST) $(REGS_CHECK)/netlist.v --flavour R
+	$(SIM) $(SIM_FLAGS) --top ame_tb $(BENCH_FILES) $(REGS_CHECK)/netlist.v $(MACRO_MODELS) $(CELL_MODELS) \
+	  +test=$(REGS_TEST) +seed=$(REGS_SEED) $(REGS_ARGS) > $(REGS_CHECK)/netlist.log 2>&1 || true
+	grep -m 60 "^ERROR\|^BENCH\|^test " $(REGS_CHECK)/netlist.log || true
+	grep -qx "BENCH PASS" $(REGS_CHECK)/netlist.log
