@@ -14,6 +14,9 @@ LOGS        := $(BUILD)/logs
 DIGESTS     := $(BUILD)/digests
 THREADS     := 4
 
+# The released layout: release 1.2, a metal-only change of release 1.1
+LAYOUT      := build/eco
+
 export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export AME_RESULTS  := $(abspath $(BUILD))
@@ -92,6 +95,71 @@ $(foreach stage,$(STAGES),$(eval $(subst _,-,$(stage)): $(BUILD)/$(stage).odb))
 place: $(BUILD)/detail_place.odb
 route: $(BUILD)/detail_route.odb
 
+# ------------------------------------------------------------------ release 1.1
+# Release 1.2 changes only the wires of release 1.1's routed layout. That
+# layout is built again from the sources of its commit, in a folder of its
+# own; the stages above build the current RTL from scratch, which CI takes
+# to placement.
+RELEASE_1_1        := 934d962775267d201d9c7ace86954f5a7857e03f
+RELEASE_1_1_FOLDER ?= build/release-1.1
+BASE               := $(RELEASE_1_1_FOLDER)/build/$(DESIGN)
+
+.PHONY: release-1.1 release-1.1-layout
+
+release-1.1-layout:
+	@if [ "$$(cat $(RELEASE_1_1_FOLDER)/.commit 2>/dev/null)" != "$(RELEASE_1_1)" ]; then \
+	  rm -rf $(RELEASE_1_1_FOLDER) && mkdir -p $(RELEASE_1_1_FOLDER) && \
+	  git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_FOLDER) && \
+	  echo $(RELEASE_1_1) > $(RELEASE_1_1_FOLDER)/.commit; \
+	fi
+	$(MAKE) -C $(RELEASE_1_1_FOLDER) build/$(DESIGN)/final.gds
+
+release-1.1: release-1.1-layout
+	$(MAKE) -C $(RELEASE_1_1_FOLDER) handoff
+
+# ------------------------------------------------------------------ release 1.2
+# The stage eco rewires spare cells of the 1.1 database and routes only the
+# nets that change; final writes the views of the result. The base's
+# constraints, floorplan sizes and scan chains come along unchanged.
+LAYOUT_DIGESTS := $(LAYOUT)/digests
+LAYOUT_INPUTS  := $(BASE)/synth.sdc $(BASE)/floorplan_sizes.tcl $(BASE)/scan_chains.txt
+LAYOUT_RUN     := AME_RESULTS=$(abspath $(LAYOUT)) $(PNR_RUN)
+
+INPUTS_layout_eco   := eco/eco.tcl eco/patch.tcl flow/spare_settings.tcl flow/stage_report.tcl \
+                       flow/load.tcl flow/settings.tcl $(PNR_OPTIONS) $(BASE)/final.odb $(LAYOUT_INPUTS)
+INPUTS_layout_final := flow/final.tcl flow/load.tcl flow/settings.tcl $(PNR_OPTIONS) $(LAYOUT)/eco.odb
+INPUTS_layout_gds   := flow/stream_gds.py $(LAYOUT)/final.def
+
+.PHONY: metal-eco layout
+
+$(LAYOUT_DIGESTS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(INPUTS_layout_$*); $(if $(filter gds,$*),$(STREAM_VERSION),$(PNR_VERSION)); } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_DIGESTS)/eco.sha: | release-1.1-layout
+$(LAYOUT_DIGESTS)/final.sha: $(LAYOUT)/eco.odb
+$(LAYOUT_DIGESTS)/gds.sha: $(LAYOUT)/final.def
+
+$(LAYOUT)/eco.odb: $(LAYOUT_DIGESTS)/eco.sha
+	@mkdir -p $(LAYOUT)/logs
+	cp $(LAYOUT_INPUTS) $(LAYOUT)/
+	AME_ECO_BASE=$(abspath $(BASE))/final.odb $(LAYOUT_RUN) eco/eco.tcl 2>&1 | tee $(LAYOUT)/logs/eco.log
+
+$(LAYOUT)/final.odb: $(LAYOUT_DIGESTS)/final.sha
+	AME_FINAL_FROM=eco $(LAYOUT_RUN) flow/final.tcl 2>&1 | tee $(LAYOUT)/logs/final.log
+
+$(LAYOUT)/eco.def $(LAYOUT)/eco.spef $(LAYOUT)/eco_changes.txt $(LAYOUT)/synth.sdc $(LAYOUT)/floorplan_sizes.tcl \
+  $(LAYOUT)/scan_chains.txt: $(LAYOUT)/eco.odb
+$(LAYOUT)/final.def $(LAYOUT)/final.v: $(LAYOUT)/final.odb
+
+$(LAYOUT)/final.gds: $(LAYOUT_DIGESTS)/gds.sha
+	$(STREAM_RUN) flow/stream_gds.py --def $(LAYOUT)/final.def --tech $(LAYER_MAP) --top $(DESIGN) \
+	  $(addprefix --lef ,$(LEF_FILES)) $(addprefix --gds ,$(CELL_GDS)) --out $@ 2>&1 | tee $(LAYOUT)/logs/gds.log
+
+metal-eco: $(LAYOUT)/eco.odb
+layout: $(LAYOUT)/final.gds
+
 # ------------------------------------------------------------------ GDS
 # The cells' layouts are merged into the final DEF with the platform's
 # layer map; the macros have none and stay outlines from their LEF.
@@ -128,8 +196,8 @@ $(BUILD)/layout.png: $(DIGESTS)/picture.sha
 	AME_DEF=$(BUILD)/detail_place.def AME_PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
 # The README's small picture of the routed layout; committed with this rule
-doc/layout.png: $(BUILD)/final.def flow/picture.tcl
-	AME_DEF=$(BUILD)/final.def AME_PICTURE=$@ AME_PICTURE_WIDTH=900 $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/doc_picture.log
+doc/layout.png: $(LAYOUT)/final.def flow/picture.tcl
+	AME_DEF=$(LAYOUT)/final.def AME_PICTURE=$@ AME_PICTURE_WIDTH=900 $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/doc_picture.log
 
 # ------------------------------------------------------------------ checks
 # The floorplan and scan check reads a placed DEF; give another one, or
@@ -171,16 +239,17 @@ gate-faults: $(BUILD)/global_place.odb
 # turned SLVT, an RTL copy whose result count leaves reset unknown, an RTL
 # copy whose step decision is registered two cycles late, a chain list one
 # flop too long, an RTL copy whose rate gate is held open, one whose stall
-# rises a cycle late, and four more against the gating testbench's hold,
-# load, walk and edge rules. One late cycle would still meet the loop limit
-# of ten. The design's testbench must stop on a fabric domain that leaves
+# rises a cycle late, and six more against the gating testbench's hold,
+# load, walk, width, edge and reset hold rules. One late cycle would still
+# meet the loop limit of ten. The design's testbench must stop on a fabric domain that leaves
 # reset a cycle late.
 FAULTS         := $(BUILD)/faults
 FAULT_RTL      := $(patsubst rtl/%,$(FAULTS)/xcheck_tree/rtl/%,$(RTL))
 FAULT_LOOP_RTL := $(patsubst rtl/%,$(FAULTS)/loop_tree/rtl/%,$(RTL))
 FAULT_GATING_RTL := $(patsubst rtl/%,$(FAULTS)/gating_tree/rtl/%,$(RTL))
 FAULT_BENCH_RTL := $(patsubst rtl/%,$(FAULTS)/bench_tree/rtl/%,$(RTL))
-FAULT_CHECKS   := floorplan slvt xcheck loop scan-sim gating stall-hold source-load walk gate-edge bench-reset-hold
+FAULT_CHECKS   := floorplan slvt xcheck loop scan-sim gating stall-hold source-load walk gate-edge walk-width reset-hold \
+                  bench-reset-hold
 
 .PHONY: check-faults skew-fault
 
@@ -209,7 +278,9 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             lane_stall_on_level:"GATING stall while a lane holds job data" \
 	             source_open_early:"GATING source word taken while the source store reads" \
 	             walk_row_end_early:"GATING walk reached a row end at its first subblock" \
-	             gate_clock_inverted:"u_gate_hold pulsed while its clk was low"; do \
+	             gate_clock_inverted:"u_gate_hold pulsed while its clk was low" \
+	             walk_width_late:"GATING walk started a subblock with a stale width code" \
+	             reset_hold_stuck:"GATING transfer taken in the fabric reset still held after hresetn rose"; do \
 	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree/rtl && cp rtl/*.sv $(FAULTS)/gating_tree/rtl/; \
 	  patch -s -p1 -d $(FAULTS)/gating_tree < tests/faults/$${fault%%:*}.patch; \
 	  ! $(MAKE) --no-print-directory gating-check GATING_RTL="$(FAULT_GATING_RTL)" GATING=$(FAULTS)/$${fault%%:*} \
@@ -225,7 +296,7 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 
 # The skew check must stop on a register clocked from the port. It needs
 # the routed database, so it runs with sign-off rather than in CI.
-SKEW_PLANT_DB  ?= $(BUILD)/final.odb
+SKEW_PLANT_DB  ?= $(LAYOUT)/final.odb
 SKEW_PLANT_OUT ?= $(FAULTS)/skew.odb
 
 .PHONY: skew-plant
@@ -235,18 +306,30 @@ skew-plant: tests/faults/skew_unbalance.tcl
 	AME_FAULT_DB=$(SKEW_PLANT_DB) AME_FAULT_OUT=$(SKEW_PLANT_OUT) $(PNR_RUN) tests/faults/skew_unbalance.tcl \
 	  > $(FAULTS)/skew_plant.log 2>&1
 
-skew-fault: $(BUILD)/final.odb
+skew-fault: $(LAYOUT)/final.odb
 	$(MAKE) --no-print-directory skew-plant
 	! AME_SKEW_CORNER=fast AME_SKEW_DB=$(FAULTS)/skew.odb AME_SKEW_SDC=$(BUILD)/synth.sdc \
 	  $(PNR_RUN) scripts/clock_skew.tcl > $(FAULTS)/skew.log 2>&1
 	grep -q "^FAIL  clk skew" $(FAULTS)/skew.log
 	@echo "clock skew check stopped on a register clocked from the port"
 
+# ------------------------------------------------------------------ register port, routed netlists
+# The design bench's register test passes on the routed netlist of release
+# 1.2 and fails on release 1.1's, which lacks the specification change.
+.PHONY: regs-routed
+
+regs-routed: $(LAYOUT)/final.v
+	$(MAKE) --no-print-directory regs-netlist REGS_NETLIST=$(LAYOUT)/final.v CHECKS=$(LAYOUT)/checks
+	! $(MAKE) --no-print-directory regs-netlist REGS_NETLIST=$(BASE)/final.v CHECKS=$(LAYOUT)/checks/release-1.1 \
+	  > $(LAYOUT)/checks/regs_release_1_1.log 2>&1
+	grep -q "^BENCH FAIL" $(LAYOUT)/checks/release-1.1/regs_netlist/netlist.log
+	@echo "register test: passes on release 1.2's routed netlist, fails on release 1.1's"
+
 # ------------------------------------------------------------------ power sources
 # Bump feed points for the sign-off IR check, from the routed layout; the
 # written file is committed with this rule as its generator.
-power-sources: $(BUILD)/final.def
-	AME_DEF=$(BUILD)/final.def AME_SOURCES=signoff/power_sources.toml $(VIEWER_RUN) scripts/power_sources.tcl
+power-sources: $(LAYOUT)/final.def
+	AME_DEF=$(LAYOUT)/final.def AME_SOURCES=signoff/power_sources.toml $(VIEWER_RUN) scripts/power_sources.tcl
 
 # ------------------------------------------------------------------ integration
 ci:
@@ -256,14 +339,16 @@ ci:
 # Sign-off judges what the committed files build: the stages rebuild from
 # them, then the sign-off run and the project's own checks read the final
 # layout and netlist. SIGNOFF_DIRTY=1 lets a work tree with changes run.
-SIGNOFF_SOURCES := rtl constraints flow tools scripts signoff models tb tests views design.json Makefile
+SIGNOFF_SOURCES := rtl constraints flow eco tools scripts signoff models tb tests views design.json Makefile
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_JOBS    ?= $(THREADS)
 SIGNOFF_ARGS    ?=
 SIGNOFF_CHECKS  := xcheck loop-check gating-check scan-sim equiv clock-skew skew-fault check-floorplan check-spares check-slvt \
+                   regs-routed \
                    handoff-check handoff-faults
-SIGNOFF_VIEWS   := CHECK_DEF=$(BUILD)/final.def XCHECK_NETLIST=$(BUILD)/final.v \
-                   CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/spares.spef
+SIGNOFF_VIEWS   := CHECK_DEF=$(LAYOUT)/final.def XCHECK_NETLIST=$(LAYOUT)/final.v \
+                   CLOCK_DB=$(LAYOUT)/final.odb CLOCK_SPEF=$(LAYOUT)/eco.spef CLOCK_SDC=$(LAYOUT)/synth.sdc \
+                   CHECK_SIZES=$(LAYOUT)/floorplan_sizes.tcl SCAN_CHAINS=$(LAYOUT)/scan_chains.txt
 
 signoff-tree:
 	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES)); \
@@ -272,7 +357,7 @@ signoff-tree:
 	fi
 
 signoff: signoff-tree
-	$(MAKE) --no-print-directory $(BUILD)/final.gds handoff
+	$(MAKE) --no-print-directory $(LAYOUT)/final.gds handoff
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -294,7 +379,7 @@ release-1.0:
 	$(MAKE) -C $(RELEASE_1_0_FOLDER) build/ame/final.gds handoff
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(LAYOUT)
 
 # ------------------------------------------------------------------ DRC windows
 # The windows that the listed sign-off runs drew, as NAME=FOLDER, their
@@ -305,8 +390,8 @@ DRC_REQUIRE_ALL ?=
 
 .PHONY: drc-union
 
-drc-union: $(BUILD)/final.def
-	$(STREAM) scripts/drc_windows.py --def $(BUILD)/final.def --jobs $(THREADS) $(DRC_REQUIRE_ALL) $(DRC_RUNS)
+drc-union: $(LAYOUT)/final.def
+	$(STREAM) scripts/drc_windows.py --def $(LAYOUT)/final.def --jobs $(THREADS) $(DRC_REQUIRE_ALL) $(DRC_RUNS)
 
 # ------------------------------------------------------------------ further checks
 -include tools/checks.mk

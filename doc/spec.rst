@@ -470,7 +470,8 @@ the changed database.
 
 Every spare is named ``spare_cNN_MM`` (cluster NN, cell MM). The
 cluster's tie cell ``spare_cNN_tie`` drives its tie net ``spare_cNN_low``.
-Every check names the spares by the prefix ``spare_``. The spares and tie nets are marked so that no repair
+Every check names the spares by the prefix ``spare_``. The spares and tie
+nets are marked so that no repair
 moves or resizes them.
 
 10.3 Layout
@@ -484,3 +485,17 @@ its wires stay as they were. The sign-off configuration compares the
 release 1.1 layout with the release 1.0 database for ports, netlist,
 logic, clock tree, placement, pins, pin order and outline, with the
 spares as the only exception.
+
+10.4 Use in a metal-only change
+-------------------------------
+
+A metal-only change reads the routed database of the release that it
+changes. Each gate of the change takes the free spare of its master that
+lies nearest the logic it joins. Its inputs are cut from the tie net and
+wired to their signals, and its output drives a new net. No cell is
+added, removed, moved or resized, and fill stays as it was. Only the nets
+whose pins change are routed. Every other routed net is held for that
+route, and its wires are compared with the start afterwards. A spare in
+use keeps its name, leaves the spare view, and is exempt from the rule
+that its inputs are tied and its output is free. Release 1.2 is the first
+such change (integration notes, section 8).

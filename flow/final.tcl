@@ -2,7 +2,8 @@
 # final.tcl : final database, DEF and netlist with their checks
 # ============================================================================
 
-set stage_input $::env(AME_RESULTS)/spares.odb
+# The metal-only change of release 1.2 ends here too, from its own stage
+set stage_input $::env(AME_RESULTS)/[expr {[info exists ::env(AME_FINAL_FROM)] ? $::env(AME_FINAL_FROM) : "spares"}].odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 

@@ -2,13 +2,14 @@
 # handoff.mk : views for the level above, and their checks
 # ============================================================================
 
-# Included by the Makefile, which sets BUILD, DESIGN, LOGS, THREADS and the
+# Included by the Makefile, which sets LAYOUT, DESIGN, THREADS and the
 # tool commands.
 
 # ------------------------------------------------------------------ hand-off
-# Every view comes from the one routed database, final.odb. HANDOFF can be
-# given on the command line to build the views again elsewhere.
-HANDOFF         := $(BUILD)/handoff
+# Every view comes from the one routed database, final.odb of the released
+# layout. HANDOFF can be given on the command line to build the views again
+# elsewhere.
+HANDOFF         := $(LAYOUT)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
 HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
@@ -19,29 +20,29 @@ HANDOFF_SPARES  := $(HANDOFF)/$(DESIGN)_spares.txt
 HANDOFF_VIEWS   := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
                    $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_SCAN) $(HANDOFF_SPARES)
 HANDOFF_COMMON  := flow/handoff_common.tcl flow/settings.tcl
-HANDOFF_RUN     := AME_HANDOFF=$(abspath $(HANDOFF)) $(PNR_RUN)
+HANDOFF_RUN     := AME_RESULTS=$(abspath $(LAYOUT)) AME_HANDOFF=$(abspath $(HANDOFF)) $(PNR_RUN)
 
 .PHONY: handoff views handoff-check handoff-check-lef handoff-check-lib handoff-check-netlist \
         handoff-check-sdc handoff-faults
 
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds scripts/handoff_gds.py
+$(HANDOFF)/$(DESIGN).gds: $(LAYOUT)/final.gds scripts/handoff_gds.py
 	@mkdir -p $(@D)
 	$(STREAM_RUN) scripts/handoff_gds.py $< $@ --top $(DESIGN)
 
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(BUILD)/final.odb $(BUILD)/floorplan_sizes.tcl \
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(LAYOUT)/final.odb $(LAYOUT)/floorplan_sizes.tcl \
                                                   flow/handoff_views.tcl $(HANDOFF_COMMON)
-	@mkdir -p $(@D) $(LOGS)
-	$(HANDOFF_RUN) flow/handoff_views.tcl 2>&1 | tee $(LOGS)/handoff_views.log
+	@mkdir -p $(@D) $(LAYOUT)/logs
+	$(HANDOFF_RUN) flow/handoff_views.tcl 2>&1 | tee $(LAYOUT)/logs/handoff_views.log
 
-$(HANDOFF_SCAN): $(BUILD)/final.odb flow/handoff_scan.tcl $(HANDOFF_COMMON)
-	@mkdir -p $(@D) $(LOGS)
-	$(HANDOFF_RUN) flow/handoff_scan.tcl 2>&1 | tee $(LOGS)/handoff_scan.log
+$(HANDOFF_SCAN): $(LAYOUT)/final.odb flow/handoff_scan.tcl $(HANDOFF_COMMON)
+	@mkdir -p $(@D) $(LAYOUT)/logs
+	$(HANDOFF_RUN) flow/handoff_scan.tcl 2>&1 | tee $(LAYOUT)/logs/handoff_scan.log
 
-$(HANDOFF_SPARES): $(BUILD)/final.odb flow/handoff_spares.tcl flow/spare_settings.tcl $(HANDOFF_COMMON)
-	@mkdir -p $(@D) $(LOGS)
-	$(HANDOFF_RUN) flow/handoff_spares.tcl 2>&1 | tee $(LOGS)/handoff_spares.log
+$(HANDOFF_SPARES): $(LAYOUT)/final.odb flow/handoff_spares.tcl flow/spare_settings.tcl $(HANDOFF_COMMON)
+	@mkdir -p $(@D) $(LAYOUT)/logs
+	$(HANDOFF_RUN) flow/handoff_spares.tcl 2>&1 | tee $(LAYOUT)/logs/handoff_spares.log
 
 # The timing views are written from the functional constraints without
 # the port drivers, which the views would otherwise count into every arc
@@ -51,15 +52,15 @@ $(HANDOFF)/$(DESIGN)_model.sdc: $(FUNC_SDC)
 	sed -e '/^set_driving_cell/d' -e '/^source /d' -e '/at_mean_arrival/d' \
 	    -e '/^set_input_delay/d' -e '/^set_output_delay/d' $< > $@
 
-$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef &: $(BUILD)/final.odb $(HANDOFF)/$(DESIGN)_model.sdc \
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef &: $(LAYOUT)/final.odb $(HANDOFF)/$(DESIGN)_model.sdc \
                                                           flow/handoff_corner.tcl $(HANDOFF_COMMON)
-	@mkdir -p $(LOGS)
-	AME_CORNER=$* $(HANDOFF_RUN) flow/handoff_corner.tcl 2>&1 | tee $(LOGS)/handoff_$*.log
+	@mkdir -p $(LAYOUT)/logs
+	AME_CORNER=$* $(HANDOFF_RUN) flow/handoff_corner.tcl 2>&1 | tee $(LAYOUT)/logs/handoff_$*.log
 
 $(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(HANDOFF)/$(DESIGN)_slow.spef flow/handoff_mode.tcl \
                             $(HANDOFF_COMMON)
-	@mkdir -p $(LOGS)
-	AME_MODE=$* AME_MODE_SDC=$< $(HANDOFF_RUN) flow/handoff_mode.tcl 2>&1 | tee $(LOGS)/handoff_$*.log
+	@mkdir -p $(LAYOUT)/logs
+	AME_MODE=$* AME_MODE_SDC=$< $(HANDOFF_RUN) flow/handoff_mode.tcl 2>&1 | tee $(LAYOUT)/logs/handoff_$*.log
 
 # ------------------------------------------------------------------ committed views
 # The views that the level above reads without the flow are committed in
@@ -96,9 +97,9 @@ handoff-check: handoff-check-lef handoff-check-lib handoff-check-netlist handoff
 	@echo "handoff: every check passed"
 
 # Size, pins and obstructions of the abstract against the routed DEF
-handoff-check-lef: $(HANDOFF_LEF) $(BUILD)/final.def scripts/handoff_lef_check.tcl
+handoff-check-lef: $(HANDOFF_LEF) $(LAYOUT)/final.def scripts/handoff_lef_check.tcl
 	@mkdir -p $(HANDOFF_CHECKS)
-	AME_LEF_CHECK_LEF=$(HANDOFF_LEF) AME_LEF_CHECK_DEF=$(BUILD)/final.def \
+	AME_LEF_CHECK_LEF=$(HANDOFF_LEF) AME_LEF_CHECK_DEF=$(LAYOUT)/final.def \
 	  $(HANDOFF_CHECK_RUN) scripts/handoff_lef_check.tcl 2>&1 | tee $(HANDOFF_CHECKS)/lef.log
 
 # Port checks and arcs of each corner's timing view against the routed
@@ -110,7 +111,7 @@ handoff-check-lib: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_LIB_DIR)/
 	status=0; \
 	for corner in $(HANDOFF_CHECK_CORNERS); do \
 	  ports="AME_PORTS_CORNER=$$corner AME_PORTS_SDC=$(HANDOFF)/$(DESIGN)_model.sdc"; \
-	  env $$ports AME_PORTS_VIEW=flat AME_PORTS_DB=$(BUILD)/final.odb AME_PORTS_SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef \
+	  env $$ports AME_PORTS_VIEW=flat AME_PORTS_DB=$(LAYOUT)/final.odb AME_PORTS_SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef \
 	    AME_PORTS_TABLE=$(HANDOFF_CHECKS)/ports_$${corner}_block.txt \
 	    $(PNR_RUN) scripts/handoff_port_timing.tcl > $(HANDOFF_CHECKS)/ports_$${corner}_block.log 2>&1 \
 	    || { tail -3 $(HANDOFF_CHECKS)/ports_$${corner}_block.log; status=1; continue; }; \
@@ -128,10 +129,10 @@ handoff-check-lib: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_LIB_DIR)/
 # The netlist equals the routed database's, connection by connection, and
 # the RTL by proof; with each corner's SPEF and each mode's SDC it times
 # as sign-off timed the routed layout.
-handoff-check-netlist: $(HANDOFF_NETLIST) $(BUILD)/final.def $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
+handoff-check-netlist: $(HANDOFF_NETLIST) $(LAYOUT)/final.def $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
                        scripts/handoff_netlist_compare.py scripts/handoff_netlist_timing.tcl scripts/handoff_slack_compare.py
 	@mkdir -p $(HANDOFF_CHECKS)
-	$(MAKE) --no-print-directory $(HANDOFF_CHECKS)/layout.v CHECKS=$(HANDOFF_CHECKS) CHECK_DEF=$(BUILD)/final.def
+	$(MAKE) --no-print-directory $(HANDOFF_CHECKS)/layout.v CHECKS=$(HANDOFF_CHECKS) CHECK_DEF=$(LAYOUT)/final.def
 	python3 scripts/handoff_netlist_compare.py $(HANDOFF_NETLIST) $(HANDOFF_CHECKS)/layout.v \
 	  | tee $(HANDOFF_CHECKS)/netlist.log
 	if [ "$(HANDOFF_EQUIV)" = 1 ]; then \
@@ -151,7 +152,7 @@ handoff-check-netlist: $(HANDOFF_NETLIST) $(BUILD)/final.def $(HANDOFF_SPEFS) $(
 	    done; \
 	  done; \
 	  python3 scripts/handoff_slack_compare.py $(HANDOFF_CHECKS)/timing.txt $(HANDOFF_SIGNOFF) \
-	    --def $(BUILD)/final.def --def-key $(BUILD)/final.def; \
+	    --def $(LAYOUT)/final.def --def-key $(LAYOUT)/final.def; \
 	fi
 
 # Each mode's SDC stands alone and matches the hand-off netlist

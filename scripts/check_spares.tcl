@@ -119,7 +119,19 @@ verdict [expr {[dict size $clusters] >= $needed}] "spare count" \
 
 # ------------------------------------------------------------------ ties
 # Every input is tied to its own cluster's tie cell, and no output drives
-# a net
+# a net. A spare that a metal-only change has put to use drives a net of
+# its own and keeps its place; the rule holds for the others.
+proc in_use {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set used {}
 set loose {}
 set driving {}
 dict for {tag insts} $clusters {
@@ -135,6 +147,10 @@ dict for {tag insts} $clusters {
     }
     foreach inst $insts {
         if {[[$inst getMaster] getName] eq $spare(tie)} {
+            continue
+        }
+        if {[in_use $inst]} {
+            lappend used [$inst getName]
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -157,6 +173,7 @@ verdict [expr {[llength $loose] == 0}] "spare inputs tied" \
         [expr {[llength $loose] ? "[llength $loose], first [lrange $loose 0 3]" : "every input on its cluster's tie cell"}]
 verdict [expr {[llength $driving] == 0}] "spare outputs free" \
         [expr {[llength $driving] ? "[llength $driving], first [lrange $driving 0 3]" : "no output drives a net"}]
+puts [format "NOTE  %-26s %s" "spares in use" [expr {[llength $used] ? "[llength $used]: [lsort $used]" : "none"}]]
 
 # ------------------------------------------------------------------ mouths
 # The open ends of each channel between two macros, as in the spare stage

@@ -41,5 +41,12 @@ step slvt-share   make check-slvt
 step own-faults   make check-faults
 step early        signoff run signoff/ame.toml --early $build/detail_place.def --out build/signoff/ci-early
 
+# Release 1.2: release 1.1 built again from its commit, the metal-only
+# change on it, its netlist proved against the RTL, and the register test
+# on both routed netlists
+step release-layout make layout
+step release-equiv  make equiv CHECK_DEF=build/eco/final.def CHECKS=build/eco/checks
+step release-regs   make regs-routed
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

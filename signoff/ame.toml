@@ -6,10 +6,12 @@ include = ["signoff/ame.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
+# The layout is release 1.2, the metal-only change of release 1.1; the
+# netlist that equiv proves it against is synthesized from the current RTL
 [files]
 synth = "build/ame/synth.v"
-def   = "build/ame/final.def"
-gds   = "build/ame/final.gds"
+def   = "build/eco/final.def"
+gds   = "build/eco/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -94,17 +96,17 @@ from   = ["u_regs.ctrl_hold_q", "u_regs.snap_hold_q"]
 reason = "holding registers without reset that load only when a new handshake begins; the synchronized request and acknowledge take them"
 
 # ----------------------------------------------------------------------------
-# Release 1.1 against release 1.0
+# Release 1.2 against release 1.1
 # ----------------------------------------------------------------------------
 
-# The spare clusters are added into the gaps of the routed release 1.0
-# database (the last stage before the spares), whose cells, wires, pins and
-# clock tree stay as they were
+# Release 1.2 rewires spare cells of the routed release 1.1 database, built
+# again from its commit by make release-1.1. Every cell, fill included,
+# keeps its master and place; only wires and vias change.
 [frozen]
-start  = "build/ame/eco.def"
-keep   = ["ports", "netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["spare_*"]
-reason = "the spare clusters and their tie nets are the only cells and nets added"
+start  = "build/release-1.1/build/ame/final.def"
+keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_c43_00"]
+reason = "the spare flop spare_c43_00 holds STATUS.BUS_ERROR and joins the hclk tree as a new sink of the error response's clock gate"
 
 # ----------------------------------------------------------------------------
 # Structure
@@ -120,7 +122,6 @@ names  = [
     "hwdata[4]",
     "hwdata[5]",
     "hwdata[6]",
-    "hwdata[7]",
     "hwdata[10]",
     "hwdata[11]",
     "hwdata[12]",
@@ -157,16 +158,16 @@ reason = "write data bits of reserved register fields and the low bit of htrans,
 [[fault]]
 name    = "floorplan_signal_layers"
 build   = "sed -i 's/^set ame(signal_layers) .*/set ame(signal_layers)     M2-M8/' flow/settings.tcl"
-command = "make --no-print-directory -o build/ame/final.def check-floorplan CHECK_DEF=build/ame/final.def"
+command = "make --no-print-directory -o build/eco/final.def -o build/eco/floorplan_sizes.tcl check-floorplan CHECK_DEF=build/eco/final.def CHECK_SIZES=build/eco/floorplan_sizes.tcl"
 says    = "FAIL  setting signal layers"
-needs   = ["build/ame/final.def", "build/ame/floorplan_sizes.tcl"]
+needs   = ["build/eco/final.def", "build/eco/floorplan_sizes.tcl"]
 
 [[fault]]
 name    = "slvt_share"
-build   = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/ame/final.def"
-command = "make --no-print-directory -o build/ame/final.def check-slvt CHECK_DEF=build/ame/final.def"
+build   = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/eco/final.def"
+command = "make --no-print-directory -o build/eco/final.def check-slvt CHECK_DEF=build/eco/final.def"
 says    = "FAIL  SLVT share"
-needs   = ["build/ame/final.def"]
+needs   = ["build/eco/final.def"]
 
 [[fault]]
 name    = "xcheck_unknown_count"
@@ -182,10 +183,10 @@ says    = "longest 11 cycles (limit 10)"
 
 [[fault]]
 name    = "scan_chain_length"
-build   = "awk 'NR == 2 { $3 = $3 + 1 } { print }' build/ame/scan_chains.txt > scan_chains.txt && mv scan_chains.txt build/ame/scan_chains.txt"
-command = "make --no-print-directory -o build/ame/final.def -o build/ame/scan_chains.txt scan-sim CHECK_DEF=build/ame/final.def"
+build   = "awk 'NR == 2 { $3 = $3 + 1 } { print }' build/eco/scan_chains.txt > scan_chains.txt && mv scan_chains.txt build/eco/scan_chains.txt"
+command = "make --no-print-directory -o build/eco/final.def -o build/eco/scan_chains.txt scan-sim CHECK_DEF=build/eco/final.def SCAN_CHAINS=build/eco/scan_chains.txt"
 says    = "SCAN FAIL: 1 of 16 chains"
-needs   = ["build/ame/final.def", "build/ame/scan_chains.txt"]
+needs   = ["build/eco/final.def", "build/eco/scan_chains.txt"]
 
 [[fault]]
 name    = "gate_rate_open"
@@ -224,6 +225,18 @@ command = "make --no-print-directory gating-check"
 says    = "u_gate_hold pulsed while its clk was low"
 
 [[fault]]
+name    = "walk_width_late"
+patch   = "tests/faults/walk_width_late.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING walk started a subblock with a stale width code"
+
+[[fault]]
+name    = "reset_hold_stuck"
+patch   = "tests/faults/reset_hold_stuck.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING transfer taken in the fabric reset still held after hresetn rose"
+
+[[fault]]
 name    = "fabric_reset_late"
 patch   = "tests/faults/fabric_reset_late.patch"
 command = "make --no-print-directory bench-check BENCH_RUNS=rst_fabric,8"
@@ -232,18 +245,18 @@ says    = "AHB write 0x004: 2 wait states, expected 1"
 [[fault]]
 name    = "spare_reach"
 build   = "sed -i 's/^set spare(reach) .*/set spare(reach)           10.0/' flow/spare_settings.tcl"
-command = "make --no-print-directory -o build/ame/final.def check-spares CHECK_DEF=build/ame/final.def"
+command = "make --no-print-directory -o build/eco/final.def check-spares CHECK_DEF=build/eco/final.def"
 says    = "FAIL  spare reach"
-needs   = ["build/ame/final.def"]
+needs   = ["build/eco/final.def"]
 
 # The planted clock pin has no extracted parasitics, so the skew check runs
 # with placement estimates of the wires here
 [[fault]]
 name    = "clock_skew_port_register"
-build   = "make --no-print-directory skew-plant SKEW_PLANT_OUT=build/ame/final.odb"
-command = "make --no-print-directory clock-skew CLOCK_DB=build/ame/final.odb"
+build   = "make --no-print-directory skew-plant SKEW_PLANT_OUT=build/eco/final.odb"
+command = "make --no-print-directory clock-skew CLOCK_DB=build/eco/final.odb"
 says    = "FAIL  clk skew"
-needs   = ["build/ame/final.odb", "build/ame/synth.sdc"]
+needs   = ["build/eco/final.odb", "build/ame/synth.sdc"]
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -253,24 +266,24 @@ needs   = ["build/ame/final.odb", "build/ame/synth.sdc"]
 # make views, against the ones that make handoff has just written
 [[rebuilt]]
 committed = "views/ame.lef"
-built     = "build/ame/handoff/ame.lef"
+built     = "build/eco/handoff/ame.lef"
 
 [[rebuilt]]
 committed = "views/ame_*.lib"
-built     = "build/ame/handoff/ame_*.lib"
+built     = "build/eco/handoff/ame_*.lib"
 
 [[rebuilt]]
 committed = "views/ame_func.sdc"
-built     = "build/ame/handoff/ame_func.sdc"
+built     = "build/eco/handoff/ame_func.sdc"
 
 [[rebuilt]]
 committed = "views/ame_shift.sdc"
-built     = "build/ame/handoff/ame_shift.sdc"
+built     = "build/eco/handoff/ame_shift.sdc"
 
 [[rebuilt]]
 committed = "views/ame_scan_chains.txt"
-built     = "build/ame/handoff/ame_scan_chains.txt"
+built     = "build/eco/handoff/ame_scan_chains.txt"
 
 [[rebuilt]]
 committed = "views/ame_spares.txt"
-built     = "build/ame/handoff/ame_spares.txt"
+built     = "build/eco/handoff/ame_spares.txt"
