@@ -325,6 +325,21 @@ regs-routed: $(LAYOUT)/final.v
 	grep -q "^BENCH FAIL" $(LAYOUT)/checks/release-1.1/regs_netlist/netlist.log
 	@echo "register test: passes on release 1.2's routed netlist, fails on release 1.1's"
 
+# ------------------------------------------------------------------ GDS comparison
+# Layer by layer XOR of two layouts of a metal-only change: it fails when a
+# layer other than a metal or via differs, or a cell moved. Its boxes file
+# is what drc-union takes as DRC_CHANGED.
+OLD_GDS  ?= $(BASE)/final.gds
+NEW_GDS  ?= $(LAYOUT)/final.gds
+GDS_DIFF ?= $(LAYOUT)/gds_diff
+
+.PHONY: gds-diff
+
+gds-diff: $(NEW_GDS)
+	@mkdir -p $(GDS_DIFF)
+	$(STREAM) scripts/gds_diff.py --old $(OLD_GDS) --new $(NEW_GDS) --top $(DESIGN) --layers $(LAYER_MAP) \
+	  --report $(GDS_DIFF)/report.txt --boxes $(GDS_DIFF)/boxes.txt --instances --jobs $(THREADS)
+
 # ------------------------------------------------------------------ power sources
 # Bump feed points for the sign-off IR check, from the routed layout; the
 # written file is committed with this rule as its generator.
@@ -344,7 +359,7 @@ SIGNOFF_SOURCES := rtl constraints flow eco tools scripts signoff models tb test
 SIGNOFF_JOBS    ?= $(THREADS)
 SIGNOFF_ARGS    ?=
 SIGNOFF_CHECKS  := xcheck loop-check gating-check scan-sim equiv clock-skew skew-fault check-floorplan check-spares check-slvt \
-                   regs-routed \
+                   regs-routed gds-diff \
                    handoff-check handoff-faults
 SIGNOFF_VIEWS   := CHECK_DEF=$(LAYOUT)/final.def XCHECK_NETLIST=$(LAYOUT)/final.v \
                    CLOCK_DB=$(LAYOUT)/final.odb CLOCK_SPEF=$(LAYOUT)/eco.spef CLOCK_SDC=$(LAYOUT)/synth.sdc \
@@ -387,11 +402,13 @@ clean:
 # never drawn, and DRC_REQUIRE_ALL=--require-all fails while any remain.
 DRC_RUNS        ?= default=build/signoff/$(DESIGN)
 DRC_REQUIRE_ALL ?=
+DRC_CHANGED     ?=
 
 .PHONY: drc-union
 
 drc-union: $(LAYOUT)/final.def
-	$(STREAM) scripts/drc_windows.py --def $(LAYOUT)/final.def --jobs $(THREADS) $(DRC_REQUIRE_ALL) $(DRC_RUNS)
+	$(STREAM) scripts/drc_windows.py --def $(LAYOUT)/final.def --jobs $(THREADS) $(DRC_REQUIRE_ALL) \
+	  $(if $(DRC_CHANGED),--changed $(DRC_CHANGED)) $(DRC_RUNS)
 
 # ------------------------------------------------------------------ further checks
 -include tools/checks.mk

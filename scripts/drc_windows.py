@@ -121,6 +121,12 @@ class Grid:
         return found, "content"
 
 
+    def touching(self, box):
+        columns = [column for column in range(self.columns)
+                   if self.xs[column] <= box.right and self.xs[column + 1] >= box.left]
+        rows = [row for row in range(self.rows) if self.ys[row] <= box.top and self.ys[row + 1] >= box.bottom]
+        return {self.index(column, row) for column in columns for row in rows}
+
     def holds_cells(self, column, row, cells):
         zone = self.square(column, row).enlarged(self.margin)
         return bool(((cells[:, 0] > zone.left) & (cells[:, 0] < zone.right) &
@@ -233,6 +239,51 @@ def read_run(folder, grid, taps, components, jobs):
     return placed, judged, stock, faults, notch
 
 
+# ------------------------------------------------------------------ changed boxes
+def read_boxes(path):
+    boxes = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        try:
+            left, bottom, right, top = (float(field) for field in fields[-4:])
+        except ValueError:
+            raise RunError(f"{path} line {number} does not end in four coordinates")
+        if len(fields) < 5 or left > right or bottom > top:
+            raise RunError(f"{path} line {number} is not a layer and a box: {line.strip()}")
+        boxes.append((" ".join(fields[:-4]), db.DBox(left, bottom, right, top)))
+    return boxes
+
+
+def check_changed(path, grid, covered):
+    try:
+        boxes = read_boxes(path)
+    except (RunError, OSError) as error:
+        print(f"changed boxes: FAIL {error}")
+        return False
+
+    # A box on a window's edge counts for both windows it touches
+    layers, outside = {}, []
+    for label, box in boxes:
+        windows = grid.touching(box) & grid.holding
+        if not windows:
+            outside.append(f"{label} {box}")
+        for index in windows:
+            layers.setdefault(index, set()).add(label)
+    undrawn = sorted(set(layers) - covered)
+    print(f"changed boxes: {len(boxes)} from {path} touch {len(layers)} layout windows, "
+          f"{len(undrawn)} of them drawn by no run")
+    for index in undrawn:
+        column, row = index % grid.columns, index // grid.columns
+        box = grid.square(column, row)
+        print(f"  undrawn {index:>4}  column {column:>2} row {row:>2}  "
+              f"({box.left:.3f}, {box.bottom:.3f}) - ({box.right:.3f}, {box.top:.3f})  {', '.join(sorted(layers[index]))}")
+    for each in outside:
+        print(f"  outside every layout window: {each}")
+    return not undrawn and not outside
+
+
 # ------------------------------------------------------------------ main
 def main():
     parser = argparse.ArgumentParser(description="Union of the DRC windows drawn by sign-off runs.")
@@ -242,6 +293,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--require-all", action="store_true", help="fail while any layout window is undrawn")
     parser.add_argument("--json", type=Path, help="write each run's drawn grid windows here")
+    parser.add_argument("--changed", type=Path, metavar="BOXES",
+                        help="boxes of a layout change (gds_diff.py --boxes); exit 3 unless a run drew every "
+                             "layout window that one of them touches")
     parser.add_argument("runs", nargs="+", metavar="[NAME=]FOLDER")
     args = parser.parse_args()
 
@@ -289,10 +343,14 @@ def main():
     if args.json:
         args.json.write_text(json.dumps({"holding": sorted(grid.holding), "runs": drawn_by_run}, indent=1))
 
+    changed_drawn = check_changed(args.changed, grid, covered) if args.changed else True
+
     if failed:
         return 1
     if args.require_all and missing:
         return 2
+    if not changed_drawn:
+        return 3
     return 0
 
 
