@@ -398,6 +398,65 @@ module ame_gating_walk (
 endmodule
 
 // ============================================================================
+// Window macro assertion
+// ============================================================================
+
+// A window macro is enabled only for a word of the window loader or a read
+// of its lane's walk, and never in a stall. The walk reads both macros in
+// each lane cycle after one in which it was active, and the bench keeps its
+// own copy of that flag. A macro enabled for no access changes no port, so
+// only this check sees it. The macro enables have no reset term, so a read
+// or write of the cycle before may still stand in the first reset cycle.
+module ame_gating_macro #(
+  parameter int LANE = 0
+) (
+  input logic clk,
+  input logic stall,
+  input logic reset,
+  input logic active,
+  input logic write_a,
+  input logic write_b,
+  input logic enable_a,
+  input logic enable_b
+);
+
+  int   index   = -1;
+  logic reading = 1'b0;
+
+  initial index = ame_gating_pkg::enrol_hold("the window macros of a lane");
+
+  function automatic string misuse(string macro, logic enable, logic write);
+    if (enable !== 1'b1)
+      return "";
+    if (stall)
+      return $sformatf("GATING window macro %s of lane %0d enabled in a stall", macro, LANE);
+    if (!(write || reading))
+      return $sformatf("GATING window macro %s of lane %0d enabled with no read or write%s", macro, LANE,
+                       reset ? " in the compute reset" : "");
+    return "";
+  endfunction
+
+  always @(negedge clk) begin
+    if (ame_gating_pkg::armed) begin
+      string why_a;
+      string why_b;
+
+      ame_gating_pkg::hold_cycles[index] += (enable_a === 1'b1) || (enable_b === 1'b1);
+      why_a = misuse("A", enable_a, write_a);
+      why_b = misuse("B", enable_b, write_b);
+      macro_a_accessed: assert (why_a == "") else $error("%s", why_a);
+      macro_b_accessed: assert (why_b == "") else $error("%s", why_b);
+    end
+
+    if (reset)
+      reading = 1'b0;
+    else if (!stall)
+      reading = active;
+  end
+
+endmodule
+
+// ============================================================================
 // Binds of the group rules, one a gate
 // ============================================================================
 
@@ -510,6 +569,17 @@ bind ame_seq ame_gating_hold #("the control hub") u_gating_hold (
   .stall   (stall),
   .reset   (rst),
   .holding (busy_q)
+);
+
+bind ame_lane ame_gating_macro #(LANE_ID) u_gating_macro (
+  .clk      (clk),
+  .stall    (stall),
+  .reset    (rst),
+  .active   (active),
+  .write_a  (wr_en_a),
+  .write_b  (wr_en_b),
+  .enable_a (u_read.u_ram_a.u_macro.ce_in),
+  .enable_b (u_read.u_ram_b.u_macro.ce_in)
 );
 
 bind ame_src_store ame_gating_load u_gating_load (
