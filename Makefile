@@ -239,9 +239,9 @@ gate-faults: $(BUILD)/global_place.odb
 # turned SLVT, an RTL copy whose result count leaves reset unknown, an RTL
 # copy whose step decision is registered two cycles late, a chain list one
 # flop too long, an RTL copy whose rate gate is held open, one whose stall
-# rises a cycle late, and six more against the gating testbench's hold,
-# load, walk, width, edge and reset hold rules. One late cycle would still
-# meet the loop limit of ten. The design's testbench must stop on a fabric domain that leaves
+# rises a cycle late, and nine more against the gating testbench's hold,
+# load, walk, width, edge, reset hold and window macro rules. One late
+# cycle would still meet the loop limit of ten. The design's testbench must stop on a fabric domain that leaves
 # reset a cycle late.
 FAULTS         := $(BUILD)/faults
 FAULT_RTL      := $(patsubst rtl/%,$(FAULTS)/xcheck_tree/rtl/%,$(RTL))
@@ -249,7 +249,7 @@ FAULT_LOOP_RTL := $(patsubst rtl/%,$(FAULTS)/loop_tree/rtl/%,$(RTL))
 FAULT_GATING_RTL := $(patsubst rtl/%,$(FAULTS)/gating_tree/rtl/%,$(RTL))
 FAULT_BENCH_RTL := $(patsubst rtl/%,$(FAULTS)/bench_tree/rtl/%,$(RTL))
 FAULT_CHECKS   := floorplan slvt xcheck loop scan-sim gating stall-hold source-load walk gate-edge walk-width reset-hold \
-                  bench-reset-hold
+                  macro-idle macro-reset macro-stall bench-reset-hold
 
 .PHONY: check-faults skew-fault
 
@@ -280,7 +280,10 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             walk_row_end_early:"GATING walk reached a row end at its first subblock" \
 	             gate_clock_inverted:"u_gate_hold pulsed while its clk was low" \
 	             walk_width_late:"GATING walk started a subblock with a stale width code" \
-	             reset_hold_stuck:"GATING transfer taken in the fabric reset still held after hresetn rose"; do \
+	             reset_hold_stuck:"GATING transfer taken in the fabric reset still held after hresetn rose" \
+	             macro_enable_stuck:"GATING window macro B of lane 3 enabled with no read or write" \
+	             read_valid_reset_high:"GATING window macro A of lane 2 enabled with no read or write in the compute reset" \
+	             macro_b_in_stall:"GATING window macro B of lane 0 enabled in a stall"; do \
 	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree/rtl && cp rtl/*.sv $(FAULTS)/gating_tree/rtl/; \
 	  patch -s -p1 -d $(FAULTS)/gating_tree < tests/faults/$${fault%%:*}.patch; \
 	  ! $(MAKE) --no-print-directory gating-check GATING_RTL="$(FAULT_GATING_RTL)" GATING=$(FAULTS)/$${fault%%:*} \
@@ -308,7 +311,7 @@ skew-plant: tests/faults/skew_unbalance.tcl
 
 skew-fault: $(LAYOUT)/final.odb
 	$(MAKE) --no-print-directory skew-plant
-	! AME_SKEW_CORNER=fast AME_SKEW_DB=$(FAULTS)/skew.odb AME_SKEW_SDC=$(BUILD)/synth.sdc \
+	! AME_SKEW_CORNER=fast AME_SKEW_DB=$(FAULTS)/skew.odb AME_SKEW_SDC=$(LAYOUT)/synth.sdc \
 	  $(PNR_RUN) scripts/clock_skew.tcl > $(FAULTS)/skew.log 2>&1
 	grep -q "^FAIL  clk skew" $(FAULTS)/skew.log
 	@echo "clock skew check stopped on a register clocked from the port"
@@ -372,7 +375,7 @@ signoff-tree:
 	fi
 
 signoff: signoff-tree
-	$(MAKE) --no-print-directory $(LAYOUT)/final.gds handoff
+	$(MAKE) --no-print-directory $(BUILD)/synth.v $(LAYOUT)/final.gds handoff
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \

@@ -237,6 +237,24 @@ command = "make --no-print-directory gating-check"
 says    = "GATING transfer taken in the fabric reset still held after hresetn rose"
 
 [[fault]]
+name    = "macro_enable_stuck"
+patch   = "tests/faults/macro_enable_stuck.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING window macro B of lane 3 enabled with no read or write"
+
+[[fault]]
+name    = "read_valid_reset_high"
+patch   = "tests/faults/read_valid_reset_high.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING window macro A of lane 2 enabled with no read or write in the compute reset"
+
+[[fault]]
+name    = "macro_b_in_stall"
+patch   = "tests/faults/macro_b_in_stall.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING window macro B of lane 0 enabled in a stall"
+
+[[fault]]
 name    = "fabric_reset_late"
 patch   = "tests/faults/fabric_reset_late.patch"
 command = "make --no-print-directory bench-check BENCH_RUNS=rst_fabric,8"
@@ -254,9 +272,9 @@ needs   = ["build/eco/final.def"]
 [[fault]]
 name    = "clock_skew_port_register"
 build   = "make --no-print-directory skew-plant SKEW_PLANT_OUT=build/eco/final.odb"
-command = "make --no-print-directory clock-skew CLOCK_DB=build/eco/final.odb"
+command = "make --no-print-directory clock-skew CLOCK_DB=build/eco/final.odb CLOCK_SDC=build/eco/synth.sdc"
 says    = "FAIL  clk skew"
-needs   = ["build/eco/final.odb", "build/ame/synth.sdc"]
+needs   = ["build/eco/final.odb", "build/eco/synth.sdc"]
 
 # ----------------------------------------------------------------------------
 # Hand-off views
