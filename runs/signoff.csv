@@ -9,9 +9,9 @@ ame,exceptions,15
 ame,hold_slack_ns,0.007776
 ame,max_delays_ns,0.842
 ame,period_ns,0.842
-ame,power_mw,103.112
+ame,power_mw,103.115
 ame,setup_slack_ns,0.017765
 ame,step_cycles_at_four_lanes,166
-ame,synth_cells,58809
-ame,timed_endpoints,60744
-ame,wire_length_um,487286
+ame,synth_cells,59592
+ame,timed_endpoints,60746
+ame,wire_length_um,487699
