@@ -239,17 +239,19 @@ gate-faults: $(BUILD)/global_place.odb
 # turned SLVT, an RTL copy whose result count leaves reset unknown, an RTL
 # copy whose step decision is registered two cycles late, a chain list one
 # flop too long, an RTL copy whose rate gate is held open, one whose stall
-# rises a cycle late, and nine more against the gating testbench's hold,
-# load, walk, width, edge, reset hold and window macro rules. One late
-# cycle would still meet the loop limit of ten. The design's testbench must stop on a fabric domain that leaves
-# reset a cycle late.
+# rises a cycle late, and ten more against the gating testbench's hold,
+# load, walk, width, edge, reset hold, window macro and read hold rules.
+# One late cycle would still meet the loop limit of ten. The design's
+# testbench must stop on a fabric domain that leaves reset a cycle late, a
+# result count that misses a push in a pop, and a lane that skips its last
+# subblock's clamp.
 FAULTS         := $(BUILD)/faults
 FAULT_RTL      := $(patsubst rtl/%,$(FAULTS)/xcheck_tree/rtl/%,$(RTL))
 FAULT_LOOP_RTL := $(patsubst rtl/%,$(FAULTS)/loop_tree/rtl/%,$(RTL))
 FAULT_GATING_RTL := $(patsubst rtl/%,$(FAULTS)/gating_tree/rtl/%,$(RTL))
 FAULT_BENCH_RTL := $(patsubst rtl/%,$(FAULTS)/bench_tree/rtl/%,$(RTL))
 FAULT_CHECKS   := floorplan slvt xcheck loop scan-sim gating stall-hold source-load walk gate-edge walk-width reset-hold \
-                  macro-idle macro-reset macro-stall bench-reset-hold
+                  macro-idle macro-reset macro-stall read-hold bench-reset-hold bench-queue bench-clamp
 
 .PHONY: check-faults skew-fault
 
@@ -283,7 +285,8 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             reset_hold_stuck:"GATING transfer taken in the fabric reset still held after hresetn rose" \
 	             macro_enable_stuck:"GATING window macro B of lane 3 enabled with no read or write" \
 	             read_valid_reset_high:"GATING window macro A of lane 2 enabled with no read or write in the compute reset" \
-	             macro_b_in_stall:"GATING window macro B of lane 0 enabled in a stall"; do \
+	             macro_b_in_stall:"GATING window macro B of lane 0 enabled in a stall" \
+	             read_hold_bit_stuck:"GATING read data of window macro B of lane 3 changed over a stall"; do \
 	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree/rtl && cp rtl/*.sv $(FAULTS)/gating_tree/rtl/; \
 	  patch -s -p1 -d $(FAULTS)/gating_tree < tests/faults/$${fault%%:*}.patch; \
 	  ! $(MAKE) --no-print-directory gating-check GATING_RTL="$(FAULT_GATING_RTL)" GATING=$(FAULTS)/$${fault%%:*} \
@@ -295,6 +298,16 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	! $(MAKE) --no-print-directory bench-check BENCH_RTL="$(FAULT_BENCH_RTL)" BENCH=$(FAULTS)/bench BENCH_RUNS=rst_fabric,8 \
 	  > $(FAULTS)/fabric_reset_late.log 2>&1
 	grep -q "AHB write 0x004: 2 wait states, expected 1" $(FAULTS)/fabric_reset_late.log
+	rm -rf $(FAULTS)/bench_tree && mkdir -p $(FAULTS)/bench_tree/rtl && cp rtl/*.sv $(FAULTS)/bench_tree/rtl/
+	patch -s -p1 -d $(FAULTS)/bench_tree < tests/faults/queue_pop_at_push.patch
+	! $(MAKE) --no-print-directory bench-check BENCH_RTL="$(FAULT_BENCH_RTL)" BENCH=$(FAULTS)/bench BENCH_RUNS=illegal,10 \
+	  > $(FAULTS)/queue_pop_at_push.log 2>&1
+	grep -q "illegal take at the push: newer result lost" $(FAULTS)/queue_pop_at_push.log
+	rm -rf $(FAULTS)/bench_tree && mkdir -p $(FAULTS)/bench_tree/rtl && cp rtl/*.sv $(FAULTS)/bench_tree/rtl/
+	patch -s -p1 -d $(FAULTS)/bench_tree < tests/faults/lane_clamp_last_skipped.patch
+	! $(MAKE) --no-print-directory bench-check BENCH_RTL="$(FAULT_BENCH_RTL)" BENCH=$(FAULTS)/bench BENCH_RUNS=smoke,1 \
+	  > $(FAULTS)/lane_clamp_last_skipped.log 2>&1
+	grep -q "(-256,-256) (0,0)): field clamp got 0 expected 1" $(FAULTS)/lane_clamp_last_skipped.log
 	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS)"
 
 # The skew check must stop on a register clocked from the port. It needs

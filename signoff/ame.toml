@@ -255,6 +255,24 @@ command = "make --no-print-directory gating-check"
 says    = "GATING window macro B of lane 0 enabled in a stall"
 
 [[fault]]
+name    = "read_hold_bit_stuck"
+patch   = "tests/faults/read_hold_bit_stuck.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING read data of window macro B of lane 3 changed over a stall"
+
+[[fault]]
+name    = "queue_pop_at_push"
+patch   = "tests/faults/queue_pop_at_push.patch"
+command = "make --no-print-directory bench-check BENCH_RUNS=illegal,10"
+says    = "illegal take at the push: newer result lost"
+
+[[fault]]
+name    = "lane_clamp_last_skipped"
+patch   = "tests/faults/lane_clamp_last_skipped.patch"
+command = "make --no-print-directory bench-check BENCH_RUNS=smoke,1"
+says    = "(-256,-256) (0,0)): field clamp got 0 expected 1"
+
+[[fault]]
 name    = "fabric_reset_late"
 patch   = "tests/faults/fabric_reset_late.patch"
 command = "make --no-print-directory bench-check BENCH_RUNS=rst_fabric,8"

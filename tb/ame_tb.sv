@@ -1761,6 +1761,7 @@ module ame_tb;
   `include "tests/cases/affine_models.svh"
   `include "tests/cases/large_motion.svh"
   `include "tests/cases/illegal_descriptors.svh"
+  `include "tests/cases/last_subblock.svh"
 
   task automatic load_directed();
     directed.delete();
@@ -1772,6 +1773,7 @@ module ame_tb;
     add_affine_model_cases();
     add_large_motion_cases();
     add_illegal_cases();
+    add_last_subblock_cases();
   endtask
 
   // Every hand-derived number must agree with the model before any port runs.
@@ -2062,6 +2064,40 @@ module ame_tb;
       queue_full_known = 1'b1;
   endtask
 
+  // With one result waiting, the port takes it in a single cycle placed
+  // at each offset around the push of the next illegal job's result. The
+  // newer result must then wait in the queue, also where the take and the
+  // push fall on the same edge.
+  task automatic sweep_pop_at_push(string what);
+    int accept;
+    int latency;
+    int given;
+
+    res_hold = 1'b1;
+    fill_queue(1, 1'b1);
+    wait_taken(jobs_taken + 1);
+    accept = clk_cycle;
+    while (!res_valid)
+      @(negedge clk);
+    latency = clk_cycle - accept;
+
+    for (int offset = (latency > 5) ? latency - 5 : 0; offset <= latency + 2; offset++) begin
+      given = results_given;
+      fill_queue(1, 1'b1);
+      wait_taken(jobs_taken + 1);
+      repeat (offset) @(posedge clk);
+      res_hold = 1'b0;
+      @(posedge clk);
+      res_hold = 1'b1;
+      clk_cycles(latency + 8);
+      if (results_given != given + 1 || !res_valid)
+        fail($sformatf("%s: newer result lost after a take at cycle %0d of its job (%0d results taken, res_valid %b)",
+                       what, offset, results_given - given, res_valid));
+    end
+    res_hold = 1'b0;
+    wait_idle(what);
+  endtask
+
   task automatic test_rst_compute();
     profile_t  p;
     bit [31:0] status;
@@ -2329,6 +2365,8 @@ module ame_tb;
         fail($sformatf("illegal round %0d: second queued result %0d cycles after the first", round, clk_cycle - cycle));
       wait_idle($sformatf("illegal round %0d", round));
     end
+
+    sweep_pop_at_push("illegal take at the push");
 
     // Illegal descriptors ahead of slow windows, among legal jobs
     p.illegal_percent = 50;

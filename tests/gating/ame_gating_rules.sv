@@ -172,6 +172,7 @@ package ame_gating_pkg;
   int          wrappers     = 0;
   string       hold_names[$];
   int unsigned hold_cycles[$];
+  int unsigned read_holds[2];
 
   bit          armed        = 1'b0;
   logic        clk_level    = 1'b0;
@@ -457,6 +458,76 @@ module ame_gating_macro #(
 endmodule
 
 // ============================================================================
+// Read data hold assertion
+// ============================================================================
+
+// In the first stalled cycle a lane keeps its macros' read data in the
+// hold registers, and at the first edge after the stall the read data
+// registers take that copy. No job is inside in a stall, so a wrong copy
+// changes no port, and only this check sees it. The macro model gives
+// known data there only after a window word was written in the cycle
+// before the stall, and bits that it gives unknown are not judged.
+module ame_gating_read_hold #(
+  parameter int LANE = 0
+) (
+  input logic         clk,
+  input logic         stall,
+  input logic         reset,
+  input logic [127:0] data_a,
+  input logic [127:0] data_b,
+  input logic [119:0] word_a,
+  input logic [119:0] word_b
+);
+
+  logic [119:0] caught_a;
+  logic [119:0] caught_b;
+  bit           stalled = 1'b0;
+  bit           caught  = 1'b0;
+  bit           taking  = 1'b0;
+
+  function automatic bit known(logic [119:0] word);
+    for (int i = 0; i < 120; i++)
+      if (!$isunknown(word[i]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit kept(logic [119:0] word, logic [119:0] copy);
+    for (int i = 0; i < 120; i++)
+      if (!$isunknown(copy[i]) && word[i] !== copy[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  always @(negedge clk) begin
+    if (ame_gating_pkg::armed && !reset && taking) begin
+      ame_gating_pkg::read_holds[0] += known(caught_a);
+      ame_gating_pkg::read_holds[1] += known(caught_b);
+      read_a_kept: assert (kept(word_a, caught_a))
+        else $error("GATING read data of window macro A of lane %0d changed over a stall", LANE);
+      read_b_kept: assert (kept(word_b, caught_b))
+        else $error("GATING read data of window macro B of lane %0d changed over a stall", LANE);
+    end
+
+    if (reset) begin
+      stalled = 1'b0;
+      caught  = 1'b0;
+      taking  = 1'b0;
+    end else begin
+      if (stall && !stalled) begin
+        caught_a = data_a[119:0];
+        caught_b = data_b[119:0];
+        caught   = 1'b1;
+      end
+      taking  = caught && stalled && !stall;
+      caught  = caught && stall;
+      stalled = stall;
+    end
+  end
+
+endmodule
+
+// ============================================================================
 // Binds of the group rules, one a gate
 // ============================================================================
 
@@ -580,6 +651,16 @@ bind ame_lane ame_gating_macro #(LANE_ID) u_gating_macro (
   .write_b  (wr_en_b),
   .enable_a (u_read.u_ram_a.u_macro.ce_in),
   .enable_b (u_read.u_ram_b.u_macro.ce_in)
+);
+
+bind ame_lane ame_gating_read_hold #(LANE_ID) u_gating_read_hold (
+  .clk    (clk),
+  .stall  (stall),
+  .reset  (rst),
+  .data_a (u_read.data_a),
+  .data_b (u_read.data_b),
+  .word_a (word_a),
+  .word_b (word_b)
 );
 
 bind ame_src_store ame_gating_load u_gating_load (

@@ -473,9 +473,15 @@ module ame_gating_tb;
     return 10'((x * 37 + y * 11 + salt * 101 + ((x * y) >> 3)) % 1024);
   endfunction
 
-  task automatic send_window(int salt);
+  task automatic send_window(int salt, int gap = 0);
     for (int row = 0; row < WINDOW_ROWS; row++) begin
       for (int word = 0; word < WINDOW_WORDS; word++) begin
+        if (row == 0 && word == 1)
+          repeat (gap) begin
+            @(posedge clk);
+            #(clk_drive);
+            ref_valid = 1'b0;
+          end
         @(posedge clk);
         #(clk_drive);
         ref_valid = 1'b1;
@@ -540,9 +546,9 @@ module ame_gating_tb;
 
   // A job with its window and source, all offered at once. An illegal job
   // (steps 0) still takes a window and a source.
-  task automatic offer(bit [7:0] tag, int width, int height, bit six, int steps);
+  task automatic offer(bit [7:0] tag, int width, int height, bit six, int steps, int window_gap = 0);
     fork
-      send_window(int'(tag));
+      send_window(int'(tag), window_gap);
       send_source(width, height, 24, int'(tag));
       send_job(tag, width, height, six, steps, 24);
     join
@@ -662,6 +668,20 @@ module ame_gating_tb;
     offer(8'h07, 16, 16, 1'b0, 1);
     ready_percent = 100;
     wait_results(7);
+
+    // As before, with a gap after the next window's first word, so that
+    // the word written in the cycle before the stall goes to macro B
+    ready_percent = 0;
+    offer(8'h08, 8, 8, 1'b0, 1);
+    offer(8'h09, 8, 8, 1'b1, 1);
+    fork
+      offer(8'h0A, 8, 8, 1'b0, 1, 1);
+      begin
+        wait_stall(STALL_CYCLES);
+        ready_percent = 100;
+      end
+    join
+    wait_results(10);
   endtask
 
   // A compute reset in the middle of a job, a fabric reset and a compute
@@ -716,7 +736,7 @@ module ame_gating_tb;
 
     power_on();
     case (test_name)
-      "stalls": begin least_stalled = 2 * STALL_CYCLES; expected = '{1, 2, 3, 4, 5, 6, 7}; test_stalls(); end
+      "stalls": begin least_stalled = 2 * STALL_CYCLES; expected = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10}; test_stalls(); end
       "resets": begin least_stalled = 20; expected = '{8'h14}; test_resets(); end
       default:  fail($sformatf("no test named %s", test_name));
     endcase
@@ -735,6 +755,12 @@ module ame_gating_tb;
       if (hold_cycles[i] == 0)
         fail($sformatf("%s never held job data, so its hold assertion judged nothing", hold_names[i]));
     report_unloaded();
+    if (wrappers != 0) begin
+      $display("GATING known read data kept over a stall: %0d times from macro A, %0d from macro B", read_holds[0],
+               read_holds[1]);
+      if (test_name == "stalls" && (read_holds[0] == 0 || read_holds[1] == 0))
+        fail("no stall met a window word written to each macro, so the read data hold judged nothing");
+    end
     $display("GATING a read placed in the power-on fabric reset was held for %0d cycles", stray_held);
 
     $display("GATING %0d gate-cycles judged: %0d stalled, %0d idle and %0d reset cycles; results %p",
