@@ -260,19 +260,69 @@ Release 1.1 holds 45 clusters of spare cells, 720 spares and 45 tie
 cells, spread over both arms so that every register lies within 40 um
 of a cluster's centre. The specification, section 10, gives the mix and
 the rules. ``views/ame_spares.txt`` lists each cluster's centre and tie
-net, and every spare with its cell, place and orientation. Every spare
-input is tied low and no spare output drives a net, so the spares add
-leakage and no switching power.
+net, and every free spare with its cell, place and orientation. Every
+free spare's inputs are tied low and its output drives no net, so the
+spares add leakage and no switching power.
 
 A late change to the function is made on the block's database, never on
 the GDS or in the core. The change is designed from the RTL, mapped onto
 the spares nearest the registers it touches, and wired by a scripted ECO
 that cuts the used inputs from their tie nets, connects them and routes
-only the changed nets. A spare flop or clock gate is then joined to the
-nearest leaf net of the clock tree of its register group. The changed
-database goes through the whole sign-off again, and ``[frozen]``
-compares it with release 1.1 with the base layers held (cells, places
-and fill unchanged), so that only metal and via masks differ. It is
-delivered as a new GDS with the same base layers and a new set of views.
-The four instances then take the same new metal masks.
+only the changed nets. The changed database goes through the whole
+sign-off again, and ``[frozen]`` compares it with the release it changes,
+with the base layers held (cells, places and fill unchanged), so that
+only metal and via masks differ. It is delivered as a new GDS with the
+same base layers and a new set of views.
 
+8.1 Release 1.2
+---------------
+
+Release 1.2 is the first such change. The register port now answers a
+write to a read-only register with the two-cycle ERROR response, and
+STATUS bit 7 (BUS_ERROR) records every ERROR response (interface
+specification, sections 7.1 and 7.2). ``make release-1.1`` builds release
+1.1 again from its commit, and the stage ``eco`` (``eco/eco.tcl``) makes
+the change on that database with the gates of ``eco/patch.tcl``:
+
+- the legal term of the data phase leaves out writes to ID, JOBS, STEPS,
+  BUSY_CYCLES and STALL_CYCLES (five gates, cluster c43);
+- the spare flop ``spare_c43_00`` holds BUS_ERROR, clocked by the error
+  response's clock gate ``u_regs.u_gate_err``, with its set, clear and
+  fabric reset in four gates (clusters c43, c04 and c39);
+- bit 7 of the read data takes BUS_ERROR for STATUS (three gates, cluster
+  c04);
+- ``hwdata[7]``, unread until now, gets its port buffer from spare
+  ``spare_c01_12``.
+
+Fourteen spares are used, in four clusters, and 30 nets are routed: 14
+new ones, the four clusters' tie nets, and 12 nets of 1.1 that gained or
+lost a pin. Every other routed net is held and compared afterwards; none
+moved. The used spare flop is left out of the scan chains, since a
+metal-only change cannot reorder them, so the chains and their view are
+as in release 1.1. BUS_ERROR's flop is therefore set only by functional
+clocks in a scan test, which costs its own stuck-at faults and those of
+its four-gate next-state cone.
+
+The views change as follows.
+
+==========================  ==========================================================
+View                        Release 1.2 against release 1.1
+==========================  ==========================================================
+GDS                         M2 to M7 and V1 to V6; M1 covers the same area
+LEF                         byte-equal: the pins, size and obstructions are the same
+Liberty (three corners)     new arcs of ``hwdata[7]``, new delays of ``hresp``,
+                            ``hreadyout`` and ``hrdata[7]``
+SDC (both modes)            the reference register of the port budgets moves, since
+                            the new flop joins the hclk sinks
+Netlist                     the used spares connected, 14 new nets
+Scan chains                 unchanged
+Spares                      the 14 used spares left out
+==========================  ==========================================================
+
+The owner takes the new GDS into all four instances: the block's cell is
+replaced by the new one under the same name, with the same origin and
+orientation, so the top's placement and routing stay as they are. Since
+the LEF is unchanged, no top-level floorplan or route changes. The top's
+timing runs again with the new Liberty and SDC, and its LVS with the new
+netlist. Only the masks listed above are made again; every base layer
+of the four instances is that of release 1.1.

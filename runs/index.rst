@@ -11,7 +11,7 @@ Each run that decided something is listed in the following table, with its
 record. Slack is at SS for setup and at FF for hold, in ps, on ``clk``.
 Overflow is the global-route overflow, and DRC the router's violations.
 A dash marks a figure that the stage does not give. The slack of R07,
-R09 to R11, R16 to R20 and R23 to R25 is the sign-off command's, on extracted parasitics, and their DRC
+R09 to R11, R16 to R20 and R23 to R29 is the sign-off command's, on extracted parasitics, and their DRC
 count is that of the KLayout deck's rules that stock blocks do not break.
 Areas are standard cells without macros, in um2.
 
@@ -43,6 +43,11 @@ R22   DRC window union     0ef3387    sign-off drc     --       --     --     --
 R23   whole run, failed    0ef3387    GDS, sign-off    +17.8    0      +7.8   0         0    10,582    ``r23_release_1_1.rst``
 R24   whole run, draw 7    934d962    GDS, sign-off    +17.8    0      +7.8   0         0    10,582    ``r23_release_1_1.rst``
 R25   release bars         934d962    GDS, sign-off    +17.8    0      +7.8   0         0    10,582    ``r23_release_1_1.rst``
+R26   metal-only change    e4108a6    GDS, sign-off    +17.8    0      +7.8   0         --   10,582    ``r26_release_1_2.rst``
+R27   whole run, failed    0e5697c    GDS, sign-off    +17.8    0      +7.8   0         0    10,582    ``r26_release_1_2.rst``
+R28   whole run, draw 27   54798fc    GDS, sign-off    +17.8    0      +7.8   0         0    10,582    ``r26_release_1_2.rst``
+R29   release bars         54798fc    GDS, sign-off    +17.8    0      +7.8   0         0    10,582    ``r26_release_1_2.rst``
+R30   DRC windows, change  54798fc    sign-off drc     --       --     --     --        0    10,582    ``r26_release_1_2.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 
 R15's slack is the hand-off netlist's, timed again with the views' SPEF.
@@ -68,3 +73,6 @@ default    R07 (118 markers), R09,      0 since
 
 The draws of release 1.1, on the spare layout, and their union are
 listed in the R22 record.
+
+The draws of release 1.2, and the windows of its changed wires, are
+listed in the R30 record (section 6 of ``r26_release_1_2.rst``).
