@@ -9,22 +9,47 @@ SHELL       := /bin/bash
 include tools/tools.mk
 
 DESIGN      := ame
-BUILD       := build/$(DESIGN)
-LOGS        := $(BUILD)/logs
-DIGESTS     := $(BUILD)/digests
 THREADS     := 4
 
+# ------------------------------------------------------------------ speed grades
+# The 1.188 GHz part is the default. GRADE=1250 builds the 1.25 GHz grade
+# of the same RTL from synthesis on, in a folder of its own, with its own
+# constraints, sign-off configuration and views; its layout is the final
+# database of that folder.
+GRADE       ?=
+ifeq ($(GRADE),)
+CONFIG      := $(DESIGN)
+BUILD       := build/$(DESIGN)
+FUNC_SDC    := constraints/ame_func.sdc
+SHIFT_SDC   := constraints/ame_shift.sdc
+GRADE_FLOW  :=
+SLOT_PINS   :=
+VIEWS_DIR   := views
 # The released layout: release 1.2, a metal-only change of release 1.1
 LAYOUT      := build/eco
+else ifeq ($(GRADE),1250)
+CONFIG      := $(DESIGN)_$(GRADE)
+BUILD       := build/$(CONFIG)
+FUNC_SDC    := constraints/$(CONFIG)_func.sdc
+SHIFT_SDC   := constraints/$(CONFIG)_shift.sdc
+GRADE_FLOW  := flow/grade_$(GRADE).tcl
+SLOT_PINS   := views/$(DESIGN).lef
+VIEWS_DIR   := views/$(GRADE)
+LAYOUT      := $(BUILD)
+export AME_GRADE_SETTINGS := $(abspath $(GRADE_FLOW))
+else
+$(error GRADE is empty for the 1.188 GHz part or 1250 for the 1.25 GHz grade, not $(GRADE))
+endif
+
+LOGS        := $(BUILD)/logs
+DIGESTS     := $(BUILD)/digests
 
 export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export AME_RESULTS  := $(abspath $(BUILD))
 
 RTL         := rtl/ame_pkg.sv $(filter-out rtl/ame_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FUNC_SDC    := constraints/ame_func.sdc
-SHIFT_SDC   := constraints/ame_shift.sdc
-FLOW_COMMON := flow/load.tcl flow/settings.tcl $(PNR_OPTIONS) $(BUILD)/synth.sdc
+FLOW_COMMON := flow/load.tcl flow/settings.tcl $(GRADE_FLOW) $(PNR_OPTIONS) $(BUILD)/synth.sdc
 ROUTED      := flow/stage_report.tcl $(FLOW_COMMON)
 
 STAGES      := floorplan macros pins pdn scan_swap global_place scan_stitch repair detail_place \
@@ -61,7 +86,7 @@ $(BUILD)/synth.sdc: $(BUILD)/synth.v
 # with a DEF beside it for the open tools.
 INPUTS_floorplan    := flow/floorplan.tcl $(FLOW_COMMON) $(BUILD)/synth.v
 INPUTS_macros       := flow/macros.tcl $(FLOW_COMMON) $(BUILD)/floorplan.odb $(BUILD)/floorplan_sizes.tcl
-INPUTS_pins         := flow/pins.tcl $(FLOW_COMMON) $(BUILD)/macros.odb $(BUILD)/floorplan_sizes.tcl
+INPUTS_pins         := flow/pins.tcl $(FLOW_COMMON) $(BUILD)/macros.odb $(BUILD)/floorplan_sizes.tcl $(SLOT_PINS)
 INPUTS_pdn          := flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/pins.odb
 INPUTS_scan_swap    := flow/scan_swap.tcl $(FLOW_COMMON) $(BUILD)/pdn.odb
 INPUTS_global_place := flow/global_place.tcl $(FLOW_COMMON) $(BUILD)/scan_swap.odb
@@ -121,6 +146,7 @@ release-1.1: release-1.1-layout
 # The stage eco rewires spare cells of the 1.1 database and routes only the
 # nets that change; final writes the views of the result. The base's
 # constraints, floorplan sizes and scan chains come along unchanged.
+ifeq ($(GRADE),)
 LAYOUT_DIGESTS := $(LAYOUT)/digests
 LAYOUT_INPUTS  := $(BASE)/synth.sdc $(BASE)/floorplan_sizes.tcl $(BASE)/scan_chains.txt
 LAYOUT_RUN     := AME_RESULTS=$(abspath $(LAYOUT)) $(PNR_RUN)
@@ -159,6 +185,10 @@ $(LAYOUT)/final.gds: $(LAYOUT_DIGESTS)/gds.sha
 
 metal-eco: $(LAYOUT)/eco.odb
 layout: $(LAYOUT)/final.gds
+else
+.PHONY: layout
+layout: $(LAYOUT)/final.gds
+endif
 
 # ------------------------------------------------------------------ GDS
 # The cells' layouts are merged into the final DEF with the platform's
@@ -220,7 +250,7 @@ check-floorplan: $(CHECK_DEF)
 
 # Constraints and taps of the placed design, judged early by the sign-off tool
 early: $(BUILD)/detail_place.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/detail_place.def -j $(THREADS)
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/detail_place.def -j $(THREADS)
 
 # The integration gate must stop on each kind of fault: run it on a placed
 # database with one fault of each kind planted, and expect all four.
@@ -341,6 +371,22 @@ regs-routed: $(LAYOUT)/final.v
 	grep -q "^BENCH FAIL" $(LAYOUT)/checks/release-1.1/regs_netlist/netlist.log
 	@echo "register test: passes on release 1.2's routed netlist, fails on release 1.1's"
 
+# ------------------------------------------------------------------ slot of the grade
+# The grade's abstract must be release 1.2's, pins and obstructions
+# included, so that either part takes the same slot; one moved pin shape
+# must fail the comparison.
+SLOT_LEF ?= $(HANDOFF)/$(DESIGN).lef
+
+.PHONY: slot-lef
+
+slot-lef: $(SLOT_LEF)
+	@mkdir -p $(FAULTS)
+	awk '/^  PIN clk$$/ { clock = 1 } clock && $$1 == "RECT" { $$3 += 0.048; $$5 += 0.048; clock = 0 } { print }' \
+	  views/$(DESIGN).lef > $(FAULTS)/slot.lef
+	! cmp -s $(FAULTS)/slot.lef views/$(DESIGN).lef
+	cmp $(SLOT_LEF) views/$(DESIGN).lef
+	@echo "slot: $(SLOT_LEF) equals the release 1.2 abstract views/$(DESIGN).lef"
+
 # ------------------------------------------------------------------ GDS comparison
 # Layer by layer XOR of two layouts of a metal-only change: it fails when a
 # layer other than a metal or via differs, or a cell moved. Its boxes file
@@ -370,13 +416,13 @@ ci:
 # Sign-off judges what the committed files build: the stages rebuild from
 # them, then the sign-off run and the project's own checks read the final
 # layout and netlist. SIGNOFF_DIRTY=1 lets a work tree with changes run.
-SIGNOFF_SOURCES := rtl constraints flow eco tools scripts signoff models tb tests views design.json Makefile
+SIGNOFF_SOURCES := rtl constraints flow eco tools scripts signoff models tb tests views design.json design_1250.json Makefile
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_JOBS    ?= $(THREADS)
 SIGNOFF_ARGS    ?=
 SIGNOFF_CHECKS  := xcheck loop-check gating-check scan-sim equiv clock-skew skew-fault check-floorplan check-spares check-slvt \
-                   regs-routed gds-diff \
-                   handoff-check handoff-faults
+                   handoff-check handoff-faults \
+                   $(if $(GRADE),slot-lef,regs-routed gds-diff)
 SIGNOFF_VIEWS   := CHECK_DEF=$(LAYOUT)/final.def XCHECK_NETLIST=$(LAYOUT)/final.v \
                    CLOCK_DB=$(LAYOUT)/final.odb CLOCK_SPEF=$(LAYOUT)/eco.spef CLOCK_SDC=$(LAYOUT)/synth.sdc \
                    CHECK_SIZES=$(LAYOUT)/floorplan_sizes.tcl SCAN_CHAINS=$(LAYOUT)/scan_chains.txt
@@ -387,10 +433,13 @@ signoff-tree:
 	  echo "signoff: these files differ from the last commit:"; echo "$$changed"; exit 1; \
 	fi
 
+# A grade's [frozen] table starts from the release 1.2 layout, which is
+# built first.
 signoff: signoff-tree
+	$(if $(GRADE),$(MAKE) --no-print-directory GRADE= layout)
 	$(MAKE) --no-print-directory $(BUILD)/synth.v $(LAYOUT)/final.gds handoff
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_VIEWS) || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
@@ -416,7 +465,7 @@ clean:
 # The windows that the listed sign-off runs drew, as NAME=FOLDER, their
 # markers and the share of the die's windows covered; it lists the windows
 # never drawn, and DRC_REQUIRE_ALL=--require-all fails while any remain.
-DRC_RUNS        ?= default=build/signoff/$(DESIGN)
+DRC_RUNS        ?= default=build/signoff/$(CONFIG)
 DRC_REQUIRE_ALL ?=
 DRC_CHANGED     ?=
 

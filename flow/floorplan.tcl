@@ -44,20 +44,29 @@ proc ceil_to {value grid} {
     expr {ceil($value / $grid - 1e-6) * $grid}
 }
 
+# A speed grade that must fit the same slot gives the height instead, and
+# the utilization follows from it.
 set margin $ame(core_margin)
 set needed [expr {($cell_area + $macro_area) / $ame(utilization)}]
 set height $ame(outline_step)
+if {[info exists ame(outline_height)]} {
+    set height $ame(outline_height)
+}
 while 1 {
     set width [expr {$ame(aspect) * $height}]
     set notch_x [floor_to [expr {(1 - $ame(notch_width)) * $width}] $ame(macro_grid_x)]
     set notch_y [floor_to [expr {(1 - $ame(notch_height)) * $height}] $ame(outline_step)]
     set core_l [expr {($width - 2 * $margin) * ($notch_y - 2 * $margin) + ($notch_x - 2 * $margin) * ($height - $notch_y)}]
-    if {$core_l >= $needed} {
+    if {$core_l >= $needed || [info exists ame(outline_height)]} {
         break
     }
     set height [expr {$height + $ame(outline_step)}]
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_l}]
+if {$utilization > 100.0 * $ame(max_start_utilization)} {
+    error [format "the %.2f x %.2f um box holds the cells and macros at %.1f%%, over %.0f%%" \
+                  $width $height $utilization [expr {100 * $ame(max_start_utilization)}]]
+}
 
 # ------------------------------------------------------------------ lane tiles
 # From west to east the west arm holds the control hub strip with the

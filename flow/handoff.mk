@@ -57,16 +57,15 @@ $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef &: $(LAYOUT)/final.odb $(
 	@mkdir -p $(LAYOUT)/logs
 	AME_CORNER=$* $(HANDOFF_RUN) flow/handoff_corner.tcl 2>&1 | tee $(LAYOUT)/logs/handoff_$*.log
 
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(HANDOFF)/$(DESIGN)_slow.spef flow/handoff_mode.tcl \
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(CONFIG)_%.sdc $(HANDOFF)/$(DESIGN)_slow.spef flow/handoff_mode.tcl \
                             $(HANDOFF_COMMON)
 	@mkdir -p $(LAYOUT)/logs
 	AME_MODE=$* AME_MODE_SDC=$< $(HANDOFF_RUN) flow/handoff_mode.tcl 2>&1 | tee $(LAYOUT)/logs/handoff_$*.log
 
 # ------------------------------------------------------------------ committed views
 # The views that the level above reads without the flow are committed in
-# views/, each as make handoff wrote it, so that sign-off can hold the
-# committed copy to a rebuilt one.
-VIEWS_DIR  := views
+# views/ (views/1250/ for the grade), each as make handoff wrote it, so
+# that sign-off can hold the committed copy to a rebuilt one.
 VIEW_FILES := $(DESIGN).lef $(notdir $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_SCAN) $(HANDOFF_SPARES))
 
 views: $(addprefix $(HANDOFF)/,$(VIEW_FILES))
@@ -84,7 +83,7 @@ HANDOFF_NETLIST       ?= $(HANDOFF)/$(DESIGN).v
 HANDOFF_SDC_DIR       ?= $(HANDOFF)
 HANDOFF_EQUIV         ?= 1
 HANDOFF_TIMING        ?= 1
-HANDOFF_SIGNOFF       ?= build/signoff/$(DESIGN)/report.json
+HANDOFF_SIGNOFF       ?= build/signoff/$(CONFIG)/report.json
 HANDOFF_CHECK_RUN     := $(VIEWER_RUN) -threads $(THREADS)
 
 # Resets end in their own synchronizers, and in functional mode the scan

@@ -24,54 +24,94 @@ proc ports_matching {block patterns} {
     lmap entry [lsort -index 0 [lsort -integer -index 1 $found]] {lindex $entry 2}
 }
 
-# ------------------------------------------------------------------ reference load
-# The reference pins run down the notch's west edge and on along its south
-# edge, evenly spaced and on the tracks of their layer.
-set vertical_layer [[ord::get_db_tech] findLayer $ame(pin_layer_vertical_edge)]
-set horizontal_layer [[ord::get_db_tech] findLayer $ame(pin_layer_horizontal_edge)]
-set clear $ame(pin_corner_clearance)
-set top [expr {$floorplan(height) - $floorplan(core_margin) - $clear}]
-set inner [expr {$floorplan(notch_y) + $clear}]
-set east [expr {$floorplan(width) - $floorplan(core_margin) - $clear}]
-set west_run [expr {$top - $inner}]
-set south_run [expr {$east - $floorplan(notch_x) - $clear}]
-
-set names [ports_matching $block $ame(notch_ports)]
-set pitch [expr {($west_run + $south_run) / [llength $names]}]
-set vertical_grid [$block findTrackGrid $vertical_layer]
-set horizontal_grid [$block findTrackGrid $horizontal_layer]
-lassign [$vertical_grid getGridPatternY 0] vertical_origin - vertical_track
-lassign [$horizontal_grid getGridPatternX 0] horizontal_origin - horizontal_track
-set vertical_origin [ord::dbu_to_microns $vertical_origin]
-set vertical_track [ord::dbu_to_microns $vertical_track]
-set horizontal_origin [ord::dbu_to_microns $horizontal_origin]
-set horizontal_track [ord::dbu_to_microns $horizontal_track]
-set vertical_size [list [expr {4 * $vertical_track}] [ord::dbu_to_microns [$vertical_layer getWidth]]]
-set horizontal_size [list [ord::dbu_to_microns [$horizontal_layer getWidth]] [expr {4 * $horizontal_track}]]
-
-proc on_track {value origin track} {
-    expr {$origin + round(($value - $origin) / $track) * $track}
-}
-
-set along [expr {$pitch / 2}]
-foreach name $names {
-    if {$along < $west_run} {
-        set x [expr {$floorplan(notch_x) - [lindex $vertical_size 0] / 2}]
-        set y [on_track [expr {$top - $along}] $vertical_origin $vertical_track]
-        place_pin -pin_name $name -layer $ame(pin_layer_vertical_edge) -pin_size $vertical_size -location [list $x $y]
-    } else {
-        set x [on_track [expr {$floorplan(notch_x) + $clear + $along - $west_run}] $horizontal_origin $horizontal_track]
-        set y [expr {$floorplan(notch_y) - [lindex $horizontal_size 1] / 2}]
-        place_pin -pin_name $name -layer $ame(pin_layer_horizontal_edge) -pin_size $horizontal_size -location [list $x $y]
+# ------------------------------------------------------------------ given slot
+# A grade that takes the slot of an earlier part copies every signal pin's
+# layer and shape from that part's abstract, and places nothing else.
+proc slot_pins {lef_file} {
+    set channel [open $lef_file]
+    set pins {}
+    set name ""
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+            set name $pin
+            set layer ""
+        } elseif {[regexp {^\s+USE (POWER|GROUND) ;} $line]} {
+            set name ""
+        } elseif {$name ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> found]} {
+            set layer $found
+        } elseif {$name ne "" && $layer ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+            lappend pins [list $name $layer $x1 $y1 $x2 $y2]
+            set name ""
+        }
     }
-    set along [expr {$along + $pitch}]
+    close $channel
+    return $pins
 }
 
-# ------------------------------------------------------------------ outer edges
-set_io_pin_constraint -region left:* -pin_names [ports_matching $block $ame(west_ports)]
-set_io_pin_constraint -region bottom:* -pin_names [ports_matching $block $ame(south_ports)]
-place_pins -hor_layers $ame(pin_layer_vertical_edge) -ver_layers $ame(pin_layer_horizontal_edge) \
-           -corner_avoidance $clear
+if {[info exists ame(slot_lef)]} {
+    set placed 0
+    foreach pin [slot_pins $ame(slot_lef)] {
+        lassign $pin name layer x1 y1 x2 y2
+        place_pin -pin_name $name -layer $layer -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] \
+                  -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+        incr placed
+    }
+    set signals [llength [lsearch -all -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+    if {$placed != $signals} {
+        error "$ame(slot_lef) places $placed of the $signals signal pins"
+    }
+    puts "pins: $placed signal pins from $ame(slot_lef)"
+} else {
+
+    # ------------------------------------------------------------------ reference load
+    # The reference pins run down the notch's west edge and on along its south
+    # edge, evenly spaced and on the tracks of their layer.
+    set vertical_layer [[ord::get_db_tech] findLayer $ame(pin_layer_vertical_edge)]
+    set horizontal_layer [[ord::get_db_tech] findLayer $ame(pin_layer_horizontal_edge)]
+    set clear $ame(pin_corner_clearance)
+    set top [expr {$floorplan(height) - $floorplan(core_margin) - $clear}]
+    set inner [expr {$floorplan(notch_y) + $clear}]
+    set east [expr {$floorplan(width) - $floorplan(core_margin) - $clear}]
+    set west_run [expr {$top - $inner}]
+    set south_run [expr {$east - $floorplan(notch_x) - $clear}]
+
+    set names [ports_matching $block $ame(notch_ports)]
+    set pitch [expr {($west_run + $south_run) / [llength $names]}]
+    set vertical_grid [$block findTrackGrid $vertical_layer]
+    set horizontal_grid [$block findTrackGrid $horizontal_layer]
+    lassign [$vertical_grid getGridPatternY 0] vertical_origin - vertical_track
+    lassign [$horizontal_grid getGridPatternX 0] horizontal_origin - horizontal_track
+    set vertical_origin [ord::dbu_to_microns $vertical_origin]
+    set vertical_track [ord::dbu_to_microns $vertical_track]
+    set horizontal_origin [ord::dbu_to_microns $horizontal_origin]
+    set horizontal_track [ord::dbu_to_microns $horizontal_track]
+    set vertical_size [list [expr {4 * $vertical_track}] [ord::dbu_to_microns [$vertical_layer getWidth]]]
+    set horizontal_size [list [ord::dbu_to_microns [$horizontal_layer getWidth]] [expr {4 * $horizontal_track}]]
+
+    proc on_track {value origin track} {
+        expr {$origin + round(($value - $origin) / $track) * $track}
+    }
+
+    set along [expr {$pitch / 2}]
+    foreach name $names {
+        if {$along < $west_run} {
+            set x [expr {$floorplan(notch_x) - [lindex $vertical_size 0] / 2}]
+            set y [on_track [expr {$top - $along}] $vertical_origin $vertical_track]
+            place_pin -pin_name $name -layer $ame(pin_layer_vertical_edge) -pin_size $vertical_size -location [list $x $y]
+        } else {
+            set x [on_track [expr {$floorplan(notch_x) + $clear + $along - $west_run}] $horizontal_origin $horizontal_track]
+            set y [expr {$floorplan(notch_y) - [lindex $horizontal_size 1] / 2}]
+            place_pin -pin_name $name -layer $ame(pin_layer_horizontal_edge) -pin_size $horizontal_size -location [list $x $y]
+        }
+        set along [expr {$along + $pitch}]
+    }
+
+    # ------------------------------------------------------------------ outer edges
+    set_io_pin_constraint -region left:* -pin_names [ports_matching $block $ame(west_ports)]
+    set_io_pin_constraint -region bottom:* -pin_names [ports_matching $block $ame(south_ports)]
+    place_pins -hor_layers $ame(pin_layer_vertical_edge) -ver_layers $ame(pin_layer_horizontal_edge) \
+               -corner_avoidance $clear
+}
 
 write_db $ame(results)/pins.odb
 write_def $ame(results)/pins.def

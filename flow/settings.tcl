@@ -27,6 +27,7 @@ set ame(m9_resistance)     8.9e-3
 # least step of two rows at which the L holds the synthesized cells and
 # macros at the starting utilization; the lane tiles are then fitted to it.
 set ame(utilization)       0.54
+set ame(max_start_utilization) 0.62
 set ame(aspect)            1.5
 set ame(notch_width)       0.40
 set ame(notch_height)      0.45
@@ -137,3 +138,10 @@ set ame(eco_hold_margin)   5
 # ------------------------------------------------------------------ hand-off
 # Timing views and parasitics are written for each corner, one a session.
 set ame(handoff_corners)   {slow SS typical TT fast FF}
+
+# ------------------------------------------------------------------ speed grade
+# A speed grade sets its own values over these, from the file that the
+# Makefile names for it.
+if {[info exists ::env(AME_GRADE_SETTINGS)] && $::env(AME_GRADE_SETTINGS) ne ""} {
+    source $::env(AME_GRADE_SETTINGS)
+}

@@ -129,8 +129,16 @@ set starting [expr {100.0 * ($floorplan(cell_area) + $floorplan(macro_area)) / $
 # (0.54 um) at a time, which adds about 2 x 0.54 / H of the L, 0.33 point
 # at H = 181 um; flooring the notch corners to their grids moves it by
 # under 0.1 point more. The first box that holds the netlist lands there.
-set utilization_ok [expr {$starting <= 54.0 + 1e-6 && $starting >= 53.5}]
-verdict $utilization_ok "starting utilization" [format "%.2f%% of the L (53.5 to 54)" $starting]
+# A grade with the outline given is only held to the ceiling.
+if {[info exists ame(outline_height)]} {
+    set ceiling [expr {100.0 * $ame(max_start_utilization)}]
+    set utilization_ok [expr {[near $height $ame(outline_height) 0.001] && $starting <= $ceiling + 1e-6}]
+    verdict $utilization_ok "starting utilization" \
+        [format "%.2f%% of the given %.2f um outline (at most %.0f)" $starting $ame(outline_height) $ceiling]
+} else {
+    set utilization_ok [expr {$starting <= 54.0 + 1e-6 && $starting >= 53.5}]
+    verdict $utilization_ok "starting utilization" [format "%.2f%% of the L (53.5 to 54)" $starting]
+}
 
 # Fill cells, which the final layout has in every gap, do not count
 set placed_area 0.0
