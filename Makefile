@@ -424,7 +424,7 @@ SIGNOFF_CHECKS  := xcheck loop-check gating-check scan-sim equiv clock-skew skew
                    handoff-check handoff-faults \
                    $(if $(GRADE),slot-lef,regs-routed gds-diff)
 SIGNOFF_VIEWS   := CHECK_DEF=$(LAYOUT)/final.def XCHECK_NETLIST=$(LAYOUT)/final.v \
-                   CLOCK_DB=$(LAYOUT)/final.odb CLOCK_SPEF=$(LAYOUT)/eco.spef CLOCK_SDC=$(LAYOUT)/synth.sdc \
+                   CLOCK_DB=$(LAYOUT)/final.odb CLOCK_SPEF=$(LAYOUT)/$(if $(GRADE),spares,eco).spef CLOCK_SDC=$(LAYOUT)/synth.sdc \
                    CHECK_SIZES=$(LAYOUT)/floorplan_sizes.tcl SCAN_CHAINS=$(LAYOUT)/scan_chains.txt
 
 signoff-tree:

@@ -40,6 +40,13 @@ step slvt-share   make check-slvt
 step own-faults   make check-faults
 step early        signoff run signoff/ame.toml --early $build/detail_place.def --out build/signoff/ci-early
 
+# The 1.25 GHz grade: its own synthesis and placement, with its constraints
+# judged early
+step grade-place  make GRADE=1250 place
+step grade-floorplan make GRADE=1250 check-floorplan
+step grade-slvt   make GRADE=1250 check-slvt
+step grade-early  signoff run signoff/ame_1250.toml --early build/ame_1250/detail_place.def --out build/signoff/ci-early-1250
+
 # The released layout is release 1.1 built again from its commit with the
 # metal-only change of 1.2 on it, so its routed netlist is the one proved
 # against the RTL. The proof of the placement above, made from scratch,
