@@ -225,8 +225,11 @@ $(BUILD)/layout.png: $(DIGESTS)/picture.sha
 	@mkdir -p $(LOGS)
 	AME_DEF=$(BUILD)/detail_place.def AME_PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
-# The README's small picture of the routed layout; committed with this rule
-doc/layout.png: $(LAYOUT)/final.def flow/picture.tcl
+# The README's small picture of the routed layout, one for each part;
+# committed with this rule
+DOC_PICTURE := doc/layout$(if $(GRADE),_$(GRADE)).png
+
+$(DOC_PICTURE): $(LAYOUT)/final.def flow/picture.tcl
 	AME_DEF=$(LAYOUT)/final.def AME_PICTURE=$@ AME_PICTURE_WIDTH=900 $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/doc_picture.log
 
 # ------------------------------------------------------------------ checks
