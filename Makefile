@@ -277,14 +277,15 @@ gate-faults: $(BUILD)/global_place.odb
 # One late cycle would still meet the loop limit of ten. The design's
 # testbench must stop on a fabric domain that leaves reset a cycle late, a
 # result count that misses a push in a pop, and a lane that skips its last
-# subblock's clamp.
+# subblock's clamp. The proof's netlist copy must stop on a scan flop whose
+# enable comes from the clock.
 FAULTS         := $(BUILD)/faults
 FAULT_RTL      := $(patsubst rtl/%,$(FAULTS)/xcheck_tree/rtl/%,$(RTL))
 FAULT_LOOP_RTL := $(patsubst rtl/%,$(FAULTS)/loop_tree/rtl/%,$(RTL))
 FAULT_GATING_RTL := $(patsubst rtl/%,$(FAULTS)/gating_tree/rtl/%,$(RTL))
 FAULT_BENCH_RTL := $(patsubst rtl/%,$(FAULTS)/bench_tree/rtl/%,$(RTL))
 FAULT_CHECKS   := floorplan slvt xcheck loop scan-sim gating stall-hold source-load walk gate-edge walk-width reset-hold \
-                  macro-idle macro-reset macro-stall read-hold bench-reset-hold bench-queue bench-clamp
+                  macro-idle macro-reset macro-stall read-hold bench-reset-hold bench-queue bench-clamp scan-enable
 
 .PHONY: check-faults skew-fault
 
@@ -341,6 +342,11 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	! $(MAKE) --no-print-directory bench-check BENCH_RTL="$(FAULT_BENCH_RTL)" BENCH=$(FAULTS)/bench BENCH_RUNS=smoke,1 \
 	  > $(FAULTS)/lane_clamp_last_skipped.log 2>&1
 	grep -q "(-256,-256) (0,0)): field clamp got 0 expected 1" $(FAULTS)/lane_clamp_last_skipped.log
+	$(MAKE) --no-print-directory $(CHECK_NETLIST)
+	sed '0,/\.SE(net[0-9]*)/s//.SE(clk)/' $(CHECK_NETLIST) > $(FAULTS)/scan_enable.v
+	! python3 scripts/netlist_copy.py $(FAULTS)/scan_enable.v $(FAULTS)/scan_enable_copy.v --scan-enable scan_en \
+	  > $(FAULTS)/scan_enable.log 2>&1
+	grep -q "does not follow scan_en" $(FAULTS)/scan_enable.log
 	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS)"
 
 # The skew check must stop on a register clocked from the port. It needs

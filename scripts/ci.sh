@@ -47,11 +47,15 @@ step grade-floorplan make GRADE=1250 check-floorplan
 step grade-slvt   make GRADE=1250 check-slvt
 step grade-early  signoff run signoff/ame_1250.toml --early build/ame_1250/detail_place.def --out build/signoff/ci-early-1250
 
-# The released layout is release 1.1 built again from its commit with the
-# metal-only change of 1.2 on it, so its routed netlist is the one proved
-# against the RTL. The proof of the placement above, made from scratch,
-# ended undecided after 30 minutes (R26), so that netlist runs the register
-# and smoke tests in the simulator instead.
+# The placements above are proved against the RTL, with the scan flops of
+# the proof's copy taken as plain flops under scan_en at 0
+step place-equiv  make equiv CHECK_DEF=$build/detail_place.def CHECKS=$build/checks_place
+step grade-equiv  make GRADE=1250 equiv CHECK_DEF=build/ame_1250/detail_place.def CHECKS=build/ame_1250/checks_place
+
+# The released layout of the 1.188 GHz part is release 1.1 built again from
+# its commit with the metal-only change of 1.2 on it; its routed netlist is
+# proved too, and the placement above runs the register and smoke tests in
+# the simulator.
 step release-layout make layout
 step equivalence    make equiv CHECK_DEF=build/eco/final.def CHECKS=build/eco/checks
 step release-regs   make regs-routed
