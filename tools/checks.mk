@@ -39,9 +39,13 @@ $(EQUIV)/in/ref.v: $(RTL)
 	  --threads $(THREADS) --findings $(EQUIV)/in/ref.findings -o $@ $(RTL) > $(EQUIV)/ref.log 2>&1 \
 	  || { tail -5 $(EQUIV)/ref.log; exit 1; }
 
+# With scan flops (SDFH) in the candidate, eqcheck's search in mode replace
+# finds no relation between the registers, even with scan_en held at 0, so
+# the copy carries plain flops. The copy refuses a scan enable pin that does
+# not follow scan_en through buffers and pairs of inverters, or a tie to 0.
 $(EQUIV)/in/layout.v: $(EQUIV_NETLIST) scripts/netlist_copy.py
 	@mkdir -p $(@D)
-	python3 scripts/netlist_copy.py $(EQUIV_NETLIST) $@ --drop-port scan_out
+	python3 scripts/netlist_copy.py $(EQUIV_NETLIST) $@ --drop-port scan_out --scan-enable scan_en
 
 $(EQUIV)/job.yaml: tools/equiv.yaml
 	@mkdir -p $(@D)
