@@ -27,6 +27,7 @@ SLOT_PINS   :=
 VIEWS_DIR   := views
 # The released layout: release 1.2, a metal-only change of release 1.1
 LAYOUT      := build/eco
+export AME_GRADE_SETTINGS :=
 else ifeq ($(GRADE),1250)
 CONFIG      := $(DESIGN)_$(GRADE)
 BUILD       := build/$(CONFIG)
