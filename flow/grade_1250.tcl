@@ -10,3 +10,10 @@ set ame(outline_height)    180.90
 # ------------------------------------------------------------------ pins
 # Pins keep the layer and shape of each pin of the release 1.2 abstract
 set ame(slot_lef)          [file join [file dirname [file dirname [info script]]] views ame.lef]
+
+# ------------------------------------------------------------------ hand-off
+# The router's extractor gave the grade's wires 8% more capacitance than
+# sign-off's extraction (82.4 against 76.1 pF), which put the views'
+# setup 5.2 ps from sign-off's at SS. The open extractor, with the
+# platform's via resistances, gives the same figures as sign-off.
+set ame(handoff_extractor) open

@@ -19,8 +19,9 @@ HANDOFF_SCAN    := $(HANDOFF)/$(DESIGN)_scan_chains.txt
 HANDOFF_SPARES  := $(HANDOFF)/$(DESIGN)_spares.txt
 HANDOFF_VIEWS   := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
                    $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_SCAN) $(HANDOFF_SPARES)
-HANDOFF_COMMON  := flow/handoff_common.tcl flow/settings.tcl
+HANDOFF_COMMON  := flow/handoff_common.tcl flow/settings.tcl $(GRADE_FLOW)
 HANDOFF_RUN     := AME_RESULTS=$(abspath $(LAYOUT)) AME_HANDOFF=$(abspath $(HANDOFF)) $(PNR_RUN)
+HANDOFF_OPEN_RUN := AME_RESULTS=$(abspath $(LAYOUT)) AME_HANDOFF=$(abspath $(HANDOFF)) $(VIEWER_RUN)
 
 .PHONY: handoff views handoff-check handoff-check-lef handoff-check-lib handoff-check-netlist \
         handoff-check-sdc handoff-faults
@@ -52,9 +53,10 @@ $(HANDOFF)/$(DESIGN)_model.sdc: $(FUNC_SDC)
 	sed -e '/^set_driving_cell/d' -e '/^source /d' -e '/at_mean_arrival/d' \
 	    -e '/^set_input_delay/d' -e '/^set_output_delay/d' $< > $@
 
-$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef &: $(LAYOUT)/final.odb $(HANDOFF)/$(DESIGN)_model.sdc \
-                                                          flow/handoff_corner.tcl $(HANDOFF_COMMON)
-	@mkdir -p $(LAYOUT)/logs
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef &: $(LAYOUT)/final.odb $(LAYOUT)/final.def $(HANDOFF)/$(DESIGN)_model.sdc \
+                                                          flow/handoff_corner.tcl flow/handoff_spef.tcl $(HANDOFF_COMMON)
+	@mkdir -p $(@D) $(LAYOUT)/logs
+	AME_CORNER=$* $(HANDOFF_OPEN_RUN) flow/handoff_spef.tcl 2>&1 | tee $(LAYOUT)/logs/handoff_spef_$*.log
 	AME_CORNER=$* $(HANDOFF_RUN) flow/handoff_corner.tcl 2>&1 | tee $(LAYOUT)/logs/handoff_$*.log
 
 $(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(CONFIG)_%.sdc $(HANDOFF)/$(DESIGN)_slow.spef flow/handoff_mode.tcl \

@@ -27,9 +27,13 @@ set_false_path -from [get_ports {rst_n hresetn}]
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------ parasitics
-extract_parasitics -ext_model_file [file join $ame(platform) $ame(rc_rules)]
-write_spef $handoff/ame_$corner.spef
-set_header $handoff/ame_$corner.spef ""
+# Where the settings ask for the open extractor, its SPEF is already
+# written (flow/handoff_spef.tcl) and is only read here.
+if {$ame(handoff_extractor) ne "open"} {
+    extract_parasitics -ext_model_file [file join $ame(platform) $ame(rc_rules)]
+    write_spef $handoff/ame_$corner.spef
+    set_header $handoff/ame_$corner.spef ""
+}
 read_spef $handoff/ame_$corner.spef
 
 # ------------------------------------------------------------------ timing view

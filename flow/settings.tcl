@@ -137,7 +137,10 @@ set ame(eco_hold_margin)   5
 
 # ------------------------------------------------------------------ hand-off
 # Timing views and parasitics are written for each corner, one a session.
+# The parasitics come from the router's own extractor, or from the open
+# one where this says open.
 set ame(handoff_corners)   {slow SS typical TT fast FF}
+set ame(handoff_extractor) router
 
 # ------------------------------------------------------------------ speed grade
 # A speed grade sets its own values over these, from the file that the
