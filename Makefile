@@ -273,8 +273,9 @@ gate-faults: $(BUILD)/global_place.odb
 # turned SLVT, an RTL copy whose result count leaves reset unknown, an RTL
 # copy whose step decision is registered two cycles late, a chain list one
 # flop too long, an RTL copy whose rate gate is held open, one whose stall
-# rises a cycle late, and ten more against the gating testbench's hold,
-# load, walk, width, edge, reset hold, window macro and read hold rules.
+# rises a cycle late, and eleven more against the gating testbench's hold,
+# load, walk, width, edge, reset hold, window macro, read hold and source
+# macro rules.
 # One late cycle would still meet the loop limit of ten. The design's
 # testbench must stop on a fabric domain that leaves reset a cycle late, a
 # result count that misses a push in a pop, and a lane that skips its last
@@ -286,7 +287,7 @@ FAULT_LOOP_RTL := $(patsubst rtl/%,$(FAULTS)/loop_tree/rtl/%,$(RTL))
 FAULT_GATING_RTL := $(patsubst rtl/%,$(FAULTS)/gating_tree/rtl/%,$(RTL))
 FAULT_BENCH_RTL := $(patsubst rtl/%,$(FAULTS)/bench_tree/rtl/%,$(RTL))
 FAULT_CHECKS   := floorplan slvt xcheck loop scan-sim gating stall-hold source-load walk gate-edge walk-width reset-hold \
-                  macro-idle macro-reset macro-stall read-hold bench-reset-hold bench-queue bench-clamp scan-enable
+                  macro-idle macro-reset macro-stall read-hold source-macro bench-reset-hold bench-queue bench-clamp scan-enable
 
 .PHONY: check-faults skew-fault
 
@@ -321,7 +322,8 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             macro_enable_stuck:"GATING window macro B of lane 3 enabled with no read or write" \
 	             read_valid_reset_high:"GATING window macro A of lane 2 enabled with no read or write in the compute reset" \
 	             macro_b_in_stall:"GATING window macro B of lane 0 enabled in a stall" \
-	             read_hold_bit_stuck:"GATING read data of window macro B of lane 3 changed over a stall"; do \
+	             read_hold_bit_stuck:"GATING read data of window macro B of lane 3 changed over a stall" \
+	             source_enable_stuck:"GATING source macro enabled with no write or read"; do \
 	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree/rtl && cp rtl/*.sv $(FAULTS)/gating_tree/rtl/; \
 	  patch -s -p1 -d $(FAULTS)/gating_tree < tests/faults/$${fault%%:*}.patch; \
 	  ! $(MAKE) --no-print-directory gating-check GATING_RTL="$(FAULT_GATING_RTL)" GATING=$(FAULTS)/$${fault%%:*} \

@@ -261,6 +261,12 @@ command = "make --no-print-directory gating-check"
 says    = "GATING read data of window macro B of lane 3 changed over a stall"
 
 [[fault]]
+name    = "source_enable_stuck"
+patch   = "tests/faults/source_enable_stuck.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING source macro enabled with no write or read"
+
+[[fault]]
 name    = "queue_pop_at_push"
 patch   = "tests/faults/queue_pop_at_push.patch"
 command = "make --no-print-directory bench-check BENCH_RUNS=illegal,10"

@@ -458,6 +458,42 @@ module ame_gating_macro #(
 endmodule
 
 // ============================================================================
+// Source macro assertion
+// ============================================================================
+
+// The source macro is enabled only to write a taken source word or for a
+// read whose data the store takes at the next edge, and never in a stall.
+// A macro enabled for nothing changes no port, so only this check sees it.
+// The compute reset may drop a read of the cycle before, as at the window
+// macros.
+module ame_gating_source_macro (
+  input logic clk,
+  input logic stall,
+  input logic reset,
+  input logic enable,
+  input logic write,
+  input logic read_valid
+);
+
+  int index   = -1;
+  bit reading = 1'b0;
+
+  initial index = ame_gating_pkg::enrol_hold("the source macro");
+
+  always @(negedge clk) begin
+    if (ame_gating_pkg::armed) begin
+      ame_gating_pkg::hold_cycles[index] += (enable === 1'b1);
+      source_macro_quiet: assert (!(enable === 1'b1 && stall))
+        else $error("GATING source macro enabled in a stall");
+      source_read_taken: assert (!reading || read_valid === 1'b1 || reset)
+        else $error("GATING source macro enabled with no write or read");
+    end
+    reading = (enable === 1'b1) && (write !== 1'b1);
+  end
+
+endmodule
+
+// ============================================================================
 // Read data hold assertion
 // ============================================================================
 
@@ -640,6 +676,15 @@ bind ame_seq ame_gating_hold #("the control hub") u_gating_hold (
   .stall   (stall),
   .reset   (rst),
   .holding (busy_q)
+);
+
+bind ame_src_store ame_gating_source_macro u_gating_source_macro (
+  .clk        (clk),
+  .stall      (stall),
+  .reset      (rst),
+  .enable     (u_ram.u_macro.ce_in),
+  .write      (u_ram.u_macro.we_in),
+  .read_valid (rd_valid_q)
 );
 
 bind ame_lane ame_gating_macro #(LANE_ID) u_gating_macro (
