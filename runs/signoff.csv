@@ -15,3 +15,19 @@ ame,step_cycles_at_four_lanes,166
 ame,synth_cells,59592
 ame,timed_endpoints,60746
 ame,wire_length_um,487699
+ame_1250,bench_lanes,4
+ame_1250,bench_step_cycles,166
+ame_1250,cell_area_um2,10800.9
+ame_1250,core_area_um2,47152.2
+ame_1250,die_area_um2,49087.2
+ame_1250,excepted_endpoints,604
+ame_1250,exceptions,15
+ame_1250,hold_slack_ns,0.007383
+ame_1250,max_delays_ns,0.8
+ame_1250,period_ns,0.8
+ame_1250,power_mw,105.784
+ame_1250,setup_slack_ns,0.020381
+ame_1250,step_cycles_at_four_lanes,166
+ame_1250,synth_cells,60370
+ame_1250,timed_endpoints,60749
+ame_1250,wire_length_um,483709
