@@ -326,3 +326,51 @@ the LEF is unchanged, no top-level floorplan or route changes. The top's
 timing runs again with the new Liberty and SDC, and its LVS with the new
 netlist. Only the masks listed above are made again; every base layer
 of the four instances is that of release 1.1.
+
+9. The 1.25 GHz grade
+=====================
+
+Release 1.3 adds a second part of the same block for cores that run
+``clk`` at 1.25 GHz (800 ps). It is a new layout of the release 1.2 RTL,
+from synthesis on, in the slot of the 1.188 GHz part, so the encoder core
+can take either GDS into the same place. ``make GRADE=1250 handoff``
+writes its views into ``build/ame_1250/handoff/`` under the same names as
+the part's, and ``make GRADE=1250 views`` copies them into the committed
+``views/1250/``. The two parts compare as in the following table.
+
+==========================  ===========================================  ===========================================
+Item                        1.188 GHz part (release 1.2)                 1.25 GHz grade
+==========================  ===========================================  ===========================================
+``clk``                     842 ps                                       800 ps
+``hclk``, shift clock       2.0 ns, 10 ns                                same
+Port budgets                295, 380, 420 and 1000 ps                    same in ps, so the block's own share of
+                                                                         each ``clk`` port path is 42 ps shorter
+Function, cycle counts      release 1.2 RTL                              same RTL
+Outline, pins, pin order    271.35 x 180.90 um L, pins of section 2      same; ``ame.lef`` is byte-equal
+Grid and feed points        M5/M6 straps at 5.4 um, M8/M9 mesh,          same grid and the same feed points
+                            bumps of section 5
+Macros                      nine, places of section 2                    same places
+Cells, wires, clock tree    release 1.1's, with 14 spares in use         its own; no spare in use
+Scan chains                 16; chain 15 has 166 flops, BUS_ERROR's      16; chain 15 has 167 flops with the
+                            flop outside it                              BUS_ERROR flop, so ``scan_out[15]``
+                                                                         gives each bit inverted
+Timing views, SDC           ``views/``                                   ``views/1250/``, with ``clk`` at 800 ps
+Power on the workload       103.1 mW                                     105.8 mW, an estimate
+==========================  ===========================================  ===========================================
+
+The abstract is byte-equal to release 1.2's, so a core's floorplan,
+pin access and top-level routes serve both parts unchanged. The owner
+chooses the part by the core's ``clk`` period: a core at 842 ps may take
+either, and one at 800 ps only the grade. To take a part, the core
+reads that part's GDS, netlist, Liberty, SPEF and SDC; the top's timing,
+LVS and scan patterns run again with them. Scan patterns are not shared
+between the parts: the chains of the grade hold other flops in another
+order, and chain 15 inverts. The grade's own drop from the feed points of
+section 5 is 2.52% on VDD and 2.39% on VSS at 105.8 mW, below the part's,
+so the core's share of the 3% that section 5 gives serves both parts.
+The grade's port registers sit within 17.7 ps of the mean ``clk``
+arrival at SS, so its port budgets hold as the part's do.
+
+The grade's spares stand in 46 clusters of its own layout and are all
+free. A metal-only change of the grade is made on its own database, as
+section 8 describes for the part.

@@ -499,3 +499,23 @@ route, and its wires are compared with the start afterwards. A spare in
 use keeps its name, leaves the spare view, and is exempt from the rule
 that its inputs are tied and its output is free. Release 1.2 is the first
 such change (integration notes, section 8).
+
+11. Speed grades
+================
+
+The 1.25 GHz grade is a second layout of the same RTL for cores that run
+``clk`` at 800 ps. Function, cycle counts and the register map are those
+of the 1.188 GHz part, and so are ``hclk`` (2.0 ns), the shift clock
+(100 MHz), the uncertainties, the skew limit, the port budgets in ps, the
+SLVT share, the drop, the signal layers and the throughput and loop
+targets above. The bound on crossings and asynchronous inputs is one
+compute period, 800 ps. A stage then has 800 ps less 25 ps of setup
+uncertainty, about 42 ps less logic and wire than in section 8, and the
+block's share of each ``clk`` port path is 42 ps shorter.
+
+The grade takes the slot of the 1.188 GHz part. Its outline, pin shapes
+and pin order are those of release 1.2, its abstract equals release
+1.2's, and its die stays within 49,100 um2. Synthesis, cells, threshold
+mix, placement, the clock tree and the spares are its own. Its targets
+are held by its own sign-off configuration with the part's limits at
+800 ps.

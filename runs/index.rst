@@ -11,7 +11,7 @@ Each run that decided something is listed in the following table, with its
 record. Slack is at SS for setup and at FF for hold, in ps, on ``clk``.
 Overflow is the global-route overflow, and DRC the router's violations.
 A dash marks a figure that the stage does not give. The slack of R07,
-R09 to R11, R16 to R20 and R23 to R29 is the sign-off command's, on extracted parasitics, and their DRC
+R09 to R11, R16 to R20, R23 to R29, R32 and R35 onward is the sign-off command's, on extracted parasitics, and their DRC
 count is that of the KLayout deck's rules that stock blocks do not break.
 Areas are standard cells without macros, in um2.
 
@@ -48,9 +48,22 @@ R27   whole run, failed    0e5697c    GDS, sign-off    +17.8    0      +7.8   0 
 R28   whole run, draw 27   54798fc    GDS, sign-off    +17.8    0      +7.8   0         0    10,582    ``r26_release_1_2.rst``
 R29   release bars         54798fc    GDS, sign-off    +17.8    0      +7.8   0         0    10,582    ``r26_release_1_2.rst``
 R30   DRC windows, change  54798fc    sign-off drc     --       --     --     --        0    10,582    ``r26_release_1_2.rst``
+R31   grade, tool pins     d18d19a+   GDS, sign-off    +16.4    0      +9.0   0         --   10,686    ``r31_grade_1250.rst``
+R32   grade, slot pins     d18d19a    sign-off groups  +20.4    0      +7.4   0         --   10,801    ``r31_grade_1250.rst``
+R33   grade, effort probe  d18d19a+   global route     +10.5    0      --     0         --   10,642    ``r31_grade_1250.rst``
+R34   placement proof      00fa132    proof            --       --     --     --        --   --        ``r34_placement_proof.rst``
+R35   grade, whole run     9212ad3    GDS, sign-off    +20.4    0      +7.4   0         0    10,801    ``r35_release_1_3.rst``
+R36   grade, draw 41       997ada4    GDS, sign-off    +20.4    0      +7.4   0         0    10,801    ``r35_release_1_3.rst``
+R37   part, draw 42        997ada4    GDS, sign-off    +17.8    0      +7.8   0         0    10,582    ``r35_release_1_3.rst``
+R38   grade, release bars  997ada4    GDS, sign-off    +20.4    0      +7.4   0         0    10,801    ``r35_release_1_3.rst``
+R39   part, release bars   997ada4    GDS, sign-off    +17.8    0      +7.8   0         0    10,582    ``r35_release_1_3.rst``
+R40   grade DRC windows    997ada4    sign-off drc     --       --     --     --        0    10,801    ``r35_release_1_3.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 
 R15's slack is the hand-off netlist's, timed again with the views' SPEF.
+R31's figures are the flow's own at its route stage. R33 gives the probe
+with a higher mapping effort; the probe without FAx1 reached +8.6 ps and
+12,153 um2 at global route.
 
 DRC window draws
 ================
@@ -76,3 +89,6 @@ listed in the R22 record.
 
 The draws of release 1.2, and the windows of its changed wires, are
 listed in the R30 record (section 6 of ``r26_release_1_2.rst``).
+
+The draws of the 1.25 GHz grade and their union are listed in the R40
+record (section 5 of ``r35_release_1_3.rst``, ``runs/r40_drc_windows.txt``).
