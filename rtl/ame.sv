@@ -227,6 +227,7 @@ module ame
     .scan_en      (scan_en),
     .stall        (stall),
     .run          (run),
+    .step_start   (step_start),
     .model6       (model6),
     .corner       (corner),
     .cpmv         (cpmv),

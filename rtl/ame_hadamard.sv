@@ -7,6 +7,7 @@ module ame_hadamard (
   input  logic              rst,
   input  logic              scan_en,
   input  logic              stall,
+  input  logic              run,
 
   input  logic [39:0]       src_row,
   input  logic [3:0][9:0]   prediction,
@@ -26,7 +27,7 @@ module ame_hadamard (
 
   ame_clock_gate u_gate_pipe (
     .clk         (clk),
-    .enable      (~stall | rst),
+    .enable      ((run & ~stall) | rst),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
   );

@@ -7,6 +7,7 @@ module ame_hfilter (
   input  logic                  rst,
   input  logic                  scan_en,
   input  logic                  stall,
+  input  logic                  run,
 
   input  logic                  load_align,
   input  logic                  load_taps,
@@ -150,7 +151,7 @@ module ame_hfilter (
 
   ame_clock_gate u_gate_pipe (
     .clk         (clk),
-    .enable      (~stall | rst),
+    .enable      ((run & ~stall) | rst),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
   );

@@ -171,12 +171,14 @@ module ame_lane
   localparam int PULSE_OUTPUT = 19;
   localparam int PULSE_SUM    = 20;
 
+  // The pulses shift only while one of them is set or a subblock starts:
+  // with none set, a shift would write the zeros that they already hold.
   logic        pulse_clk;
   logic [23:0] pulse;
 
   ame_clock_gate u_gate_pulse (
     .clk         (clk),
-    .enable      (~stall | rst),
+    .enable      (((subblock_start | (|pulse)) & ~stall) | rst),
     .test_enable (scan_en),
     .gated_clk   (pulse_clk)
   );
@@ -198,6 +200,18 @@ module ame_lane
     output_row[0] <= pulse[PULSE_OUTPUT] | pulse[PULSE_OUTPUT + 2];
     output_row[1] <= pulse[PULSE_OUTPUT + 1] | pulse[PULSE_OUTPUT + 2];
   end
+
+  // ==========================================================================
+  // Pipeline run
+  // ==========================================================================
+
+  // The lane's pipeline, from the macro addresses to the transform, holds
+  // data of a subblock from its address phase 0 until the last pulse of its
+  // sum, so it runs only while the walk is active or a pulse is set; in
+  // other cycles its registers keep their values.
+  logic run;
+
+  assign run = active | (|pulse);
 
   // ==========================================================================
   // Vectors and addresses
@@ -242,6 +256,7 @@ module ame_lane
     .rst            (rst),
     .scan_en        (scan_en),
     .stall          (stall),
+    .run            (run),
     .active         (active),
     .first_row      (phase == 4'd0),
     .top_x          (top_x),
@@ -264,6 +279,7 @@ module ame_lane
     .rst           (rst),
     .scan_en       (scan_en),
     .stall         (stall),
+    .run           (run),
     .write_a       (wr_en_a),
     .write_b       (wr_en_b),
     .write_address (wr_addr),
@@ -286,6 +302,7 @@ module ame_lane
     .rst        (rst),
     .scan_en    (scan_en),
     .stall      (stall),
+    .run        (run),
     .load_align (phase == 4'd2),
     .load_taps  (phase == 4'd3),
     .top_x      (top_x),
@@ -302,6 +319,7 @@ module ame_lane
     .rst        (rst),
     .scan_en    (scan_en),
     .stall      (stall),
+    .run        (run),
     .load_taps  (phase == 4'd8),
     .frac_y     (frac_y),
     .upper_half (upper_half),
@@ -320,6 +338,7 @@ module ame_lane
     .rst          (rst),
     .scan_en      (scan_en),
     .stall        (stall),
+    .run          (run),
     .src_row      (src_row),
     .prediction   (prediction),
     .row_load     (|pulse[PULSE_ROWS +: 4]),

@@ -12,6 +12,7 @@ module ame_rate
 
   // step inputs, stable from the cycle after step start
   input  logic                                 run,
+  input  logic                                 step_start,
   input  logic                                 model6,
   input  logic [1:0]                           corner,
   input  logic [6*MV_W-1:0]                    cpmv,
@@ -47,14 +48,37 @@ module ame_rate
     diff = {a[MV_W-1], a} - {b[MV_W-1], b};
   endfunction
 
-  logic rate_clk;
+  // The rate pipeline computes from step inputs that hold for the whole
+  // step, so it runs only in a window after each step start. Stage 4 holds
+  // the bits from the sixth cycle after the start; stage 5 then needs at
+  // most three cycles to reach the first digit of a candidate and sixteen
+  // for all four, so every scaled rate is settled 25 cycles after the
+  // start, long before the step's first SATD. The window takes 32.
+  localparam int WINDOW   = 32;
+  localparam int WINDOW_W = $clog2(WINDOW + 1);
+
+  logic                rate_clk;
+  logic [WINDOW_W-1:0] window_q;
+  logic                in_window;
+
+  assign in_window = step_start | (window_q != '0);
 
   ame_clock_gate u_gate_rate (
     .clk         (clk),
-    .enable      ((run & ~stall) | rst),
+    .enable      ((run & in_window & ~stall) | rst),
     .test_enable (scan_en),
     .gated_clk   (rate_clk)
   );
+
+  always_ff @(posedge rate_clk) begin
+    if (rst) begin
+      window_q <= '0;
+    end else if (step_start) begin
+      window_q <= WINDOW_W'(WINDOW - 1);
+    end else begin
+      window_q <= window_q - 1'b1;
+    end
+  end
 
   // Stage 0: predictor of the corner
   logic [MV_W-1:0] pred_x;

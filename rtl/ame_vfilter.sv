@@ -7,6 +7,7 @@ module ame_vfilter (
   input  logic                 rst,
   input  logic                 scan_en,
   input  logic                 stall,
+  input  logic                 run,
 
   input  logic                 load_taps,
   input  logic [3:0]           frac_y,
@@ -57,37 +58,93 @@ module ame_vfilter (
   // ==========================================================================
 
   // Columns 0 and 1 are filtered while rows 5 to 8 arrive, columns 2 and 3
-  // in the four cycles after. Both stores shift every cycle, so each half
-  // finds the six rows of output row q at fixed places: columns 0 and 1 at
-  // places 5 to 0 (place 0 is the newest row), columns 2 and 3 at 9 to 4.
+  // in the four cycles after. The filter needs, for columns 0 and 1, the
+  // five rows before the newest and, for columns 2 and 3, the nine before,
+  // each at a fixed distance. Each row is written once, into the next slot
+  // of a ring of five slots for columns 0 and 1 and of nine for columns 2
+  // and 3, and read where it stands: only the written slot is clocked. The
+  // write pointers are one-hot and advance at every edge of the pipeline.
+  // With pointer p, the row k edges old stands in slot p - k, so place k
+  // of a shift register, read as window row j, is slot p + j.
+  localparam int LOW_SLOTS  = 5;
+  localparam int HIGH_SLOTS = 9;
+
   logic                  pipe_clk;
-  logic [5:1][1:0][15:0] store_low;
-  logic [9:1][1:0][15:0] store_high;
+  logic [LOW_SLOTS-1:0]  low_pointer;
+  logic [HIGH_SLOTS-1:0] high_pointer;
 
   ame_clock_gate u_gate_pipe (
     .clk         (clk),
-    .enable      (~stall | rst),
+    .enable      ((run & ~stall) | rst),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
   );
 
   always_ff @(posedge pipe_clk) begin
-    store_low[1]  <= filtered[1:0];
-    store_high[1] <= filtered[3:2];
-    for (int i = 2; i < 6; i++) begin
-      store_low[i] <= store_low[i - 1];
-    end
-    for (int i = 2; i < 10; i++) begin
-      store_high[i] <= store_high[i - 1];
+    if (rst) begin
+      low_pointer  <= LOW_SLOTS'(1);
+      high_pointer <= HIGH_SLOTS'(1);
+    end else begin
+      low_pointer  <= {low_pointer[LOW_SLOTS-2:0], low_pointer[LOW_SLOTS-1]};
+      high_pointer <= {high_pointer[HIGH_SLOTS-2:0], high_pointer[HIGH_SLOTS-1]};
     end
   end
 
+  logic [LOW_SLOTS-1:0][1:0][15:0]  low_slot;
+  logic [HIGH_SLOTS-1:0][1:0][15:0] high_slot;
+
+  for (genvar s = 0; s < LOW_SLOTS; s++) begin : g_low
+    logic slot_clk;
+
+    ame_clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      ((run & low_pointer[s] & ~stall) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      low_slot[s] <= filtered[1:0];
+    end
+  end
+
+  for (genvar s = 0; s < HIGH_SLOTS; s++) begin : g_high
+    logic slot_clk;
+
+    ame_clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      ((run & high_pointer[s] & ~stall) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      high_slot[s] <= filtered[3:2];
+    end
+  end
+
+  // Window row j: slot p + j of the ring that the half selects; row 5 of
+  // columns 0 and 1 is the row arriving now.
   logic [5:0][1:0][15:0] window;
 
   always_comb begin
-    window[5] = upper_half ? store_high[4] : filtered[1:0];
+    window = '0;
+    for (int j = 0; j < 6; j++) begin
+      for (int s = 0; s < HIGH_SLOTS; s++) begin
+        if (upper_half && high_pointer[(s + HIGH_SLOTS - j) % HIGH_SLOTS]) begin
+          window[j] = window[j] | high_slot[s];
+        end
+      end
+    end
     for (int j = 0; j < 5; j++) begin
-      window[j] = upper_half ? store_high[9 - j] : store_low[5 - j];
+      for (int s = 0; s < LOW_SLOTS; s++) begin
+        if (!upper_half && low_pointer[(s + LOW_SLOTS - j) % LOW_SLOTS]) begin
+          window[j] = window[j] | low_slot[s];
+        end
+      end
+    end
+    if (!upper_half) begin
+      window[5] = filtered[1:0];
     end
   end
 

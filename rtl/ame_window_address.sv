@@ -7,6 +7,7 @@ module ame_window_address (
   input  logic               rst,
   input  logic               scan_en,
   input  logic               stall,
+  input  logic               run,
 
   input  logic               active,
   input  logic               first_row,
@@ -66,7 +67,7 @@ module ame_window_address (
 
   ame_clock_gate u_gate_address (
     .clk         (clk),
-    .enable      (~stall | rst),
+    .enable      ((run & ~stall) | rst),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
   );

@@ -7,6 +7,7 @@ module ame_window_read (
   input  logic         rst,
   input  logic         scan_en,
   input  logic         stall,
+  input  logic         run,
 
   input  logic         write_a,
   input  logic         write_b,
@@ -99,11 +100,13 @@ module ame_window_read (
   // Read data register
   // ==========================================================================
 
+  // The register loads while the lane's pipeline runs, and at the first edge
+  // after a stall, which takes the held copy.
   logic word_clk;
 
   ame_clock_gate u_gate_word (
     .clk         (clk),
-    .enable      (~stall | rst),
+    .enable      (((run | stalled) & ~stall) | rst),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );

@@ -47,7 +47,7 @@ package ame_gating_pkg;
   } gate_t;
 
   // Gates by their instance path below dut, with every index written [*]
-  localparam int ROWS = 58;
+  localparam int ROWS = 60;
 
   function automatic gate_t row(int number);
     case (number)
@@ -76,7 +76,7 @@ package ame_gating_pkg;
       22: return '{"g_lane[*].u_lane.u_gate_step",               JOB,          CLK,  COMPUTE,         "step registers"};
       23: return '{"g_lane[*].u_lane.u_gate_control",            FREE,         CLK,  COMPUTE,         "start tokens and phase"};
       24: return '{"g_lane[*].u_lane.u_gate_walk",               JOB,          CLK,  COMPUTE,         "subblock walk"};
-      25: return '{"g_lane[*].u_lane.u_gate_pulse",              FREE,         CLK,  COMPUTE,         "subblock pulses"};
+      25: return '{"g_lane[*].u_lane.u_gate_pulse",              JOB,          CLK,  COMPUTE,         "subblock pulses"};
       26: return '{"g_lane[*].u_lane.u_gate_first",              JOB,          CLK,  COMPUTE,         "subblock flags, address stage"};
       27: return '{"g_lane[*].u_lane.u_gate_second",             JOB,          CLK,  COMPUTE,         "subblock flags, transform stage"};
       28: return '{"g_lane[*].u_lane.u_gate_third",              JOB,          CLK,  COMPUTE,         "subblock flags, sum stage"};
@@ -85,16 +85,16 @@ package ame_gating_pkg;
       31: return '{"g_lane[*].u_lane.u_vector.u_gate_current",   JOB,          CLK,  COMPUTE,         "next subblock vector"};
       32: return '{"g_lane[*].u_lane.u_vector.u_gate_row",       JOB,          CLK,  COMPUTE,         "row start vector"};
       33: return '{"g_lane[*].u_lane.u_vector.u_gate_top",       JOB,          CLK,  COMPUTE,         "window position"};
-      34: return '{"g_lane[*].u_lane.u_address.u_gate_address",  FREE,         CLK,  COMPUTE,         "macro addresses"};
+      34: return '{"g_lane[*].u_lane.u_address.u_gate_address",  JOB,          CLK,  COMPUTE,         "macro addresses"};
       35: return '{"g_lane[*].u_lane.u_read.u_gate_stalled",     STALL_CHANGE, CLK,  COMPUTE,         "read stall flag"};
       36: return '{"g_lane[*].u_lane.u_read.u_gate_hold",        STALL_FIRST,  CLK,  COMPUTE,         "read data hold"};
-      37: return '{"g_lane[*].u_lane.u_read.u_gate_word",        FREE,         CLK,  COMPUTE,         "read data"};
+      37: return '{"g_lane[*].u_lane.u_read.u_gate_word",        QUALIFIED,    CLK,  COMPUTE,         "read data"};
       38: return '{"g_lane[*].u_lane.u_hfilter.u_gate_align",    QUALIFIED,    CLK,  COMPUTE,         "row alignment"};
       39: return '{"g_lane[*].u_lane.u_hfilter.u_gate_taps",     QUALIFIED,    CLK,  COMPUTE,         "horizontal taps"};
-      40: return '{"g_lane[*].u_lane.u_hfilter.u_gate_pipe",     FREE,         CLK,  COMPUTE,         "horizontal filter"};
+      40: return '{"g_lane[*].u_lane.u_hfilter.u_gate_pipe",     JOB,          CLK,  COMPUTE,         "horizontal filter"};
       41: return '{"g_lane[*].u_lane.u_vfilter.u_gate_taps",     QUALIFIED,    CLK,  COMPUTE,         "vertical taps"};
-      42: return '{"g_lane[*].u_lane.u_vfilter.u_gate_pipe",     FREE,         CLK,  COMPUTE,         "column store and vertical filter"};
-      43: return '{"g_lane[*].u_lane.u_hadamard.u_gate_pipe",    FREE,         CLK,  COMPUTE,         "source row and coefficients"};
+      42: return '{"g_lane[*].u_lane.u_vfilter.u_gate_pipe",     JOB,          CLK,  COMPUTE,         "vertical filter and slot pointers"};
+      43: return '{"g_lane[*].u_lane.u_hadamard.u_gate_pipe",    JOB,          CLK,  COMPUTE,         "source row and coefficients"};
       44: return '{"g_lane[*].u_lane.u_hadamard.u_gate_store",   JOB,          CLK,  COMPUTE,         "transformed rows"};
       45: return '{"g_lane[*].u_lane.u_satd.u_gate_sum",         JOB,          CLK,  COMPUTE,         "SATD accumulator"};
       46: return '{"g_lane[*].u_lane.u_satd.u_gate_valid",       FREE,         CLK,  COMPUTE,         "SATD valid"};
@@ -109,6 +109,8 @@ package ame_gating_pkg;
       55: return '{"u_regs.u_gate_ctrl",                         CROSSING,     HCLK, FABRIC,          "CTRL and sticky bits"};
       56: return '{"u_regs.u_gate_ctrl_hold",                    CROSSING,     HCLK, NO_RESET,        "control holding register"};
       57: return '{"u_regs.u_gate_shadow",                       CROSSING,     HCLK, COMPUTE_ON_HCLK, "snapshot copy"};
+      58: return '{"g_lane[*].u_lane.u_vfilter.g_low[*].u_gate_slot",  JOB,    CLK,  COMPUTE,         "column store slot, columns 0 and 1"};
+      59: return '{"g_lane[*].u_lane.u_vfilter.g_high[*].u_gate_slot", JOB,    CLK,  COMPUTE,         "column store slot, columns 2 and 3"};
       default: return '{"", FREE, CLK, COMPUTE, ""};
     endcase
   endfunction
@@ -564,6 +566,51 @@ module ame_gating_read_hold #(
 endmodule
 
 // ============================================================================
+// Rate window assertion
+// ============================================================================
+
+// The rate pipeline computes from inputs that hold for a whole step, so it
+// runs only from a step start to 31 cycles after it, where every scaled
+// rate has settled. Counted here from the step starts alone: a window
+// that does not close changes no port, so only this check sees it.
+module ame_gating_rate_window (
+  input logic clk,
+  input logic gated_clk,
+  input logic reset,
+  input logic step_start
+);
+
+  localparam int WINDOW = 32;
+
+  int index   = -1;
+  int since   = WINDOW;
+  bit opened  = 1'b0;
+  bit allowed = 1'b1;
+  bit judged  = 1'b0;
+
+  initial index = ame_gating_pkg::enrol_hold("the rate window");
+
+  always @(posedge gated_clk)
+    opened = 1'b1;
+
+  always @(negedge clk) begin
+    if (judged) begin
+      ame_gating_pkg::hold_cycles[index] += opened;
+      rate_in_window: assert (!opened || allowed)
+        else $error("GATING rate pipeline ran more than %0d cycles after a step start", WINDOW);
+    end
+    if (step_start)
+      since = 0;
+    else if (since < WINDOW)
+      since++;
+    allowed = reset || since < WINDOW;
+    opened  = 1'b0;
+    judged  = ame_gating_pkg::armed;
+  end
+
+endmodule
+
+// ============================================================================
 // Binds of the group rules, one a gate
 // ============================================================================
 
@@ -577,7 +624,7 @@ bind ame_seq ame_gating_group #("u_gate_stall") u_gating_stall (.clk(clk), .gate
 
 // -------------------------------------------------------------- rate and minimum network
 bind ame_rate    ame_gating_group #("g_pass[0].u_gate_cost")     u_gating_cost    (.clk(clk), .gated_clk(g_pass[0].cost_clk),     .load(satd_valid & (collect_pass == 2'd0)), .stall(stall), .reset(rst));
-bind ame_rate    ame_gating_group #("u_gate_rate")               u_gating_rate    (.clk(clk), .gated_clk(rate_clk),               .load(run),                                 .stall(stall), .reset(rst));
+bind ame_rate    ame_gating_group #("u_gate_rate")               u_gating_rate    (.clk(clk), .gated_clk(rate_clk),               .load(run & in_window),                     .stall(stall), .reset(rst));
 bind ame_compare ame_gating_group #("u_gate_cand")               u_gating_cand    (.clk(clk), .gated_clk(cand_clk),               .load(run),                                 .stall(stall), .reset(rst));
 bind ame_compare ame_gating_group #("g_corner[0].u_gate_corner") u_gating_corner0 (.clk(clk), .gated_clk(g_corner[0].corner_clk), .load(load | (decide & (corner == 2'd0))),  .stall(stall), .reset(rst));
 bind ame_compare ame_gating_group #("g_corner[1].u_gate_corner") u_gating_corner1 (.clk(clk), .gated_clk(g_corner[1].corner_clk), .load(load | (decide & (corner == 2'd1))),  .stall(stall), .reset(rst));
@@ -612,7 +659,7 @@ bind ame_src_store ame_gating_group #("g_lane[3].u_gate_copy") u_gating_copy3   
 bind ame_lane ame_gating_group #("u_gate_step")    u_gating_step    (.clk(clk), .gated_clk(step_clk),    .load(step_start),                  .stall(stall), .reset(rst));
 bind ame_lane ame_gating_group #("u_gate_control") u_gating_control (.clk(clk), .gated_clk(control_clk), .load(1'b1),                        .stall(stall), .reset(rst));
 bind ame_lane ame_gating_group #("u_gate_walk")    u_gating_walk    (.clk(clk), .gated_clk(walk_clk),    .load(start_top | next_subblock),   .stall(stall), .reset(rst));
-bind ame_lane ame_gating_group #("u_gate_pulse")   u_gating_pulse   (.clk(clk), .gated_clk(pulse_clk),   .load(1'b1),                        .stall(stall), .reset(rst));
+bind ame_lane ame_gating_group #("u_gate_pulse")   u_gating_pulse   (.clk(clk), .gated_clk(pulse_clk),   .load(subblock_start | (|pulse)),   .stall(stall), .reset(rst));
 bind ame_lane ame_gating_group #("u_gate_first")   u_gating_first   (.clk(clk), .gated_clk(first_clk),   .load(subblock_start),              .stall(stall), .reset(rst));
 bind ame_lane ame_gating_group #("u_gate_second")  u_gating_second  (.clk(clk), .gated_clk(second_clk),  .load(pulse[PULSE_SECOND]),        .stall(stall), .reset(rst));
 bind ame_lane ame_gating_group #("u_gate_third")   u_gating_third   (.clk(clk), .gated_clk(third_clk),   .load(pulse[PULSE_THIRD]),         .stall(stall), .reset(rst));
@@ -622,16 +669,30 @@ bind ame_affine_vector  ame_gating_group #("u_gate_gradient")  u_gating_gradient
 bind ame_affine_vector  ame_gating_group #("u_gate_current")   u_gating_current   (.clk(clk), .gated_clk(current_clk),   .load(start_gradient | advance),           .stall(stall), .reset(rst));
 bind ame_affine_vector  ame_gating_group #("u_gate_row")       u_gating_row       (.clk(clk), .gated_clk(row_clk),       .load(start_gradient | (advance & row_end)), .stall(stall), .reset(rst));
 bind ame_affine_vector  ame_gating_group #("u_gate_top")       u_gating_top       (.clk(clk), .gated_clk(top_clk),       .load(load_top),                           .stall(stall), .reset(rst));
-bind ame_window_address ame_gating_group #("u_gate_address")   u_gating_address   (.clk(clk), .gated_clk(address_clk),   .load(1'b1),                               .stall(stall), .reset(rst));
+bind ame_window_address ame_gating_group #("u_gate_address")   u_gating_address   (.clk(clk), .gated_clk(address_clk),   .load(run),                                .stall(stall), .reset(rst));
 bind ame_window_read    ame_gating_group #("u_gate_stalled")   u_gating_stalled   (.clk(clk), .gated_clk(stalled_clk),   .load(stall ^ stalled),                    .stall(1'b0),  .reset(rst));
 bind ame_window_read    ame_gating_group #("u_gate_hold")      u_gating_hold      (.clk(clk), .gated_clk(hold_clk),      .load(stall & ~stalled),                   .stall(1'b0),  .reset(rst));
-bind ame_window_read    ame_gating_group #("u_gate_word")      u_gating_word      (.clk(clk), .gated_clk(word_clk),      .load(1'b1),                               .stall(stall), .reset(rst));
+bind ame_window_read    ame_gating_group #("u_gate_word")      u_gating_word      (.clk(clk), .gated_clk(word_clk),      .load(run | stalled),                      .stall(stall), .reset(rst));
 bind ame_hfilter        ame_gating_group #("u_gate_align")     u_gating_align     (.clk(clk), .gated_clk(align_clk),     .load(load_align),                         .stall(stall), .reset(rst));
 bind ame_hfilter        ame_gating_group #("u_gate_taps")      u_gating_taps      (.clk(clk), .gated_clk(taps_clk),      .load(load_taps),                          .stall(stall), .reset(rst));
-bind ame_hfilter        ame_gating_group #("u_gate_pipe")      u_gating_pipe      (.clk(clk), .gated_clk(pipe_clk),      .load(1'b1),                               .stall(stall), .reset(rst));
+bind ame_hfilter        ame_gating_group #("u_gate_pipe")      u_gating_pipe      (.clk(clk), .gated_clk(pipe_clk),      .load(run),                                .stall(stall), .reset(rst));
 bind ame_vfilter        ame_gating_group #("u_gate_taps")      u_gating_taps      (.clk(clk), .gated_clk(taps_clk),      .load(load_taps),                          .stall(stall), .reset(rst));
-bind ame_vfilter        ame_gating_group #("u_gate_pipe")      u_gating_pipe      (.clk(clk), .gated_clk(pipe_clk),      .load(1'b1),                               .stall(stall), .reset(rst));
-bind ame_hadamard       ame_gating_group #("u_gate_pipe")      u_gating_pipe      (.clk(clk), .gated_clk(pipe_clk),      .load(1'b1),                               .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("u_gate_pipe")      u_gating_pipe      (.clk(clk), .gated_clk(pipe_clk),      .load(run),                                .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_low[0].u_gate_slot")  u_gating_low0  (.clk(clk), .gated_clk(g_low[0].slot_clk),  .load(run & low_pointer[0]),  .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_low[1].u_gate_slot")  u_gating_low1  (.clk(clk), .gated_clk(g_low[1].slot_clk),  .load(run & low_pointer[1]),  .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_low[2].u_gate_slot")  u_gating_low2  (.clk(clk), .gated_clk(g_low[2].slot_clk),  .load(run & low_pointer[2]),  .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_low[3].u_gate_slot")  u_gating_low3  (.clk(clk), .gated_clk(g_low[3].slot_clk),  .load(run & low_pointer[3]),  .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_low[4].u_gate_slot")  u_gating_low4  (.clk(clk), .gated_clk(g_low[4].slot_clk),  .load(run & low_pointer[4]),  .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[0].u_gate_slot") u_gating_high0 (.clk(clk), .gated_clk(g_high[0].slot_clk), .load(run & high_pointer[0]), .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[1].u_gate_slot") u_gating_high1 (.clk(clk), .gated_clk(g_high[1].slot_clk), .load(run & high_pointer[1]), .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[2].u_gate_slot") u_gating_high2 (.clk(clk), .gated_clk(g_high[2].slot_clk), .load(run & high_pointer[2]), .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[3].u_gate_slot") u_gating_high3 (.clk(clk), .gated_clk(g_high[3].slot_clk), .load(run & high_pointer[3]), .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[4].u_gate_slot") u_gating_high4 (.clk(clk), .gated_clk(g_high[4].slot_clk), .load(run & high_pointer[4]), .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[5].u_gate_slot") u_gating_high5 (.clk(clk), .gated_clk(g_high[5].slot_clk), .load(run & high_pointer[5]), .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[6].u_gate_slot") u_gating_high6 (.clk(clk), .gated_clk(g_high[6].slot_clk), .load(run & high_pointer[6]), .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[7].u_gate_slot") u_gating_high7 (.clk(clk), .gated_clk(g_high[7].slot_clk), .load(run & high_pointer[7]), .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[8].u_gate_slot") u_gating_high8 (.clk(clk), .gated_clk(g_high[8].slot_clk), .load(run & high_pointer[8]), .stall(stall), .reset(rst));
+bind ame_hadamard       ame_gating_group #("u_gate_pipe")      u_gating_pipe      (.clk(clk), .gated_clk(pipe_clk),      .load(run),                                .stall(stall), .reset(rst));
 bind ame_hadamard       ame_gating_group #("u_gate_store")     u_gating_store     (.clk(clk), .gated_clk(store_clk),     .load(row_load),                           .stall(stall), .reset(rst));
 bind ame_satd           ame_gating_group #("u_gate_sum")       u_gating_sum       (.clk(clk), .gated_clk(sum_clk),       .load(accumulate),                         .stall(stall), .reset(rst));
 bind ame_satd           ame_gating_group #("u_gate_valid")     u_gating_valid     (.clk(clk), .gated_clk(valid_clk),     .load(1'b1),                               .stall(stall), .reset(rst));
@@ -706,6 +767,13 @@ bind ame_lane ame_gating_read_hold #(LANE_ID) u_gating_read_hold (
   .data_b (u_read.data_b),
   .word_a (word_a),
   .word_b (word_b)
+);
+
+bind ame_rate ame_gating_rate_window u_gating_rate_window (
+  .clk        (clk),
+  .gated_clk  (rate_clk),
+  .reset      (rst),
+  .step_start (step_start)
 );
 
 bind ame_src_store ame_gating_load u_gating_load (

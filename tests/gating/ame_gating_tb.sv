@@ -20,7 +20,7 @@ module ame_gating_tb;
   localparam int        STALL_CYCLES        = 60;
   localparam int        WATCHDOG_CYCLES     = 60000;
   localparam int        LANES               = 4;
-  localparam int        HOLD_ASSERTIONS     = 3 * LANES + 4;
+  localparam int        HOLD_ASSERTIONS     = 3 * LANES + 5;
 
   localparam int        WINDOW_ROWS         = 72;
   localparam int        WINDOW_WORDS        = 6;
