@@ -6,41 +6,44 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-include tools/tools.mk
-
 DESIGN      := ame
 THREADS     := 4
 
-# ------------------------------------------------------------------ speed grades
-# The 1.188 GHz part is the default. GRADE=1250 builds the 1.25 GHz grade
-# of the same RTL from synthesis on, in a folder of its own, with its own
-# constraints, sign-off configuration and views; its layout is the final
-# database of that folder.
-GRADE       ?=
-ifeq ($(GRADE),)
+# ------------------------------------------------------------------ parts
+# The 1.188 GHz part of release 1.4 is the default. GRADE=1250 names the
+# 1.25 GHz grade of release 1.3, which carries the release 1.2 RTL: every
+# goal is then made in a checkout of release 1.3's commit, in a folder of
+# its own, and paths on the command line count from that folder.
+GRADE              ?=
+RELEASE_1_3        := 997ada43d85b05208267b366d35b652543fe70a5
+RELEASE_1_3_FOLDER ?= build/release-1.3
+
+ifeq ($(GRADE),1250)
+
+.PHONY: release-1.3-tree
+
+$(or $(MAKECMDGOALS),all): release-1.3-tree
+	$(MAKE) -C $(RELEASE_1_3_FOLDER) GRADE=1250 $@
+
+release-1.3-tree:
+	@if [ "$$(git -C $(RELEASE_1_3_FOLDER) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_3)" ]; then \
+	  rm -rf $(RELEASE_1_3_FOLDER) && git worktree prune && \
+	  git worktree add --detach $(RELEASE_1_3_FOLDER) $(RELEASE_1_3); \
+	fi
+
+else ifeq ($(GRADE),)
+
+include tools/tools.mk
+
 CONFIG      := $(DESIGN)
 BUILD       := build/$(DESIGN)
 FUNC_SDC    := constraints/ame_func.sdc
 SHIFT_SDC   := constraints/ame_shift.sdc
-GRADE_FLOW  :=
-SLOT_PINS   :=
-VIEWS_DIR   := views
-# The released layout: release 1.2, a metal-only change of release 1.1
-LAYOUT      := build/eco
-export AME_GRADE_SETTINGS :=
-else ifeq ($(GRADE),1250)
-CONFIG      := $(DESIGN)_$(GRADE)
-BUILD       := build/$(CONFIG)
-FUNC_SDC    := constraints/$(CONFIG)_func.sdc
-SHIFT_SDC   := constraints/$(CONFIG)_shift.sdc
-GRADE_FLOW  := flow/grade_$(GRADE).tcl
+# The part keeps the slot of release 1.2: every signal pin is copied from
+# its abstract
 SLOT_PINS   := views/$(DESIGN).lef
-VIEWS_DIR   := views/$(GRADE)
+VIEWS_DIR   := views
 LAYOUT      := $(BUILD)
-export AME_GRADE_SETTINGS := $(abspath $(GRADE_FLOW))
-else
-$(error GRADE is empty for the 1.188 GHz part or 1250 for the 1.25 GHz grade, not $(GRADE))
-endif
 
 LOGS        := $(BUILD)/logs
 DIGESTS     := $(BUILD)/digests
@@ -50,7 +53,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export AME_RESULTS  := $(abspath $(BUILD))
 
 RTL         := rtl/ame_pkg.sv $(filter-out rtl/ame_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_COMMON := flow/load.tcl flow/settings.tcl $(GRADE_FLOW) $(PNR_OPTIONS) $(BUILD)/synth.sdc
+FLOW_COMMON := flow/load.tcl flow/settings.tcl $(PNR_OPTIONS) $(BUILD)/synth.sdc
 ROUTED      := flow/stage_report.tcl $(FLOW_COMMON)
 
 STAGES      := floorplan macros pins pdn scan_swap global_place scan_stitch repair detail_place \
@@ -121,75 +124,29 @@ $(foreach stage,$(STAGES),$(eval $(subst _,-,$(stage)): $(BUILD)/$(stage).odb))
 place: $(BUILD)/detail_place.odb
 route: $(BUILD)/detail_route.odb
 
-# ------------------------------------------------------------------ release 1.1
-# Release 1.2 changes only the wires of release 1.1's routed layout. That
-# layout is built again from the sources of its commit, in a folder of its
-# own; the stages above build the current RTL from scratch, which CI takes
-# to placement.
-RELEASE_1_1        := 934d962775267d201d9c7ace86954f5a7857e03f
-RELEASE_1_1_FOLDER ?= build/release-1.1
-BASE               := $(RELEASE_1_1_FOLDER)/build/$(DESIGN)
-
-.PHONY: release-1.1 release-1.1-layout
-
-release-1.1-layout:
-	@if [ "$$(cat $(RELEASE_1_1_FOLDER)/.commit 2>/dev/null)" != "$(RELEASE_1_1)" ]; then \
-	  rm -rf $(RELEASE_1_1_FOLDER) && mkdir -p $(RELEASE_1_1_FOLDER) && \
-	  git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_FOLDER) && \
-	  echo $(RELEASE_1_1) > $(RELEASE_1_1_FOLDER)/.commit; \
-	fi
-	$(MAKE) -C $(RELEASE_1_1_FOLDER) build/$(DESIGN)/final.gds
-
-release-1.1: release-1.1-layout
-	$(MAKE) -C $(RELEASE_1_1_FOLDER) handoff
-
 # ------------------------------------------------------------------ release 1.2
-# The stage eco rewires spare cells of the 1.1 database and routes only the
-# nets that change; final writes the views of the result. The base's
-# constraints, floorplan sizes and scan chains come along unchanged.
-ifeq ($(GRADE),)
-LAYOUT_DIGESTS := $(LAYOUT)/digests
-LAYOUT_INPUTS  := $(BASE)/synth.sdc $(BASE)/floorplan_sizes.tcl $(BASE)/scan_chains.txt
-LAYOUT_RUN     := AME_RESULTS=$(abspath $(LAYOUT)) $(PNR_RUN)
+# Release 1.2 is the metal-only change of release 1.1. It is built again
+# from the sources of its commit, in a checkout of its own, where make
+# layout builds release 1.1 from its own commit and changes its wires. The
+# part of release 1.4 keeps its slot: its ports, pins, pin order and
+# outline, and its abstract.
+RELEASE_1_2        := 54798fc7879cb806e517c623b7ec7e320c00a245
+RELEASE_1_2_FOLDER ?= build/release-1.2
+RELEASE_1_2_DEF    := $(RELEASE_1_2_FOLDER)/build/eco/final.def
+RELEASE_1_1_NETLIST := $(RELEASE_1_2_FOLDER)/build/release-1.1/build/$(DESIGN)/final.v
 
-INPUTS_layout_eco   := eco/eco.tcl eco/patch.tcl flow/spare_settings.tcl flow/stage_report.tcl \
-                       flow/load.tcl flow/settings.tcl $(PNR_OPTIONS) $(BASE)/final.odb $(LAYOUT_INPUTS)
-INPUTS_layout_final := flow/final.tcl flow/load.tcl flow/settings.tcl $(PNR_OPTIONS) $(LAYOUT)/eco.odb
-INPUTS_layout_gds   := flow/stream_gds.py $(LAYOUT)/final.def
+.PHONY: release-1.2 release-1.2-tree layout
 
-.PHONY: metal-eco layout
+release-1.2-tree:
+	@if [ "$$(git -C $(RELEASE_1_2_FOLDER) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_2)" ]; then \
+	  rm -rf $(RELEASE_1_2_FOLDER) && git worktree prune && \
+	  git worktree add --detach $(RELEASE_1_2_FOLDER) $(RELEASE_1_2); \
+	fi
 
-$(LAYOUT_DIGESTS)/%.sha: FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(INPUTS_layout_$*); $(if $(filter gds,$*),$(STREAM_VERSION),$(PNR_VERSION)); } > $@.new 2>&1
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+release-1.2: release-1.2-tree
+	$(MAKE) -C $(RELEASE_1_2_FOLDER) layout
 
-$(LAYOUT_DIGESTS)/eco.sha: | release-1.1-layout
-$(LAYOUT_DIGESTS)/final.sha: $(LAYOUT)/eco.odb
-$(LAYOUT_DIGESTS)/gds.sha: $(LAYOUT)/final.def
-
-$(LAYOUT)/eco.odb: $(LAYOUT_DIGESTS)/eco.sha
-	@mkdir -p $(LAYOUT)/logs
-	cp $(LAYOUT_INPUTS) $(LAYOUT)/
-	AME_ECO_BASE=$(abspath $(BASE))/final.odb $(LAYOUT_RUN) eco/eco.tcl 2>&1 | tee $(LAYOUT)/logs/eco.log
-
-$(LAYOUT)/final.odb: $(LAYOUT_DIGESTS)/final.sha
-	AME_FINAL_FROM=eco $(LAYOUT_RUN) flow/final.tcl 2>&1 | tee $(LAYOUT)/logs/final.log
-
-$(LAYOUT)/eco.def $(LAYOUT)/eco.spef $(LAYOUT)/eco_changes.txt $(LAYOUT)/synth.sdc $(LAYOUT)/floorplan_sizes.tcl \
-  $(LAYOUT)/scan_chains.txt: $(LAYOUT)/eco.odb
-$(LAYOUT)/final.def $(LAYOUT)/final.v: $(LAYOUT)/final.odb
-
-$(LAYOUT)/final.gds: $(LAYOUT_DIGESTS)/gds.sha
-	$(STREAM_RUN) flow/stream_gds.py --def $(LAYOUT)/final.def --tech $(LAYER_MAP) --top $(DESIGN) \
-	  $(addprefix --lef ,$(LEF_FILES)) $(addprefix --gds ,$(CELL_GDS)) --out $@ 2>&1 | tee $(LAYOUT)/logs/gds.log
-
-metal-eco: $(LAYOUT)/eco.odb
 layout: $(LAYOUT)/final.gds
-else
-.PHONY: layout
-layout: $(LAYOUT)/final.gds
-endif
 
 # ------------------------------------------------------------------ GDS
 # The cells' layouts are merged into the final DEF with the platform's
@@ -228,7 +185,7 @@ $(BUILD)/layout.png: $(DIGESTS)/picture.sha
 
 # The README's small picture of the routed layout, one for each part;
 # committed with this rule
-DOC_PICTURE := doc/layout$(if $(GRADE),_$(GRADE)).png
+DOC_PICTURE := doc/layout.png
 
 $(DOC_PICTURE): $(LAYOUT)/final.def flow/picture.tcl
 	AME_DEF=$(LAYOUT)/final.def AME_PICTURE=$@ AME_PICTURE_WIDTH=900 $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/doc_picture.log
@@ -273,9 +230,9 @@ gate-faults: $(BUILD)/global_place.odb
 # turned SLVT, an RTL copy whose result count leaves reset unknown, an RTL
 # copy whose step decision is registered two cycles late, a chain list one
 # flop too long, an RTL copy whose rate gate is held open, one whose stall
-# rises a cycle late, and eleven more against the gating testbench's hold,
-# load, walk, width, edge, reset hold, window macro, read hold and source
-# macro rules.
+# rises a cycle late, and fifteen more against the gating testbench's
+# hold, load, walk, width, edge, reset hold, window macro, read hold, source
+# macro, pipeline run, column store slot, pulse and rate window rules.
 # One late cycle would still meet the loop limit of ten. The design's
 # testbench must stop on a fabric domain that leaves reset a cycle late, a
 # result count that misses a push in a pop, and a lane that skips its last
@@ -287,7 +244,8 @@ FAULT_LOOP_RTL := $(patsubst rtl/%,$(FAULTS)/loop_tree/rtl/%,$(RTL))
 FAULT_GATING_RTL := $(patsubst rtl/%,$(FAULTS)/gating_tree/rtl/%,$(RTL))
 FAULT_BENCH_RTL := $(patsubst rtl/%,$(FAULTS)/bench_tree/rtl/%,$(RTL))
 FAULT_CHECKS   := floorplan slvt xcheck loop scan-sim gating stall-hold source-load walk gate-edge walk-width reset-hold \
-                  macro-idle macro-reset macro-stall read-hold source-macro bench-reset-hold bench-queue bench-clamp scan-enable
+                  macro-idle macro-reset macro-stall read-hold source-macro pipe-run column-slot pulse-idle rate-window \
+                  bench-reset-hold bench-queue bench-clamp scan-enable
 
 .PHONY: check-faults skew-fault
 
@@ -323,7 +281,11 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             read_valid_reset_high:"GATING window macro A of lane 2 enabled with no read or write in the compute reset" \
 	             macro_b_in_stall:"GATING window macro B of lane 0 enabled in a stall" \
 	             read_hold_bit_stuck:"GATING read data of window macro B of lane 3 changed over a stall" \
-	             source_enable_stuck:"GATING source macro enabled with no write or read"; do \
+	             source_enable_stuck:"GATING source macro enabled with no write or read" \
+	             pipe_run_held:"g_lane[0].u_lane.u_address.u_gate_address (macro addresses) opened with no job in the block" \
+	             slot_enable_open:"u_vfilter.g_low[1].u_gate_slot (column store slot, columns 0 and 1) opened while its group was idle" \
+	             pulse_shift_idle:"g_lane[0].u_lane.u_gate_pulse (subblock pulses) opened with no job in the block" \
+	             rate_window_stuck:"GATING rate pipeline ran more than 32 cycles after a step start"; do \
 	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree/rtl && cp rtl/*.sv $(FAULTS)/gating_tree/rtl/; \
 	  patch -s -p1 -d $(FAULTS)/gating_tree < tests/faults/$${fault%%:*}.patch; \
 	  ! $(MAKE) --no-print-directory gating-check GATING_RTL="$(FAULT_GATING_RTL)" GATING=$(FAULTS)/$${fault%%:*} \
@@ -372,20 +334,22 @@ skew-fault: $(LAYOUT)/final.odb
 	@echo "clock skew check stopped on a register clocked from the port"
 
 # ------------------------------------------------------------------ register port, routed netlists
-# The design bench's register test passes on the routed netlist of release
-# 1.2 and fails on release 1.1's, which lacks the specification change.
+# The design bench's register test passes on the routed netlist of the
+# layout and fails on release 1.1's, which lacks the change of release 1.2
+# to the register port.
 .PHONY: regs-routed
 
 regs-routed: $(LAYOUT)/final.v
+	$(MAKE) --no-print-directory release-1.2
 	$(MAKE) --no-print-directory regs-netlist REGS_NETLIST=$(LAYOUT)/final.v CHECKS=$(LAYOUT)/checks
-	! $(MAKE) --no-print-directory regs-netlist REGS_NETLIST=$(BASE)/final.v CHECKS=$(LAYOUT)/checks/release-1.1 \
+	! $(MAKE) --no-print-directory regs-netlist REGS_NETLIST=$(RELEASE_1_1_NETLIST) CHECKS=$(LAYOUT)/checks/release-1.1 \
 	  > $(LAYOUT)/checks/regs_release_1_1.log 2>&1
 	grep -q "^BENCH FAIL" $(LAYOUT)/checks/release-1.1/regs_netlist/netlist.log
-	@echo "register test: passes on release 1.2's routed netlist, fails on release 1.1's"
+	@echo "register test: passes on the routed netlist of $(LAYOUT), fails on release 1.1's"
 
-# ------------------------------------------------------------------ slot of the grade
-# The grade's abstract must be release 1.2's, pins and obstructions
-# included, so that either part takes the same slot; one moved pin shape
+# ------------------------------------------------------------------ slot
+# The part's abstract must be release 1.2's, pins and obstructions
+# included, so that each release takes the same slot; one moved pin shape
 # must fail the comparison.
 SLOT_LEF ?= $(HANDOFF)/$(DESIGN).lef
 
@@ -403,7 +367,7 @@ slot-lef: $(SLOT_LEF)
 # Layer by layer XOR of two layouts of a metal-only change: it fails when a
 # layer other than a metal or via differs, or a cell moved. Its boxes file
 # is what drc-union takes as DRC_CHANGED.
-OLD_GDS  ?= $(BASE)/final.gds
+OLD_GDS  ?= $(RELEASE_1_2_FOLDER)/build/eco/final.gds
 NEW_GDS  ?= $(LAYOUT)/final.gds
 GDS_DIFF ?= $(LAYOUT)/gds_diff
 
@@ -428,15 +392,17 @@ ci:
 # Sign-off judges what the committed files build: the stages rebuild from
 # them, then the sign-off run and the project's own checks read the final
 # layout and netlist. SIGNOFF_DIRTY=1 lets a work tree with changes run.
-SIGNOFF_SOURCES := rtl constraints flow eco tools scripts signoff models tb tests views design.json design_1250.json Makefile
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_SOURCES := rtl constraints flow tools scripts signoff models tb tests views design.json Makefile
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Each
+# run writes its reports to a folder of its own, SIGNOFF_OUT, which a run
+# empties first: give a --release or --only run another one.
 SIGNOFF_JOBS    ?= $(THREADS)
 SIGNOFF_ARGS    ?=
+SIGNOFF_OUT     ?= build/signoff/$(CONFIG)
 SIGNOFF_CHECKS  := xcheck loop-check gating-check scan-sim equiv clock-skew skew-fault check-floorplan check-spares check-slvt \
-                   handoff-check handoff-faults \
-                   $(if $(GRADE),slot-lef,regs-routed gds-diff)
+                   handoff-check handoff-faults slot-lef regs-routed
 SIGNOFF_VIEWS   := CHECK_DEF=$(LAYOUT)/final.def XCHECK_NETLIST=$(LAYOUT)/final.v \
-                   CLOCK_DB=$(LAYOUT)/final.odb CLOCK_SPEF=$(LAYOUT)/$(if $(GRADE),spares,eco).spef CLOCK_SDC=$(LAYOUT)/synth.sdc \
+                   CLOCK_DB=$(LAYOUT)/final.odb CLOCK_SPEF=$(LAYOUT)/spares.spef CLOCK_SDC=$(LAYOUT)/synth.sdc \
                    CHECK_SIZES=$(LAYOUT)/floorplan_sizes.tcl SCAN_CHAINS=$(LAYOUT)/scan_chains.txt
 
 signoff-tree:
@@ -445,13 +411,13 @@ signoff-tree:
 	  echo "signoff: these files differ from the last commit:"; echo "$$changed"; exit 1; \
 	fi
 
-# A grade's [frozen] table starts from the release 1.2 layout, which is
-# built first.
+# The [frozen] table starts from the release 1.2 layout, which is built
+# first.
 signoff: signoff-tree
-	$(if $(GRADE),$(MAKE) --no-print-directory GRADE= layout)
+	$(MAKE) --no-print-directory release-1.2
 	$(MAKE) --no-print-directory $(BUILD)/synth.v $(LAYOUT)/final.gds handoff
 	status=0; \
-	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_VIEWS) || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
@@ -489,3 +455,7 @@ drc-union: $(LAYOUT)/final.def
 
 # ------------------------------------------------------------------ further checks
 -include tools/checks.mk
+
+else
+$(error GRADE is empty for the 1.188 GHz part or 1250 for the 1.25 GHz grade, not $(GRADE))
+endif

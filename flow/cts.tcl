@@ -11,7 +11,7 @@ set_wire_rc -clock -layer $ame(clock_wire_layer)
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------ trees
-clock_tree_synthesis {*}[tool_options cts]
+clock_tree_synthesis -buf_list $ame(clock_buffers) -root_buf $ame(clock_root_buffer) {*}[tool_options cts]
 report_cts
 
 # ------------------------------------------------------------------ macro clocks

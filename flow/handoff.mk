@@ -19,7 +19,7 @@ HANDOFF_SCAN    := $(HANDOFF)/$(DESIGN)_scan_chains.txt
 HANDOFF_SPARES  := $(HANDOFF)/$(DESIGN)_spares.txt
 HANDOFF_VIEWS   := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
                    $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_SCAN) $(HANDOFF_SPARES)
-HANDOFF_COMMON  := flow/handoff_common.tcl flow/settings.tcl $(GRADE_FLOW)
+HANDOFF_COMMON  := flow/handoff_common.tcl flow/settings.tcl
 HANDOFF_RUN     := AME_RESULTS=$(abspath $(LAYOUT)) AME_HANDOFF=$(abspath $(HANDOFF)) $(PNR_RUN)
 HANDOFF_OPEN_RUN := AME_RESULTS=$(abspath $(LAYOUT)) AME_HANDOFF=$(abspath $(HANDOFF)) $(VIEWER_RUN)
 

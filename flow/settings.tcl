@@ -35,6 +35,9 @@ set ame(core_margin)       2.16
 set ame(outline_step)      0.54
 set ame(site)              asap7sc7p5t
 set ame(notch_pin_gap)     0.5
+# Release 1.4 takes the slot of release 1.2: its outline is release 1.2's
+# 271.35 x 180.90 um L rather than one sized from the netlist.
+set ame(outline_height)    180.90
 
 # ------------------------------------------------------------------ macros
 # Macros sit on a grid of whole sites, rows and M4 tracks. The lane
@@ -63,6 +66,8 @@ set ame(pin_corner_clearance)      4.0
 set ame(west_ports)        {job_* src_* h* clk rst_n scan_*}
 set ame(south_ports)       {res_*}
 set ame(notch_ports)       {ref_*}
+# Pins keep the layer and shape of each pin of the release 1.2 abstract
+set ame(slot_lef)          [file join [file dirname [file dirname [info script]]] views ame.lef]
 
 # ------------------------------------------------------------------ power grid
 set ame(supply_pin_layer)  M9
@@ -113,6 +118,12 @@ set ame(clock_slew)        60
 set ame(clock_wire_layer)  M5
 set ame(macro_clock_pin)   clk
 set ame(cts_hold_margin)   10
+# The tree's buffers are LVT: on the tree's nets they take 12 to 15% less
+# internal power than SLVT ones (the typical Liberty of BUFx6f), and they
+# count outside the SLVT share.
+set ame(clock_buffers)     {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                            BUFx12f_ASAP7_75t_L}
+set ame(clock_root_buffer) BUFx12f_ASAP7_75t_L
 
 # ------------------------------------------------------------------ routing
 # Signals keep to M2 to M7 and leave M8 and M9 to the grid; M1 carries only
@@ -137,14 +148,15 @@ set ame(eco_hold_margin)   5
 
 # ------------------------------------------------------------------ hand-off
 # Timing views and parasitics are written for each corner, one a session.
-# The parasitics come from the router's own extractor, or from the open
-# one where this says open.
+# The parasitics come from the open extractor with the platform's via
+# resistances, whose figures equal sign-off's, as for the 1.25 GHz grade
+# of release 1.3; router names the router's own extractor.
 set ame(handoff_corners)   {slow SS typical TT fast FF}
-set ame(handoff_extractor) router
+set ame(handoff_extractor) open
 
-# ------------------------------------------------------------------ speed grade
-# A speed grade sets its own values over these, from the file that the
-# Makefile names for it.
+# ------------------------------------------------------------------ trials
+# A trial of the flow may set its own values over these, from a file
+# named in AME_GRADE_SETTINGS; the Makefile names none.
 if {[info exists ::env(AME_GRADE_SETTINGS)] && $::env(AME_GRADE_SETTINGS) ne ""} {
     source $::env(AME_GRADE_SETTINGS)
 }

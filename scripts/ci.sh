@@ -40,27 +40,28 @@ step slvt-share   make check-slvt
 step own-faults   make check-faults
 step early        signoff run signoff/ame.toml --early $build/detail_place.def --out build/signoff/ci-early
 
-# The 1.25 GHz grade: its own synthesis and placement, with its constraints
-# judged early
-step grade-place  make GRADE=1250 place
+# The 1.25 GHz grade of release 1.3, in a checkout of its commit: its own
+# synthesis and placement, with its constraints judged early
+step grade-place     make GRADE=1250 place
 step grade-floorplan make GRADE=1250 check-floorplan
-step grade-slvt   make GRADE=1250 check-slvt
-step grade-early  signoff run signoff/ame_1250.toml --early build/ame_1250/detail_place.def --out build/signoff/ci-early-1250
+step grade-slvt      make GRADE=1250 check-slvt
+step grade-early     make GRADE=1250 early
 
 # The placements above are proved against the RTL, with the scan flops of
-# the proof's copy taken as plain flops under scan_en at 0
+# the proof's copy taken as plain flops under scan_en at 0; the grade's
+# paths count from its checkout
 step place-equiv  make equiv CHECK_DEF=$build/detail_place.def CHECKS=$build/checks_place
 step grade-equiv  make GRADE=1250 equiv CHECK_DEF=build/ame_1250/detail_place.def CHECKS=build/ame_1250/checks_place
 
-# The released layout of the 1.188 GHz part is release 1.1 built again from
-# its commit with the metal-only change of 1.2 on it; its routed netlist is
-# proved too, and the placement above runs the register and smoke tests in
+# The layout of release 1.4 to GDS, its routed netlist proved, and the
+# register test on it and on release 1.1's, which release 1.2 built again
+# from its commit; the placement above runs the register and smoke tests in
 # the simulator.
-step release-layout make layout
-step equivalence    make equiv CHECK_DEF=build/eco/final.def CHECKS=build/eco/checks
-step release-regs   make regs-routed
-step place-regs     make regs-netlist REGS_NETLIST=build/ame/checks/layout.v
-step place-smoke    make regs-netlist REGS_NETLIST=build/ame/checks/layout.v REGS_TEST=smoke REGS_SEED=1
+step layout         make layout
+step equivalence    make equiv CHECK_DEF=$build/final.def CHECKS=$build/checks_final
+step routed-regs    make regs-routed
+step place-regs     make regs-netlist REGS_NETLIST=$build/checks/layout.v
+step place-smoke    make regs-netlist REGS_NETLIST=$build/checks/layout.v REGS_TEST=smoke REGS_SEED=1
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

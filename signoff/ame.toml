@@ -6,12 +6,11 @@ include = ["signoff/ame.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
-# The layout is release 1.2, the metal-only change of release 1.1; the
-# netlist that equiv proves it against is synthesized from the current RTL
+# The layout is release 1.4, laid out from its own synthesis of the RTL
 [files]
 synth = "build/ame/synth.v"
-def   = "build/eco/final.def"
-gds   = "build/eco/final.gds"
+def   = "build/ame/final.def"
+gds   = "build/ame/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -96,17 +95,29 @@ from   = ["u_regs.ctrl_hold_q", "u_regs.snap_hold_q"]
 reason = "holding registers without reset that load only when a new handshake begins; the synchronized request and acknowledge take them"
 
 # ----------------------------------------------------------------------------
-# Release 1.2 against release 1.1
+# Slot of release 1.2
 # ----------------------------------------------------------------------------
 
-# Release 1.2 rewires spare cells of the routed release 1.1 database, built
-# again from its commit by make release-1.1. Every cell, fill included,
-# keeps its master and place; only wires and vias change.
+# Release 1.4 takes the slot of release 1.2 in the encoder core: its
+# outline, pins and pin order are those of the release 1.2 layout, built
+# again from its commit by make release-1.2; cells, wires and the clock
+# tree are its own.
 [frozen]
-start  = "build/release-1.1/build/ame/final.def"
-keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_c43_00"]
-reason = "the spare flop spare_c43_00 holds STATUS.BUS_ERROR and joins the hclk tree as a new sink of the error response's clock gate"
+start  = "build/release-1.2/build/eco/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 is a new layout of the 1.188 GHz part, for lower power, in the slot of release 1.2"
+
+# ----------------------------------------------------------------------------
+# Logic power
+# ----------------------------------------------------------------------------
+
+# Release 1.4 takes at least 10% less logic power on the workload than
+# release 1.2: power_mw less macro_power_mw, 29.78 mW for release 1.2
+# (specification, section 11), at most 26.80 mW.
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 26.80
 
 # ----------------------------------------------------------------------------
 # Structure
@@ -158,16 +169,16 @@ reason = "write data bits of reserved register fields and the low bit of htrans,
 [[fault]]
 name    = "floorplan_signal_layers"
 build   = "sed -i 's/^set ame(signal_layers) .*/set ame(signal_layers)     M2-M8/' flow/settings.tcl"
-command = "make --no-print-directory -o build/eco/final.def -o build/eco/floorplan_sizes.tcl check-floorplan CHECK_DEF=build/eco/final.def CHECK_SIZES=build/eco/floorplan_sizes.tcl"
+command = "make --no-print-directory -o build/ame/final.def -o build/ame/floorplan_sizes.tcl check-floorplan CHECK_DEF=build/ame/final.def CHECK_SIZES=build/ame/floorplan_sizes.tcl"
 says    = "FAIL  setting signal layers"
-needs   = ["build/eco/final.def", "build/eco/floorplan_sizes.tcl"]
+needs   = ["build/ame/final.def", "build/ame/floorplan_sizes.tcl"]
 
 [[fault]]
 name    = "slvt_share"
-build   = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/eco/final.def"
-command = "make --no-print-directory -o build/eco/final.def check-slvt CHECK_DEF=build/eco/final.def"
+build   = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/ame/final.def"
+command = "make --no-print-directory -o build/ame/final.def check-slvt CHECK_DEF=build/ame/final.def"
 says    = "FAIL  SLVT share"
-needs   = ["build/eco/final.def"]
+needs   = ["build/ame/final.def"]
 
 [[fault]]
 name    = "xcheck_unknown_count"
@@ -183,10 +194,10 @@ says    = "longest 11 cycles (limit 10)"
 
 [[fault]]
 name    = "scan_chain_length"
-build   = "awk 'NR == 2 { $3 = $3 + 1 } { print }' build/eco/scan_chains.txt > scan_chains.txt && mv scan_chains.txt build/eco/scan_chains.txt"
-command = "make --no-print-directory -o build/eco/final.def -o build/eco/scan_chains.txt scan-sim CHECK_DEF=build/eco/final.def SCAN_CHAINS=build/eco/scan_chains.txt"
+build   = "awk 'NR == 2 { $3 = $3 + 1 } { print }' build/ame/scan_chains.txt > scan_chains.txt && mv scan_chains.txt build/ame/scan_chains.txt"
+command = "make --no-print-directory -o build/ame/final.def -o build/ame/scan_chains.txt scan-sim CHECK_DEF=build/ame/final.def SCAN_CHAINS=build/ame/scan_chains.txt"
 says    = "SCAN FAIL: 1 of 16 chains"
-needs   = ["build/eco/final.def", "build/eco/scan_chains.txt"]
+needs   = ["build/ame/final.def", "build/ame/scan_chains.txt"]
 
 [[fault]]
 name    = "gate_rate_open"
@@ -267,6 +278,30 @@ command = "make --no-print-directory gating-check"
 says    = "GATING source macro enabled with no write or read"
 
 [[fault]]
+name    = "pipe_run_held"
+patch   = "tests/faults/pipe_run_held.patch"
+command = "make --no-print-directory gating-check"
+says    = "g_lane[0].u_lane.u_address.u_gate_address (macro addresses) opened with no job in the block"
+
+[[fault]]
+name    = "slot_enable_open"
+patch   = "tests/faults/slot_enable_open.patch"
+command = "make --no-print-directory gating-check"
+says    = "u_vfilter.g_low[1].u_gate_slot (column store slot, columns 0 and 1) opened while its group was idle"
+
+[[fault]]
+name    = "pulse_shift_idle"
+patch   = "tests/faults/pulse_shift_idle.patch"
+command = "make --no-print-directory gating-check"
+says    = "g_lane[0].u_lane.u_gate_pulse (subblock pulses) opened with no job in the block"
+
+[[fault]]
+name    = "rate_window_stuck"
+patch   = "tests/faults/rate_window_stuck.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING rate pipeline ran more than 32 cycles after a step start"
+
+[[fault]]
 name    = "queue_pop_at_push"
 patch   = "tests/faults/queue_pop_at_push.patch"
 command = "make --no-print-directory bench-check BENCH_RUNS=illegal,10"
@@ -287,18 +322,18 @@ says    = "AHB write 0x004: 2 wait states, expected 1"
 [[fault]]
 name    = "spare_reach"
 build   = "sed -i 's/^set spare(reach) .*/set spare(reach)           10.0/' flow/spare_settings.tcl"
-command = "make --no-print-directory -o build/eco/final.def check-spares CHECK_DEF=build/eco/final.def"
+command = "make --no-print-directory -o build/ame/final.def check-spares CHECK_DEF=build/ame/final.def"
 says    = "FAIL  spare reach"
-needs   = ["build/eco/final.def"]
+needs   = ["build/ame/final.def"]
 
 # The planted clock pin has no extracted parasitics, so the skew check runs
 # with placement estimates of the wires here
 [[fault]]
 name    = "clock_skew_port_register"
-build   = "make --no-print-directory skew-plant SKEW_PLANT_OUT=build/eco/final.odb"
-command = "make --no-print-directory clock-skew CLOCK_DB=build/eco/final.odb CLOCK_SDC=build/eco/synth.sdc"
+build   = "make --no-print-directory skew-plant SKEW_PLANT_OUT=build/ame/final.odb"
+command = "make --no-print-directory clock-skew CLOCK_DB=build/ame/final.odb CLOCK_SDC=build/ame/synth.sdc"
 says    = "FAIL  clk skew"
-needs   = ["build/eco/final.odb", "build/eco/synth.sdc"]
+needs   = ["build/ame/final.odb", "build/ame/synth.sdc"]
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -308,24 +343,24 @@ needs   = ["build/eco/final.odb", "build/eco/synth.sdc"]
 # make views, against the ones that make handoff has just written
 [[rebuilt]]
 committed = "views/ame.lef"
-built     = "build/eco/handoff/ame.lef"
+built     = "build/ame/handoff/ame.lef"
 
 [[rebuilt]]
 committed = "views/ame_*.lib"
-built     = "build/eco/handoff/ame_*.lib"
+built     = "build/ame/handoff/ame_*.lib"
 
 [[rebuilt]]
 committed = "views/ame_func.sdc"
-built     = "build/eco/handoff/ame_func.sdc"
+built     = "build/ame/handoff/ame_func.sdc"
 
 [[rebuilt]]
 committed = "views/ame_shift.sdc"
-built     = "build/eco/handoff/ame_shift.sdc"
+built     = "build/ame/handoff/ame_shift.sdc"
 
 [[rebuilt]]
 committed = "views/ame_scan_chains.txt"
-built     = "build/eco/handoff/ame_scan_chains.txt"
+built     = "build/ame/handoff/ame_scan_chains.txt"
 
 [[rebuilt]]
 committed = "views/ame_spares.txt"
-built     = "build/eco/handoff/ame_spares.txt"
+built     = "build/ame/handoff/ame_spares.txt"
