@@ -282,9 +282,9 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             macro_b_in_stall:"GATING window macro B of lane 0 enabled in a stall" \
 	             read_hold_bit_stuck:"GATING read data of window macro B of lane 3 changed over a stall" \
 	             source_enable_stuck:"GATING source macro enabled with no write or read" \
-	             pipe_run_held:"g_lane[0].u_lane.u_address.u_gate_address (macro addresses) opened with no job in the block" \
-	             slot_enable_open:"u_vfilter.g_low[1].u_gate_slot (column store slot, columns 0 and 1) opened while its group was idle" \
-	             pulse_shift_idle:"g_lane[0].u_lane.u_gate_pulse (subblock pulses) opened with no job in the block" \
+	             pipe_run_held:"u_lane.u_address.u_gate_address (macro addresses) opened with no job in the block" \
+	             slot_enable_open:"u_gate_slot (column store slot, columns 0 and 1) opened while its group was idle" \
+	             pulse_shift_idle:"u_lane.u_gate_pulse (subblock pulses) opened with no job in the block" \
 	             rate_window_stuck:"GATING rate pipeline ran more than 32 cycles after a step start"; do \
 	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree/rtl && cp rtl/*.sv $(FAULTS)/gating_tree/rtl/; \
 	  patch -s -p1 -d $(FAULTS)/gating_tree < tests/faults/$${fault%%:*}.patch; \

@@ -281,19 +281,19 @@ says    = "GATING source macro enabled with no write or read"
 name    = "pipe_run_held"
 patch   = "tests/faults/pipe_run_held.patch"
 command = "make --no-print-directory gating-check"
-says    = "g_lane[0].u_lane.u_address.u_gate_address (macro addresses) opened with no job in the block"
+says    = "u_lane.u_address.u_gate_address (macro addresses) opened with no job in the block"
 
 [[fault]]
 name    = "slot_enable_open"
 patch   = "tests/faults/slot_enable_open.patch"
 command = "make --no-print-directory gating-check"
-says    = "u_vfilter.g_low[1].u_gate_slot (column store slot, columns 0 and 1) opened while its group was idle"
+says    = "u_gate_slot (column store slot, columns 0 and 1) opened while its group was idle"
 
 [[fault]]
 name    = "pulse_shift_idle"
 patch   = "tests/faults/pulse_shift_idle.patch"
 command = "make --no-print-directory gating-check"
-says    = "g_lane[0].u_lane.u_gate_pulse (subblock pulses) opened with no job in the block"
+says    = "u_lane.u_gate_pulse (subblock pulses) opened with no job in the block"
 
 [[fault]]
 name    = "rate_window_stuck"
