@@ -85,7 +85,7 @@ HANDOFF_NETLIST       ?= $(HANDOFF)/$(DESIGN).v
 HANDOFF_SDC_DIR       ?= $(HANDOFF)
 HANDOFF_EQUIV         ?= 1
 HANDOFF_TIMING        ?= 1
-HANDOFF_SIGNOFF       ?= build/signoff/$(CONFIG)/report.json
+HANDOFF_SIGNOFF       ?= $(SIGNOFF_OUT)/report.json
 HANDOFF_CHECK_RUN     := $(VIEWER_RUN) -threads $(THREADS)
 
 # Resets end in their own synchronizers, and in functional mode the scan
