@@ -384,6 +384,30 @@ gds-diff: $(NEW_GDS)
 power-sources: $(LAYOUT)/final.def
 	AME_DEF=$(LAYOUT)/final.def AME_SOURCES=signoff/power_sources.toml $(VIEWER_RUN) scripts/power_sources.tcl
 
+# ------------------------------------------------------------------ power by unit
+# Sign-off's power of a run, summed by unit and clock gate; the committed
+# tables in runs/ are written by this rule. It must stop on a per-instance
+# table with its largest cell other than a macro taken out, whose units no
+# longer add up to the check's total.
+POWER_RUN   ?= $(SIGNOFF_OUT)
+POWER_NAME  ?= $(POWER_RUN)
+POWER_TABLE ?= $(LAYOUT)/power_units.rst
+
+.PHONY: power-table power-table-fault
+
+power-table:
+	python3 scripts/power_by_unit.py --run-folder $(POWER_RUN) --run "$(POWER_NAME)" --out $(POWER_TABLE)
+
+power-table-fault:
+	@mkdir -p $(FAULTS)
+	awk -F'\t' 'NR > 1 && $$2 !~ /^fakeram/ && $$6 + 0 > top { top = $$6 + 0; row = NR } \
+	  { line[NR] = $$0 } END { for (n = 1; n <= NR; n++) if (n != row) print line[n] }' \
+	  $(POWER_RUN)/power/instances.tsv > $(FAULTS)/instances.tsv
+	! python3 scripts/power_by_unit.py --run-folder $(POWER_RUN) --instances $(FAULTS)/instances.tsv --run fault \
+	  --out $(FAULTS)/power_units.rst > $(FAULTS)/power_table.log 2>&1
+	grep -q "the units add up to" $(FAULTS)/power_table.log
+	@echo "power table stopped on a per-instance table without its largest cell"
+
 # ------------------------------------------------------------------ integration
 ci:
 	scripts/ci.sh
@@ -400,7 +424,7 @@ SIGNOFF_JOBS    ?= $(THREADS)
 SIGNOFF_ARGS    ?=
 SIGNOFF_OUT     ?= build/signoff/$(CONFIG)
 SIGNOFF_CHECKS  := xcheck loop-check gating-check scan-sim equiv clock-skew skew-fault check-floorplan check-spares check-slvt \
-                   handoff-check handoff-faults slot-lef regs-routed
+                   handoff-check handoff-faults slot-lef regs-routed power-table power-table-fault
 SIGNOFF_VIEWS   := CHECK_DEF=$(LAYOUT)/final.def XCHECK_NETLIST=$(LAYOUT)/final.v \
                    CLOCK_DB=$(LAYOUT)/final.odb CLOCK_SPEF=$(LAYOUT)/spares.spef CLOCK_SDC=$(LAYOUT)/synth.sdc \
                    CHECK_SIZES=$(LAYOUT)/floorplan_sizes.tcl SCAN_CHAINS=$(LAYOUT)/scan_chains.txt

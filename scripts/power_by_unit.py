@@ -7,15 +7,17 @@ and lists each clock gate with the share of workload cycles in which its
 enable is high, the registers behind it and the power of the registers and
 tree buffers that it clocks.
 
-Inputs: the power check's folder of a sign-off run (instances.tsv, and the
-activity annotation that the power was computed with, in the sibling
-folder activity/), and the routed netlist that the run read.  The table is
+Inputs: the folder of a sign-off run (its report.json, the power check's
+instances.tsv in power/, the activity annotation that the power was
+computed with in activity/, and the routed netlist that the run read in
+layout/).  The table is
 written as reStructuredText.  Every instance must fall into a unit, every
 clock gate must have an annotated enable, and the units must add up to the
 check's own total; otherwise the script stops with an error."""
 
 import argparse
 import collections
+import json
 import re
 import sys
 
@@ -164,19 +166,22 @@ def unit_order():
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
-    parser.add_argument("--power", required=True, help="the power check's folder of a sign-off run")
-    parser.add_argument("--netlist", required=True, help="the routed netlist that the run read")
+    parser.add_argument("--run-folder", required=True, help="the folder of a sign-off run with its power check")
+    parser.add_argument("--instances", help="the per-instance table to read in place of the run's own")
     parser.add_argument("--run", required=True, help="the run's name, for the table's title")
     parser.add_argument("--out", required=True, help="the reStructuredText table to write")
-    parser.add_argument("--total-mw", type=float, required=True,
-                        help="the check's power_mw, which the units must add up to")
-    parser.add_argument("--macro-mw", type=float, required=True,
-                        help="the check's macro_power_mw")
     args = parser.parse_args()
 
-    rows = read_instances(args.power + "/instances.tsv")
-    activity = read_activity(args.power + "/../activity/activity.tcl")
-    netlist = read_netlist(args.netlist)
+    try:
+        with open(args.run_folder + "/report.json") as report:
+            figures = json.load(report)["figures"]
+        args.total_mw = float(figures["power_mw"])
+        args.macro_mw = float(figures["macro_power_mw"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail("%s/report.json gives no power_mw and macro_power_mw: %s" % (args.run_folder, error))
+    rows = read_instances(args.instances or args.run_folder + "/power/instances.tsv")
+    activity = read_activity(args.run_folder + "/activity/activity.tcl")
+    netlist = read_netlist(args.run_folder + "/layout/final.v")
 
     # The netlist leaves out fill and tap cells, which draw no power here
     missing = [name for name, (cell, values) in rows.items()
@@ -202,7 +207,8 @@ def main():
     macro_cells_w = sums["macros"][3]
     # The check adds the stated macro power to what the macros' Liberty gives
     listed_mw = 1e3 * total_w + (args.macro_mw - 1e3 * macro_cells_w)
-    if abs(listed_mw - args.total_mw) > 0.01 * args.total_mw:
+    # The check's total is the sum of the same rows: allow only rounding
+    if abs(listed_mw - args.total_mw) > 1e-6:
         fail("the units add up to %.3f mW with the stated macro power, the check gave %.3f mW"
              % (listed_mw, args.total_mw))
     logic_w = total_w - macro_cells_w
