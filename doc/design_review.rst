@@ -80,3 +80,31 @@ Finding 17 cannot be shown in a zero-delay simulation, which always takes
 a clean old or new value. The structure is checked by the crossing check,
 and the bench sweeps the reset over every cycle of a round trip to show
 that the handshake recovers with the right values.
+
+4. Findings on the gating of release 1.4
+========================================
+
+Release 1.4 changes the clock structure inside the lanes and the rate
+pipeline (specification, section 5). Working the changes through the
+pipeline's schedule gave the cases in the following table.
+
+==  ============================================================  ========  ============================================================  ============================================
+#   Failing case                                                  Severity  Fix                                                           Cover
+==  ============================================================  ========  ============================================================  ============================================
+19  A lane's pipeline gated on the walk's ``active`` alone stops  high      the pipeline runs while ``active`` or any of the 24 subblock  every bench test: pass; gating bench job
+    with the last subblock's rows still in the filters, so its              pulses is set, which spans a subblock from address phase 0    rule and the planted ``pipe_run_held`` (R44,
+    SATD is never summed                                                    to its last sum                                               R45)
+20  After a stall the read data register must take the copy held  medium    the read data gate also opens on ``stalled``, so the copy is  gating bench read hold rule in ``stalls``:
+    in the first stalled cycle, but with the pipeline gated off             taken at the first edge after the stall; its kind is the      pass (R44, R45)
+    it keeps its old word                                                   qualified one, since that edge may come with no job in the
+                                                                            block
+21  A column store slot written while the write pointer stands    high      each slot's gate opens on the pipeline run and its own        gating bench group rule on all 56 slots and
+    elsewhere, or a pointer that advances without a write, puts             pointer bit, the pointers advance on the same run, and the    the planted ``slot_enable_open``; every
+    rows at the wrong age and the filter reads wrong rows                   filter reads window row j at slot pointer + j, which is       bench test: pass (R44, R45)
+                                                                            place 9 - j (or 5 - j) of the shift register that it
+                                                                            replaces
+22  The rate pipeline gated after the step start stops before     high      the window is 32 cycles: the bits settle 6 cycles after the   a window of 12 cycles failed the ``smoke``
+    stage 5 has scaled all four candidates' bits, so a cost                 start and the four scaled rates at most 19 cycles later       test on 20 results (R44); gating bench rate
+    takes a stale rate                                                                                                                    window rule and the planted
+                                                                                                                                          ``rate_window_stuck``
+==  ============================================================  ========  ============================================================  ============================================

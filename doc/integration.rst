@@ -374,3 +374,39 @@ arrival at SS, so its port budgets hold as the part's do.
 The grade's spares stand in 46 clusters of its own layout and are all
 free. A metal-only change of the grade is made on its own database, as
 section 8 describes for the part.
+
+10. Release 1.4
+===============
+
+Release 1.4 is a new layout of the 1.188 GHz part that takes less power
+on the workload, in the same slot. For the core's owner:
+
+- The abstract (``views/ame.lef``) is byte-equal to release 1.2's: the
+  outline, pin shapes, pin layers and pin order are unchanged, so the
+  core's floorplan, pin access and top-level routes serve it as they are.
+  The grid, the M9 mesh and the feed points of section 5 are unchanged.
+- The GDS, the gate netlist, the Liberty views, the SPEF at SS, TT and
+  FF, the scan chain description and the spare list are new
+  (``make handoff``, committed copies in ``views/``). The SDC of both
+  modes keeps release 1.2's constraints. The SPEF comes from the open
+  extractor, as the grade's, whose timing equals sign-off's; release
+  1.2's came from the router's extractor.
+- Function, cycle counts, the register map, the ports and the clocks are
+  unchanged; the RTL changed only in when its registers are clocked
+  (specification, section 5).
+- Power on the workload: 99.15 mW in all, of which 25.83 mW logic
+  against release 1.2's 103.1 and 29.78 mW (R45; the macros at the
+  assumed 5 and 3 mW). The block's own drop from the feed points of
+  section 5 is 2.24% on VDD and 2.24% on VSS (15.7 mV each), under release 1.2's 2.58 and 2.50%, so the core's share of the 3% that section 5
+  gives still serves.
+- Scan: 16 chains as before, in new orders; chain 15 now holds 167 flops,
+  the BUS_ERROR flop among them, and with chain 14 shifts each bit out
+  inverted (``views/ame_scan_chains.txt``). Scan patterns of release 1.2
+  do not serve release 1.4: the top's patterns are generated again from
+  the new netlist and chain description.
+- Spares: 784 spares and 49 tie cells in 49 clusters of release 1.4's
+  own layout, all free
+  (``views/ame_spares.txt``); a metal-only change is made on release
+  1.4's database as section 8 describes.
+- The top's timing, LVS and scan runs are repeated with the new views;
+  the four instances of section 7 take the same GDS.

@@ -312,6 +312,23 @@ and the stall path is timed against that earlier edge. Only the result
 queue, the stall registers, the synchronizers and the reset synchronizers
 run on the ungated clock.
 
+Gates follow the data, not only the stall (release 1.4). A lane's
+pipeline from the macro addresses to the transform runs only while its
+walk is active or a subblock pulse is set, that is while a subblock is
+in flight; its registers hold their values in other cycles. The read
+data register also loads at the first edge after a stall, to take the
+held copy. The subblock pulses shift only while one of them is set or a
+subblock starts. The vertical filter's column store writes each arriving
+row once, into the next of five slots for columns 0 and 1 and of nine
+for columns 2 and 3, each slot behind its own gate; one-hot write
+pointers advance with the pipeline, and the filter reads each row where
+it stands, at the slot that the pointer and the row's age give. The rate
+pipeline runs from each step start for 32 cycles, in which every scaled
+rate settles (25 cycles are needed). The gating bench holds the lanes'
+pipeline gates, slots and pulses to the job rule (never with no job in
+the block, never in a stall), each gate to its own enable, and the rate
+pipeline to its window, counted from the step starts alone.
+
 6. Clocks, resets and the crossing
 ==================================
 
@@ -519,3 +536,24 @@ and pin order are those of release 1.2, its abstract equals release
 mix, placement, the clock tree and the spares are its own. Its targets
 are held by its own sign-off configuration with the part's limits at
 800 ps.
+
+12. Power
+=========
+
+The power that counts is the logic power on the workload: sign-off's
+``power_mw`` less its ``macro_power_mw``, from the power check of the
+routed layout with its extracted parasitics, in mode ``func`` at the
+typical corner, with the activity of the design bench's ``workload``
+test at seed 12 simulated on the routed netlist. The macros' power is
+their Liberty power plus the assumed 5 mW per 256x128 and 3 mW for the
+256x64, and is left out because the layout does not change it. The
+activity comes from a simulation without cell delays, so glitch power is
+not counted, and no change is credited with a saving on glitches.
+
+Release 1.2 took 29.78 mW of logic power. Release 1.4 is a layout of the
+1.188 GHz part in the same slot that takes at least 10% less: at most
+26.80 mW, computed by the part's sign-off configuration as the goal
+``logic_power_mw``. Every other target of this specification holds for
+it unchanged. ``scripts/power_by_unit.py`` sums the check's per-instance
+power by unit and clock gate.
+
