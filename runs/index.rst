@@ -58,6 +58,16 @@ R37   part, draw 42        997ada4    GDS, sign-off    +17.8    0      +7.8   0 
 R38   grade, release bars  997ada4    GDS, sign-off    +20.4    0      +7.4   0         0    10,801    ``r35_release_1_3.rst``
 R39   part, release bars   997ada4    GDS, sign-off    +17.8    0      +7.8   0         0    10,582    ``r35_release_1_3.rst``
 R40   grade DRC windows    997ada4    sign-off drc     --       --     --     --        0    10,801    ``r35_release_1_3.rst``
+R41   1.2 power baseline   54798fc    sign-off power   --       --     --     --        --   10,582    ``r41_power_baseline.rst``
+R42   1.4 attempt 1        de0eee6+   GDS, power       +18.1    0      +5.5   0         --   11,692    ``r45_release_1_4.rst``
+R43   1.4 attempt 2        de0eee6+   global route     --       --     --     1 edge    --   --        ``r45_release_1_4.rst``
+R44   1.4 attempt 3        ff4e054    GDS, power       +10.9    0      +8.5   0         --   11,635    ``r45_release_1_4.rst``
+R45   1.4, draw 51         b1e6a65    GDS, sign-off    +17.5    0      +5.4   0         0    11,635    ``r45_release_1_4.rst``
+R46   grade, draw 53       997ada4    GDS, sign-off    +20.4    0      +7.4   0         0    10,801    ``r45_release_1_4.rst``
+R47   1.4 DRC draws        b1e6a65    sign-off drc     --       --     --     --        0    11,635    ``r45_release_1_4.rst``
+R48   1.4 release bars     b1e6a65    GDS, sign-off    +17.5    0      +5.4   0         0    11,635    ``r45_release_1_4.rst``
+R49   grade release bars   997ada4    sign-off, part   +20.4    0      +7.4   0         --   10,801    ``r45_release_1_4.rst``
+R50   1.4 DRC windows      b1e6a65    sign-off drc     --       --     --     --        0    11,635    ``r45_release_1_4.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 
 R15's slack is the hand-off netlist's, timed again with the views' SPEF.
@@ -92,3 +102,8 @@ listed in the R30 record (section 6 of ``r26_release_1_2.rst``).
 
 The draws of the 1.25 GHz grade and their union are listed in the R40
 record (section 5 of ``r35_release_1_3.rst``, ``runs/r40_drc_windows.txt``).
+
+The draws of release 1.4 and their union are listed in the R50 record
+(section 5 of ``r45_release_1_4.rst``, ``runs/r50_drc_windows.txt``).
+R42 to R44 give the flow's own timing at its last stage and sign-off's
+power; R46 made the grade from b1e6a65 in a checkout of 997ada4.
