@@ -89,9 +89,8 @@ Whole runs on clean checkouts, each with ``--record`` and a new draw:
   --seed 53"``.
 
 Then ``--release`` on each, each with its own ``--out``: R48, the part,
-passed; R49, the grade, had passed every group up to gate-level
-simulation and was still running when this note was written. DRC draws
-of the part alone followed (R47). The record of these runs is
+and R49, the grade, both passed with nothing open. DRC draws of the part
+alone were added (R47). The record of these runs is
 ``runs/r45_release_1_4.rst``.
 
 5. What was checked

@@ -66,7 +66,7 @@ R45   1.4, draw 51         b1e6a65    GDS, sign-off    +17.5    0      +5.4   0 
 R46   grade, draw 53       997ada4    GDS, sign-off    +20.4    0      +7.4   0         0    10,801    ``r45_release_1_4.rst``
 R47   1.4 DRC draws        b1e6a65    sign-off drc     --       --     --     --        0    11,635    ``r45_release_1_4.rst``
 R48   1.4 release bars     b1e6a65    GDS, sign-off    +17.5    0      +5.4   0         0    11,635    ``r45_release_1_4.rst``
-R49   grade release bars   997ada4    sign-off, part   +20.4    0      +7.4   0         --   10,801    ``r45_release_1_4.rst``
+R49   grade release bars   997ada4    GDS, sign-off    +20.4    0      +7.4   0         0    10,801    ``r45_release_1_4.rst``
 R50   1.4 DRC windows      b1e6a65    sign-off drc     --       --     --     --        0    11,635    ``r45_release_1_4.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 

@@ -152,9 +152,20 @@ analysed further in this release; they are listed as open.
 
 R49: in the grade's checkout of 997ada4 under the clone of R46,
 ``signoff run signoff/ame_1250.toml --release -j 4 --out
-build/signoff/r49``. It had passed every group up to ``gatesim`` (2712 s)
-and was still running its DRC and mutants when these records were
-written; its verdict is not recorded here.
+build/signoff/r49`` passed in 59 minutes on four cores, beside R48:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3448 s
+   PASS  mutants      2 of 2 items passed, 3474 s
+           all: 28 of 30 caught (1 set aside); control: 20 of 20 caught (2 others proved equivalent)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ame_1250: 31 passed; not applicable: lock, antenna, levels
+
+Its figures equal R46's and R36's. The default draw's two survivors are
+the rate gate's enable held high and the winning cost's gate without the
+stall, which the gating bench's job rule and the one-job rule answer as
+in release 1.3 (R35 record).
 
 5. DRC windows (R47, R50)
 =========================

@@ -45,8 +45,7 @@ Release 1.2 is built from its commit by `make release-1.2` (DEF
 byte-equal to release 1.2's), and the grade is made by `make GRADE=1250
 ...` in a checkout of release 1.3's commit 997ada4, which carries the
 release 1.2 RTL; the grade passed its whole sign-off again from there
-(R46); its release bars (R49) had passed every group up to gate-level
-simulation and were still running when this was written. Integration notes section 10 tells the
+(R46) and its release bars (R49). Integration notes section 10 tells the
 owner what release 1.4 changes. The release note is
 `doc/release_1.4.rst`.
 
@@ -92,7 +91,7 @@ IR drop take the macros at the power that the specification assumes.
 | Starting utilization | 54% of the L | 55.88% of the given outline (R45) | 53.64%, sized from the netlist (R06) | 54.08% of the given outline (R36) |
 | Signal layers | M1 to M7, grid on M8 and M9 | routing check passes (R45) | passes (R37) | passes (R36, R46) |
 | Static IR drop | at most 3% per rail | VDD 2.24%, VSS 2.24% (R45) | VDD 2.58%, VSS 2.50% (R37) | VDD 2.52%, VSS 2.39% (R36, R46) |
-| DRC | no class beyond a stock block's | 0 on every draw; draws 51 (R45), 52, 54, 55 and 57 (R47) and 56 (R48) cover 251 of the 444 windows that hold layout, under release 1.2's 308 (R50) | 0 on every draw; 308 of 444 windows, 309 with draw 42 (R30, R40) | 0 on every draw; 277 of 444 (R40); draw 53 (R46) clean |
+| DRC | no class beyond a stock block's | 0 on every draw; draws 51 (R45), 52, 54, 55 and 57 (R47) and 56 (R48) cover 251 of the 444 windows that hold layout, under release 1.2's 308 (R50) | 0 on every draw; 308 of 444 windows, 309 with draw 42 (R30, R40) | 0 on every draw; 277 of 444 (R40); draw 53 (R46) and the default (R49) clean |
 | LVS, routing, antennas | clean | pass; the kit has no antenna rules (R45) | pass (R37) | pass (R36, R46) |
 | Frozen | the slot of release 1.2 | ports, pins, pin order and outline pass against release 1.2's DEF; the abstract is byte-equal (R45) | metal only against release 1.1 (R37) | ports, pins, pin order and outline pass (R36, R46) |
 | Logic power (workload) | release 1.4: at least 10% under release 1.2's 29.78 mW, at most 26.80 mW | 25.83 mW, 13.3% under release 1.2's; 99.15 mW with the macros (R45) | 29.78 mW; 103.12 mW with the macros (R41) | 105.8 mW with the macros (R36, R46) |
@@ -212,5 +211,5 @@ files and redoes a stage only when the content of its inputs changes.
 
 An open item would stand in `signoff/pending` with its figure and cause,
 under the key `ame` for the part; the grade's stands in its checkout.
-None is open after R45 and R48. The tools and their versions are listed in
+None is open after R45 to R49. The tools and their versions are listed in
 `tools/README.rst`.
