@@ -35,14 +35,34 @@ else ifeq ($(GRADE),)
 
 include tools/tools.mk
 
-CONFIG      := $(DESIGN)
-BUILD       := build/$(DESIGN)
+# ------------------------------------------------------------------ levels
+# LEVEL names the level: ame, the 1.188 GHz part (the default), or
+# ame_2lane, the two-lane derivative. Both have the top module ame. Each
+# level's design file names its RTL, the lane count's own file first, and
+# every tool takes its file list from there; the level's flow settings
+# are read over flow/settings.tcl.
+LEVEL       ?= ame
+LEVELS      := ame ame_2lane
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is one of $(LEVELS), not $(LEVEL))
+endif
+DESIGN_FILE := $(if $(filter ame,$(LEVEL)),design.json,designs/$(LEVEL).json)
+LEVEL_SETTINGS := $(wildcard flow/levels/$(LEVEL).tcl)
+export AME_LEVEL_SETTINGS := $(abspath $(LEVEL_SETTINGS))
+
+CONFIG      := $(LEVEL)
+BUILD       := build/$(LEVEL)
 FUNC_SDC    := constraints/ame_func.sdc
 SHIFT_SDC   := constraints/ame_shift.sdc
+ifeq ($(LEVEL),ame)
 # The part keeps the slot of release 1.2: every signal pin is copied from
 # its abstract
 SLOT_PINS   := views/$(DESIGN).lef
 VIEWS_DIR   := views
+else
+SLOT_PINS   :=
+VIEWS_DIR   := views/$(patsubst ame_%,%,$(LEVEL))
+endif
 LAYOUT      := $(BUILD)
 
 LOGS        := $(BUILD)/logs
@@ -52,8 +72,11 @@ export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export AME_RESULTS  := $(abspath $(BUILD))
 
-RTL         := rtl/ame_pkg.sv $(filter-out rtl/ame_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_COMMON := flow/load.tcl flow/settings.tcl $(PNR_OPTIONS) $(BUILD)/synth.sdc
+RTL         := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
+ifeq ($(RTL),)
+$(error $(DESIGN_FILE) names no RTL)
+endif
+FLOW_COMMON := flow/load.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(PNR_OPTIONS) $(BUILD)/synth.sdc
 ROUTED      := flow/stage_report.tcl $(FLOW_COMMON)
 
 STAGES      := floorplan macros pins pdn scan_swap global_place scan_stitch repair detail_place \

@@ -1,6 +1,7 @@
 {
   "top": "ame",
   "files": [
+    "rtl/levels/ame/ame_level_pkg.sv",
     "rtl/ame_pkg.sv",
     "rtl/ame_clock_gate.sv",
     "rtl/ame_sync.sv",

@@ -5,7 +5,8 @@
 package ame_pkg;
 
   // ---------------------------------------------------------------- sizing
-  localparam int LANES       = 4;
+  // The lane count is the level's: see ame_level_pkg
+  localparam int LANES       = ame_level_pkg::LANES;
   localparam int CANDIDATES  = 4;
   localparam int PASSES      = (CANDIDATES + LANES - 1) / LANES;
 
