@@ -1,5 +1,5 @@
 # ============================================================================
-# macros.tcl : lane tiles, source macro, halos and well taps
+# macros.tcl : lane macros, source macro, halos and well taps
 # ============================================================================
 
 set stage_input $::env(AME_RESULTS)/floorplan.odb
@@ -62,6 +62,10 @@ dict for {lane insts} $lanes {
             place_at $first $x $y R0
             place_at $second $x [expr {$y + $floorplan(upper_offset)}] R0
         }
+        pair-outward {
+            place_at $first $x $y R0
+            place_at $second [expr {$x + $floorplan(east_offset)}] $y MY
+        }
         tile-inward {
             place_at $first $x $y MY
             place_at $second [expr {$x + $floorplan(east_offset)}] $y R0
@@ -72,8 +76,9 @@ dict for {lane insts} $lanes {
     }
 }
 
-# The source macro faces the control hub, east of it
-place_at [lindex $sources 0] $floorplan(source_x) $floorplan(source_y) MY
+# The source macro faces the logic that reads it: in the part the control
+# hub, east of it
+place_at [lindex $sources 0] $floorplan(source_x) $floorplan(source_y) $ame(source_orientation)
 
 # ------------------------------------------------------------------ halos
 # Rows are cut around each macro, and a hard blockage keeps global

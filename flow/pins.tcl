@@ -108,7 +108,15 @@ if {[info exists ame(slot_lef)]} {
 
     # ------------------------------------------------------------------ outer edges
     set_io_pin_constraint -region left:* -pin_names [ports_matching $block $ame(west_ports)]
-    set_io_pin_constraint -region bottom:* -pin_names [ports_matching $block $ame(south_ports)]
+    # The result pins keep off the south edge of a source macro that stands
+    # on it, whose back faces that edge
+    set south_region bottom:*
+    if {[info exists ame(south_pins_east_of_source)] && $ame(south_pins_east_of_source)} {
+        set source_master [[ord::get_db] findMaster $ame(source_master)]
+        set from [expr {$floorplan(source_x) + [ord::dbu_to_microns [$source_master getWidth]] + $ame(macro_halo) + $clear}]
+        set south_region [format "bottom:%.3f-%.3f" $from [expr {$floorplan(width) - $clear}]]
+    }
+    set_io_pin_constraint -region $south_region -pin_names [ports_matching $block $ame(south_ports)]
     place_pins -hor_layers $ame(pin_layer_vertical_edge) -ver_layers $ame(pin_layer_horizontal_edge) \
                -corner_avoidance $clear
 }

@@ -41,12 +41,15 @@ set ame(outline_height)    180.90
 
 # ------------------------------------------------------------------ macros
 # Macros sit on a grid of whole sites, rows and M4 tracks. The lane
-# pattern takes the lane number from a macro's instance name. Lanes 0 to 2
+# pattern takes the lane number from a macro's instance name. In the
+# part's arrangement of columns, lanes 0 to 2
 # stand as columns of two macros in the west arm, each with a column
 # channel in front of its pins. Lane 3 is a tile of two macros facing each
 # other across the lane channel.
+set ame(arrangement)       columns
 set ame(lane_master)       fakeram_256x128
 set ame(source_master)     fakeram_256x64
+set ame(source_orientation) MY
 set ame(lane_pattern)      {lane\D{0,3}(\d+)}
 set ame(lane_count)        4
 set ame(macro_halo)        2.0
@@ -154,9 +157,10 @@ set ame(eco_hold_margin)   5
 set ame(handoff_corners)   {slow SS typical TT fast FF}
 set ame(handoff_extractor) open
 
-# ------------------------------------------------------------------ trials
-# A trial of the flow may set its own values over these, from a file
-# named in AME_GRADE_SETTINGS; the Makefile names none.
-if {[info exists ::env(AME_GRADE_SETTINGS)] && $::env(AME_GRADE_SETTINGS) ne ""} {
-    source $::env(AME_GRADE_SETTINGS)
+# ------------------------------------------------------------------ level
+# A level other than the part, such as the two-lane derivative, sets its
+# own values over these from flow/levels/LEVEL.tcl, which the Makefile
+# names in AME_LEVEL_SETTINGS; the part has none.
+if {[info exists ::env(AME_LEVEL_SETTINGS)] && $::env(AME_LEVEL_SETTINGS) ne ""} {
+    source $::env(AME_LEVEL_SETTINGS)
 }
