@@ -63,6 +63,7 @@ else
 SLOT_PINS   :=
 VIEWS_DIR   := views/$(patsubst ame_%,%,$(LEVEL))
 endif
+LEVEL_TAG   := $(if $(filter ame,$(LEVEL)),,_$(patsubst ame_%,%,$(LEVEL)))
 LAYOUT      := $(BUILD)
 
 LOGS        := $(BUILD)/logs
@@ -82,7 +83,7 @@ ROUTED      := flow/stage_report.tcl $(FLOW_COMMON)
 STAGES      := floorplan macros pins pdn scan_swap global_place scan_stitch repair detail_place \
                cts global_route detail_route eco spares final
 
-.PHONY: all synth place route gds handoff signoff signoff-tree picture check-floorplan check-spares early gate-faults power-sources ci \
+.PHONY: all synth place route gds handoff signoff signoff-tree picture maps check-floorplan check-spares early gate-faults power-sources ci \
         clean FORCE $(subst _,-,$(STAGES))
 
 all: place picture
@@ -206,9 +207,17 @@ $(BUILD)/layout.png: $(DIGESTS)/picture.sha
 	@mkdir -p $(LOGS)
 	AME_DEF=$(BUILD)/detail_place.def AME_PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
+# Placement density and estimated congestion of the placed layout
+maps: $(BUILD)/density_map.png
+
+$(BUILD)/density_map.png: flow/maps.tcl $(BUILD)/detail_place.def
+	@mkdir -p $(LOGS)
+	AME_DEF=$(BUILD)/detail_place.def AME_DENSITY_MAP=$@ AME_CONGESTION_MAP=$(BUILD)/congestion_map.png \
+	  $(VIEWER_RUN) flow/maps.tcl 2>&1 | tee $(LOGS)/maps.log
+
 # The README's small picture of the routed layout, one for each part;
 # committed with this rule
-DOC_PICTURE := doc/layout.png
+DOC_PICTURE := doc/layout$(LEVEL_TAG).png
 
 $(DOC_PICTURE): $(LAYOUT)/final.def flow/picture.tcl
 	AME_DEF=$(LAYOUT)/final.def AME_PICTURE=$@ AME_PICTURE_WIDTH=900 $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/doc_picture.log
@@ -405,7 +414,7 @@ gds-diff: $(NEW_GDS)
 # Bump feed points for the sign-off IR check, from the routed layout; the
 # written file is committed with this rule as its generator.
 power-sources: $(LAYOUT)/final.def
-	AME_DEF=$(LAYOUT)/final.def AME_SOURCES=signoff/power_sources.toml $(VIEWER_RUN) scripts/power_sources.tcl
+	AME_DEF=$(LAYOUT)/final.def AME_SOURCES=signoff/power_sources$(LEVEL_TAG).toml $(VIEWER_RUN) scripts/power_sources.tcl
 
 # ------------------------------------------------------------------ power by unit
 # Sign-off's power of a run, summed by unit and clock gate; the committed
@@ -439,7 +448,7 @@ ci:
 # Sign-off judges what the committed files build: the stages rebuild from
 # them, then the sign-off run and the project's own checks read the final
 # layout and netlist. SIGNOFF_DIRTY=1 lets a work tree with changes run.
-SIGNOFF_SOURCES := rtl constraints flow tools scripts signoff models tb tests views design.json Makefile
+SIGNOFF_SOURCES := rtl constraints flow tools scripts signoff models tb tests views design.json designs Makefile
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Each
 # run writes its reports to a folder of its own, SIGNOFF_OUT, which a run
 # empties first: give a --release or --only run another one.
@@ -447,10 +456,12 @@ SIGNOFF_JOBS    ?= $(THREADS)
 SIGNOFF_ARGS    ?=
 SIGNOFF_OUT     ?= build/signoff/$(CONFIG)
 SIGNOFF_CHECKS  := xcheck loop-check gating-check scan-sim equiv clock-skew skew-fault check-floorplan check-spares check-slvt \
-                   handoff-check handoff-faults slot-lef regs-routed power-table power-table-fault
+                   handoff-check handoff-faults power-table power-table-fault \
+                   $(if $(filter ame,$(LEVEL)),slot-lef regs-routed,regs-netlist)
 SIGNOFF_VIEWS   := CHECK_DEF=$(LAYOUT)/final.def XCHECK_NETLIST=$(LAYOUT)/final.v \
                    CLOCK_DB=$(LAYOUT)/final.odb CLOCK_SPEF=$(LAYOUT)/spares.spef CLOCK_SDC=$(LAYOUT)/synth.sdc \
-                   CHECK_SIZES=$(LAYOUT)/floorplan_sizes.tcl SCAN_CHAINS=$(LAYOUT)/scan_chains.txt
+                   CHECK_SIZES=$(LAYOUT)/floorplan_sizes.tcl SCAN_CHAINS=$(LAYOUT)/scan_chains.txt \
+                   $(if $(filter ame,$(LEVEL)),,REGS_NETLIST=$(LAYOUT)/final.v)
 
 signoff-tree:
 	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES)); \
@@ -458,10 +469,10 @@ signoff-tree:
 	  echo "signoff: these files differ from the last commit:"; echo "$$changed"; exit 1; \
 	fi
 
-# The [frozen] table starts from the release 1.2 layout, which is built
-# first.
+# The part's [frozen] table starts from the release 1.2 layout, which is
+# built first. The derivative's register test runs on its routed netlist.
 signoff: signoff-tree
-	$(MAKE) --no-print-directory release-1.2
+	$(if $(filter ame,$(LEVEL)),$(MAKE) --no-print-directory release-1.2)
 	$(MAKE) --no-print-directory $(BUILD)/synth.v $(LAYOUT)/final.gds handoff
 	status=0; \
 	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \

@@ -59,14 +59,14 @@ $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef &: $(LAYOUT)/final.odb $(
 	AME_CORNER=$* $(HANDOFF_OPEN_RUN) flow/handoff_spef.tcl 2>&1 | tee $(LAYOUT)/logs/handoff_spef_$*.log
 	AME_CORNER=$* $(HANDOFF_RUN) flow/handoff_corner.tcl 2>&1 | tee $(LAYOUT)/logs/handoff_$*.log
 
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(CONFIG)_%.sdc $(HANDOFF)/$(DESIGN)_slow.spef flow/handoff_mode.tcl \
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(HANDOFF)/$(DESIGN)_slow.spef flow/handoff_mode.tcl \
                             $(HANDOFF_COMMON)
 	@mkdir -p $(LAYOUT)/logs
 	AME_MODE=$* AME_MODE_SDC=$< $(HANDOFF_RUN) flow/handoff_mode.tcl 2>&1 | tee $(LAYOUT)/logs/handoff_$*.log
 
 # ------------------------------------------------------------------ committed views
 # The views that the level above reads without the flow are committed in
-# views/ (views/1250/ for the grade), each as make handoff wrote it, so
+# views/ (views/2lane/ for the derivative), each as make handoff wrote it, so
 # that sign-off can hold the committed copy to a rebuilt one.
 VIEW_FILES := $(DESIGN).lef $(notdir $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_SCAN) $(HANDOFF_SPARES))
 

@@ -1,67 +1,81 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci.sh : integration checks, one line a step and a count
+# ci.sh : integration checks of every level, side by side
 # ============================================================================
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/ame
-logs=$build/ci
+logs=build/ci
+rm -rf "$logs"
 mkdir -p "$logs"
-passed=0
-failed=0
 
+# ------------------------------------------------------------------ steps
+# Each level runs its steps in order in a group of its own, and the groups
+# run side by side: the part, the two-lane derivative and the grade each
+# build in their own folder. A group writes one line a step to its list.
 step() {
-  local name=$1
-  shift
+  local group=$1 name=$2
+  shift 2
   local start=$SECONDS
-  if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+  if "$@" > "$logs/$group-$name.log" 2>&1; then
+    echo "PASS  $group $name ($((SECONDS - start)) s)" >> "$logs/$group.list"
   else
-    failed=$((failed + 1))
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
-    tail -n 15 "$logs/$name.log" | sed 's/^/      /'
+    echo "FAIL  $group $name ($((SECONDS - start)) s), last lines of $logs/$group-$name.log:" >> "$logs/$group.list"
+    tail -n 15 "$logs/$group-$name.log" | sed 's/^/      /' >> "$logs/$group.list"
   fi
 }
 
 # The sign-off verdict of a partial run is PARTIAL or OPEN; FAIL and ERROR
-# exit non-zero.
-step function     signoff run signoff/ame.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-step place        make place
-step gate-faults  make gate-faults
-step floorplan    make check-floorplan
-step reset-x      make xcheck
-step loop         make loop-check
-step gating       make gating-check
-step scan-shift   make scan-sim
-step slvt-share   make check-slvt
-step own-faults   make check-faults
-step early        signoff run signoff/ame.toml --early $build/detail_place.def --out build/signoff/ci-early
+# exit non-zero. Each level places its RTL from scratch, and the placement
+# is proved against the RTL with the scan flops of the proof's copy taken
+# as plain flops under scan_en at 0.
+level_steps() {
+  local level=$1 build=build/$1
+  local make="make LEVEL=$level"
+  step "$level" function     signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
+                             --out "build/signoff/ci-function-$level"
+  step "$level" place        $make place
+  step "$level" floorplan    $make check-floorplan
+  step "$level" reset-x      $make xcheck
+  step "$level" loop         $make loop-check
+  step "$level" gating       $make gating-check
+  step "$level" scan-shift   $make scan-sim
+  step "$level" slvt-share   $make check-slvt
+  step "$level" own-faults   $make check-faults
+  step "$level" early        signoff run "signoff/$level.toml" --early "$build/detail_place.def" \
+                             --out "build/signoff/ci-early-$level"
+  step "$level" place-equiv  $make equiv CHECK_DEF="$build/detail_place.def" CHECKS="$build/checks_place"
+  step "$level" place-regs   $make regs-netlist REGS_NETLIST="$build/checks/layout.v"
+  step "$level" place-smoke  $make regs-netlist REGS_NETLIST="$build/checks/layout.v" REGS_TEST=smoke REGS_SEED=1
+}
+
+# The part also runs the integration gate on its placement
+part_steps() {
+  level_steps ame
+  step ame gate-faults make gate-faults
+}
 
 # The 1.25 GHz grade of release 1.3, in a checkout of its commit: its own
-# synthesis and placement, with its constraints judged early
-step grade-place     make GRADE=1250 place
-step grade-floorplan make GRADE=1250 check-floorplan
-step grade-slvt      make GRADE=1250 check-slvt
-step grade-early     make GRADE=1250 early
+# synthesis and placement, with its constraints judged early; its paths
+# count from its checkout
+grade_steps() {
+  step ame_1250 place      make GRADE=1250 place
+  step ame_1250 floorplan  make GRADE=1250 check-floorplan
+  step ame_1250 slvt-share make GRADE=1250 check-slvt
+  step ame_1250 early      make GRADE=1250 early
+  step ame_1250 equiv      make GRADE=1250 equiv CHECK_DEF=build/ame_1250/detail_place.def \
+                           CHECKS=build/ame_1250/checks_place
+}
 
-# The placements above are proved against the RTL, with the scan flops of
-# the proof's copy taken as plain flops under scan_en at 0; the grade's
-# paths count from its checkout
-step place-equiv  make equiv CHECK_DEF=$build/detail_place.def CHECKS=$build/checks_place
-step grade-equiv  make GRADE=1250 equiv CHECK_DEF=build/ame_1250/detail_place.def CHECKS=build/ame_1250/checks_place
+# ------------------------------------------------------------------ run
+part_steps &
+level_steps ame_2lane &
+grade_steps &
+wait
 
-# The layout of release 1.4 to GDS, its routed netlist proved, and the
-# register test on it and on release 1.1's, which release 1.2 built again
-# from its commit; the placement above runs the register and smoke tests in
-# the simulator.
-step layout         make layout
-step equivalence    make equiv CHECK_DEF=$build/final.def CHECKS=$build/checks_final
-step routed-regs    make regs-routed
-step place-regs     make regs-netlist REGS_NETLIST=$build/checks/layout.v
-step place-smoke    make regs-netlist REGS_NETLIST=$build/checks/layout.v REGS_TEST=smoke REGS_SEED=1
-
+cat "$logs"/ame.list "$logs"/ame_2lane.list "$logs"/ame_1250.list
+passed=$(cat "$logs"/*.list | grep -c '^PASS')
+failed=$(cat "$logs"/*.list | grep -c '^FAIL')
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 32 ]

@@ -21,8 +21,6 @@ import json
 import re
 import sys
 
-LANES = 4
-
 # Lane units: the submodule instance of ame_lane that each belongs to
 LANE_UNITS = [
     ("vector derivation", ("u_vector",)),
@@ -152,9 +150,9 @@ def unit_of(name, cell):
     return "top glue"
 
 
-def unit_order():
+def unit_order(lanes):
     order = []
-    for lane in range(LANES):
+    for lane in range(lanes):
         for unit, _ in LANE_UNITS:
             order.append("lane %d %s" % (lane, unit))
         order.append("lane %d control" % lane)
@@ -199,7 +197,12 @@ def main():
         entry[4] += 1
         if FLOP.match(cell):
             entry[5] += 1
-    unknown = [unit for unit in sums if unit not in unit_order()]
+    # The lane count is the level's, as its netlist shows it
+    lanes = 1 + max((int(found.group(1)) for found in (re.match(r"^g_lane\[(\d+)\]\.", name) for name in rows) if found),
+                    default=-1)
+    if lanes < 1:
+        fail("no instance of the power table lies in a lane")
+    unknown = [unit for unit in sums if unit not in unit_order(lanes)]
     if unknown:
         fail("units outside the table: %s" % unknown)
 
@@ -269,7 +272,7 @@ def main():
     out.append("")
     header = ("unit", "cells", "flops", "internal mW", "switching mW", "leakage mW", "total mW", "of logic")
     lines = []
-    for unit in unit_order():
+    for unit in unit_order(lanes):
         if unit not in sums or unit == "macros":
             continue
         entry = sums[unit]

@@ -18,9 +18,9 @@ module ame_loop_tb;
   localparam int        FABRIC_RESET_CYCLES = 8;
   localparam int        WATCHDOG_CYCLES     = 20000;
   localparam int        LOOP_LIMIT          = 10;
-  localparam int        LANES               = 4;
-  localparam int        CANDIDATES          = 4;
-  localparam int        PASSES              = (CANDIDATES + LANES - 1) / LANES;
+  localparam int        LANES               = ame_pkg::LANES;
+  localparam int        CANDIDATES          = ame_pkg::CANDIDATES;
+  localparam int        PASSES              = ame_pkg::PASSES;
 
   localparam int        WINDOW_ROWS         = 72;
   localparam int        WINDOW_WORDS        = 6;
