@@ -53,18 +53,30 @@ set tech [ord::get_db_tech]
 proc um {dbu} {
     ord::dbu_to_microns $dbu
 }
+proc extent {inst} {
+    set box [$inst getBBox]
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
 
 # ------------------------------------------------------------------ settings
-# Starting utilization 54%, box 3:2, notch 40% by 45%, 2 um halos, a
-# lane channel of about 36 um and a column channel of 20 to 24 um.
+# Starting utilization 54%, box 3:2, notch 40% by 45% and 2 um halos. The
+# part's columns take a lane channel of about 36 um and a column channel of
+# 20 to 24 um, the derivative's row channels of at least 10 um at the west
+# edge, 16 um between its lanes and 9.5 um along the notch.
 verdict [near $ame(utilization) 0.54 1e-6] "setting utilization" "$ame(utilization) (0.54)"
 verdict [near $ame(aspect) 1.5 1e-6] "setting aspect" "$ame(aspect) (1.5)"
 verdict [expr {[near $ame(notch_width) 0.40 1e-6] && [near $ame(notch_height) 0.45 1e-6]}] \
         "setting notch" "$ame(notch_width) x $ame(notch_height) (0.40 x 0.45)"
 verdict [near $ame(macro_halo) 2.0 1e-6] "setting macro halo" "$ame(macro_halo) um (2)"
-verdict [near $ame(lane_channel) 36.0 4.0] "setting lane channel" "$ame(lane_channel) um (36 +- 4)"
-verdict [expr {$ame(column_channel) >= 20.0 && $ame(column_channel) <= 24.0}] "setting column channel" \
-        "$ame(column_channel) um (20 to 24)"
+if {$ame(arrangement) eq "row"} {
+    verdict [expr {$ame(west_channel) >= 10.0 - 1e-6}] "setting west channel" "$ame(west_channel) um (at least 10)"
+    verdict [expr {$ame(shared_channel) >= 16.0 - 1e-6}] "setting shared channel" "$ame(shared_channel) um (at least 16)"
+    verdict [expr {$ame(notch_channel) >= 9.5 - 1e-6}] "setting notch channel" "$ame(notch_channel) um (at least 9.5)"
+} else {
+    verdict [near $ame(lane_channel) 36.0 4.0] "setting lane channel" "$ame(lane_channel) um (36 +- 4)"
+    verdict [expr {$ame(column_channel) >= 20.0 && $ame(column_channel) <= 24.0}] "setting column channel" \
+            "$ame(column_channel) um (20 to 24)"
+}
 verdict [expr {$ame(scan_chains) eq {clk 15 hclk 1}}] "setting scan chains" "$ame(scan_chains) (clk 15 hclk 1)"
 
 # Signals on M1 to M7, supply on M1, M2, M5, M6, M8 and M9, pins on M9
@@ -211,7 +223,9 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-verdict [expr {[llength $macros] == 9}] "macro count" "[llength $macros] (9)"
+# Two window macros a lane and the source macro
+set macro_target [expr {$ame(arrangement) eq "row" ? 5 : 9}]
+verdict [expr {[llength $macros] == $macro_target}] "macro count" "[llength $macros] ($macro_target)"
 
 set halo $ame(macro_halo)
 set crowded {}
@@ -331,12 +345,6 @@ verdict [expr {$pin_count > 0 && [llength $unreachable] == 0}] "macro pins reach
         [expr {[llength $unreachable] ? $unreachable : "$pin_count pins of [llength $macros] macros on tracks, on edges across their layer"}]
 
 # ------------------------------------------------------------------ arrangement
-# Lanes 0 to 2 are columns in the west arm, each of two macros one above
-# the other with both pin edges toward one side. Lanes 0 and 1 face each
-# other across a shared channel, and lane 2 faces the notch's west edge.
-# Lane 3 is a tile under the notch, its two macros facing each other across
-# the channel. The hub strip, with the source macro, lies west of the
-# columns.
 set lanes [dict create]
 set source {}
 foreach macro $macros {
@@ -352,163 +360,321 @@ set strip_top [expr {$notch_y - $margin}]
 set bottom_edge $margin
 set top_edge [expr {$height - $margin}]
 
-# Open width in front of a pin edge at x, east or west, over y0 to y1, and
-# the macro that ends it, if any
-proc room {x y0 y1 side} {
-    global macros margin width arm_east strip_top
-    set limit [expr {$side eq "west" ? $margin : ($y1 > $strip_top ? $arm_east : $width - $margin)}]
-    set stop ""
-    foreach macro $macros {
-        set box [$macro getBBox]
-        if {[um [$box yMax]] <= $y0 || [um [$box yMin]] >= $y1} {
-            continue
-        }
-        if {$side eq "east" && [um [$box xMin]] >= $x - 1e-6 && [um [$box xMin]] < $limit} {
-            set limit [um [$box xMin]]
-            set stop $macro
-        } elseif {$side eq "west" && [um [$box xMax]] <= $x + 1e-6 && [um [$box xMax]] > $limit} {
-            set limit [um [$box xMax]]
-            set stop $macro
-        }
-    }
-    list [expr {abs($limit - $x)}] $stop
-}
+if {$ame(arrangement) eq "columns"} {
+    # Lanes 0 to 2 are columns in the west arm, each of two macros one
+    # above the other with both pin edges toward one side. Lanes 0 and 1
+    # face each other across a shared channel, and lane 2 faces the notch's
+    # west edge. Lane 3 is a tile under the notch, its two macros facing
+    # each other across the channel. The hub strip, with the source macro,
+    # lies west of the columns.
 
-# Each lane's channel as x0 y0 x1 y1, from the macros alone. A column
-# facing another column across open space gets half of it.
-set channels [dict create]
-set forms [dict create]
-set facing {}
-dict for {lane pair} $lanes {
-    if {[llength $pair] != 2} {
-        lappend facing "lane $lane has [llength $pair] macros"
-        continue
+    # Open width in front of a pin edge at x, east or west, over y0 to y1, and
+    # the macro that ends it, if any
+    proc room {x y0 y1 side} {
+        global macros margin width arm_east strip_top
+        set limit [expr {$side eq "west" ? $margin : ($y1 > $strip_top ? $arm_east : $width - $margin)}]
+        set stop ""
+        foreach macro $macros {
+            set box [$macro getBBox]
+            if {[um [$box yMax]] <= $y0 || [um [$box yMin]] >= $y1} {
+                continue
+            }
+            if {$side eq "east" && [um [$box xMin]] >= $x - 1e-6 && [um [$box xMin]] < $limit} {
+                set limit [um [$box xMin]]
+                set stop $macro
+            } elseif {$side eq "west" && [um [$box xMax]] <= $x + 1e-6 && [um [$box xMax]] > $limit} {
+                set limit [um [$box xMax]]
+                set stop $macro
+            }
+        }
+        list [expr {abs($limit - $x)}] $stop
     }
-    set corners [lmap macro $pair {list [[$macro getBBox] yMin] [[$macro getBBox] xMin] $macro}]
-    lassign [lmap corner [lsort -integer -index 0 [lsort -integer -index 1 $corners]] {lindex $corner 2}] one two
-    set box_one [$one getBBox]
-    set box_two [$two getBBox]
-    set sides [list [pin_side $one] [pin_side $two]]
-    if {[$box_one xMin] < [$box_two xMax] && [$box_two xMin] < [$box_one xMax]} {
-        dict set forms $lane column
-        set side [lindex $sides 0]
-        set aligned [expr {[$box_one xMin] == [$box_two xMin] && [$box_one xMax] == [$box_two xMax]}]
-        set y0 [um [$box_one yMin]]
-        set y1 [um [$box_two yMax]]
-        if {!$aligned || [lindex $sides 1] ne $side || $side ni {east west}} {
-            lappend facing "lane $lane: column pins [join $sides /][expr {$aligned ? "" : ", not aligned"}]"
+
+    # Each lane's channel as x0 y0 x1 y1, from the macros alone. A column
+    # facing another column across open space gets half of it.
+    set channels [dict create]
+    set forms [dict create]
+    set facing {}
+    dict for {lane pair} $lanes {
+        if {[llength $pair] != 2} {
+            lappend facing "lane $lane has [llength $pair] macros"
             continue
         }
-        set edge [um [expr {$side eq "east" ? [$box_one xMax] : [$box_one xMin]}]]
-        lassign [room $edge $y0 $y1 $side] open stop
-        set shared [expr {$stop ne "" && [pin_side $stop] eq [dict get {east west west east} $side]}]
-        set share [expr {$shared ? $open / 2 : $open}]
-        set far [expr {$side eq "east" ? $edge + $share : $edge - $share}]
-        dict set channels $lane [list [expr {min($edge, $far)}] $y0 [expr {max($edge, $far)}] $y1 $side $stop]
-        if {$share < 20.0 - 1e-6 || $share > $ame(column_channel) + $ame(macro_grid_x) + 1e-6} {
-            lappend facing [format "lane %s: %.2f um of channel in front of its %s pins" $lane $share $side]
+        set corners [lmap macro $pair {list [[$macro getBBox] yMin] [[$macro getBBox] xMin] $macro}]
+        lassign [lmap corner [lsort -integer -index 0 [lsort -integer -index 1 $corners]] {lindex $corner 2}] one two
+        set box_one [$one getBBox]
+        set box_two [$two getBBox]
+        set sides [list [pin_side $one] [pin_side $two]]
+        if {[$box_one xMin] < [$box_two xMax] && [$box_two xMin] < [$box_one xMax]} {
+            dict set forms $lane column
+            set side [lindex $sides 0]
+            set aligned [expr {[$box_one xMin] == [$box_two xMin] && [$box_one xMax] == [$box_two xMax]}]
+            set y0 [um [$box_one yMin]]
+            set y1 [um [$box_two yMax]]
+            if {!$aligned || [lindex $sides 1] ne $side || $side ni {east west}} {
+                lappend facing "lane $lane: column pins [join $sides /][expr {$aligned ? "" : ", not aligned"}]"
+                continue
+            }
+            set edge [um [expr {$side eq "east" ? [$box_one xMax] : [$box_one xMin]}]]
+            lassign [room $edge $y0 $y1 $side] open stop
+            set shared [expr {$stop ne "" && [pin_side $stop] eq [dict get {east west west east} $side]}]
+            set share [expr {$shared ? $open / 2 : $open}]
+            set far [expr {$side eq "east" ? $edge + $share : $edge - $share}]
+            dict set channels $lane [list [expr {min($edge, $far)}] $y0 [expr {max($edge, $far)}] $y1 $side $stop]
+            if {$share < 20.0 - 1e-6 || $share > $ame(column_channel) + $ame(macro_grid_x) + 1e-6} {
+                lappend facing [format "lane %s: %.2f um of channel in front of its %s pins" $lane $share $side]
+            }
+        } else {
+            dict set forms $lane tile
+            set aligned [expr {[$box_one yMin] == [$box_two yMin] && [$box_one yMax] == [$box_two yMax]}]
+            set channel [expr {[um [$box_two xMin]] - [um [$box_one xMax]]}]
+            dict set channels $lane [list [um [$box_one xMax]] [um [$box_one yMin]] [um [$box_two xMin]] [um [$box_one yMax]] inward ""]
+            if {$sides ne {east west} || !$aligned || $channel < 36.0 - 1e-6 || $channel > 37.0} {
+                lappend facing [format "lane %s: tile pins %s, channel %.2f um%s" $lane [join $sides /] $channel \
+                                       [expr {$aligned ? "" : ", not aligned"}]]
+            }
+        }
+    }
+    dict for {lane box} $channels {
+        dict for {other other_box} $channels {
+            if {$other > $lane && [lindex $box 0] < [lindex $other_box 2] - 1e-6 && [lindex $other_box 0] < [lindex $box 2] - 1e-6
+                && [lindex $box 1] < [lindex $other_box 3] - 1e-6 && [lindex $other_box 1] < [lindex $box 3] - 1e-6} {
+                lappend facing "lanes $lane and $other face the same channel"
+            }
+        }
+    }
+    set widths [lmap lane [lsort -integer [dict keys $channels]] {
+        set box [dict get $channels $lane]
+        format "%s %s %.1f um" $lane [dict get $forms $lane] [expr {[lindex $box 2] - [lindex $box 0]}]
+    }]
+    verdict [expr {[dict size $lanes] == 4 && [llength $facing] == 0}] "lane macros face their channel" \
+            [expr {[llength $facing] ? $facing : [join $widths ", "]}]
+
+    # Columns 0, 1 and 2 from west to east in the west arm and centred in its
+    # height, lane 3 within 20 um under the notch
+    set arrangement {}
+    set column_boxes {}
+    set form_list [lmap lane {0 1 2 3} {expr {[dict exists $forms $lane] ? [dict get $forms $lane] : "none"}}]
+    if {[dict size $channels] == 4 && $form_list eq {column column column tile}} {
+        foreach lane {0 1 2} {
+            lassign [dict get $lanes $lane] one two
+            set x0 [um [[$one getBBox] xMin]]
+            set x1 [um [[$one getBBox] xMax]]
+            set y0 [expr {min([um [[$one getBBox] yMin]], [um [[$two getBBox] yMin]])}]
+            set y1 [expr {max([um [[$one getBBox] yMax]], [um [[$two getBBox] yMax]])}]
+            lappend column_boxes [list $x0 $y0 $x1 $y1]
+        }
+        lassign $column_boxes column0 column1 column2
+        lassign [dict get $channels 0] - - - - side0 stop0
+        lassign [dict get $channels 1] - - - - side1 stop1
+        lassign [dict get $channels 2] c2x0 - c2x1 - side2 stop2
+        lassign [dict get $channels 3] c3x0 c3y0 c3x1 c3y1
+        set centred 1
+        foreach column $column_boxes {
+            if {abs(([lindex $column 1] + [lindex $column 3]) / 2 - ($bottom_edge + $top_edge) / 2) > $ame(macro_grid_y)} {
+                set centred 0
+            }
+        }
+        set rules [list \
+            "columns in the west arm"    [expr {[lindex $column2 2] <= $arm_east && [lindex $column0 0] >= $margin}] \
+            "columns west to east"       [expr {[lindex $column0 2] < [lindex $column1 0] && [lindex $column1 2] < [lindex $column2 0]}] \
+            "columns centred"            $centred \
+            "lanes 0 and 1 face"         [expr {$side0 eq "east" && $side1 eq "west" && $stop0 in [dict get $lanes 1]}] \
+            "lane 2 faces the notch"     [expr {$side2 eq "east" && $stop2 eq "" && abs($c2x1 - $arm_east) < 1e-6}] \
+            "lane 3 under notch"         [expr {$c3x0 >= $notch_x && $c3y1 <= $notch_y && $notch_y - $c3y1 <= 20.0}] \
+        ]
+        foreach {rule ok} $rules {
+            if {!$ok} {
+                lappend arrangement $rule
+            }
         }
     } else {
-        dict set forms $lane tile
-        set aligned [expr {[$box_one yMin] == [$box_two yMin] && [$box_one yMax] == [$box_two yMax]}]
-        set channel [expr {[um [$box_two xMin]] - [um [$box_one xMax]]}]
-        dict set channels $lane [list [um [$box_one xMax]] [um [$box_one yMin]] [um [$box_two xMin]] [um [$box_one yMax]] inward ""]
-        if {$sides ne {east west} || !$aligned || $channel < 36.0 - 1e-6 || $channel > 37.0} {
-            lappend facing [format "lane %s: tile pins %s, channel %.2f um%s" $lane [join $sides /] $channel \
-                                   [expr {$aligned ? "" : ", not aligned"}]]
-        }
+        lappend arrangement "lanes missing or of the wrong form"
     }
-}
-dict for {lane box} $channels {
-    dict for {other other_box} $channels {
-        if {$other > $lane && [lindex $box 0] < [lindex $other_box 2] - 1e-6 && [lindex $other_box 0] < [lindex $box 2] - 1e-6
-            && [lindex $box 1] < [lindex $other_box 3] - 1e-6 && [lindex $other_box 1] < [lindex $box 3] - 1e-6} {
-            lappend facing "lanes $lane and $other face the same channel"
-        }
-    }
-}
-set widths [lmap lane [lsort -integer [dict keys $channels]] {
-    set box [dict get $channels $lane]
-    format "%s %s %.1f um" $lane [dict get $forms $lane] [expr {[lindex $box 2] - [lindex $box 0]}]
-}]
-verdict [expr {[dict size $lanes] == 4 && [llength $facing] == 0}] "lane macros face their channel" \
-        [expr {[llength $facing] ? $facing : [join $widths ", "]}]
+    verdict [expr {[llength $arrangement] == 0}] "lane arrangement" \
+            [expr {[llength $arrangement] ? "broken: $arrangement" : "columns 0, 1, 2 west to east, 0 and 1 face, 2 faces the notch, 3 under it"}]
 
-# Columns 0, 1 and 2 from west to east in the west arm and centred in its
-# height, lane 3 within 20 um under the notch
-set arrangement {}
-set column_boxes {}
-set form_list [lmap lane {0 1 2 3} {expr {[dict exists $forms $lane] ? [dict get $forms $lane] : "none"}}]
-if {[dict size $channels] == 4 && $form_list eq {column column column tile}} {
-    foreach lane {0 1 2} {
-        lassign [dict get $lanes $lane] one two
-        set x0 [um [[$one getBBox] xMin]]
-        set x1 [um [[$one getBBox] xMax]]
-        set y0 [expr {min([um [[$one getBBox] yMin]], [um [[$two getBBox] yMin]])}]
-        set y1 [expr {max([um [[$one getBBox] yMax]], [um [[$two getBBox] yMax]])}]
-        lappend column_boxes [list $x0 $y0 $x1 $y1]
+    # The source macro stands at the west edge facing the hub strip, which
+    # ends at the halo of the first column. At least two thirds of the hub's
+    # cells, and their middle, lie in the strip.
+    set hub_east [expr {[llength $column_boxes] ? [lindex $column_boxes 0 0] - $halo : $margin}]
+    set source_ok [expr {[llength $source] == 1}]
+    if {$source_ok} {
+        set box [[lindex $source 0] getBBox]
+        set source_ok [expr {[um [$box xMin]] - $margin <= 10.0 && [um [$box xMax]] + $halo <= $hub_east
+                             && [pin_side [lindex $source 0]] eq "east"}]
     }
-    lassign $column_boxes column0 column1 column2
-    lassign [dict get $channels 0] - - - - side0 stop0
-    lassign [dict get $channels 1] - - - - side1 stop1
-    lassign [dict get $channels 2] c2x0 - c2x1 - side2 stop2
-    lassign [dict get $channels 3] c3x0 c3y0 c3x1 c3y1
-    set centred 1
-    foreach column $column_boxes {
-        if {abs(([lindex $column 1] + [lindex $column 3]) / 2 - ($bottom_edge + $top_edge) / 2) > $ame(macro_grid_y)} {
-            set centred 0
+    verdict $source_ok "source macro in the hub strip" [format "west edge to %.1f um, facing east" $hub_east]
+
+    set hub_x 0.0
+    set hub_count 0
+    set hub_inside 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^(u_seq|u_rate|u_compare|u_res_queue|u_regs)\.} [$inst getName]]} {
+            set x [um [lindex [$inst getLocation] 0]]
+            set hub_x [expr {$hub_x + $x}]
+            incr hub_count
+            if {$x < $hub_east} {
+                incr hub_inside
+            }
         }
     }
-    set rules [list \
-        "columns in the west arm"    [expr {[lindex $column2 2] <= $arm_east && [lindex $column0 0] >= $margin}] \
-        "columns west to east"       [expr {[lindex $column0 2] < [lindex $column1 0] && [lindex $column1 2] < [lindex $column2 0]}] \
-        "columns centred"            $centred \
-        "lanes 0 and 1 face"         [expr {$side0 eq "east" && $side1 eq "west" && $stop0 in [dict get $lanes 1]}] \
-        "lane 2 faces the notch"     [expr {$side2 eq "east" && $stop2 eq "" && abs($c2x1 - $arm_east) < 1e-6}] \
-        "lane 3 under notch"         [expr {$c3x0 >= $notch_x && $c3y1 <= $notch_y && $notch_y - $c3y1 <= 20.0}] \
-    ]
-    foreach {rule ok} $rules {
-        if {!$ok} {
-            lappend arrangement $rule
-        }
+    if {$hub_count} {
+        set hub_x [expr {$hub_x / $hub_count}]
     }
+    verdict [expr {$hub_count > 0 && $hub_x < $hub_east && 3 * $hub_inside >= 2 * $hub_count}] "control hub strip" \
+            [format "%d cells, %.1f%% in the strip, middle at x %.1f" $hub_count \
+                    [expr {$hub_count ? 100.0 * $hub_inside / $hub_count : 0}] $hub_x]
+} elseif {$ame(arrangement) eq "row"} {
+    # The derivative's four window macros stand upright in one row along
+    # the north of the west arm, lane 0's pair west of lane 1's. In each
+    # pair A, the first by name, has its pins west (R0) and B its pins
+    # east (MY), so the two stand back to back.
+    set pairs [dict create]
+    foreach lane [lsort -dictionary [dict keys $lanes]] {
+        set named [lsort -index 0 [lmap macro [dict get $lanes $lane] {list [$macro getName] $macro}]]
+        dict set pairs $lane [lmap entry $named {lindex $entry 1}]
+    }
+    set complete [expr {[lsort -dictionary [dict keys $pairs]] eq {0 1}
+                        && [llength [dict get $pairs 0]] == 2 && [llength [dict get $pairs 1]] == 2}]
+    if {!$complete} {
+        set found [lmap lane [dict keys $pairs] {format "lane %s of %d macros" $lane [llength [dict get $pairs $lane]]}]
+        verdict 0 "lane pairs" "[join $found {, }], wanted lanes 0 and 1 of 2 macros each"
+    } else {
+        set turned {}
+        dict for {lane pair} $pairs {
+            foreach macro $pair letter {A B} orientation {R0 MY} side {west east} {
+                if {[$macro getOrient] ne $orientation || [pin_side $macro] ne $side} {
+                    lappend turned "lane $lane $letter [$macro getOrient] with pins [pin_side $macro]"
+                }
+            }
+        }
+        verdict [expr {[llength $turned] == 0}] "lane macro orientation" \
+                [expr {[llength $turned] ? $turned : "A R0 with pins west, B MY with pins east, in both lanes"}]
+
+        # Nothing but the two halos between the backs of a pair
+        set boxes [dict create]
+        set backs {}
+        set gaps {}
+        dict for {lane pair} $pairs {
+            lassign [lmap macro $pair {extent $macro}] box_a box_b
+            dict set boxes $lane [list $box_a $box_b]
+            set gap [expr {[lindex $box_b 0] - [lindex $box_a 2]}]
+            lappend gaps [format %.2f $gap]
+            if {$gap < 2 * $halo - 1e-6 || $gap > 2 * $halo + $ame(macro_grid_x) + 1e-6} {
+                lappend backs [format "lane %s: B %.2f um east of A" $lane $gap]
+            }
+        }
+        verdict [expr {[llength $backs] == 0}] "lane pairs back to back" \
+                [expr {[llength $backs] ? $backs : "[join $gaps { and }] um between the backs (2 halos)"}]
+
+        lassign [dict get $boxes 0] a0 b0
+        lassign [dict get $boxes 1] a1 b1
+        set row [list $a0 $b0 $a1 $b1]
+        set row_bottom [lindex $a0 1]
+        set row_top [lindex $a0 3]
+        set in_order [expr {[lindex $a0 2] <= [lindex $b0 0] && [lindex $b0 2] < [lindex $a1 0]
+                            && [lindex $a1 2] <= [lindex $b1 0]}]
+        set level 1
+        foreach box $row {
+            if {abs([lindex $box 1] - $row_bottom) > 1e-6 || abs([lindex $box 3] - $row_top) > 1e-6} {
+                set level 0
+            }
+        }
+        set rules [list \
+            "one row"               $level \
+            "along the north edge"  [expr {$row_top <= $top_edge + 1e-6 && $top_edge - $row_top < $ame(macro_grid_y)}] \
+            "in the west arm"       [expr {[lindex $a0 0] >= $margin && [lindex $b1 2] <= $arm_east + 1e-6}] \
+            "lanes west to east"    $in_order \
+        ]
+        set misrowed {}
+        foreach {rule ok} $rules {
+            if {!$ok} {
+                lappend misrowed $rule
+            }
+        }
+        verdict [expr {[llength $misrowed] == 0}] "lane row" \
+                [expr {[llength $misrowed] ? "broken: $misrowed" \
+                       : [format "y %.2f to %.2f, %.2f um under the north edge, lanes 0 and 1 west to east" \
+                                 $row_bottom $row_top [expr {$top_edge - $row_top}]]}]
+
+        # Channels count from the core edge or the next macro, halo
+        # included, as the floorplan sizes them
+        set west_open [expr {[lindex $a0 0] - $margin}]
+        set shared_open [expr {[lindex $a1 0] - [lindex $b0 2]}]
+        set notch_open [expr {$arm_east - [lindex $b1 2]}]
+        verdict [expr {$west_open >= 10.0 - 1e-6 && $shared_open >= 16.0 - 1e-6 && $notch_open >= 9.5 - 1e-6}] "row channels" \
+                [format "west %.3f, shared %.3f, notch %.3f um (10, 16, 9.5)" $west_open $shared_open $notch_open]
+        set band_top [expr {$row_bottom - $halo}]
+        verdict [expr {$band_top - $bottom_edge >= $ame(band_min_height) - 1e-6}] "band below the row" \
+                [format "%.2f um (at least %s)" [expr {$band_top - $bottom_edge}] $ame(band_min_height)]
+    }
+
+    # The source macro stands at the south-west corner of the strip under
+    # the notch, its pins west toward the lanes
+    set source_ok [expr {[llength $source] == 1}]
+    set source_detail "[llength $source] source macros"
+    if {$source_ok} {
+        set macro [lindex $source 0]
+        lassign [extent $macro] x0 y0 x1 y1
+        set source_ok [expr {$x0 >= $notch_x - 1e-6 && $x1 + $halo <= $width - $margin + 1e-6
+                             && $y0 - $halo >= $bottom_edge - 1e-6 && $y1 + $halo <= $strip_top + 1e-6
+                             && $x0 - $notch_x <= 10.0 && $y0 - $bottom_edge <= 10.0
+                             && [$macro getOrient] eq "R0" && [pin_side $macro] eq "west"}]
+        set source_detail [format "at (%.2f, %.2f), notch edge x %.2f, %s with pins %s" $x0 $y0 $notch_x \
+                                  [$macro getOrient] [pin_side $macro]]
+    }
+    verdict $source_ok "source macro under the notch" $source_detail
 } else {
-    lappend arrangement "lanes missing or of the wrong form"
+    verdict 0 "lane arrangement" "$ame(arrangement) is neither columns nor row"
 }
-verdict [expr {[llength $arrangement] == 0}] "lane arrangement" \
-        [expr {[llength $arrangement] ? "broken: $arrangement" : "columns 0, 1, 2 west to east, 0 and 1 face, 2 faces the notch, 3 under it"}]
 
-# The source macro stands at the west edge facing the hub strip, which
-# ends at the halo of the first column. At least two thirds of the hub's
-# cells, and their middle, lie in the strip.
-set hub_east [expr {[llength $column_boxes] ? [lindex $column_boxes 0 0] - $halo : $margin}]
-set source_ok [expr {[llength $source] == 1}]
-if {$source_ok} {
-    set box [[lindex $source 0] getBBox]
-    set source_ok [expr {[um [$box xMin]] - $margin <= 10.0 && [um [$box xMax]] + $halo <= $hub_east
-                         && [pin_side [lindex $source 0]] eq "east"}]
-}
-verdict $source_ok "source macro in the hub strip" [format "west edge to %.1f um, facing east" $hub_east]
-
-set hub_x 0.0
-set hub_count 0
-set hub_inside 0
-foreach inst [$block getInsts] {
-    if {[regexp {^(u_seq|u_rate|u_compare|u_res_queue|u_regs)\.} [$inst getName]]} {
-        set x [um [lindex [$inst getLocation] 0]]
-        set hub_x [expr {$hub_x + $x}]
-        incr hub_count
-        if {$x < $hub_east} {
-            incr hub_inside
+# ------------------------------------------------------------------ lane budget
+# A lane of the row owns its outer channel, its half of the shared channel
+# and the band below the macros from its side of the arm to the middle of
+# the shared channel. Its cells must fit that region at the placement
+# density, with at least 80% of their area inside it.
+if {$ame(arrangement) eq "row" && $complete && !$in_order} {
+    verdict 0 "lane budget" "no regions while the lanes stand out of order"
+} elseif {$ame(arrangement) eq "row" && $complete} {
+    set middle [expr {([lindex $b0 2] + [lindex $a1 0]) / 2}]
+    set regions [dict create \
+        0 [list [list $margin $bottom_edge $middle $band_top] \
+                [list $margin $band_top [lindex $a0 0] $top_edge] \
+                [list [lindex $b0 2] $band_top $middle $top_edge]] \
+        1 [list [list $middle $bottom_edge $arm_east $band_top] \
+                [list $middle $band_top [lindex $a1 0] $top_edge] \
+                [list [lindex $b1 2] $band_top $arm_east $top_edge]]]
+    set lane_area [dict create 0 0.0 1 0.0]
+    set lane_inside [dict create 0 0.0 1 0.0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"
+            || ![regexp $ame(lane_region) [$inst getName] -> lane] || ![dict exists $regions $lane]} {
+            continue
+        }
+        lassign [extent $inst] x0 y0 x1 y1
+        dict set lane_area $lane [expr {[dict get $lane_area $lane] + ($x1 - $x0) * ($y1 - $y0)}]
+        foreach rect [dict get $regions $lane] {
+            lassign $rect rx0 ry0 rx1 ry1
+            set inside [expr {max(0.0, min($x1, $rx1) - max($x0, $rx0)) * max(0.0, min($y1, $ry1) - max($y0, $ry0))}]
+            dict set lane_inside $lane [expr {[dict get $lane_inside $lane] + $inside}]
         }
     }
+    dict for {lane rects} $regions {
+        set budget 0.0
+        foreach rect $rects {
+            lassign $rect rx0 ry0 rx1 ry1
+            set budget [expr {$budget + ($rx1 - $rx0) * ($ry1 - $ry0)}]
+        }
+        set area [dict get $lane_area $lane]
+        set density [expr {$area / $budget}]
+        set share [expr {$area > 0 ? 100.0 * [dict get $lane_inside $lane] / $area : 0.0}]
+        verdict [expr {$area > 0 && $density <= $ame(place_density) + 1e-9}] "lane $lane budget density" \
+                [format "%.1f um2 of cells in %.1f um2, %.3f (at most %s)" $area $budget $density $ame(place_density)]
+        verdict [expr {$share >= 80.0}] "lane $lane cells in its budget" [format "%.1f%% of their area (at least 80)" $share]
+    }
 }
-if {$hub_count} {
-    set hub_x [expr {$hub_x / $hub_count}]
-}
-verdict [expr {$hub_count > 0 && $hub_x < $hub_east && 3 * $hub_inside >= 2 * $hub_count}] "control hub strip" \
-        [format "%d cells, %.1f%% in the strip, middle at x %.1f" $hub_count \
-                [expr {$hub_count ? 100.0 * $hub_inside / $hub_count : 0}] $hub_x]
 
 # ------------------------------------------------------------------ pins
 # ref_* on the notch's inner edges; job_*, src_*, h*, clk, rst_n and scan_*
@@ -569,6 +735,54 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {[llength $misplaced] == 0}] "pin sides" \
         [expr {[llength $misplaced] ? [lrange $misplaced 0 4] : "$signal_pins signal pins by interface"}]
+
+# A pin on the west edge or the notch's west edge must face, across its
+# channel, the pin edge of the first macro in its line, never a back
+if {$ame(arrangement) eq "row"} {
+    set at_backs {}
+    set facing_count 0
+    set edge_pins 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0} {
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set y0 [um [$box yMin]]
+        set y1 [um [$box yMax]]
+        if {[pin_edge $bterm] eq "west"} {
+            set look east
+        } elseif {abs([um [$box xMax]] - $notch_x) < 1e-6 && $y0 >= $notch_y - 1e-6} {
+            set look west
+        } else {
+            continue
+        }
+        incr edge_pins
+        set nearest ""
+        foreach macro $macros {
+            lassign [extent $macro] mx0 my0 mx1 my1
+            if {$my1 <= $y0 + 1e-6 || $my0 >= $y1 - 1e-6} {
+                continue
+            }
+            set gap [expr {$look eq "east" ? $mx0 - [um [$box xMax]] : [um [$box xMin]] - $mx1}]
+            if {$gap >= 0 && ($nearest eq "" || $gap < $distance)} {
+                set distance $gap
+                set nearest $macro
+            }
+        }
+        if {$nearest eq ""} {
+            continue
+        }
+        incr facing_count
+        set wanted_side [expr {$look eq "east" ? "west" : "east"}]
+        if {[pin_side $nearest] ne $wanted_side} {
+            lappend at_backs "[$bterm getName] faces the back of [$nearest getName]"
+        }
+    }
+    verdict [expr {$edge_pins > 0 && [llength $at_backs] == 0}] "edge pins face macro pins" \
+            [expr {[llength $at_backs] ? "[llength $at_backs] pins, [lrange $at_backs 0 2]" \
+                   : "$facing_count of $edge_pins west and notch-west pins face a macro, all at its pin edge"}]
+}
+
 verdict [expr {[llength $supply] == 0}] "supply pins" [expr {[llength $supply] ? [lrange $supply 0 3] : "on $ame(supply_pin_layer)"}]
 
 # ------------------------------------------------------------------ grid layers
