@@ -108,3 +108,81 @@ pipeline's schedule gave the cases in the following table.
     takes a stale rate                                                                                                                    window rule and the planted
                                                                                                                                           ``rate_window_stuck``
 ==  ============================================================  ========  ============================================================  ============================================
+
+5. Findings on the two-lane derivative
+======================================
+
+Release 1.5 adds the two-lane derivative (specification, section 13).
+Working its plan through the benches, the tool flow and a first outline
+gave the cases in the following table. A cover without a run has not run
+yet.
+
+==  ============================================================  ========  ============================================================  ============================================
+#   Failing case                                                  Severity  Fix                                                           Cover
+==  ============================================================  ========  ============================================================  ============================================
+23  The gating bench fixes LANES = 4 and expects 3 x 4 + 5 = 17   high      the bench takes LANES from the package, the cost gate rule    ``make gating-check`` and ``make
+    hold assertions, while two lanes bind 11; the second pass's             is generated for each pass, and lane-specific faults aim at   gating-check LEVEL=ame_2lane`` with their
+    cost gate has no rule, and three planted faults select lane             lanes that exist                                              planted faults, in CI
+    3 or 2
+24  A lane count set for synthesis alone gives a two-lane         high      the count comes from a file of each level, named first in     RTL bench at two lanes, FIGURE lanes 2
+    netlist against a four-lane RTL                                         the level's design file, from which every tool takes its      (R51); the part's netlist and DEF
+                                                                            RTL list                                                      byte-equal to release 1.4's (R51); the
+                                                                                                                                          derivative's sign-off on its netlists
+25  In a 205 x 137 um L two tiles of the first plan take 115 of   high      the outer macros turn outward, with a west channel, a         global route without overflow before the
+    the west arm's 118 um core, so the west edge faces A0's                 channel along the notch's west edge and a shared channel      layout went further (R51); the floorplan
+    back over 86 um and the 59 reference pins on the notch's                between the lanes                                             check's pin sides
+    west edge face B1's back 3.5 to 5.6 um from its halo
+26  A 16 x 84 um tile channel holds about 940 um2 of cells at     high      each lane is budgeted its channels and its share of the band  the derivative's placement density and
+    density 0.70, while a lane needs about 2,520 um2 placed                 below the row, and the control units have loose budgets       congestion maps, and the floorplan check's
+                                                                            toward the strip under the notch                              lane budgets
+27  The step time and stream rate of the plan do not follow the   low       the specification gives 166 + 144 = 310 cycles for a 16x16    ``workload`` at two lanes: FIGURE
+    sequencer                                                               step and four cycles per luma sample at half the pixel rate   step_cycles 310 (R51)
+==  ============================================================  ========  ============================================================  ============================================
+
+5.1 Gating bench at four lanes (23)
+-----------------------------------
+
+The gating bench set its own lane count, so at two lanes it would count
+hold assertions for lanes that do not exist and leave the cost gate of
+``g_pass[1]`` unchecked. Three of its planted faults select lane 3 or
+lane 2, which a two-lane build does not have. The bench must read
+``LANES`` from the package like every other tool, and both levels run it
+with their planted faults.
+
+5.2 Lane count reaching some tools (24)
+---------------------------------------
+
+A setting given on the synthesis command line alone gives a two-lane
+netlist that the simulator and the equivalence proof compare with a
+four-lane RTL. The lane count is therefore a file of each level, and
+the Makefile takes every tool's RTL list from the level's design file
+(specification, section 13.2). The part rebuilt byte-equal, which shows
+that the change left it alone.
+
+5.3 Edge pins facing macro backs (25)
+-------------------------------------
+
+The first plan kept the part's upright tiles, which in the smaller L
+take almost the whole west arm and turn pinless backs toward the job,
+register and reference pins. Wires from those pins would then run round
+the macros. In the row arrangement every window macro's pin edge faces
+a channel and the backs of each lane's pair face each other, so the
+reference pins on the notch's west edge face B1's pin edge and no edge
+pin faces a back.
+
+5.4 Tile channel too narrow (26)
+--------------------------------
+
+A lane's filters, transform and vector derivation do not fit in a 16 um
+channel between its macros. The band below the row holds them, and each
+lane is budgeted as channels plus a share of the band, which the
+derivative's floorplan check holds.
+
+5.5 Step time and stream rate (27)
+----------------------------------
+
+The sequencer runs the second pass straight after the first, so a step
+of nsb subblocks takes 9 nsb cycles more than at four lanes, 310 cycles
+for 16x16. At half the part's throughput the derivative serves half the
+pixel rate, with four cycles per luma sample. The locked goal, which
+scales the step by lanes / 4, gives 155 against 176.

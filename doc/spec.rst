@@ -23,6 +23,10 @@ transcoder carries four encoder cores, so the same database ships four
 times. The compute clock is twice the 594 MHz pixel clock of a 4K60 stream,
 which gives each core a budget of two cycles per luma sample.
 
+Release 1.5 adds a second level, ``ame_2lane``, a two-lane derivative at
+half the throughput (section 13). Sections 1 to 12 describe the four-lane
+part, ``ame``.
+
 The ports, the descriptor and result packing, the register map and the
 ordering rules are given in the Moulins-AME interface specification. This
 document gives the function, the structure, the clocking and the physical
@@ -557,3 +561,170 @@ Release 1.2 took 29.78 mW of logic power. Release 1.4 is a layout of the
 it unchanged. ``scripts/power_by_unit.py`` sums the check's per-instance
 power by unit and clock gate.
 
+13. Two-lane derivative
+=======================
+
+The derivative is the block with two candidate lanes in place of four.
+It has half the part's throughput, so at 1.188 GHz it serves half the
+pixel rate. Function, ports, register map, clocks (``clk`` 842 ps,
+``hclk`` 2.0 ns), modes, corners, margins and port budgets are those of
+the part, and so are the grid, the scan chains and the spare scheme of
+sections 7, 9 and 10. Its outline and floorplan are its own, sized from
+its own synthesis.
+
+13.1 Level and names
+--------------------
+
+Both levels have the top module ``ame``, the part's clocks, resets, modes
+and port names, and are built from the same RTL with ``make
+LEVEL=ame_2lane`` (``LEVEL=ame`` is the default). The names that differ
+are listed in the following table.
+
+======================  ===================================  ===========================================
+Item                    Part                                 Derivative
+======================  ===================================  ===========================================
+level                   ``ame``                              ``ame_2lane``
+``LANES``               4                                    2
+ID register             0x414D4514                           0x414D4512
+lane count file         ``rtl/levels/ame/ame_level_pkg.sv``  ``rtl/levels/ame_2lane/ame_level_pkg.sv``
+design file             ``design.json``                      ``designs/ame_2lane.json``
+flow settings           ``flow/settings.tcl``                ``flow/levels/ame_2lane.tcl``, read over
+                                                             ``flow/settings.tcl``
+sign-off configuration  ``signoff/ame.toml``                 ``signoff/ame_2lane.toml``
+locked limits           ``signoff/ame.limits.toml``          ``signoff/ame_2lane.limits.toml``
+build folder            ``build/ame/``                       ``build/ame_2lane/``
+views                   ``views/``                           ``views/2lane/``
+======================  ===================================  ===========================================
+
+The ID register holds 0x414D451 followed by ``LANES`` (interface
+specification, section 7.2).
+
+13.2 Lane count
+---------------
+
+``ame_pkg::LANES`` is taken from ``ame_level_pkg::LANES``, which each
+level defines in its lane count file. The level's design file names that
+file first, and the Makefile takes the RTL list of every tool from the
+design file: synthesis, the simulator, the equivalence proof and the
+gating bench. No tool can therefore see another lane count. A count must
+not be set on the command line of a single tool, because the netlist
+would then disagree with the RTL that the other tools read (design
+review, finding 24). With the change the part's synthesized netlist and
+routed DEF rebuild byte-equal to release 1.4's (DEF SHA-256 963a4f6c).
+
+13.3 Throughput
+---------------
+
+Two lanes evaluate the four candidates of a step in two passes. The
+candidate index is pass x ``LANES`` + lane, and the lowest index wins
+ties across both passes. The second pass adds 9 nsb cycles to the step
+of section 3.3, so a 16x16 step takes 166 + 144 = 310 cycles. The
+design bench's ``workload`` test gives FIGURE step_cycles 310 and FIGURE
+lanes 2. The locked goal bounds step_cycles x lanes / 4 by 176, and the
+derivative gives 155.
+
+At half the part's throughput the derivative serves half the pixel rate
+of section 1, 297 MHz, with a budget of four ``clk`` cycles per luma
+sample.
+
+13.4 Size
+---------
+
+The outline is sized by the rule of section 9 from the derivative's
+first synthesis (run R51), which gave 5,313.4 um2 of standard cells and
+6,320.2 um2 of macros. The macros count by their outlines, four 256x128 window
+macros of 16.72 x 84.0 um and one 256x64 source macro of 16.72 x 42.0 um.
+The 3:2 box loses its north-east corner, at least 40% of the width by
+45% of the height, to the reference fetch engine. Its height grows two
+rows (0.54 um) at a time until the L core, inside the 2.16 um margin,
+holds the cells and macros at 54% or less.
+
+The cells and macros need 11,633.5 / 0.54 = 21,543.6 um2 of core. A box
+136.62 um high gives 21,477.9 um2, and the next step gives the outline in
+the following table.
+
+====================  =========================================
+Quantity              Value
+====================  =========================================
+box                   205.74 x 137.16 um
+notch corner          (123.12, 75.06), notch 82.62 x 62.10 um
+L area                23,088.6 um2
+L core                21,625.9 um2
+starting utilization  53.79%
+====================  =========================================
+
+The notch corner is rounded down to the macro grid (0.432 um) in x and
+to whole row pairs in y, which makes the notch slightly larger than its
+share. The sign-off configuration holds the outline with the goal
+``die_area_um2`` at most 23,100.
+
+13.5 Macros
+-----------
+
+The four window macros stand upright in one row along the north of the
+west arm, at y 49.68 with their tops at 133.68, 1.32 um under the core's
+north edge. Each lane is a pair back to back, macro A with its pins west
+(R0) and macro B with its pins east (MY). The source macro stands
+upright at the south-west corner of the strip under the notch, with its
+pins west toward the lanes and the source store. The macro places are
+listed in the following table, with lower-left corners in um.
+
+===========================================  ===============  =======  ======  ===========  ========
+Instance                                     Master           x        y       Orientation  Pin edge
+===========================================  ===============  =======  ======  ===========  ========
+``g_lane[0].u_lane.u_read.u_ram_a.u_macro``  fakeram_256x128  12.528   49.680  R0           west
+``g_lane[0].u_lane.u_read.u_ram_b.u_macro``  fakeram_256x128  33.264   49.680  MY           east
+``g_lane[1].u_lane.u_read.u_ram_a.u_macro``  fakeram_256x128  73.872   49.680  R0           west
+``g_lane[1].u_lane.u_read.u_ram_b.u_macro``  fakeram_256x128  94.608   49.680  MY           east
+``u_src_store.u_ram.u_macro``                fakeram_256x64   123.120  4.320   R0           west
+===========================================  ===============  =======  ======  ===========  ========
+
+The backs of a lane's pair stand 4.02 um apart, two halos. Macros keep a
+2 um halo and stand on whole sites, rows and M4 tracks.
+
+13.6 Channels and lane budgets
+------------------------------
+
+The row leaves three channels, each counted from the core edge or the
+next macro to the macro's edge, halo included. They are listed in the
+following table.
+
+=======  ==================  ==========  ======================
+Channel  x (um)              Width (um)  Macro pins facing it
+=======  ==================  ==========  ======================
+west     2.160 to 12.528     10.4        A0
+shared   49.984 to 73.872    23.9        B0 and A1
+notch    111.328 to 120.960  9.6         B1, and the notch edge
+=======  ==================  ==========  ======================
+
+Below the row lies the band, 45.5 um tall across the arm, which holds
+the lanes' filters, Hadamard and vector derivation. Each lane is
+budgeted as its channels and its share of the band. Lane 0 has the west
+channel, the west half of the shared channel and the band west of the
+shared channel's middle (x 61.928). Lane 1 has the rest of the arm. A
+lane's cells must lie within its budget, which the floorplan check
+holds. The control units have loose budgets and are drawn toward the
+strip under the notch, which holds the source macro, the reference load
+near its pins on the notch's south edge, and the rate adders, minimum
+network and result queue near the result pins on the south edge.
+
+13.7 Pin sides
+--------------
+
+The pins keep the part's edges and are placed by the flow, as listed in
+the following table.
+
+=================================  ==========================  ==========================================
+Pins                               Edge and extent             In front of them
+=================================  ==========================  ==========================================
+job, source, register port,        west, y 4.0 to 133.0        the band, and A0's pin edge across the
+clocks, resets and scan (449)                                  west channel within the row's height
+reference address and data (59)    notch's west, y 79.4 to     B1's pin edge across the notch channel
+                                   130.6
+reference data and handshake (82)  notch's south, x 127.7 to   the reference load
+                                   199.1
+result (146)                       south, x 145.9 to 159.9,    rate adders, minimum network and result
+                                   east of the source macro    queue
+=================================  ==========================  ==========================================
+
+No pin faces the pinless back of a macro.

@@ -68,6 +68,7 @@ R47   1.4 DRC draws        b1e6a65    sign-off drc     --       --     --     --
 R48   1.4 release bars     b1e6a65    GDS, sign-off    +17.5    0      +5.4   0         0    11,635    ``r45_release_1_4.rst``
 R49   grade release bars   997ada4    GDS, sign-off    +20.4    0      +7.4   0         0    10,801    ``r45_release_1_4.rst``
 R50   1.4 DRC windows      b1e6a65    sign-off drc     --       --     --     --        0    11,635    ``r45_release_1_4.rst``
+R51   2-lane first layout  1e92382    GDS              +19.6    0      +8.0   0         --   6,524     ``r51_derivative_size.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 
 R15's slack is the hand-off netlist's, timed again with the views' SPEF.
@@ -107,3 +108,6 @@ The draws of release 1.4 and their union are listed in the R50 record
 (section 5 of ``r45_release_1_4.rst``, ``runs/r50_drc_windows.txt``).
 R42 to R44 give the flow's own timing at its last stage and sign-off's
 power; R46 made the grade from b1e6a65 in a checkout of 997ada4.
+R51 is the first layout of the two-lane derivative, with the flow's own
+timing after detailed routing and the area of its routed cells before
+the spares.
