@@ -273,7 +273,9 @@ bind ame_clock_gate ame_gating_wrapper u_gating_wrapper ();
 // that the gate takes was high. Sampled on the falling edge, between the
 // register updates and the edge that uses them.
 module ame_gating_group #(
-  parameter string GATE = ""
+  parameter string GATE  = "",
+  parameter string ARRAY = "",
+  parameter int    INDEX = 0
 ) (
   input logic clk,
   input logic gated_clk,
@@ -288,8 +290,18 @@ module ame_gating_group #(
   bit    expected = 1'b0;
   bit    judged   = 1'b0;
 
+  // A rule of a generated gate stands two scopes further down, in its
+  // block of the lane or pass loop
   initial begin
-    name  = {ame_gating_pkg::below_dut(ame_gating_pkg::parent_of($sformatf("%m"))), ".", GATE};
+    string scope;
+
+    scope = ame_gating_pkg::parent_of($sformatf("%m"));
+    if (ARRAY != "") begin
+      scope = ame_gating_pkg::parent_of(ame_gating_pkg::parent_of(scope));
+      name  = {ame_gating_pkg::below_dut(scope), ".", ARRAY, "[", $sformatf("%0d", INDEX), "].", GATE};
+    end else begin
+      name  = {ame_gating_pkg::below_dut(scope), ".", GATE};
+    end
     group = ame_gating_pkg::describe(ame_gating_pkg::generic(name)).group;
     ame_gating_pkg::enrol_group(name);
   end
@@ -611,6 +623,79 @@ module ame_gating_rate_window (
 endmodule
 
 // ============================================================================
+// Group rules of the lane and pass loops
+// ============================================================================
+
+// One rule for each gate that a loop of the design generates, as many as
+// the level's lane count gives. Each rule reaches its gate through the
+// module that holds the loop.
+module ame_gating_cost_passes (
+  input logic       clk,
+  input logic       stall,
+  input logic       rst,
+  input logic       satd_valid,
+  input logic [1:0] collect_pass
+);
+
+  for (genvar p = 0; p < ame_pkg::PASSES; p++) begin : g_pass
+    ame_gating_group #("u_gate_cost", "g_pass", p) u_gating_cost (
+      .clk       (clk),
+      .gated_clk (ame_rate.g_pass[p].cost_clk),
+      .load      (satd_valid & (collect_pass == 2'(p))),
+      .stall     (stall),
+      .reset     (rst)
+    );
+  end
+
+endmodule
+
+module ame_gating_write_lanes (
+  input logic                       clk,
+  input logic                       rst,
+  input logic                       in_valid_q,
+  input logic [ame_pkg::LANES-1:0]  stall_lane
+);
+
+  for (genvar lane = 0; lane < ame_pkg::LANES; lane++) begin : g_lane
+    ame_gating_group #("u_gate_en", "g_lane", lane) u_gating_en (
+      .clk       (clk),
+      .gated_clk (ame_ref_load.g_lane[lane].en_clk),
+      .load      (1'b1),
+      .stall     (stall_lane[lane]),
+      .reset     (rst)
+    );
+
+    ame_gating_group #("u_gate_data", "g_lane", lane) u_gating_data (
+      .clk       (clk),
+      .gated_clk (ame_ref_load.g_lane[lane].data_clk),
+      .load      (in_valid_q),
+      .stall     (stall_lane[lane]),
+      .reset     (rst)
+    );
+  end
+
+endmodule
+
+module ame_gating_copy_lanes (
+  input logic                       clk,
+  input logic                       rst,
+  input logic                       data_valid_q,
+  input logic [ame_pkg::LANES-1:0]  stall_lane
+);
+
+  for (genvar lane = 0; lane < ame_pkg::LANES; lane++) begin : g_lane
+    ame_gating_group #("u_gate_copy", "g_lane", lane) u_gating_copy (
+      .clk       (clk),
+      .gated_clk (ame_src_store.g_lane[lane].copy_clk),
+      .load      (data_valid_q),
+      .stall     (stall_lane[lane]),
+      .reset     (rst)
+    );
+  end
+
+endmodule
+
+// ============================================================================
 // Binds of the group rules, one a gate
 // ============================================================================
 
@@ -623,7 +708,7 @@ bind ame_seq ame_gating_group #("u_gate_busy")  u_gating_busy  (.clk(clk), .gate
 bind ame_seq ame_gating_group #("u_gate_stall") u_gating_stall (.clk(clk), .gated_clk(stall_clk), .load(stall),    .stall(1'b0),  .reset(rst));
 
 // -------------------------------------------------------------- rate and minimum network
-bind ame_rate    ame_gating_group #("g_pass[0].u_gate_cost")     u_gating_cost    (.clk(clk), .gated_clk(g_pass[0].cost_clk),     .load(satd_valid & (collect_pass == 2'd0)), .stall(stall), .reset(rst));
+bind ame_rate    ame_gating_cost_passes                        u_gating_cost    (.clk(clk), .stall(stall), .rst(rst), .satd_valid(satd_valid), .collect_pass(collect_pass));
 bind ame_rate    ame_gating_group #("u_gate_rate")               u_gating_rate    (.clk(clk), .gated_clk(rate_clk),               .load(run & in_window),                     .stall(stall), .reset(rst));
 bind ame_compare ame_gating_group #("u_gate_cand")               u_gating_cand    (.clk(clk), .gated_clk(cand_clk),               .load(run),                                 .stall(stall), .reset(rst));
 bind ame_compare ame_gating_group #("g_corner[0].u_gate_corner") u_gating_corner0 (.clk(clk), .gated_clk(g_corner[0].corner_clk), .load(load | (decide & (corner == 2'd0))),  .stall(stall), .reset(rst));
@@ -635,14 +720,7 @@ bind ame_compare ame_gating_group #("u_gate_cost")               u_gating_cost  
 bind ame_ref_load ame_gating_group #("u_gate_in_ctrl")         u_gating_in_ctrl (.clk(clk), .gated_clk(in_ctrl_clk),        .load(1'b1),       .stall(stall),         .reset(rst));
 bind ame_ref_load ame_gating_group #("u_gate_in_data")         u_gating_in_data (.clk(clk), .gated_clk(in_data_clk),        .load(take),       .stall(stall),         .reset(rst));
 bind ame_ref_load ame_gating_group #("u_gate_flag")            u_gating_flag    (.clk(clk), .gated_clk(flag_clk),           .load(1'b1),       .stall(stall),         .reset(rst));
-bind ame_ref_load ame_gating_group #("g_lane[0].u_gate_en")    u_gating_en0     (.clk(clk), .gated_clk(g_lane[0].en_clk),   .load(1'b1),       .stall(stall_lane[0]), .reset(rst));
-bind ame_ref_load ame_gating_group #("g_lane[1].u_gate_en")    u_gating_en1     (.clk(clk), .gated_clk(g_lane[1].en_clk),   .load(1'b1),       .stall(stall_lane[1]), .reset(rst));
-bind ame_ref_load ame_gating_group #("g_lane[2].u_gate_en")    u_gating_en2     (.clk(clk), .gated_clk(g_lane[2].en_clk),   .load(1'b1),       .stall(stall_lane[2]), .reset(rst));
-bind ame_ref_load ame_gating_group #("g_lane[3].u_gate_en")    u_gating_en3     (.clk(clk), .gated_clk(g_lane[3].en_clk),   .load(1'b1),       .stall(stall_lane[3]), .reset(rst));
-bind ame_ref_load ame_gating_group #("g_lane[0].u_gate_data")  u_gating_data0   (.clk(clk), .gated_clk(g_lane[0].data_clk), .load(in_valid_q), .stall(stall_lane[0]), .reset(rst));
-bind ame_ref_load ame_gating_group #("g_lane[1].u_gate_data")  u_gating_data1   (.clk(clk), .gated_clk(g_lane[1].data_clk), .load(in_valid_q), .stall(stall_lane[1]), .reset(rst));
-bind ame_ref_load ame_gating_group #("g_lane[2].u_gate_data")  u_gating_data2   (.clk(clk), .gated_clk(g_lane[2].data_clk), .load(in_valid_q), .stall(stall_lane[2]), .reset(rst));
-bind ame_ref_load ame_gating_group #("g_lane[3].u_gate_data")  u_gating_data3   (.clk(clk), .gated_clk(g_lane[3].data_clk), .load(in_valid_q), .stall(stall_lane[3]), .reset(rst));
+bind ame_ref_load ame_gating_write_lanes                       u_gating_lanes   (.clk(clk), .rst(rst), .in_valid_q(in_valid_q), .stall_lane(stall_lane));
 
 // -------------------------------------------------------------- source store
 bind ame_src_store ame_gating_group #("u_gate_in_data")        u_gating_in_data (.clk(clk), .gated_clk(in_data_clk),        .load(take),                                 .stall(stall),         .reset(rst));
@@ -650,10 +728,7 @@ bind ame_src_store ame_gating_group #("u_gate_seq")            u_gating_seq     
 bind ame_src_store ame_gating_group #("u_gate_prev")           u_gating_prev    (.clk(clk), .gated_clk(prev_clk),           .load(stall | stall_prev_q),                 .stall(1'b0),          .reset(rst));
 bind ame_src_store ame_gating_group #("u_gate_hold")           u_gating_hold    (.clk(clk), .gated_clk(hold_clk),           .load(stall & ~stall_prev_q & rd_valid_q),   .stall(1'b0),          .reset(rst));
 bind ame_src_store ame_gating_group #("u_gate_data")           u_gating_data    (.clk(clk), .gated_clk(data_clk),           .load(rd_valid_q),                           .stall(stall),         .reset(rst));
-bind ame_src_store ame_gating_group #("g_lane[0].u_gate_copy") u_gating_copy0   (.clk(clk), .gated_clk(g_lane[0].copy_clk), .load(data_valid_q),                         .stall(stall_lane[0]), .reset(rst));
-bind ame_src_store ame_gating_group #("g_lane[1].u_gate_copy") u_gating_copy1   (.clk(clk), .gated_clk(g_lane[1].copy_clk), .load(data_valid_q),                         .stall(stall_lane[1]), .reset(rst));
-bind ame_src_store ame_gating_group #("g_lane[2].u_gate_copy") u_gating_copy2   (.clk(clk), .gated_clk(g_lane[2].copy_clk), .load(data_valid_q),                         .stall(stall_lane[2]), .reset(rst));
-bind ame_src_store ame_gating_group #("g_lane[3].u_gate_copy") u_gating_copy3   (.clk(clk), .gated_clk(g_lane[3].copy_clk), .load(data_valid_q),                         .stall(stall_lane[3]), .reset(rst));
+bind ame_src_store ame_gating_copy_lanes                       u_gating_lanes   (.clk(clk), .rst(rst), .data_valid_q(data_valid_q), .stall_lane(stall_lane));
 
 // -------------------------------------------------------------- lane
 bind ame_lane ame_gating_group #("u_gate_step")    u_gating_step    (.clk(clk), .gated_clk(step_clk),    .load(step_start),                  .stall(stall), .reset(rst));

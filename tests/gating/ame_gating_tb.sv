@@ -19,7 +19,7 @@ module ame_gating_tb;
   localparam int        SETTLE_CYCLES       = 120;
   localparam int        STALL_CYCLES        = 60;
   localparam int        WATCHDOG_CYCLES     = 60000;
-  localparam int        LANES               = 4;
+  localparam int        LANES               = ame_pkg::LANES;
   localparam int        HOLD_ASSERTIONS     = 3 * LANES + 5;
 
   localparam int        WINDOW_ROWS         = 72;
