@@ -289,11 +289,11 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/detail_place.def > $(FAULTS)/slvt.def
 	! $(MAKE) --no-print-directory check-slvt CHECK_DEF=$(FAULTS)/slvt.def > $(FAULTS)/slvt.log 2>&1
 	grep -q "^FAIL  SLVT share" $(FAULTS)/slvt.log
-	rm -rf $(FAULTS)/xcheck_tree && mkdir -p $(FAULTS)/xcheck_tree/rtl && cp rtl/*.sv $(FAULTS)/xcheck_tree/rtl/
+	rm -rf $(FAULTS)/xcheck_tree && mkdir -p $(FAULTS)/xcheck_tree && cp -r rtl $(FAULTS)/xcheck_tree/
 	patch -s -p1 -d $(FAULTS)/xcheck_tree < tests/faults/xcheck_unknown_count.patch
 	! $(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(FAULT_RTL)" XCHECK=$(FAULTS)/xcheck > $(FAULTS)/xcheck.log 2>&1
 	grep -q "res_valid is x" $(FAULTS)/xcheck/rtl.log
-	rm -rf $(FAULTS)/loop_tree && mkdir -p $(FAULTS)/loop_tree/rtl && cp rtl/*.sv $(FAULTS)/loop_tree/rtl/
+	rm -rf $(FAULTS)/loop_tree && mkdir -p $(FAULTS)/loop_tree && cp -r rtl $(FAULTS)/loop_tree/
 	patch -s -p1 -d $(FAULTS)/loop_tree < tests/faults/loop_late_decision.patch
 	! $(MAKE) --no-print-directory loop-check LOOP_RTL="$(FAULT_LOOP_RTL)" LOOP=$(FAULTS)/loop > $(FAULTS)/loop.log 2>&1
 	grep -q "LOOP FAIL: .*longest 11 cycles (limit 10)" $(FAULTS)/loop/loop.log
@@ -309,32 +309,32 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             gate_clock_inverted:"u_gate_hold pulsed while its clk was low" \
 	             walk_width_late:"GATING walk started a subblock with a stale width code" \
 	             reset_hold_stuck:"GATING transfer taken in the fabric reset still held after hresetn rose" \
-	             macro_enable_stuck:"GATING window macro B of lane 3 enabled with no read or write" \
-	             read_valid_reset_high:"GATING window macro A of lane 2 enabled with no read or write in the compute reset" \
+	             macro_enable_stuck:"GATING window macro B of lane 1 enabled with no read or write" \
+	             read_valid_reset_high:"GATING window macro A of lane 1 enabled with no read or write in the compute reset" \
 	             macro_b_in_stall:"GATING window macro B of lane 0 enabled in a stall" \
-	             read_hold_bit_stuck:"GATING read data of window macro B of lane 3 changed over a stall" \
+	             read_hold_bit_stuck:"GATING read data of window macro B of lane 1 changed over a stall" \
 	             source_enable_stuck:"GATING source macro enabled with no write or read" \
 	             pipe_run_held:"u_lane.u_address.u_gate_address (macro addresses) opened with no job in the block" \
 	             slot_enable_open:"u_gate_slot (column store slot, columns 0 and 1) opened while its group was idle" \
 	             pulse_shift_idle:"u_lane.u_gate_pulse (subblock pulses) opened with no job in the block" \
 	             rate_window_stuck:"GATING rate pipeline ran more than 32 cycles after a step start"; do \
-	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree/rtl && cp rtl/*.sv $(FAULTS)/gating_tree/rtl/; \
+	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree && cp -r rtl $(FAULTS)/gating_tree/; \
 	  patch -s -p1 -d $(FAULTS)/gating_tree < tests/faults/$${fault%%:*}.patch; \
 	  ! $(MAKE) --no-print-directory gating-check GATING_RTL="$(FAULT_GATING_RTL)" GATING=$(FAULTS)/$${fault%%:*} \
 	    > $(FAULTS)/$${fault%%:*}.log 2>&1; \
 	  grep -q "$${fault#*:}" $(FAULTS)/$${fault%%:*}.log || { echo "gating check missed $${fault%%:*}"; exit 1; }; \
 	done
-	rm -rf $(FAULTS)/bench_tree && mkdir -p $(FAULTS)/bench_tree/rtl && cp rtl/*.sv $(FAULTS)/bench_tree/rtl/
+	rm -rf $(FAULTS)/bench_tree && mkdir -p $(FAULTS)/bench_tree && cp -r rtl $(FAULTS)/bench_tree/
 	patch -s -p1 -d $(FAULTS)/bench_tree < tests/faults/fabric_reset_late.patch
 	! $(MAKE) --no-print-directory bench-check BENCH_RTL="$(FAULT_BENCH_RTL)" BENCH=$(FAULTS)/bench BENCH_RUNS=rst_fabric,8 \
 	  > $(FAULTS)/fabric_reset_late.log 2>&1
 	grep -q "AHB write 0x004: 2 wait states, expected 1" $(FAULTS)/fabric_reset_late.log
-	rm -rf $(FAULTS)/bench_tree && mkdir -p $(FAULTS)/bench_tree/rtl && cp rtl/*.sv $(FAULTS)/bench_tree/rtl/
+	rm -rf $(FAULTS)/bench_tree && mkdir -p $(FAULTS)/bench_tree && cp -r rtl $(FAULTS)/bench_tree/
 	patch -s -p1 -d $(FAULTS)/bench_tree < tests/faults/queue_pop_at_push.patch
 	! $(MAKE) --no-print-directory bench-check BENCH_RTL="$(FAULT_BENCH_RTL)" BENCH=$(FAULTS)/bench BENCH_RUNS=illegal,10 \
 	  > $(FAULTS)/queue_pop_at_push.log 2>&1
 	grep -q "illegal take at the push: newer result lost" $(FAULTS)/queue_pop_at_push.log
-	rm -rf $(FAULTS)/bench_tree && mkdir -p $(FAULTS)/bench_tree/rtl && cp rtl/*.sv $(FAULTS)/bench_tree/rtl/
+	rm -rf $(FAULTS)/bench_tree && mkdir -p $(FAULTS)/bench_tree && cp -r rtl $(FAULTS)/bench_tree/
 	patch -s -p1 -d $(FAULTS)/bench_tree < tests/faults/lane_clamp_last_skipped.patch
 	! $(MAKE) --no-print-directory bench-check BENCH_RTL="$(FAULT_BENCH_RTL)" BENCH=$(FAULTS)/bench BENCH_RUNS=smoke,1 \
 	  > $(FAULTS)/lane_clamp_last_skipped.log 2>&1
