@@ -504,12 +504,23 @@ clean:
 DRC_RUNS        ?= default=build/signoff/$(CONFIG)
 DRC_REQUIRE_ALL ?=
 DRC_CHANGED     ?=
+DRC_EARLIER     ?=
 
-.PHONY: drc-union
+.PHONY: drc-union drc-earlier-fault
 
 drc-union: $(LAYOUT)/final.def
 	$(STREAM) scripts/drc_windows.py --def $(LAYOUT)/final.def --jobs $(THREADS) $(DRC_REQUIRE_ALL) \
-	  $(if $(DRC_CHANGED),--changed $(DRC_CHANGED)) $(DRC_RUNS)
+	  $(if $(DRC_CHANGED),--changed $(DRC_CHANGED)) $(if $(DRC_EARLIER),--earlier $(DRC_EARLIER)) $(DRC_RUNS)
+
+# An earlier listing counts only on its own grid: one whose grid line names
+# another count of windows must stop the union.
+drc-earlier-fault: $(LAYOUT)/final.def $(DRC_EARLIER)
+	@mkdir -p $(FAULTS)
+	sed 's/ hold layout$$/ hold layout, one more/' $(DRC_EARLIER) > $(FAULTS)/earlier.txt
+	! $(STREAM) scripts/drc_windows.py --def $(LAYOUT)/final.def --earlier $(FAULTS)/earlier.txt \
+	  > $(FAULTS)/drc_earlier.log 2>&1
+	grep -q "FAIL .*its grid line is not this layout's" $(FAULTS)/drc_earlier.log
+	@echo "DRC union stopped on an earlier listing of another grid"
 
 # ------------------------------------------------------------------ further checks
 -include tools/checks.mk

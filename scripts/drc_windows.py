@@ -284,6 +284,27 @@ def check_changed(path, grid, covered):
     return not undrawn and not outside
 
 
+# ------------------------------------------------------------------ earlier union
+# An earlier listing of this script counts only on the same grid: its grid
+# line must equal this one's, and its undrawn windows must hold layout.
+def read_earlier(path, grid):
+    text = Path(path).read_text()
+    line = re.search(r"^grid: .*$", text, re.M)
+    expected = (f"grid: {grid.columns} x {grid.rows} windows of {grid.xs[1] - grid.xs[0]:.3f} x "
+                f"{grid.ys[1] - grid.ys[0]:.3f} um, cut with a {grid.margin} um margin; {len(grid.holding)} of "
+                f"{grid.columns * grid.rows} hold layout")
+    if not line or line.group(0) != expected:
+        raise RunError(f"its grid line is not this layout's ({expected})")
+    count = re.search(r"^undrawn layout windows: (\d+) of (\d+)$", text, re.M)
+    if not count:
+        raise RunError("it has no line of undrawn layout windows")
+    undrawn = {int(index) for index in re.findall(r"^\s+(\d+)\s+column\s+\d+\s+row\s+\d+\s", text, re.M)}
+    if len(undrawn) != int(count.group(1)) or not undrawn <= grid.holding:
+        raise RunError(f"it lists {len(undrawn)} undrawn windows against its count of {count.group(1)}, "
+                       f"or windows that hold no layout")
+    return grid.holding - undrawn
+
+
 # ------------------------------------------------------------------ main
 def main():
     parser = argparse.ArgumentParser(description="Union of the DRC windows drawn by sign-off runs.")
@@ -296,7 +317,10 @@ def main():
     parser.add_argument("--changed", type=Path, metavar="BOXES",
                         help="boxes of a layout change (gds_diff.py --boxes); exit 3 unless a run drew every "
                              "layout window that one of them touches")
-    parser.add_argument("runs", nargs="+", metavar="[NAME=]FOLDER")
+    parser.add_argument("--earlier", type=Path, metavar="LISTING",
+                        help="the listing of an earlier union on the same layout, whose folders are gone: every "
+                             "layout window that it does not list as undrawn counts as drawn")
+    parser.add_argument("runs", nargs="*", metavar="[NAME=]FOLDER")
     args = parser.parse_args()
 
     outline, taps, components = read_def(args.def_file)
@@ -306,6 +330,16 @@ def main():
 
     covered, failed, notch, drawn_by_run = set(), False, set(), {}
     print(f"{'run':<12} {'windows':>7} {'judged':>6} {'stock':>6} {'new':>4} {'union':>5} {'share':>7}")
+    if args.earlier:
+        try:
+            earlier = read_earlier(args.earlier, grid)
+        except (RunError, OSError) as error:
+            print(f"{'earlier':<12} FAIL {args.earlier}: {error}")
+            return 1
+        covered |= earlier
+        drawn_by_run["earlier"] = sorted(earlier)
+        print(f"{'earlier':<12} {'':>7} {'':>6} {'':>6} {len(earlier):>4} {len(covered):>5} "
+              f"{100 * len(covered) / len(grid.holding):>6.1f}%")
     for entry in args.runs:
         name, _, path = entry.rpartition("=")
         folder = Path(path)
