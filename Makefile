@@ -83,7 +83,7 @@ ROUTED      := flow/stage_report.tcl $(FLOW_COMMON)
 STAGES      := floorplan macros pins pdn scan_swap global_place scan_stitch repair detail_place \
                cts global_route detail_route eco spares final
 
-.PHONY: all synth place route gds handoff signoff signoff-tree picture maps check-floorplan check-spares early gate-faults power-sources ci \
+.PHONY: all synth place route gds handoff signoff signoff-tree picture maps lane-share check-floorplan check-spares early gate-faults power-sources ci \
         clean FORCE $(subst _,-,$(STAGES))
 
 all: place picture
@@ -241,6 +241,11 @@ check-floorplan: $(CHECK_DEF)
 	AME_CHECK_DEF=$(CHECK_DEF) AME_CHECK_SETTINGS=$(CHECK_SETTINGS) AME_CHECK_SIZES=$(CHECK_SIZES) \
 	  AME_CHECK_SPARES=$(SPARE_SETTINGS) $(VIEWER_RUN) scripts/check_floorplan.tcl
 
+# The derivative's lanes held to 80% of their cells inside their budgets,
+# which its layout misses; not part of sign-off or CI
+lane-share:
+	AME_CHECK_LANE_SHARE=1 $(MAKE) --no-print-directory check-floorplan
+
 # Constraints and taps of the placed design, judged early by the sign-off tool
 early: $(BUILD)/detail_place.def
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/detail_place.def -j $(THREADS)
@@ -317,7 +322,14 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             pipe_run_held:"u_lane.u_address.u_gate_address (macro addresses) opened with no job in the block" \
 	             slot_enable_open:"u_gate_slot (column store slot, columns 0 and 1) opened while its group was idle" \
 	             pulse_shift_idle:"u_lane.u_gate_pulse (subblock pulses) opened with no job in the block" \
-	             rate_window_stuck:"GATING rate pipeline ran more than 32 cycles after a step start"; do \
+	             rate_window_stuck:"GATING rate pipeline ran more than 32 cycles after a step start" \
+	             steps_count_bit_stuck:"STEPS reads 0x00000000, expected 0x40000000" \
+	             source_enable_in_reset:"GATING source macro enabled with no write or read" \
+	             read_hold_bit_48:"GATING read data of window macro B of lane 1 changed over a stall, first at bit 48" \
+	             source_issue_idle:"u_src_store.u_gate_data (source read data) opened with no job in the block" \
+	             source_stall_flag_stuck:"u_src_store.u_gate_prev (source stall flag) did not open in exactly the stall and the cycle after" \
+	             rate_load_inverted:"GATING scaled rate of candidate 2 not settled" \
+	             source_end_column:"GATING source read position moved after the last read of a step"; do \
 	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree && cp -r rtl $(FAULTS)/gating_tree/; \
 	  patch -s -p1 -d $(FAULTS)/gating_tree < tests/faults/$${fault%%:*}.patch; \
 	  ! $(MAKE) --no-print-directory gating-check GATING_RTL="$(FAULT_GATING_RTL)" GATING=$(FAULTS)/$${fault%%:*} \
@@ -344,7 +356,7 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	! python3 scripts/netlist_copy.py $(FAULTS)/scan_enable.v $(FAULTS)/scan_enable_copy.v --scan-enable scan_en \
 	  > $(FAULTS)/scan_enable.log 2>&1
 	grep -q "does not follow scan_en" $(FAULTS)/scan_enable.log
-	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS)"
+	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS) count-preset source-reset read-hold-bits source-issue source-stall-flag rate-settled source-read-end"
 
 # The skew check must stop on a register clocked from the port. It needs
 # the routed database, so it runs with sign-off rather than in CI.

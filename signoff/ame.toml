@@ -251,13 +251,13 @@ says    = "GATING transfer taken in the fabric reset still held after hresetn ro
 name    = "macro_enable_stuck"
 patch   = "tests/faults/macro_enable_stuck.patch"
 command = "make --no-print-directory gating-check"
-says    = "GATING window macro B of lane 3 enabled with no read or write"
+says    = "GATING window macro B of lane 1 enabled with no read or write"
 
 [[fault]]
 name    = "read_valid_reset_high"
 patch   = "tests/faults/read_valid_reset_high.patch"
 command = "make --no-print-directory gating-check"
-says    = "GATING window macro A of lane 2 enabled with no read or write in the compute reset"
+says    = "GATING window macro A of lane 1 enabled with no read or write in the compute reset"
 
 [[fault]]
 name    = "macro_b_in_stall"
@@ -269,7 +269,7 @@ says    = "GATING window macro B of lane 0 enabled in a stall"
 name    = "read_hold_bit_stuck"
 patch   = "tests/faults/read_hold_bit_stuck.patch"
 command = "make --no-print-directory gating-check"
-says    = "GATING read data of window macro B of lane 3 changed over a stall"
+says    = "GATING read data of window macro B of lane 1 changed over a stall"
 
 [[fault]]
 name    = "source_enable_stuck"
