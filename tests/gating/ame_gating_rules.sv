@@ -175,6 +175,15 @@ package ame_gating_pkg;
   string       hold_names[$];
   int unsigned hold_cycles[$];
   int unsigned read_holds[2];
+  logic [119:0] read_zeros[int];
+  logic [119:0] read_ones[int];
+  string       rule_names[$];
+  int unsigned rule_cycles[$];
+
+  // Count preset, asked for by the bench and given where the hierarchy is kept
+  bit          preset_asked = 1'b0;
+  bit          preset_given = 1'b0;
+  logic [31:0] count_preset = '0;
 
   bit          armed        = 1'b0;
   logic        clk_level    = 1'b0;
@@ -198,6 +207,12 @@ package ame_gating_pkg;
     hold_names.push_back(name);
     hold_cycles.push_back(0);
     return hold_names.size() - 1;
+  endfunction
+
+  function automatic int enrol_rule(string name);
+    rule_names.push_back(name);
+    rule_cycles.push_back(0);
+    return rule_names.size() - 1;
   endfunction
 
   function automatic void violation(string text);
@@ -542,21 +557,42 @@ module ame_gating_read_hold #(
     return 1'b0;
   endfunction
 
-  function automatic bit kept(logic [119:0] word, logic [119:0] copy);
+  // Lowest known bit that the word changed, or -1
+  function automatic int changed(logic [119:0] word, logic [119:0] copy);
     for (int i = 0; i < 120; i++)
       if (!$isunknown(copy[i]) && word[i] !== copy[i])
-        return 1'b0;
-    return 1'b1;
+        return i;
+    return -1;
+  endfunction
+
+  // Bits judged at 0 and at 1, for each macro of the lane, keyed 2 x lane
+  // + macro
+  function automatic void tally(int macro, logic [119:0] copy);
+    logic [119:0] zeros;
+    logic [119:0] ones;
+
+    zeros = ame_gating_pkg::read_zeros.exists(2 * LANE + macro) ? ame_gating_pkg::read_zeros[2 * LANE + macro] : '0;
+    ones  = ame_gating_pkg::read_ones.exists(2 * LANE + macro) ? ame_gating_pkg::read_ones[2 * LANE + macro] : '0;
+    for (int i = 0; i < 120; i++) begin
+      zeros[i] = zeros[i] | (copy[i] === 1'b0);
+      ones[i]  = ones[i] | (copy[i] === 1'b1);
+    end
+    ame_gating_pkg::read_zeros[2 * LANE + macro] = zeros;
+    ame_gating_pkg::read_ones[2 * LANE + macro]  = ones;
   endfunction
 
   always @(negedge clk) begin
     if (ame_gating_pkg::armed && !reset && taking) begin
       ame_gating_pkg::read_holds[0] += known(caught_a);
       ame_gating_pkg::read_holds[1] += known(caught_b);
-      read_a_kept: assert (kept(word_a, caught_a))
-        else $error("GATING read data of window macro A of lane %0d changed over a stall", LANE);
-      read_b_kept: assert (kept(word_b, caught_b))
-        else $error("GATING read data of window macro B of lane %0d changed over a stall", LANE);
+      tally(0, caught_a);
+      tally(1, caught_b);
+      read_a_kept: assert (changed(word_a, caught_a) < 0)
+        else $error("GATING read data of window macro A of lane %0d changed over a stall, first at bit %0d", LANE,
+                    changed(word_a, caught_a));
+      read_b_kept: assert (changed(word_b, caught_b) < 0)
+        else $error("GATING read data of window macro B of lane %0d changed over a stall, first at bit %0d", LANE,
+                    changed(word_b, caught_b));
     end
 
     if (reset) begin
@@ -619,6 +655,156 @@ module ame_gating_rate_window (
     opened  = 1'b0;
     judged  = ame_gating_pkg::armed;
   end
+
+endmodule
+
+// ============================================================================
+// Settled rate assertion
+// ============================================================================
+
+// The rate window closes 32 cycles after a step start on the claim that
+// every scaled rate has settled 25 cycles after it. So from then to the
+// window's end, and at every load of a cost adder, each rate must be
+// lambda times its bits with the upper nine bits of the product kept. A
+// rate that moves after it settled, or is taken too soon, changes a cost
+// only for some lambdas, so the bench checks the rates themselves.
+module ame_gating_rate_settled (
+  input logic            clk,
+  input logic            reset,
+  input logic            stall,
+  input logic            step_start,
+  input logic            satd_valid,
+  input logic [1:0]      collect_pass,
+  input logic [15:0]     lambda,
+  input logic [3:0][7:0] bits,
+  input logic [3:0][8:0] scaled
+);
+
+  localparam int SETTLED = 25;
+  localparam int WINDOW  = 32;
+
+  int index = -1;
+  int since = -1;
+
+  initial index = ame_gating_pkg::enrol_rule("the settled rates");
+
+  function automatic void judge(int candidate, string when);
+    logic [23:0] product;
+
+    ame_gating_pkg::rule_cycles[index] += 1;
+    product = 24'(lambda) * 24'(bits[candidate]);
+    rate_settled: assert (scaled[candidate] === product[23:15])
+      else $error("GATING scaled rate of candidate %0d not settled %s (0x%03h, expected 0x%03h)", candidate, when,
+                  scaled[candidate], product[23:15]);
+  endfunction
+
+  always @(negedge clk) begin
+    if (ame_gating_pkg::armed && !reset) begin
+      if (since >= SETTLED && since <= WINDOW)
+        for (int candidate = 0; candidate < ame_pkg::CANDIDATES; candidate++)
+          judge(candidate, $sformatf("%0d cycles after its step start", since));
+      if (satd_valid && !stall)
+        for (int lane = 0; lane < ame_pkg::LANES; lane++)
+          if (int'(collect_pass) * ame_pkg::LANES + lane < ame_pkg::CANDIDATES)
+            judge(int'(collect_pass) * ame_pkg::LANES + lane, "at its cost load");
+    end
+
+    if (reset)
+      since = -1;
+    else if (step_start)
+      since = 0;
+    else if (since >= 0 && since <= WINDOW)
+      since++;
+  end
+
+endmodule
+
+// ============================================================================
+// Source read end assertion
+// ============================================================================
+
+// Each step start gives one schedule of source reads: every line of every
+// column, 4 x rows x columns reads in all. The schedule ends at its last
+// read, and the read position (phase, column and row) then holds until
+// the next schedule sets it to zero, so the position registers load only
+// while the store reads. A position that moves after the end changes only
+// the address pins of the idle macro, so only this check sees it.
+module ame_gating_source_end (
+  input logic       clk,
+  input logic       reset,
+  input logic       stall,
+  input logic       active,
+  input logic       issue,
+  input logic [1:0] wcode,
+  input logic [1:0] hcode,
+  input logic [9:0] position
+);
+
+  int         index         = -1;
+  int         lines         = 0;
+  int         total         = 0;
+  bit         active_before = 1'b0;
+  bit         last_before   = 1'b0;
+  bit         judged        = 1'b0;
+  logic [9:0] position_before;
+
+  initial index = ame_gating_pkg::enrol_rule("the source read end");
+
+  always @(negedge clk) begin
+    bit last;
+
+    last = 1'b0;
+    if (ame_gating_pkg::armed && !reset && judged) begin
+      source_reads_complete: assert (!(active_before && !active && lines != 0))
+        else $error("GATING source store ended a step's reads after %0d of %0d lines", lines, total);
+      source_reads_end: assert (!(last_before && active && position != '0))
+        else $error("GATING source store read past the last line of a step");
+      source_position_held: assert (position === position_before || (active_before && !last_before) ||
+                                    (active && position == '0))
+        else $error("GATING source read position moved after the last read of a step");
+    end
+
+    if (reset) begin
+      lines = 0;
+    end else if (issue && !stall) begin
+      total  = 4 * (2 << hcode) * (2 << wcode);
+      lines += 1;
+      if (lines == total) begin
+        last  = 1'b1;
+        lines = 0;
+        ame_gating_pkg::rule_cycles[index] += ame_gating_pkg::armed;
+      end
+    end
+    active_before   = active;
+    last_before     = last;
+    position_before = position;
+    judged          = !reset;
+  end
+
+endmodule
+
+// ============================================================================
+// Count preset
+// ============================================================================
+
+// The statistics counts are preset near a carry into their upper bits, so
+// that a run of a few jobs shows those bits in the registers. Released at
+// once: each count keeps the value until its next load.
+module ame_gating_count_preset (
+  input logic clk
+);
+
+  always @(negedge clk)
+    if (ame_gating_pkg::preset_asked && !ame_gating_pkg::preset_given) begin
+      force ame_seq.jobs_q         = ame_gating_pkg::count_preset;
+      force ame_seq.steps_q        = ame_gating_pkg::count_preset;
+      force ame_seq.stall_cycles_q = ame_gating_pkg::count_preset;
+      #(0.01);
+      release ame_seq.jobs_q;
+      release ame_seq.steps_q;
+      release ame_seq.stall_cycles_q;
+      ame_gating_pkg::preset_given = 1'b1;
+    end
 
 endmodule
 
@@ -869,4 +1055,31 @@ bind ame_lane ame_gating_walk u_gating_walk_codes (
   .walk_wcode     (walk_wcode),
   .step_hcode     (step_hcode),
   .walk_hcode     (walk_hcode)
+);
+
+bind ame_rate ame_gating_rate_settled u_gating_rate_settled (
+  .clk          (clk),
+  .reset        (rst),
+  .stall        (stall),
+  .step_start   (step_start),
+  .satd_valid   (satd_valid),
+  .collect_pass (collect_pass),
+  .lambda       (lambda),
+  .bits         (bits_q),
+  .scaled       (scaled_q)
+);
+
+bind ame_src_store ame_gating_source_end u_gating_source_end (
+  .clk      (clk),
+  .reset    (rst),
+  .stall    (stall),
+  .active   (active_q),
+  .issue    (issue),
+  .wcode    (wcode),
+  .hcode    (hcode),
+  .position ({phase_q, col_q, row_q})
+);
+
+bind ame_seq ame_gating_count_preset u_gating_count_preset (
+  .clk (clk)
 );

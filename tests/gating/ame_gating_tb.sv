@@ -27,6 +27,8 @@ module ame_gating_tb;
 
   localparam bit [11:0] REG_CTRL            = 12'h004;
   localparam bit [11:0] REG_STATUS          = 12'h008;
+  localparam bit [11:0] REG_JOBS            = 12'h010;
+  localparam bit [11:0] REG_STEPS           = 12'h014;
   localparam bit [11:0] REG_STALLS          = 12'h01C;
   localparam bit [1:0]  IDLE                = 2'b00;
   localparam bit [1:0]  NONSEQ              = 2'b10;
@@ -473,7 +475,7 @@ module ame_gating_tb;
     return 10'((x * 37 + y * 11 + salt * 101 + ((x * y) >> 3)) % 1024);
   endfunction
 
-  task automatic send_window(int salt, int gap = 0);
+  task automatic send_window(int salt, int gap = 0, bit inverse = 1'b0);
     for (int row = 0; row < WINDOW_ROWS; row++) begin
       for (int word = 0; word < WINDOW_WORDS; word++) begin
         if (row == 0 && word == 1)
@@ -488,7 +490,7 @@ module ame_gating_tb;
         ref_addr  = {7'(row), 3'(word)};
         ref_last  = (row == WINDOW_ROWS - 1) && (word == WINDOW_WORDS - 1);
         for (int k = 0; k < 12; k++)
-          ref_data[10 * k +: 10] = sample(12 * word + k, row, salt);
+          ref_data[10 * k +: 10] = sample(12 * word + k, row, salt) ^ {10{inverse}};
         do @(negedge clk); while (!ref_ready);
       end
     end
@@ -513,6 +515,18 @@ module ame_gating_tb;
     src_valid = 1'b0;
   endtask
 
+  // Lambdas up to 0xFFFF, so that the upper bits of every scaled rate are
+  // used
+  function automatic bit [15:0] lambda(bit [7:0] tag);
+    return 16'h3000 + 16'(tag) * 16'h2F3B;
+  endfunction
+
+  // Predictors far from the CPMVs, and different for every job, so that
+  // the candidates' rates take many bits
+  function automatic bit [17:0] predictor(bit [7:0] tag, int component);
+    return 18'(int'(tag) * 9973 + component * 21011 + 2);
+  endfunction
+
   task automatic send_job(bit [7:0] tag, int width, int height, bit six, int steps, int pos);
     bit [280:0] job;
 
@@ -524,15 +538,15 @@ module ame_gating_tb;
     job[27:13]   = 15'(pos);
     job[42:28]   = 15'(pos);
     job[48:43]   = 6'(steps);
-    job[64:49]   = 16'h3000;
+    job[64:49]   = lambda(tag);
     job[82:65]   = 18'(3);
     job[100:83]  = -18'sd2;
     job[118:101] = 18'(5);
     job[136:119] = 18'(1);
     job[154:137] = -18'sd4;
     job[172:155] = 18'(6);
-    job[190:173] = 18'(2);
-    job[226:209] = 18'(4);
+    for (int component = 0; component < 6; component++)
+      job[173 + 18 * component +: 18] = predictor(tag, component);
 
     @(posedge clk);
     #(clk_drive);
@@ -545,10 +559,15 @@ module ame_gating_tb;
   endtask
 
   // A job with its window and source, all offered at once. An illegal job
-  // (steps 0) still takes a window and a source.
-  task automatic offer(bit [7:0] tag, int width, int height, bit six, int steps, int window_gap = 0);
+  // (steps 0) still takes a window and a source. A mirror tag gives the
+  // window of that job with every bit inverted.
+  int steps_offered = 0;
+
+  task automatic offer(bit [7:0] tag, int width, int height, bit six, int steps, int window_gap = 0,
+                       int mirror = -1);
+    steps_offered += steps;
     fork
-      send_window(int'(tag), window_gap);
+      send_window(mirror < 0 ? int'(tag) : mirror, window_gap, mirror >= 0);
       send_source(width, height, 24, int'(tag));
       send_job(tag, width, height, six, steps, 24);
     join
@@ -626,6 +645,25 @@ module ame_gating_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Count preset
+  // --------------------------------------------------------------------------
+
+  // Counts from here on start at the preset where it was given, and at 0 in
+  // a flattened design
+  logic [31:0] preset        = '0;
+  int          steps_before  = 0;
+  int          results_before = 0;
+
+  task automatic preset_counts(logic [31:0] value);
+    ame_gating_pkg::count_preset = value;
+    ame_gating_pkg::preset_asked = 1'b1;
+    cycles(2);
+    preset         = ame_gating_pkg::preset_given ? value : '0;
+    steps_before   = steps_offered;
+    results_before = tags.size();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Tests
   // --------------------------------------------------------------------------
 
@@ -634,6 +672,7 @@ module ame_gating_tb;
   // words in the lane write registers and the read data hold.
   task automatic test_stalls();
     set_enable();
+    preset_counts(32'h3FFF_FFF0);
 
     offer(8'h01, 8, 8, 1'b0, 2);
     wait_results(1);
@@ -682,6 +721,32 @@ module ame_gating_tb;
       end
     join
     wait_results(10);
+
+    // Both again, the stalls now meeting the inverse of the words that the
+    // last two held, so that each bit of the hold is judged at 0 and at 1
+    ready_percent = 0;
+    offer(8'h0B, 8, 8, 1'b0, 1);
+    offer(8'h0C, 8, 8, 1'b1, 1, 0, 8'h09);
+    fork
+      offer(8'h0D, 8, 8, 1'b0, 1, 1);
+      begin
+        wait_stall(STALL_CYCLES);
+        ready_percent = 100;
+      end
+    join
+    wait_results(13);
+
+    ready_percent = 0;
+    offer(8'h0E, 8, 8, 1'b0, 1);
+    offer(8'h0F, 8, 8, 1'b1, 1, 0, 8'h05);
+    fork
+      offer(8'h10, 8, 8, 1'b0, 1);
+      begin
+        wait_stall(STALL_CYCLES);
+        ready_percent = 100;
+      end
+    join
+    wait_results(16);
   endtask
 
   // A compute reset in the middle of a job, a fabric reset and a compute
@@ -702,6 +767,7 @@ module ame_gating_tb;
     wait_stall(10);
     compute_pulse();
     set_enable();
+    preset_counts(32'h7FFF_FFFF);
 
     ready_percent = 100;
     offer(8'h14, 8, 16, 1'b1, 1);
@@ -729,6 +795,8 @@ module ame_gating_tb;
 
   initial begin
     bit [31:0] stalls;
+    bit [31:0] steps;
+    bit [31:0] jobs;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -736,7 +804,11 @@ module ame_gating_tb;
 
     power_on();
     case (test_name)
-      "stalls": begin least_stalled = 2 * STALL_CYCLES; expected = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10}; test_stalls(); end
+      "stalls": begin
+        least_stalled = 2 * STALL_CYCLES;
+        expected      = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16};
+        test_stalls();
+      end
       "resets": begin least_stalled = 20; expected = '{8'h14}; test_resets(); end
       default:  fail($sformatf("no test named %s", test_name));
     endcase
@@ -744,22 +816,48 @@ module ame_gating_tb;
     ready_percent = 100;
     cycles(SETTLE_CYCLES);
     reg_read(REG_STALLS, stalls);
-    if (stalls != 32'(stall_total))
-      fail($sformatf("STALLS reads %0d, the stall-cycle count's gate opened in %0d stalled cycles", stalls, stall_total));
+    reg_read(REG_STEPS, steps);
+    reg_read(REG_JOBS, jobs);
+    if (stalls != preset + 32'(stall_total))
+      fail($sformatf("STALLS reads 0x%08h, the stall-cycle count's gate opened in %0d stalled cycles after a preset of %s",
+                     stalls, stall_total, $sformatf("0x%08h", preset)));
+    if (steps != preset + 32'(steps_offered - steps_before))
+      fail($sformatf("STEPS reads 0x%08h, expected 0x%08h after a preset of 0x%08h", steps,
+                     preset + 32'(steps_offered - steps_before), preset));
+    if (jobs != preset + 32'(tags.size() - results_before))
+      fail($sformatf("JOBS reads 0x%08h, expected 0x%08h after a preset of 0x%08h", jobs,
+                     preset + 32'(tags.size() - results_before), preset));
     if (tags != expected)
       fail($sformatf("results came with tags %p, expected %p", tags, expected));
     if (stalled_cycles < least_stalled || idle_cycles == 0 || reset_cycles == 0)
       fail($sformatf("the run saw %0d stalled, %0d idle and %0d reset cycles", stalled_cycles, idle_cycles, reset_cycles));
 
+    $display("GATING counts from a preset of 0x%08h: JOBS 0x%08h, STEPS 0x%08h, STALLS 0x%08h", preset, jobs, steps,
+             stalls);
+
     foreach (hold_names[i])
       if (hold_cycles[i] == 0)
         fail($sformatf("%s never held job data, so its hold assertion judged nothing", hold_names[i]));
+    foreach (rule_names[i]) begin
+      $display("GATING the assertion of %s judged %0d times", rule_names[i], rule_cycles[i]);
+      if (rule_cycles[i] == 0)
+        fail($sformatf("the assertion of %s judged nothing", rule_names[i]));
+    end
     report_unloaded();
     if (wrappers != 0) begin
       $display("GATING known read data kept over a stall: %0d times from macro A, %0d from macro B", read_holds[0],
                read_holds[1]);
       if (test_name == "stalls" && (read_holds[0] == 0 || read_holds[1] == 0))
         fail("no stall met a window word written to each macro, so the read data hold judged nothing");
+      if (test_name == "stalls")
+        foreach (read_zeros[key]) begin
+          logic [119:0] both;
+
+          both = read_zeros[key] & read_ones[key];
+          if (both != '1)
+            fail($sformatf("the read data hold of lane %0d judged %0d of 120 bits of macro %s at both values", key / 2,
+                           $countones(both), key % 2 == 0 ? "A" : "B"));
+        end
     end
     $display("GATING a read placed in the power-on fabric reset was held for %0d cycles", stray_held);
 
