@@ -146,7 +146,8 @@ gating-check: $(GATING_BENCH) $(GATING_RTL)
 	  log=$(GATING)/$${run%,*}.log; \
 	  if ! $(SIM) $(SIM_FLAGS) --top ame_gating_tb $(GATING_BENCH) $(GATING_RTL) $(MACRO_MODELS) $(CELL_MODELS) \
 	         +test=$${run%,*} +seed=$${run#*,} > $$log 2>&1 || ! grep -qx "BENCH PASS" $$log; then \
-	    { grep -m3 "violation" $$log; grep -m3 "Error\|ERROR" $$log; grep "BENCH FAIL" $$log; } || true; \
+	    { grep -m3 "violation" $$log; grep -m3 "Error\|ERROR" $$log; grep -m3 "GATING error" $$log; grep "BENCH FAIL" $$log; } \
+	      || true; \
 	    exit 1; \
 	  fi; \
 	  echo "gating: $${run%,*} passed"; \
