@@ -121,20 +121,24 @@ yet.
 #   Failing case                                                  Severity  Fix                                                           Cover
 ==  ============================================================  ========  ============================================================  ============================================
 23  The gating bench fixes LANES = 4 and expects 3 x 4 + 5 = 17   high      the bench takes LANES from the package, the cost gate rule    ``make gating-check`` and ``make
-    hold assertions, while two lanes bind 11; the second pass's             is generated for each pass, and lane-specific faults aim at   gating-check LEVEL=ame_2lane`` with their
-    cost gate has no rule, and three planted faults select lane             lanes that exist                                              planted faults, in CI
+    hold assertions, while two lanes bind 11; the second pass's             is generated for each pass, and lane-specific faults aim at   check-faults`` at both levels, 17 and 11
+    cost gate has no rule, and three planted faults select lane             lanes that exist                                              hold assertions: pass (f68f6a1, b401306)
     3 or 2
 24  A lane count set for synthesis alone gives a two-lane         high      the count comes from a file of each level, named first in     RTL bench at two lanes, FIGURE lanes 2
     netlist against a four-lane RTL                                         the level's design file, from which every tool takes its      (R51); the part's netlist and DEF
                                                                             RTL list                                                      byte-equal to release 1.4's (R51); the
                                                                                                                                           derivative's sign-off on its netlists
-25  In a 205 x 137 um L two tiles of the first plan take 115 of   high      the outer macros turn outward, with a west channel, a         global route without overflow before the
-    the west arm's 118 um core, so the west edge faces A0's                 channel along the notch's west edge and a shared channel      layout went further (R51); the floorplan
-    back over 86 um and the 59 reference pins on the notch's                between the lanes                                             check's pin sides
-    west edge face B1's back 3.5 to 5.6 um from its halo
-26  A 16 x 84 um tile channel holds about 940 um2 of cells at     high      each lane is budgeted its channels and its share of the band  the derivative's placement density and
-    density 0.70, while a lane needs about 2,520 um2 placed                 below the row, and the control units have loose budgets       congestion maps, and the floorplan check's
-                                                                            toward the strip under the notch                              lane budgets
+25  In a 205 x 137 um L two tiles of the first plan take 115 of   high      the outer macros turn outward, with a west channel, a         global route without overflow (R51); the
+    the west arm's 118 um core, so the west edge faces A0's                 channel along the notch's west edge and a shared channel      floorplan check's ``pin sides`` and ``edge
+    back over 86 um and the 59 reference pins on the notch's                between the lanes                                             pins face macro pins`` (no west or
+    west edge face B1's back 3.5 to 5.6 um from its halo                                                                                  notch-west pin faces a back): pass on the
+                                                                                                                                          placed layout, and the planted
+                                                                                                                                          ``floorplan_pin_back`` stops it
+26  A 16 x 84 um tile channel holds about 940 um2 of cells at     high      each lane is budgeted its channels and its share of the band  the floorplan check's lane budget density:
+    density 0.70, while a lane needs about 2,520 um2 placed                 below the row, and the control units have loose budgets       pass on the placed layout; share inside
+                                                                            toward the strip under the notch                              55.4% and 34.4% against 80% (``make
+                                                                                                                                          lane-share``), a listed miss; fences cost
+                                                                                                                                          645 and 253 ps of setup
 27  The step time and stream rate of the plan do not follow the   low       the specification gives 166 + 144 = 310 cycles for a 16x16    ``workload`` at two lanes: FIGURE
     sequencer                                                               step and four cycles per luma sample at half the pixel rate   step_cycles 310 (R51)
 ==  ============================================================  ========  ============================================================  ============================================
@@ -147,7 +151,11 @@ hold assertions for lanes that do not exist and leave the cost gate of
 ``g_pass[1]`` unchecked. Three of its planted faults select lane 3 or
 lane 2, which a two-lane build does not have. The bench must read
 ``LANES`` from the package like every other tool, and both levels run it
-with their planted faults.
+with their planted faults. It now does (commits f68f6a1 and b401306). It
+expects 3 x ``LANES`` + 5 hold assertions, 17 at four lanes and 11 at
+two, and generates the cost gate rule of every pass. The faults aimed at
+a lane plant in lane 1, which both levels have, and ``make gating-check``
+and ``make check-faults`` pass at both levels.
 
 5.2 Lane count reaching some tools (24)
 ---------------------------------------
@@ -168,15 +176,26 @@ register and reference pins. Wires from those pins would then run round
 the macros. In the row arrangement every window macro's pin edge faces
 a channel and the backs of each lane's pair face each other, so the
 reference pins on the notch's west edge face B1's pin edge and no edge
-pin faces a back.
+pin faces a back. The floorplan check holds the pin sides and that no
+west or notch-west pin faces a macro's back, and it stops on the planted
+``floorplan_pin_back``, which turns lane 1's B macro so that the
+reference pins face its back. Global routing of the first layout had no
+overflow (R51).
 
 5.4 Tile channel too narrow (26)
 --------------------------------
 
 A lane's filters, transform and vector derivation do not fit in a 16 um
 channel between its macros. The band below the row holds them, and each
-lane is budgeted as channels plus a share of the band, which the
-derivative's floorplan check holds.
+lane is budgeted as channels plus a share of the band. The derivative's
+floorplan check holds each lane's cells to the area of its budget at the
+placement density of 0.70, and both lanes fit. Placement is free and put
+only 55.4% (lane 0) and 34.4% (lane 1) of the lanes' cell area inside
+their budgets, against the 80% that ``make lane-share`` asks, so that
+check fails and is listed as a miss. Fences of the placer round the
+budgets cost 645 ps of setup with the budgets as drawn and 253 ps with
+tighter ones, so the layout keeps free placement (specification, section
+13.6).
 
 5.5 Step time and stream rate (27)
 ----------------------------------

@@ -188,7 +188,8 @@ FF      shift   +708.6       +710.5       +8.6        +7.8
 The block takes VDD and VSS on its M9 mesh: vertical straps 1.6 um wide,
 VDD and VSS 3.2 um apart in pairs on a 21.6 um pitch, over the whole L
 and nowhere over the notch. The static drop inside the block is held
-within 3% of the 0.7 V supply at the workload's power, with 5 mW for each
+within 3% of the 0.7 V supply at the workload's power, in which the
+macros count with their Liberty power plus the assumed 5 mW for each
 256x128 macro and 3 mW for the 256x64.
 
 The drop is computed with ideal supplies at the following feed points,
@@ -395,10 +396,11 @@ on the workload, in the same slot. For the core's owner:
   unchanged; the RTL changed only in when its registers are clocked
   (specification, section 5).
 - Power on the workload: 99.15 mW in all, of which 25.83 mW logic
-  against release 1.2's 103.1 and 29.78 mW (R45; the macros at the
-  assumed 5 and 3 mW). The block's own drop from the feed points of
-  section 5 is 2.24% on VDD and 2.24% on VSS (15.7 mV each), under release 1.2's 2.58 and 2.50%, so the core's share of the 3% that section 5
-  gives still serves.
+  against release 1.2's 103.1 and 29.78 mW (R45). The macros count with
+  their Liberty power plus the assumed 5 and 3 mW. The block's own drop
+  from the feed points of section 5 is 2.24% on VDD and 2.24% on VSS
+  (15.7 mV each), under release 1.2's 2.58 and 2.50%, so the core's share
+  of the 3% that section 5 gives still serves.
 - Scan: 16 chains as before, in new orders; chain 15 now holds 167 flops,
   the BUS_ERROR flop among them, and with chain 14 shifts each bit out
   inverted (``views/ame_scan_chains.txt``). Scan patterns of release 1.2
@@ -410,3 +412,160 @@ on the workload, in the same slot. For the core's owner:
   1.4's database as section 8 describes.
 - The top's timing, LVS and scan runs are repeated with the new views;
   the four instances of section 7 take the same GDS.
+
+11. Two-lane derivative
+=======================
+
+Release 1.5 adds a derivative of the block with two candidate lanes in
+place of four, the level ``ame_2lane`` (specification, section 13), for
+a core that needs half the part's throughput. Its function, register
+map, job interface, port names, clocks (``clk`` 842 ps, ``hclk``
+2.0 ns), resets, modes, corners and port budgets are those of the
+1.188 GHz part, so the clocks and resets of section 3 and the port
+budgets of section 4 hold for it. Its insertion delays are those of its
+own clock tree, given by the clock-tree arcs of its own timing views,
+and the figures of section 3 are the part's. The outline, layout and
+views are its own, so the derivative does not fit the part's slot. The
+two compare as in the following table.
+
+===============================  ===============================  ===============================
+Item                             1.188 GHz part (release 1.4)     Two-lane derivative
+===============================  ===============================  ===============================
+Level, ``LANES``                 ``ame``, 4                       ``ame_2lane``, 2
+ID register                      0x414D4514                       0x414D4512
+16x16 step                       166 cycles                       310 cycles
+``clk`` cycles per luma sample   2                                4
+Outline                          271.35 x 180.90 um L             205.74 x 137.16 um L
+Macros                           nine                             five
+Synthesized cells                64,418 (R51)                     36,173 (R51)
+Power on the workload            99.15 mW (R45)                   54.88 mW, first layout (R53)
+Scan chains                      16 (section 10)                  16, in an order of its own
+Spares                           784 in 49 clusters               448 in 28 clusters
+Committed views                  ``views/``                       ``views/2lane/``
+===============================  ===============================  ===============================
+
+11.1 Outline and pins
+---------------------
+
+The outline is an L in a box of 205.74 x 137.16 um (28,219 um2), whose
+own area is 23,088.6 um2. Its north-east corner, from (123.12, 75.06) um
+to the box's corner, is the notch of 82.62 x 62.10 um that belongs to
+the reference fetch engine, as in the part. The abstract blocks M1 to M9
+over both arms of the L and nothing over the notch. The pins keep the
+part's interfaces, edges and layers, and are listed in the following
+table with their extents in ``views/2lane/ame.lef``.
+
+==================================  ==========================  =====  =====
+Pins                                Edge and extent (um)        Layer  Count
+==================================  ==========================  =====  =====
+``job_*``, ``src_*``, AHB-Lite      west, x = 0, y 4.0 to       M4     449
+``h*``, ``clk``, ``rst_n``,         133.0
+``scan_*``
+``ref_addr``, 49 bits of            notch's west, x = 123.12,   M4     59
+``ref_data``                        y 79.4 to 130.6
+``ref_valid``, ``ref_ready``,       notch's south, y = 75.06,   M5     82
+``ref_last``, 79 bits of            x 127.7 to 199.1
+``ref_data``
+``res_*``                           south, y = 0, x 145.9 to    M5     146
+                                    159.9, east of the source
+                                    macro
+``VDD``, ``VSS``                    over the whole L            M9     2
+==================================  ==========================  =====  =====
+
+The supply pins are the 9 VDD and 10 VSS straps of the derivative's M9
+mesh, on the part's 21.6 um pitch.
+
+11.2 Throughput
+---------------
+
+Two lanes evaluate a step's four candidates in two passes, so a 16x16
+step takes 310 cycles against the part's 166 (the design bench's
+``workload`` test gives FIGURE step_cycles 310 and FIGURE lanes 2). At
+1.188 GHz the derivative serves half the part's pixel rate, a stream of
+up to 297 MHz pixel clock, with a budget of four ``clk`` cycles per luma
+sample. The register map and the job interface are unchanged, and
+software reads the lane count from the low hexadecimal digit of ID.
+
+11.3 Timing and power
+---------------------
+
+The figures of the derivative come from its first layout, in a partial
+sign-off run (R53, built at commit 1e7005f). The whole sign-off run is
+still to come. The first layout holds 36,173 synthesized cells and
+43,919 placed, the spares among them. It met setup by +24.1 ps and hold
+by +8.1 ps, with 19.8 ps of clock skew. Its power on the workload is
+given in the following table. The macros count with their Liberty power
+plus the assumed 5 and 3 mW, as for the part.
+
+======================================================  ========
+Part of the power                                       mW
+======================================================  ========
+Macros, Liberty power                                   16.83
+Macros, assumed 5 mW per 256x128 and 3 mW for 256x64    23.00
+Macros in all                                           39.83
+Logic                                                   15.05
+Total                                                   54.88
+======================================================  ========
+
+The drop is computed at feed points of its own, 13 VDD and 11 VSS bumps
+of the kind and pitch of section 5, which are a requirement on the
+core's grid. ``signoff/power_sources_2lane.toml`` lists them, and ``make
+LEVEL=ame_2lane power-sources`` writes it from the routed layout. At these points the block's own drop is 2.35% on its
+worst rail, so the core's grid must hold its drop to them within the
+remaining 0.65% of the 3%.
+
+11.4 Cell name
+--------------
+
+Both parts' views name the cell ``ame``, and the GDS top cell is
+``ame`` in both, so one library cannot hold both parts under that name.
+A top that uses both parts, or a library that holds both, renames one of
+them on import, in its netlist cell, Liberty cell and LEF macro
+together, or keeps each part in a library of its own. A merge of both
+GDS files must then give the renamed part's top cell the same new name.
+
+11.5 Test
+---------
+
+The derivative has 16 scan chains with the ports, clocks and shift mode
+of section 6, chain 15 holding the ``hclk`` flops. The flops stand in an
+order of the derivative's own, listed in
+``views/2lane/ame_scan_chains.txt`` and summarized in the following
+table.
+
+=================  =========  ======  ========
+Chains             Clock      Flops   Inverted
+=================  =========  ======  ========
+4, 9, 14           ``clk``    448     no
+0-14, the others   ``clk``    447     yes
+15                 ``hclk``   167     yes
+=================  =========  ======  ========
+
+The scan flops have only an inverting output (section 6), so a chain of
+odd length gives each bit inverted at its ``scan_out``.
+
+Scan patterns of the part do not serve the derivative. The top
+generates the derivative's own from its netlist and chain description.
+
+11.6 Views
+----------
+
+``make LEVEL=ame_2lane handoff`` writes the derivative's views into
+``build/ame_2lane/handoff/`` under the part's file names (section 1).
+``make LEVEL=ame_2lane views`` copies the abstract ``ame.lef``, the
+Liberty views ``ame_slow.lib``, ``ame_typical.lib`` and
+``ame_fast.lib``, ``ame_func.sdc``, ``ame_shift.sdc``,
+``ame_scan_chains.txt`` and ``ame_spares.txt`` into the committed
+``views/2lane/``, and the derivative's sign-off holds each copy to the
+one just built. The GDS, the gate netlist and the SPEF at SS, TT and FF
+stay build products, as the part's do. The committed views were written
+from the first layout.
+
+11.7 Spares
+-----------
+
+The first layout holds 448 spares and 28 tie cells in 28 clusters of its
+own, all free (``views/2lane/ame_spares.txt``). The farthest register
+lies 31.8 um from a cluster's centre, within the 40 um that section 8
+gives. A metal-only change of the derivative is made on its own
+database, as section 8 describes for the part.

@@ -656,7 +656,9 @@ starting utilization  53.79%
 The notch corner is rounded down to the macro grid (0.432 um) in x and
 to whole row pairs in y, which makes the notch slightly larger than its
 share. The sign-off configuration holds the outline with the goal
-``die_area_um2`` at most 23,100.
+``die_area_um2`` at most 28,220 um2. As for the part, the figure is the
+area of the bounding box, here 28,219.3 um2, and the L's own area stays
+23,088.6 um2.
 
 13.5 Macros
 -----------
@@ -701,12 +703,26 @@ Below the row lies the band, 45.5 um tall across the arm, which holds
 the lanes' filters, Hadamard and vector derivation. Each lane is
 budgeted as its channels and its share of the band. Lane 0 has the west
 channel, the west half of the shared channel and the band west of the
-shared channel's middle (x 61.928). Lane 1 has the rest of the arm. A
-lane's cells must lie within its budget, which the floorplan check
-holds. The control units have loose budgets and are drawn toward the
-strip under the notch, which holds the source macro, the reference load
-near its pins on the notch's south edge, and the rate adders, minimum
-network and result queue near the result pins on the south edge.
+shared channel's middle (x 61.928). Lane 1 has the rest of the arm.
+The floorplan check holds each lane's cells to the area of its budget at
+the placement density. The control units have loose budgets and are
+drawn toward the strip under the notch, which holds the source macro,
+the reference load near its pins on the notch's south edge, and the rate
+adders, minimum network and result queue near the result pins on the
+south edge.
+
+In the first layout (run R53) each lane's cells fit its budget at the
+placement density of 0.70: lane 0 has 2,174.7 um2 of cells in a budget
+of 4,668.9 um2, and lane 1 2,180.4 um2 in 4,571.2 um2. Placement is
+free, and it put only 55.4% of lane 0's cell area and 34.4% of lane 1's
+inside their own budgets. Lane 1's filters stand mostly in the strip
+under the notch, and lane 0's across the middle of the shared channel.
+Fences of the placer round the budgets cost 645 ps of setup at placement
+with the budgets as drawn, and 253 ps with budgets drawn tighter, so the
+layout keeps free placement. ``make lane-share`` holds each lane's share
+inside its budget to 80% and fails, which is listed as a miss. Global
+routing had no overflow, and the estimated congestion map (``make maps
+LEVEL=ame_2lane``) shows no hot spot at the channels' mouths.
 
 13.7 Pin sides
 --------------
