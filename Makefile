@@ -267,9 +267,12 @@ gate-faults: $(BUILD)/global_place.odb
 # turned SLVT, an RTL copy whose result count leaves reset unknown, an RTL
 # copy whose step decision is registered two cycles late, a chain list one
 # flop too long, an RTL copy whose rate gate is held open, one whose stall
-# rises a cycle late, and fifteen more against the gating testbench's
+# rises a cycle late, and twenty-two more against the gating testbench's
 # hold, load, walk, width, edge, reset hold, window macro, read hold, source
-# macro, pipeline run, column store slot, pulse and rate window rules.
+# macro, pipeline run, column store slot, pulse, rate window, register
+# count, source issue, source stall flag, scaled rate and source read end
+# rules. Every fault aimed at a lane plants in lane 1, which both levels
+# have.
 # One late cycle would still meet the loop limit of ten. The design's
 # testbench must stop on a fabric domain that leaves reset a cycle late, a
 # result count that misses a push in a pop, and a lane that skips its last

@@ -301,6 +301,50 @@ patch   = "tests/faults/rate_window_stuck.patch"
 command = "make --no-print-directory gating-check"
 says    = "GATING rate pipeline ran more than 32 cycles after a step start"
 
+# Release 1.4's mutant survivors of draw 56 and draw 51's survivor 110,
+# each stopped by a rule of the gating bench
+[[fault]]
+name    = "steps_count_bit_stuck"
+patch   = "tests/faults/steps_count_bit_stuck.patch"
+command = "make --no-print-directory gating-check"
+says    = "STEPS reads 0x00000000, expected 0x40000000"
+
+[[fault]]
+name    = "source_enable_in_reset"
+patch   = "tests/faults/source_enable_in_reset.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING source macro enabled with no write or read"
+
+[[fault]]
+name    = "read_hold_bit_48"
+patch   = "tests/faults/read_hold_bit_48.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING read data of window macro B of lane 1 changed over a stall, first at bit 48"
+
+[[fault]]
+name    = "source_issue_idle"
+patch   = "tests/faults/source_issue_idle.patch"
+command = "make --no-print-directory gating-check"
+says    = "u_src_store.u_gate_data (source read data) opened with no job in the block"
+
+[[fault]]
+name    = "source_stall_flag_stuck"
+patch   = "tests/faults/source_stall_flag_stuck.patch"
+command = "make --no-print-directory gating-check"
+says    = "u_src_store.u_gate_prev (source stall flag) did not open in exactly the stall and the cycle after"
+
+[[fault]]
+name    = "rate_load_inverted"
+patch   = "tests/faults/rate_load_inverted.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING scaled rate of candidate 2 not settled"
+
+[[fault]]
+name    = "source_end_column"
+patch   = "tests/faults/source_end_column.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING source read position moved after the last read of a step"
+
 [[fault]]
 name    = "queue_pop_at_push"
 patch   = "tests/faults/queue_pop_at_push.patch"
