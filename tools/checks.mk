@@ -47,12 +47,17 @@ $(EQUIV)/in/layout.v: $(EQUIV_NETLIST) scripts/netlist_copy.py
 	@mkdir -p $(@D)
 	python3 scripts/netlist_copy.py $(EQUIV_NETLIST) $@ --drop-port scan_out --scan-enable scan_en
 
+# The stages of the level's synthesis guide the search; nothing in them is
+# taken as proved
+$(EQUIV)/in/st: $(BUILD)/synth.v
+	rm -rf $@ && mkdir -p $(@D) && cp -r $(BUILD)/synth_stages $@
+
 $(EQUIV)/job.yaml: tools/equiv.yaml
 	@mkdir -p $(@D)
 	libraries=$$(printf "'%s', " $(EQUIV_LIBS)); \
 	sed -e "s|@LIBERTY_FILES@|$${libraries%, }|" -e "s|@THREADS@|$(THREADS)|" $< > $@
 
-equiv: $(EQUIV)/in/ref.v $(EQUIV)/in/layout.v $(EQUIV)/job.yaml
+equiv: $(EQUIV)/in/ref.v $(EQUIV)/in/layout.v $(EQUIV)/in/st $(EQUIV)/job.yaml
 	cd "$$(realpath $(EQUIV))"; \
 	start=$$(date +%s); \
 	eqcheck --config job.yaml 2>&1 | tee equiv.log; \

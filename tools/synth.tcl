@@ -63,7 +63,8 @@ read_sdc -read_dir /opt/signoff $::env(AME_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
 
 # ------------------------------------------------------------------ build
-synthesize
+# The inner stages guide the equivalence proof and leave the netlist as it is
+synthesize -stages $results/synth_stages
 
 report_results
 report_cell_usage > $results/synth_cells.txt
