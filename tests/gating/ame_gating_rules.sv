@@ -301,15 +301,16 @@ module ame_gating_group #(
 
   string name;
   string group;
+  string scope;
   bit    opened   = 1'b0;
   bit    expected = 1'b0;
   bit    judged   = 1'b0;
 
   // A rule of a generated gate stands two scopes further down, in its
-  // block of the lane or pass loop
+  // block of the lane or pass loop. The scope is held in the module, since
+  // a declaration inside the initial block adds a scope of its own to %m
+  // in some simulators.
   initial begin
-    string scope;
-
     scope = ame_gating_pkg::parent_of($sformatf("%m"));
     if (ARRAY != "") begin
       scope = ame_gating_pkg::parent_of(ame_gating_pkg::parent_of(scope));
@@ -788,21 +789,19 @@ endmodule
 // ============================================================================
 
 // The statistics counts are preset near a carry into their upper bits, so
-// that a run of a few jobs shows those bits in the registers. Released at
-// once: each count keeps the value until its next load.
+// that a run of a few jobs shows those bits in the registers.
 module ame_gating_count_preset (
   input logic clk
 );
 
+  // Written between edges, so that each count keeps the value until its
+  // next load; a forced value that is released is not kept by every
+  // simulator.
   always @(negedge clk)
     if (ame_gating_pkg::preset_asked && !ame_gating_pkg::preset_given) begin
-      force ame_seq.jobs_q         = ame_gating_pkg::count_preset;
-      force ame_seq.steps_q        = ame_gating_pkg::count_preset;
-      force ame_seq.stall_cycles_q = ame_gating_pkg::count_preset;
-      #(0.01);
-      release ame_seq.jobs_q;
-      release ame_seq.steps_q;
-      release ame_seq.stall_cycles_q;
+      ame_seq.jobs_q         = ame_gating_pkg::count_preset;
+      ame_seq.steps_q        = ame_gating_pkg::count_preset;
+      ame_seq.stall_cycles_q = ame_gating_pkg::count_preset;
       ame_gating_pkg::preset_given = 1'b1;
     end
 
