@@ -69,6 +69,10 @@ R48   1.4 release bars     b1e6a65    GDS, sign-off    +17.5    0      +5.4   0 
 R49   grade release bars   997ada4    GDS, sign-off    +20.4    0      +7.4   0         0    10,801    ``r45_release_1_4.rst``
 R50   1.4 DRC windows      b1e6a65    sign-off drc     --       --     --     --        0    11,635    ``r45_release_1_4.rst``
 R51   2-lane first layout  1e92382    GDS              +19.6    0      +8.0   0         --   6,524     ``r51_derivative_size.rst``
+R52   2-lane budgets       1e7005f    floorplan check  --       --     --     --        --   --        ``r52_lane_budgets.rst``
+R53   2-lane sign-off      67f5add    sign-off groups  +24.1    0      +8.1   0         --   6,585     ``r53_derivative_first_signoff.rst``
+R55   proof with hints     dc7f18a    proof            --       --     --     --        --   --        ``r55_equivalence_hints.rst``
+R56   1.4 survivors        c9154f5    gating bench     --       --     --     --        --   --        ``r56_survivors.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 
 R15's slack is the hand-off netlist's, timed again with the views' SPEF.
