@@ -705,13 +705,18 @@ budgeted as its channels and its share of the band. Lane 0 has the west
 channel, the west half of the shared channel and the band west of the
 shared channel's middle (x 61.928). Lane 1 has the rest of the arm.
 The floorplan check holds each lane's cells to the area of its budget at
-the placement density. The control units have loose budgets and are
-drawn toward the strip under the notch, which holds the source macro,
-the reference load near its pins on the notch's south edge, and the rate
-adders, minimum network and result queue near the result pins on the
-south edge.
+the placement density. The strip under the notch holds the source macro.
 
-In the first layout (run R53) each lane's cells fit its budget at the
+Placement moved the control units from the plan. The sequencer, register
+block, rate adders and most of the minimum network stand at the west end
+of the band (x 0 to 40 um), next to the job and register pins on the
+west edge, while the reference load sits at the notch's corner near its
+pins, and the source store and result queue between the arm and the
+strip. The strip holds most of lane 1's filters. This arrangement met
+every timing target on the first layout, and the two arrangements that
+held the lanes to their budgets did not (run R52).
+
+In the first layout (runs R51 and R53) each lane's cells fit its budget at the
 placement density of 0.70: lane 0 has 2,174.7 um2 of cells in a budget
 of 4,668.9 um2, and lane 1 2,180.4 um2 in 4,571.2 um2. Placement is
 free, and it put only 55.4% of lane 0's cell area and 34.4% of lane 1's
@@ -739,8 +744,8 @@ reference address and data (59)    notch's west, y 79.4 to     B1's pin edge acr
                                    130.6
 reference data and handshake (82)  notch's south, x 127.7 to   the reference load
                                    199.1
-result (146)                       south, x 145.9 to 159.9,    rate adders, minimum network and result
-                                   east of the source macro    queue
+result (146)                       south, x 145.9 to 159.9,    the result queue and lane 1's filters
+                                   east of the source macro
 =================================  ==========================  ==========================================
 
 No pin faces the pinless back of a macro.
