@@ -114,8 +114,7 @@ pipeline's schedule gave the cases in the following table.
 
 Release 1.5 adds the two-lane derivative (specification, section 13).
 Working its plan through the benches, the tool flow and a first outline
-gave the cases in the following table. A cover without a run has not run
-yet.
+gave the cases in the following table, each with the run that covers it.
 
 ==  ============================================================  ========  ============================================================  ============================================
 #   Failing case                                                  Severity  Fix                                                           Cover
@@ -127,7 +126,8 @@ yet.
 24  A lane count set for synthesis alone gives a two-lane         high      the count comes from a file of each level, named first in     RTL bench at two lanes, FIGURE lanes 2
     netlist against a four-lane RTL                                         the level's design file, from which every tool takes its      (R51); the part's netlist and DEF
                                                                             RTL list                                                      byte-equal to release 1.4's (R51); the
-                                                                                                                                          derivative's sign-off on its netlists
+                                                                                                                                          derivative's sign-off, FIGURE lanes 2 on
+                                                                                                                                          its RTL and netlists: pass (R57)
 25  In a 205 x 137 um L two tiles of the first plan take 115 of   high      the outer macros turn outward, with a west channel, a         global route without overflow (R51); the
     the west arm's 118 um core, so the west edge faces A0's                 channel along the notch's west edge and a shared channel      floorplan check's ``pin sides`` and ``edge
     back over 86 um and the 59 reference pins on the notch's                between the lanes                                             pins face macro pins`` (no west or
@@ -165,7 +165,8 @@ netlist that the simulator and the equivalence proof compare with a
 four-lane RTL. The lane count is therefore a file of each level, and
 the Makefile takes every tool's RTL list from the level's design file
 (specification, section 13.2). The part rebuilt byte-equal, which shows
-that the change left it alone.
+that the change left it alone, and the derivative's whole sign-off read
+``FIGURE lanes 2`` from its RTL bench and both netlists (R57).
 
 5.3 Edge pins facing macro backs (25)
 -------------------------------------

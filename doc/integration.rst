@@ -438,7 +438,7 @@ ID register                      0x414D4514                       0x414D4512
 Outline                          271.35 x 180.90 um L             205.74 x 137.16 um L
 Macros                           nine                             five
 Synthesized cells                64,418 (R51)                     36,173 (R51)
-Power on the workload            99.15 mW (R45)                   54.88 mW, first layout (R53)
+Power on the workload            99.15 mW (R45)                   54.88 mW (R57)
 Scan chains                      16 (section 10)                  16, in an order of its own
 Spares                           784 in 49 clusters               448 in 28 clusters
 Committed views                  ``views/``                       ``views/2lane/``
@@ -489,10 +489,9 @@ software reads the lane count from the low hexadecimal digit of ID.
 11.3 Timing and power
 ---------------------
 
-The figures of the derivative come from its first layout, in a partial
-sign-off run (R53, built at commit 1e7005f). The whole sign-off run is
-still to come. The first layout holds 36,173 synthesized cells and
-43,919 placed, the spares among them. It met setup by +24.1 ps and hold
+The figures of the derivative come from its whole sign-off run on the
+release commit (R57), whose layout equals the first one (R53). It holds
+36,173 synthesized cells and 43,919 placed, the spares among them. It met setup by +24.1 ps and hold
 by +8.1 ps, with 19.8 ps of clock skew. Its power on the workload is
 given in the following table. The macros count with their Liberty power
 plus the assumed 5 and 3 mW, as for the part.
@@ -559,12 +558,12 @@ Liberty views ``ame_slow.lib``, ``ame_typical.lib`` and
 ``views/2lane/``, and the derivative's sign-off holds each copy to the
 one just built. The GDS, the gate netlist and the SPEF at SS, TT and FF
 stay build products, as the part's do. The committed views were written
-from the first layout.
+from the first layout, which the release commit rebuilds byte-equal (R57).
 
 11.7 Spares
 -----------
 
-The first layout holds 448 spares and 28 tie cells in 28 clusters of its
+The layout holds 448 spares and 28 tie cells in 28 clusters of its
 own, all free (``views/2lane/ame_spares.txt``). The farthest register
 lies 31.8 um from a cluster's centre, within the 40 um that section 8
 gives. A metal-only change of the derivative is made on its own

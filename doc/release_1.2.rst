@@ -15,6 +15,10 @@ the register port's function, made on metal alone. Its sources are commit
 54798fc. A clean checkout of that commit rebuilt release 1.1 from its own
 commit, made the change on it, rebuilt the hand-off views, and passed:
 
+.. image:: layout_1.2.png
+   :width: 600
+   :alt: Routed layout of release 1.2
+
 - the whole sign-off, ``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS="--record
   --seed 27"``: SIGNOFF PASS and every own check passing (run R28);
 - the release bars on the same database, ``signoff run signoff/ame.toml

@@ -17,6 +17,10 @@ pins and pin order, and an abstract that is byte-equal to release 1.2's.
 The 1.188 GHz part is release 1.2, unchanged, and still builds at the
 head of main. Both parts are built from commit 997ada4.
 
+.. image:: layout_1250.png
+   :width: 600
+   :alt: Routed layout of the 1.25 GHz grade
+
 A clean checkout of 997ada4 passed, for each part:
 
 - the whole sign-off with a new draw of mutants and DRC windows, ``make

@@ -18,6 +18,10 @@ holds, and the part keeps the slot of release 1.2: its outline, pins and
 pin order pass ``[frozen]`` against release 1.2's DEF, and its abstract
 is byte-equal to release 1.2's. Its sources are commit b1e6a65.
 
+.. image:: layout.png
+   :width: 600
+   :alt: Routed layout of release 1.4
+
 The RTL changed in the lanes and the rate pipeline, where the power
 table showed registers clocked for nothing (specification, section 5;
 design review, section 4). Function, cycle counts, the register map and

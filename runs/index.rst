@@ -71,8 +71,14 @@ R50   1.4 DRC windows      b1e6a65    sign-off drc     --       --     --     --
 R51   2-lane first layout  1e92382    GDS              +19.6    0      +8.0   0         --   6,524     ``r51_derivative_size.rst``
 R52   2-lane budgets       1e7005f    floorplan check  --       --     --     --        --   --        ``r52_lane_budgets.rst``
 R53   2-lane sign-off      67f5add    sign-off groups  +24.1    0      +8.1   0         --   6,585     ``r53_derivative_first_signoff.rst``
+R54   1.4 DRC windows      b1e6a65    sign-off drc     --       --     --     --        0    11,635    ``r54_drc_windows.txt``
 R55   proof with hints     dc7f18a    proof            --       --     --     --        --   --        ``r55_equivalence_hints.rst``
 R56   1.4 survivors        c9154f5    gating bench     --       --     --     --        --   --        ``r56_survivors.rst``
+R57   2-lane whole run     c9154f5    GDS, sign-off    +24.1    0      +8.1   0         0    6,585     ``r57_release_1_5.rst``
+R58   part whole run       c9154f5    GDS, sign-off    +17.5    0      +5.4   0         0    11,635    ``r57_release_1_5.rst``
+R59   2-lane release bars  c9154f5    sign-off         +24.1    0      +8.1   0         0    6,585     ``r57_release_1_5.rst``
+R60   part release bars    c9154f5    sign-off         +17.5    0      +5.4   0         0    11,635    ``r57_release_1_5.rst``
+R61   2-lane DRC windows   c9154f5    sign-off drc     --       --     --     --        0    6,585     ``r61_drc_windows.txt``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 
 R15's slack is the hand-off netlist's, timed again with the views' SPEF.
@@ -115,3 +121,6 @@ power; R46 made the grade from b1e6a65 in a checkout of 997ada4.
 R51 is the first layout of the two-lane derivative, with the flow's own
 timing after detailed routing and the area of its routed cells before
 the spares.
+R54 and R61 are unions of DRC draws (``make drc-union``); R54 starts from
+R50's listing with ``--earlier``, since R50's run folders were gone.
+R57 to R60 ran on clean clones of release 1.5's commit.

@@ -70,7 +70,7 @@ before and after is given in the following table.
 bound               at most 23,100   at most 28,220
 set on              the L            the box
 figure of R53       28,219.3         28,219.3
-verdict             fail             not yet judged
+verdict             fail             pass (R57)
 ==================  ===============  ===============
 
 The two other goal items failed only because the bench figures

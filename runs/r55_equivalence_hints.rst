@@ -75,6 +75,9 @@ The derivative's routed DEF was the one of R53 (SHA-256 94adc254).
 4. Not checked
 ==============
 
-The job with hints has not been run on a netlist with a planted
-difference, so it has not been seen to stop on one. Sign-off's own
-equivalence group (``equiv``) has not yet run on the derivative.
+The job with hints was run once on a copy of the derivative's placed
+netlist with one inverter (``_2188_``) turned into a buffer: it ended
+``NOT-EQUIVALENT (exit 1)``, so the hints do not let a difference pass.
+This trial is not a make target. Sign-off's own
+equivalence group (``equiv``) passed on the derivative in its whole run
+(R57), and the project's proof of its routed netlist passed there too.

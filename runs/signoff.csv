@@ -32,3 +32,19 @@ ame_1250,step_cycles_at_four_lanes,166
 ame_1250,synth_cells,60370
 ame_1250,timed_endpoints,60749
 ame_1250,wire_length_um,483709
+ame_2lane,bench_lanes,2
+ame_2lane,bench_step_cycles,310
+ame_2lane,cell_area_um2,6584.56
+ame_2lane,core_area_um2,26756.6
+ame_2lane,die_area_um2,28219.3
+ame_2lane,excepted_endpoints,604
+ame_2lane,exceptions,15
+ame_2lane,hold_slack_ns,0.00807
+ame_2lane,max_delays_ns,0.842
+ame_2lane,period_ns,0.842
+ame_2lane,power_mw,54.8753
+ame_2lane,setup_slack_ns,0.024093
+ame_2lane,step_cycles_at_four_lanes,155
+ame_2lane,synth_cells,36173
+ame_2lane,timed_endpoints,36266
+ame_2lane,wire_length_um,272717
