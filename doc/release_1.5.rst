@@ -96,7 +96,7 @@ Run    What                                         Result
 R57    derivative, ``make signoff``, draw 115        SIGNOFF PASS, 29 passed; own checks pass; ``make`` 0
 R58    part, ``make signoff``, draw 71               SIGNOFF PASS, 30 passed; figures equal R45's; ``make`` 0
 R59    derivative, ``--release``                     SIGNOFF PASS, 30 passed; mutants 28 of 30, 17 of 20
-R60    part, ``--release``                           @R60@
+R60    part, ``--release``                           SIGNOFF PASS, 31 passed; mutants 28 of 30, 18 of 20
 R61    derivative DRC draws 101 to 119               174 of 246 windows, 70.7%, every draw clean
 R54    part DRC draws 58 to 67                       309 of 444 windows with R50's union, every draw clean
 =====  ===========================================  ==========================================================

@@ -91,7 +91,31 @@ logic 25.827 mW). ``make`` returned 0.
 3. Release bars (R59, R60)
 ==========================
 
-@RELEASE@
+Each layout then ran the release bars in its clone with an ``--out`` of
+its own. R59, ``signoff run signoff/ame_2lane.toml --release -j 6 --out
+build/signoff/r59``, and R60, ``signoff run signoff/ame.toml --release
+-j 6 --out build/signoff/r60``, both passed:
+
+.. code-block:: text
+
+   R59  PASS  drc          3 of 3 items passed, 1644 s
+        PASS  mutants      all: 28 of 30 caught; control: 17 of 20 caught (1 other proved equivalent)
+        PASS  faults       37 of 37 items passed, 192 s
+        PASS  record       18 of 18 items passed, 0 s
+        SIGNOFF PASS ame_2lane: 30 passed; not applicable: lock, frozen, antenna, levels
+   R60  PASS  drc          3 of 3 items passed, 2890 s
+        PASS  mutants      all: 28 of 30 caught (1 set aside); control: 18 of 20 caught (2 others proved equivalent)
+        PASS  faults       34 of 34 items passed, 107 s
+        PASS  record       19 of 19 items passed, 0 s
+        SIGNOFF PASS ame: 31 passed; not applicable: lock, antenna, levels
+
+The default draw keeps, in both layouts, the winning cost's gate without
+the stall and a bit of the rate window's reset value inverted, which the
+gating bench's job rule and the one-job rule answer as in release 1.3
+(R35 record); the rate's digit test stuck at 1; and a lane's pulse gate
+enable stuck at 1 (R60, lane 3) or its subblock start term stuck at 1 (R59,
+lane 0), which the pulse rule of the gating bench states. Neither the
+digit test nor the pulse gates were run as planted faults here.
 
 4. DRC windows of the derivative (R61)
 ======================================

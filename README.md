@@ -75,7 +75,7 @@ assumes (5 mW for a 256x128 macro, 3 mW for the 256x64).
 | Scan | 16 chains, full scan | 16 chains shift; chains 14 and 15 invert (R45) | 16 chains (R36) | 16 chains shift on the routed netlist (R57) |
 | Equivalence | routed netlist equal to the RTL | proved (R58) | proved (R36, R46) | proved (R57) |
 | Mutants (design bench) | 85% of 30 and 70% of 20 in control at a release | draw 71: 26 of 30, 18 of 20 (R58) | draw 53: 29 of 30, 18 of 20 (R46) | draw 115: 29 of 30, 15 of 20 (R57) |
-| Sign-off | SIGNOFF PASS, whole and release bars | PASS (R58), release bars @R60@ | PASS (R46), release bars PASS (R49) | PASS (R57), release bars PASS (R59) |
+| Sign-off | SIGNOFF PASS, whole and release bars | PASS (R58), release bars PASS (R60) | PASS (R46), release bars PASS (R49) | PASS (R57), release bars PASS (R59) |
 
 Release 1.4's starting utilization (55.88%) is above the specification's
 54% because its outline is release 1.2's slot, fixed, while its power
