@@ -102,3 +102,13 @@ max    = 176
 figure = "bench_lanes"
 min    = 2
 max    = 2
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Bounding box of the L at the starting utilization of 54%,
+# 205.74 x 137.16 um = 28,219.3 um2, from the first synthesis
+[[goal]]
+figure = "die_area_um2"
+max    = 28220

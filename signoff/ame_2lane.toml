@@ -96,17 +96,6 @@ from   = ["u_regs.ctrl_hold_q", "u_regs.snap_hold_q"]
 reason = "holding registers without reset that load only when a new handshake begins; the synchronized request and acknowledge take them"
 
 # ----------------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------------
-
-# Bounding box of the L sized from the first synthesis at the starting
-# utilization of 54% (specification, section 13), 205.74 x 137.16 um =
-# 28,219.3 um2; the L itself is 23,088.6 um2
-[[goal]]
-figure = "die_area_um2"
-max    = 28220
-
-# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 
