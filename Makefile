@@ -455,6 +455,32 @@ power-table-fault:
 	grep -q "the units add up to" $(FAULTS)/power_table.log
 	@echo "power table stopped on a per-instance table without its largest cell"
 
+# ------------------------------------------------------------------ area by unit
+# Standard-cell area of a DEF or a flat netlist by unit and class of cell;
+# the committed tables in runs/ are written by this rule. AREA_EXPECT, where
+# given, is sign-off's cell_area_um2, which the total must equal. It must
+# stop on a DEF with one scan flop taken out of its components.
+AREA_SOURCE ?= $(LAYOUT)/final.def
+AREA_NAME   ?= $(AREA_SOURCE)
+AREA_TABLE  ?= $(LAYOUT)/area_units.rst
+AREA_EXPECT ?=
+AREA_INPUT   = $(if $(filter %.def,$(AREA_SOURCE)),--def,--netlist) $(AREA_SOURCE)
+
+.PHONY: area-table area-table-fault
+
+area-table:
+	python3 scripts/area_table.py $(AREA_INPUT) --lef $(LEF_FILES) --run "$(AREA_NAME)" --out $(AREA_TABLE) \
+	  $(if $(AREA_EXPECT),--expect $(AREA_EXPECT))
+
+area-table-fault: $(LAYOUT)/final.def
+	@mkdir -p $(FAULTS)
+	awk '/^COMPONENTS/ { inside = 1 } inside && !done && $$1 == "-" && $$3 ~ /^SDFH/ { done = 1; next } { print }' \
+	  $(LAYOUT)/final.def > $(FAULTS)/area.def
+	! python3 scripts/area_table.py --def $(FAULTS)/area.def --lef $(LEF_FILES) --run fault \
+	  --out $(FAULTS)/area_units.rst > $(FAULTS)/area_table.log 2>&1
+	grep -q "components read" $(FAULTS)/area_table.log
+	@echo "area table stopped on a DEF without one of its flops"
+
 # ------------------------------------------------------------------ integration
 ci:
 	scripts/ci.sh
