@@ -78,7 +78,7 @@ ifeq ($(RTL),)
 $(error $(DESIGN_FILE) names no RTL)
 endif
 FLOW_COMMON := flow/load.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(PNR_OPTIONS) $(BUILD)/synth.sdc
-ROUTED      := flow/stage_report.tcl $(FLOW_COMMON)
+ROUTED      := flow/stage_report.tcl flow/threshold.tcl $(FLOW_COMMON)
 
 STAGES      := floorplan macros pins pdn scan_swap global_place scan_stitch repair detail_place \
                cts global_route detail_route eco spares final
@@ -466,11 +466,19 @@ AREA_TABLE  ?= $(LAYOUT)/area_units.rst
 AREA_EXPECT ?=
 AREA_INPUT   = $(if $(filter %.def,$(AREA_SOURCE)),--def,--netlist) $(AREA_SOURCE)
 
-.PHONY: area-table area-table-fault
+.PHONY: area-table area-table-fault area-signoff
 
 area-table:
 	python3 scripts/area_table.py $(AREA_INPUT) --lef $(LEF_FILES) --run "$(AREA_NAME)" --out $(AREA_TABLE) \
 	  $(if $(AREA_EXPECT),--expect $(AREA_EXPECT))
+
+# The table of the signed-off layout must add up to the sign-off run's own
+# cell area
+area-signoff: $(LAYOUT)/final.def
+	expect=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["cell_area_um2"])' \
+	  $(SIGNOFF_OUT)/report.json) && \
+	python3 scripts/area_table.py --def $(LAYOUT)/final.def --lef $(LEF_FILES) --run "$(SIGNOFF_OUT)" \
+	  --out $(LAYOUT)/area_units.rst --expect $$expect
 
 area-table-fault: $(LAYOUT)/final.def
 	@mkdir -p $(FAULTS)
@@ -497,7 +505,7 @@ SIGNOFF_JOBS    ?= $(THREADS)
 SIGNOFF_ARGS    ?=
 SIGNOFF_OUT     ?= build/signoff/$(CONFIG)
 SIGNOFF_CHECKS  := xcheck loop-check gating-check scan-sim equiv clock-skew skew-fault check-floorplan check-spares check-slvt \
-                   handoff-check handoff-faults power-table power-table-fault \
+                   handoff-check handoff-faults power-table power-table-fault area-signoff area-table-fault \
                    $(if $(filter ame,$(LEVEL)),slot-lef regs-routed,regs-netlist)
 SIGNOFF_VIEWS   := CHECK_DEF=$(LAYOUT)/final.def XCHECK_NETLIST=$(LAYOUT)/final.v \
                    CLOCK_DB=$(LAYOUT)/final.odb CLOCK_SPEF=$(LAYOUT)/spares.spef CLOCK_SDC=$(LAYOUT)/synth.sdc \

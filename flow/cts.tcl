@@ -5,6 +5,7 @@
 set stage_input $::env(AME_RESULTS)/detail_place.odb
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] threshold.tcl]
 
 set_routing_layers -signal $ame(signal_layers) -clock $ame(clock_layers)
 set_wire_rc -clock -layer $ame(clock_wire_layer)
@@ -84,7 +85,10 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------ repair
 repair_design
 repair_timing -setup -setup_margin $ame(setup_margin)
+unset_dont_use $ame(hold_buffers)
 repair_timing -hold -hold_margin $ame(cts_hold_margin)
+set_dont_use $ame(hold_buffers)
+recover_threshold $ame(slvt_share) $ame(setup_margin)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

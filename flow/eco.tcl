@@ -48,7 +48,9 @@ if {$setup_misses + $hold_misses + $limit_misses > 0} {
     if {$setup_misses} {
         repair_timing -setup -setup_margin $ame(setup_margin)
     }
+    unset_dont_use $ame(hold_buffers)
     repair_timing -hold -hold_margin $ame(eco_hold_margin)
+    set_dont_use $ame(hold_buffers)
 
     set locked {}
     foreach inst [$block getInsts] {

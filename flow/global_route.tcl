@@ -6,6 +6,7 @@ set stage_input $::env(AME_RESULTS)/cts.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] threshold.tcl]
 
 set_routing_layers -signal $ame(signal_layers) -clock $ame(clock_layers)
 set_wire_rc -clock -layer $ame(clock_wire_layer)
@@ -37,7 +38,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $ame(setup_margin)
+unset_dont_use $ame(hold_buffers)
 repair_timing -hold -hold_margin $ame(route_hold_margin)
+set_dont_use $ame(hold_buffers)
+recover_threshold $ame(slvt_share) $ame(setup_margin)
 detailed_placement
 global_route -end_incremental -congestion_report_file $ame(results)/global_route_repair_congestion.rpt
 check_overflow $ame(results)/global_route_repair_congestion.rpt

@@ -73,4 +73,7 @@ if {[info exists stage_input]} {
     set_layer_rc -layer M8 -resistance $ame(m8_resistance)
     set_layer_rc -layer M9 -resistance $ame(m9_resistance)
     set_dont_use $ame(dont_use)
+    if {[llength [info procs tool_settings]]} {
+        tool_settings
+    }
 }

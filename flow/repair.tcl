@@ -32,7 +32,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set_clock_uncertainty -hold [expr {8 + $ame(macro_hold_margin)}] $macro_clocks
+unset_dont_use $ame(hold_buffers)
 repair_timing -hold -hold_margin $ame(hold_margin)
+set_dont_use $ame(hold_buffers)
 
 write_db $ame(results)/repair.odb
 write_def $ame(results)/repair.def

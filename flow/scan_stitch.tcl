@@ -48,6 +48,29 @@ proc clock_port {iterm} {
     return ""
 }
 
+# The clock gate behind a flop's clock pin, or none for a free branch
+proc clock_gate {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        lassign [driver_of $net] kind driver
+        if {$kind ne "pin"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
 # Position along a Hilbert curve of order 10 over the die
 proc hilbert {x y} {
     set index 0
@@ -80,16 +103,24 @@ foreach inst [$block getInsts] {
     }
     lassign [$inst getLocation] x y
     set key [hilbert [expr {int(($x - [$die xMin]) * $scale)}] [expr {int(($y - [$die yMin]) * $scale)}]]
-    dict lappend flops $clock [list $key $inst]
+    set tile [expr {$key >> (2 * (10 - $ame(scan_tile_order)))}]
+    dict lappend flops $clock [list $tile [clock_gate [$inst findITerm CLK]] $key $inst]
 }
 
 # ------------------------------------------------------------------ chains
 # Each clock's flops follow the curve and are cut into its chains of equal
-# length, so that a chain covers one compact region. A chain never ends on
-# a synchronizer's first stage, whose output would go straight to a port.
+# length, so that a chain covers one compact region. Inside a tile of the
+# curve the flops of one clock gate follow each other: a shift path
+# between two gates' branches sees their skew and needed hold buffers in
+# two cases of three, one inside a gate's branch almost never. A chain
+# never ends on a synchronizer's first stage, whose output would go
+# straight to a port.
 set chains {}
 dict for {clock count} $ame(scan_chains) {
-    set ordered [lmap entry [lsort -integer -index 0 [dict get $flops $clock]] {lindex $entry 1}]
+    set ordered [lsort -integer -index 2 [dict get $flops $clock]]
+    set ordered [lsort -ascii -index 1 $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
+    set ordered [lmap entry $ordered {lindex $entry 3}]
     set total [llength $ordered]
     for {set part 0} {$part < $count} {incr part} {
         set first [expr {$part * $total / $count}]

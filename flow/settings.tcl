@@ -93,6 +93,8 @@ set ame(scan_enable)       scan_en
 set ame(scan_in)           scan_in
 set ame(scan_out)          scan_out
 set ame(sync_first_stage)  {*sync*stage1*}
+# Tiles of the chain order: 16 x 16 over the die
+set ame(scan_tile_order)   4
 
 # ------------------------------------------------------------------ placement
 # A lane's region holds the cells of its lane instance; its stall copy is
@@ -108,9 +110,16 @@ set ame(supply_layers)     {M1 M2 M5 M6 M8 M9}
 # Extra hold uncertainty at the macro clock pins keeps room for the buffers
 # that the macros' 50 ps hold needs once the clock tree is built.
 set ame(setup_margin)      0
-set ame(hold_margin)       4
+set ame(hold_margin)       0
 set ame(macro_hold_margin) 20
+# Hold is repaired with delay cells, which give twice a buffer's delay in
+# less area; they are freed for hold repair alone.
+set ame(hold_buffers)      {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set ame(max_utilization)   75
+# Setup repair may leave the SLVT share anywhere; after each repair on the
+# tree and the global routes the cells with most slack go back to LVT
+# until it is at most this, under the specification's 35%.
+set ame(slvt_share)        32
 
 # ------------------------------------------------------------------ clock tree
 # The skew is the specification's limit. The clock pin slew is sign-off's
@@ -120,7 +129,7 @@ set ame(clock_skew)        80
 set ame(clock_slew)        60
 set ame(clock_wire_layer)  M5
 set ame(macro_clock_pin)   clk
-set ame(cts_hold_margin)   10
+set ame(cts_hold_margin)   5
 # The tree's buffers are LVT: on the tree's nets they take 12 to 15% less
 # internal power than SLVT ones (the typical Liberty of BUFx6f), and they
 # count outside the SLVT share.
@@ -134,7 +143,7 @@ set ame(clock_root_buffer) BUFx12f_ASAP7_75t_L
 # tracks for the detailed router, except on M6, the only horizontal layer
 # over the macros, where the lane tiles' crossings need all of it.
 set ame(layer_adjustment)  {M2-M5 0.15 M6 0.0 M7 0.15}
-set ame(route_hold_margin) 10
+set ame(route_hold_margin) 5
 
 # ------------------------------------------------------------------ fill
 # Gaps in the rows take decap cells, the widest first, and plain fillers
