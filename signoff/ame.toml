@@ -98,26 +98,38 @@ reason = "holding registers without reset that load only when a new handshake be
 # Slot of release 1.2
 # ----------------------------------------------------------------------------
 
-# Release 1.4 takes the slot of release 1.2 in the encoder core: its
-# outline, pins and pin order are those of the release 1.2 layout, built
-# again from its commit by make release-1.2; cells, wires and the clock
-# tree are its own.
+# Releases 1.4 and 1.6 take the slot of release 1.2 in the encoder core:
+# the outline, pins and pin order are those of the release 1.2 layout,
+# built again from its commit by make release-1.2; cells, wires and the
+# clock tree are their own. Sized by the specification's rule, release
+# 1.6's netlist gives a box larger than the slot (specification, section
+# 14), so the slot stays, and the locked outline goal states it.
 [frozen]
 start  = "build/release-1.2/build/eco/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 is a new layout of the 1.188 GHz part, for lower power, in the slot of release 1.2"
+reason = "releases 1.4 and 1.6 are new layouts of the 1.188 GHz part, for lower power and then less area, in the slot of release 1.2"
 
 # ----------------------------------------------------------------------------
 # Logic power
 # ----------------------------------------------------------------------------
 
-# Release 1.4 takes at least 10% less logic power on the workload than
-# release 1.2: power_mw less macro_power_mw, 29.78 mW for release 1.2
-# (specification, section 11), at most 26.80 mW.
+# The logic power on the workload stays at most release 1.4's target,
+# 10% under release 1.2's 29.78 mW: power_mw less macro_power_mw, at most
+# 26.80 mW (specification, section 12).
 [[goal]]
 figure = "logic_power_mw"
 value  = "power_mw - macro_power_mw"
 max    = 26.80
+
+# ----------------------------------------------------------------------------
+# Area
+# ----------------------------------------------------------------------------
+
+# Routed standard-cell area at most 10,470 um2, 10% under release 1.4's
+# 11,634.7 um2 (specification, section 14)
+[[goal]]
+figure = "cell_area_um2"
+max    = 10470
 
 # ----------------------------------------------------------------------------
 # Structure
