@@ -170,6 +170,25 @@ release-1.2-tree:
 release-1.2: release-1.2-tree
 	$(MAKE) -C $(RELEASE_1_2_FOLDER) layout
 
+# ------------------------------------------------------------------ release 1.4
+# Release 1.4's layout of the part is built again from its commit in a
+# checkout of its own, and its final DEF must equal the released one
+# (SHA-256 963a4f6c). A sign-off run in that checkout builds release 1.2
+# inside it first.
+RELEASE_1_4        := b1e6a6554a5138c6fa045f1a906f35b229cff8d9
+RELEASE_1_4_FOLDER ?= build/release-1.4
+
+.PHONY: release-1.4 release-1.4-tree
+
+release-1.4-tree:
+	@if [ "$$(git -C $(RELEASE_1_4_FOLDER) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_4)" ]; then \
+	  rm -rf $(RELEASE_1_4_FOLDER) && git worktree prune && \
+	  git worktree add --detach $(RELEASE_1_4_FOLDER) $(RELEASE_1_4); \
+	fi
+
+release-1.4: release-1.4-tree
+	$(MAKE) -C $(RELEASE_1_4_FOLDER) layout
+
 layout: $(LAYOUT)/final.gds
 
 # ------------------------------------------------------------------ GDS
