@@ -10,13 +10,18 @@ DESIGN      := ame
 THREADS     := 4
 
 # ------------------------------------------------------------------ parts
-# The 1.188 GHz part of release 1.4 is the default. GRADE=1250 names the
-# 1.25 GHz grade of release 1.3, which carries the release 1.2 RTL: every
-# goal is then made in a checkout of release 1.3's commit, in a folder of
-# its own, and paths on the command line count from that folder.
+# The 1.188 GHz part is the default and is made from this tree.
+# GRADE=1250 names the 1.25 GHz grade of release 1.3, which carries the
+# release 1.2 RTL, and LEVEL=ame_2lane the two-lane derivative of release
+# 1.5. Each of these is made in a checkout of its release's commit, in a
+# folder of its own, so later changes to the shared sources leave it as
+# released, and paths on the command line count from that folder.
 GRADE              ?=
+LEVEL              ?= ame
 RELEASE_1_3        := 997ada43d85b05208267b366d35b652543fe70a5
 RELEASE_1_3_FOLDER ?= build/release-1.3
+RELEASE_1_5        := c9154f5ad6fd31fa6cf72bfc8ee17066a985eb55
+RELEASE_1_5_FOLDER ?= build/release-1.5
 
 ifeq ($(GRADE),1250)
 
@@ -31,18 +36,86 @@ release-1.3-tree:
 	  git worktree add --detach $(RELEASE_1_3_FOLDER) $(RELEASE_1_3); \
 	fi
 
-else ifeq ($(GRADE),)
+else ifneq ($(GRADE),)
+$(error GRADE is empty for the 1.188 GHz part or 1250 for the 1.25 GHz grade, not $(GRADE))
+
+else ifeq ($(LEVEL),ame_2lane)
+
+# ------------------------------------------------------------------ derivative
+# Sign-off of the derivative runs from this tree against the checkout's
+# build, so that this tree's locked limits judge it. Its design file is
+# written from the checkout's with the RTL and constraints taken there and
+# the bench, which is locked, taken here. Every other goal is made in the
+# checkout.
+DERIVATIVE        := $(RELEASE_1_5_FOLDER)/build/ame_2lane
+DERIVATIVE_DESIGN := $(DERIVATIVE)/signoff_design.json
+SIGNOFF_JOBS      ?= $(THREADS)
+SIGNOFF_ARGS      ?=
+SIGNOFF_OUT       ?= build/signoff/ame_2lane
+SIGNOFF_SOURCES   := rtl constraints flow tools scripts signoff models tb tests views design.json designs Makefile
+SIGNOFF_CHECKS    := xcheck loop-check gating-check scan-sim equiv clock-skew skew-fault check-floorplan check-spares \
+                     check-slvt handoff-check handoff-faults power-table power-table-fault regs-netlist
+SIGNOFF_VIEWS     := CHECK_DEF=build/ame_2lane/final.def XCHECK_NETLIST=build/ame_2lane/final.v \
+                     CLOCK_DB=build/ame_2lane/final.odb CLOCK_SPEF=build/ame_2lane/spares.spef \
+                     CLOCK_SDC=build/ame_2lane/synth.sdc CHECK_SIZES=build/ame_2lane/floorplan_sizes.tcl \
+                     SCAN_CHAINS=build/ame_2lane/scan_chains.txt REGS_NETLIST=build/ame_2lane/final.v \
+                     SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT))
+IN_THIS_TREE      := signoff signoff-tree signoff-design early release-1.5-tree
+IN_CHECKOUT       := $(filter-out $(IN_THIS_TREE),$(or $(MAKECMDGOALS),all))
+
+.PHONY: $(IN_THIS_TREE) $(IN_CHECKOUT)
+
+ifneq ($(IN_CHECKOUT),)
+$(IN_CHECKOUT): release-1.5-tree
+	$(MAKE) -C $(RELEASE_1_5_FOLDER) LEVEL=ame_2lane $@
+endif
+
+release-1.5-tree:
+	@if [ "$$(git -C $(RELEASE_1_5_FOLDER) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_5)" ]; then \
+	  rm -rf $(RELEASE_1_5_FOLDER) && git worktree prune && \
+	  git worktree add --detach $(RELEASE_1_5_FOLDER) $(RELEASE_1_5); \
+	fi
+
+# The hand-off check finds the layout in the sign-off report by its path
+# from the checkout, so build/ame_2lane here is a link to the checkout's.
+signoff-design: release-1.5-tree
+	@mkdir -p $(DERIVATIVE)
+	if [ -d build/ame_2lane ] && [ ! -L build/ame_2lane ]; then rm -rf build/ame_2lane; fi
+	ln -sfn $(patsubst build/%,%,$(DERIVATIVE)) build/ame_2lane
+	python3 scripts/checkout_design.py --design $(RELEASE_1_5_FOLDER)/designs/ame_2lane.json \
+	  --checkout $(RELEASE_1_5_FOLDER) --out $(DERIVATIVE_DESIGN)
+
+# Both trees must match their commits
+signoff-tree: release-1.5-tree
+	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES); git -C $(RELEASE_1_5_FOLDER) status --porcelain); \
+	if [ -n "$$changed" ] && [ -z "$(SIGNOFF_DIRTY)" ]; then \
+	  echo "signoff: these files differ from the last commit:"; echo "$$changed"; exit 1; \
+	fi
+
+signoff: signoff-tree signoff-design
+	$(MAKE) -C $(RELEASE_1_5_FOLDER) LEVEL=ame_2lane build/ame_2lane/synth.v build/ame_2lane/final.gds handoff
+	status=0; \
+	signoff run signoff/ame_2lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory -C $(RELEASE_1_5_FOLDER) LEVEL=ame_2lane $$check $(SIGNOFF_VIEWS) || \
+	    { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+early: signoff-design
+	$(MAKE) -C $(RELEASE_1_5_FOLDER) LEVEL=ame_2lane build/ame_2lane/detail_place.def
+	signoff run signoff/ame_2lane.toml --early $(DERIVATIVE)/detail_place.def -j $(THREADS)
+
+else
 
 include tools/tools.mk
 
 # ------------------------------------------------------------------ levels
-# LEVEL names the level: ame, the 1.188 GHz part (the default), or
-# ame_2lane, the two-lane derivative. Both have the top module ame. Each
-# level's design file names its RTL, the lane count's own file first, and
-# every tool takes its file list from there; the level's flow settings
-# are read over flow/settings.tcl.
-LEVEL       ?= ame
-LEVELS      := ame ame_2lane
+# LEVEL names the level, which only the part, ame, reaches here. Its
+# design file names its RTL, the lane count's own file first, and every
+# tool takes its file list from there; the level's flow settings are read
+# over flow/settings.tcl.
+LEVELS      := ame
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is one of $(LEVELS), not $(LEVEL))
 endif
@@ -559,6 +632,4 @@ drc-earlier-fault: $(LAYOUT)/final.def $(DRC_EARLIER)
 # ------------------------------------------------------------------ further checks
 -include tools/checks.mk
 
-else
-$(error GRADE is empty for the 1.188 GHz part or 1250 for the 1.25 GHz grade, not $(GRADE))
 endif
