@@ -13,7 +13,8 @@ mkdir -p "$logs"
 # ------------------------------------------------------------------ steps
 # Each level runs its steps in order in a group of its own, and the groups
 # run side by side: the part, the two-lane derivative and the grade each
-# build in their own folder. A group writes one line a step to its list.
+# build in their own folder, the latter two in checkouts of their
+# releases. A group writes one line a step to its list.
 step() {
   local group=$1 name=$2
   shift 2
@@ -29,9 +30,10 @@ step() {
 # The sign-off verdict of a partial run is PARTIAL or OPEN; FAIL and ERROR
 # exit non-zero. Each level places its RTL from scratch, and the placement
 # is proved against the RTL with the scan flops of the proof's copy taken
-# as plain flops under scan_en at 0.
+# as plain flops under scan_en at 0. Sign-off runs from this tree and is
+# given the placed DEF by its path from here.
 level_steps() {
-  local level=$1 build=build/$1
+  local level=$1 early_def=$2 build=build/$1
   local make="make LEVEL=$level"
   step "$level" function     signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
                              --out "build/signoff/ci-function-$level"
@@ -43,7 +45,7 @@ level_steps() {
   step "$level" scan-shift   $make scan-sim
   step "$level" slvt-share   $make check-slvt
   step "$level" own-faults   $make check-faults
-  step "$level" early        signoff run "signoff/$level.toml" --early "$build/detail_place.def" \
+  step "$level" early        signoff run "signoff/$level.toml" --early "$early_def" \
                              --out "build/signoff/ci-early-$level"
   step "$level" place-equiv  $make equiv CHECK_DEF="$build/detail_place.def" CHECKS="$build/checks_place"
   step "$level" place-regs   $make regs-netlist REGS_NETLIST="$build/checks/layout.v"
@@ -52,8 +54,16 @@ level_steps() {
 
 # The part also runs the integration gate on its placement
 part_steps() {
-  level_steps ame
+  level_steps ame build/ame/detail_place.def
   step ame gate-faults make gate-faults
+}
+
+# The two-lane derivative of release 1.5, in a checkout of its commit: its
+# sign-off design file is written first, and make's paths count from the
+# checkout
+derivative_steps() {
+  step ame_2lane design make LEVEL=ame_2lane signoff-design
+  level_steps ame_2lane build/release-1.5/build/ame_2lane/detail_place.def
 }
 
 # The 1.25 GHz grade of release 1.3, in a checkout of its commit: its own
@@ -70,7 +80,7 @@ grade_steps() {
 
 # ------------------------------------------------------------------ run
 part_steps &
-level_steps ame_2lane &
+derivative_steps &
 grade_steps &
 wait
 
@@ -78,4 +88,4 @@ cat "$logs"/ame.list "$logs"/ame_2lane.list "$logs"/ame_1250.list
 passed=$(cat "$logs"/*.list | grep -c '^PASS')
 failed=$(cat "$logs"/*.list | grep -c '^FAIL')
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 32 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 33 ]
