@@ -145,7 +145,13 @@ scaled to four lanes); box 28,219 um2.
 8. Building each part
 =====================
 
-The following table gives the command that builds each layout and its
+The part is made from the current tree. The derivative is made in a
+checkout of commit c9154f5 in ``build/release-1.5/`` and the grade in a
+checkout of commit 997ada4 in ``build/release-1.3/``, so later changes to
+the shared RTL and flow leave both as released. Sign-off of the
+derivative runs from the current tree against the checkout's layout,
+because the locked limits of the current tree must judge it. The
+following table gives the command that builds each layout and its
 sign-off.
 
 ======================  ==========================================  ==============================================
@@ -154,5 +160,6 @@ Part                    Layout and views                            Sign-off
 1.188 GHz, release 1.4  ``make layout handoff``                     ``make signoff``
 two-lane derivative     ``make LEVEL=ame_2lane layout handoff``     ``make LEVEL=ame_2lane signoff``
 1.25 GHz grade          ``make GRADE=1250 layout handoff``          ``make GRADE=1250 signoff``
+release 1.4             ``make release-1.4``                        in its checkout, ``build/release-1.4/``
 release 1.2             ``make release-1.2``                        in its checkout, ``build/release-1.2/``
 ======================  ==========================================  ==============================================

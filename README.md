@@ -145,9 +145,13 @@ simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
 Verilator, KLayout, and the sign-off command `signoff`, which judges the
 design; only its SIGNOFF PASS signs a layout off. `build/` holds every
 result; `make` rebuilds each from committed files and redoes a stage only
-when the content of its inputs changes. `LEVEL=ame_2lane` makes any goal
-for the derivative in `build/ame_2lane/`, and `GRADE=1250` makes it for
-the grade in a checkout of 997ada4 in `build/release-1.3/`.
+when the content of its inputs changes. The part is made from this tree.
+`LEVEL=ame_2lane` makes any goal for the derivative in a checkout of
+release 1.5's commit c9154f5 in `build/release-1.5/`, and `GRADE=1250`
+makes it for the grade in a checkout of 997ada4 in `build/release-1.3/`.
+Paths on the command line then count from the checkout. Sign-off of the
+derivative runs from this tree, so that its locked limits judge the
+checkout's layout.
 
 | Command | Result |
 |---|---|
@@ -155,6 +159,7 @@ the grade in a checkout of 997ada4 in `build/release-1.3/`.
 | `make place`, `make layout` | synthesis to detailed placement; the layout to GDS |
 | `make handoff`, `make views` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes, scan chains and spares; the committed copies in `views/` |
 | `make signoff` | the layout and views, then `signoff run signoff/LEVEL.toml` into `SIGNOFF_OUT` and the project's own checks (`SIGNOFF_ARGS="--record --seed N"` renews `runs/signoff.csv` with a new draw) |
+| `make release-1.4` | release 1.4's layout of the part from commit b1e6a65 in `build/release-1.4/`, final DEF byte-equal to the released one |
 | `make release-1.2` | release 1.2's layout from commit 54798fc, for the part's `[frozen]` table |
 | `make drc-union DRC_RUNS="NAME=FOLDER ..."` | the DRC windows that sign-off runs drew, with `DRC_EARLIER` an earlier listing |
 | `make lane-share LEVEL=ame_2lane` | the derivative's lanes held to 80% of their cells inside their budgets (fails, a listed miss) |
