@@ -25,6 +25,7 @@ package ame_gating_pkg;
     STALL_TAIL,    // in a stall and in the cycle after it
     SOURCE_HOLD,   // at most in the first cycle of a stall
     CROSSING,      // handshake state, judged by its reset alone
+    REQUEST_SYNC,  // handshake state behind the request synchronizer
     BUS            // exactly on hready
   } kind_t;
 
@@ -98,8 +99,8 @@ package ame_gating_pkg;
       44: return '{"g_lane[*].u_lane.u_hadamard.u_gate_store",   JOB,          CLK,  COMPUTE,         "transformed rows"};
       45: return '{"g_lane[*].u_lane.u_satd.u_gate_sum",         JOB,          CLK,  COMPUTE,         "SATD accumulator"};
       46: return '{"g_lane[*].u_lane.u_satd.u_gate_valid",       FREE,         CLK,  COMPUTE,         "SATD valid"};
-      47: return '{"u_regs.u_gate_ack",                          CROSSING,     CLK,  COMPUTE,         "acknowledge"};
-      48: return '{"u_regs.u_gate_enable",                       CROSSING,     CLK,  COMPUTE,         "compute copy of CTRL"};
+      47: return '{"u_regs.u_gate_ack",                          REQUEST_SYNC, CLK,  COMPUTE,         "acknowledge"};
+      48: return '{"u_regs.u_gate_enable",                       REQUEST_SYNC, CLK,  COMPUTE,         "compute copy of CTRL"};
       49: return '{"u_regs.u_gate_event",                        CROSSING,     CLK,  FABRIC_ON_CLK,   "result events"};
       50: return '{"u_regs.u_gate_snap",                         CROSSING,     CLK,  NO_RESET,        "snapshot holding register"};
       51: return '{"u_regs.u_gate_ap",                           BUS,          HCLK, NO_RESET,        "address phase"};
@@ -180,6 +181,12 @@ package ame_gating_pkg;
   string       rule_names[$];
   int unsigned rule_cycles[$];
 
+  // Macro pins, probed in the kit macros' models
+  string       macro_names[$];
+  logic        macro_enables[$];
+  logic        macro_writes[$];
+  logic [7:0]  macro_addresses[$];
+
   // Count preset, asked for by the bench and given where the hierarchy is kept
   bit          preset_asked = 1'b0;
   bit          preset_given = 1'b0;
@@ -213,6 +220,14 @@ package ame_gating_pkg;
     rule_names.push_back(name);
     rule_cycles.push_back(0);
     return rule_names.size() - 1;
+  endfunction
+
+  function automatic int enrol_macro(string path);
+    macro_names.push_back(path);
+    macro_enables.push_back(1'bx);
+    macro_writes.push_back(1'bx);
+    macro_addresses.push_back('x);
+    return macro_names.size() - 1;
   endfunction
 
   function automatic void violation(string text);
@@ -268,6 +283,39 @@ module ame_gating_cell (
 endmodule
 
 bind ICGx1_ASAP7_75t_R ame_gating_cell u_gating_cell (.CLK(CLK), .GCLK(GCLK));
+
+// ============================================================================
+// Macro pin probe, on every macro of the design
+// ============================================================================
+
+// The macros stand in a flattened design under their own module names, as
+// the clock gate cells do, so the rules on their pins bind in either form.
+module ame_gating_macro_pins (
+  input wire       ce_in,
+  input wire       we_in,
+  input wire [7:0] addr_in
+);
+
+  int index = -1;
+
+  initial begin
+    index = ame_gating_pkg::enrol_macro(ame_gating_pkg::below_dut(ame_gating_pkg::parent_of($sformatf("%m"))));
+    ame_gating_pkg::macro_enables[index]   = ce_in;
+    ame_gating_pkg::macro_writes[index]    = we_in;
+    ame_gating_pkg::macro_addresses[index] = addr_in;
+  end
+
+  always @(ce_in, we_in, addr_in)
+    if (index >= 0) begin
+      ame_gating_pkg::macro_enables[index]   = ce_in;
+      ame_gating_pkg::macro_writes[index]    = we_in;
+      ame_gating_pkg::macro_addresses[index] = addr_in;
+    end
+
+endmodule
+
+bind fakeram_256x128 ame_gating_macro_pins u_gating_pins (.ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
+bind fakeram_256x64  ame_gating_macro_pins u_gating_pins (.ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
 
 // ============================================================================
 // Wrapper marker, present only where the hierarchy is kept

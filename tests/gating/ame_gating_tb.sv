@@ -198,6 +198,7 @@ module ame_gating_tb;
       if (gate.name == "")
         fail($sformatf("gate %s has no row in the gate table", cell_names[i]));
       gates.push_back(gate);
+      cell_opened.push_back(1'b0);
       seen.push_back(cell_pulses[i]);
       loads.push_back(0);
       used[gate.name] = 1;
@@ -211,6 +212,7 @@ module ame_gating_tb;
         fail($sformatf("no gate of the design matches %s (%s)", row(number).name, row(number).group));
     if (stall_witness < 0)
       fail("the stall-cycle count's gate was not found, so the stall cannot be seen");
+    survey_macros();
 
     flat = wrappers == 0;
     if (flat && (group_names.size() != 0 || hold_names.size() != 0))
@@ -220,8 +222,8 @@ module ame_gating_tb;
                   hold_names.size() != HOLD_ASSERTIONS))
       fail($sformatf("%0d gate cells, %0d wrappers, %0d group rules and %0d hold assertions (%0d expected)",
                      cell_names.size(), wrappers, group_names.size(), hold_names.size(), HOLD_ASSERTIONS));
-    $display("GATING %0d gate cells in %0d groups; %s", cell_names.size(), ROWS,
-             flat ? "the design is flattened, so the group rules and hold assertions are not bound and the cell rules stand alone"
+    $display("GATING %0d gate cells in %0d groups, %0d macros; %s", cell_names.size(), ROWS, macro_names.size(),
+             flat ? "the design is flattened, so the group rules and hold assertions are not bound and the cell and macro pin rules stand alone"
                   : $sformatf("%0d group rules and %0d hold assertions bound", group_names.size(), hold_names.size()));
     surveyed = 1'b1;
   endfunction
@@ -250,6 +252,8 @@ module ame_gating_tb;
   } cycle_t;
 
   cycle_t previous       = '0;
+  bit     cell_opened[$];
+  int     reset_distance = 0;
   bit     judging        = 1'b0;
   bit     stall_now      = 1'b0;
   bit     stall_previous = 1'b0;
@@ -281,6 +285,7 @@ module ame_gating_tb;
       STALL_CHANGE: if (opened != (stall != stall_previous)) return "did not follow a change of the stall";
       STALL_FIRST:  if (opened != (stall && !stall_previous)) return "did not open in exactly the first stalled cycle";
       STALL_TAIL:   if (opened != (stall || stall_previous)) return "did not open in exactly the stall and the cycle after";
+      REQUEST_SYNC: if (opened && reset_distance <= 2) return "opened within two edges of the compute reset's end";
       SOURCE_HOLD:  if (opened && !(stall && !stall_previous)) return "opened outside the first stalled cycle";
       default:      ;
     endcase
@@ -289,17 +294,19 @@ module ame_gating_tb;
 
   always @(negedge clk) begin
     if (surveyed && stall_witness >= 0) begin
-      stall_now = !previous.reset && cell_pulses[stall_witness] != seen[stall_witness];
+      stall_now      = !previous.reset && cell_pulses[stall_witness] != seen[stall_witness];
+      reset_distance = previous.reset ? 0 : (reset_distance < 3 ? reset_distance + 1 : reset_distance);
       foreach (cell_names[i]) begin
         if (gates[i].domain == CLK) begin
           bit    opened;
           string why;
 
-          opened    = cell_pulses[i] != seen[i];
-          seen[i]   = cell_pulses[i];
-          why       = judging ? broken(gates[i], opened, stall_now) : "";
-          judged   += judging;
-          loads[i] += judging && opened && !previous.reset && !previous.fabric;
+          opened         = cell_pulses[i] != seen[i];
+          seen[i]        = cell_pulses[i];
+          cell_opened[i] = opened;
+          why            = judging ? broken(gates[i], opened, stall_now) : "";
+          judged        += judging;
+          loads[i]      += judging && opened && !previous.reset && !previous.fabric;
           if (why != "")
             violation($sformatf("%s (%s) %s", cell_names[i], gates[i].group, why));
         end
@@ -312,6 +319,7 @@ module ame_gating_tb;
         stall_total     = previous.reset ? 0 : stall_total + stall_now;
       end
       stall_previous = stall_now;
+      judge_macros();
 
       previous.reset    = compute_reset;
       previous.fabric   = fabric_reset_on_clk;
@@ -330,6 +338,120 @@ module ame_gating_tb;
       judging = armed;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Macro pin rules
+  // --------------------------------------------------------------------------
+
+  // The window and source macro rules again, from the macros' pins, the
+  // clock gate cells and the ports alone, so that they hold in a flattened
+  // design too. A window macro read is due only after an edge at which its
+  // lane's address gate opened out of reset, since the read flag loads
+  // there and the pipeline runs on for a subblock after the walk ends. The
+  // pins of one cycle are judged at the next falling edge, once the stall
+  // of that cycle is known.
+  typedef struct {
+    int    macro;
+    int    address_gate;
+    int    lane;
+    string side;
+    logic  enable;
+    logic  write;
+    bit    reading;
+  } window_pins_t;
+
+  string        window_sides[2] = '{"A", "B"};
+  window_pins_t window_pins[$];
+  int           source_macro    = -1;
+  int           macro_rule      = -1;
+  int           address_rule    = -1;
+  int           source_lines    = 0;
+  int           source_total    = 0;
+  bit           source_after    = 1'b0;
+  logic [7:0]   source_last;
+
+  function automatic void survey_macros();
+    int address_gates[int];
+
+    foreach (cell_names[i])
+      for (int lane = 0; lane < LANES; lane++)
+        if (cell_names[i] == $sformatf("g_lane[%0d].u_lane.u_address.u_gate_address", lane))
+          address_gates[lane] = i;
+    foreach (macro_names[m]) begin
+      if (macro_names[m] == "u_src_store.u_ram.u_macro")
+        source_macro = m;
+      for (int lane = 0; lane < LANES; lane++)
+        foreach (window_sides[k])
+          if (macro_names[m] == $sformatf("g_lane[%0d].u_lane.u_read.u_ram_%s.u_macro", lane, window_sides[k].tolower()))
+            window_pins.push_back('{m, address_gates.exists(lane) ? address_gates[lane] : -1, lane, window_sides[k],
+                                    1'bx, 1'bx, 1'b0});
+    end
+
+    foreach (window_pins[w])
+      if (window_pins[w].address_gate < 0)
+        fail($sformatf("lane %0d has no macro address gate for its window macro rule", window_pins[w].lane));
+    if (window_pins.size() != 2 * LANES || source_macro < 0 || macro_names.size() != 2 * LANES + 1)
+      fail($sformatf("%0d macros probed, %0d window macros and %s source macro (%0d and one expected)",
+                     macro_names.size(), window_pins.size(), source_macro < 0 ? "no" : "one", 2 * LANES));
+    macro_rule   = enrol_rule("the window macro pins");
+    address_rule = enrol_rule("the source macro address after a step's reads");
+  endfunction
+
+  // Called by the cell rules at each falling edge of clk, once the stall
+  // of the cycle that ended at the last rising edge is known
+  function automatic void judge_macros();
+    foreach (window_pins[w]) begin
+      if (judging && window_pins[w].enable === 1'b1) begin
+        rule_cycles[macro_rule] += 1;
+        if (stall_now)
+          violation($sformatf("window macro %s of lane %0d enabled in a stall, at its pins", window_pins[w].side,
+                              window_pins[w].lane));
+        else if (window_pins[w].write !== 1'b1 && !window_pins[w].reading)
+          violation($sformatf("window macro %s of lane %0d enabled with no read or write%s, at its pins",
+                              window_pins[w].side, window_pins[w].lane, previous.reset ? " in the compute reset" : ""));
+      end
+
+      window_pins[w].enable  = macro_enables[window_pins[w].macro];
+      window_pins[w].write   = macro_writes[window_pins[w].macro];
+      window_pins[w].reading = cell_opened[window_pins[w].address_gate] && !previous.reset;
+    end
+
+    // A step reads 4 x rows x columns source lines. The read position then
+    // holds, and so does the idle macro's address, until the macro is
+    // enabled again or a new descriptor changes the size codes.
+    if (source_macro >= 0) begin
+      logic       enable;
+      logic [7:0] address;
+
+      enable  = macro_enables[source_macro];
+      address = macro_addresses[source_macro];
+      if (compute_reset) begin
+        source_lines = 0;
+        source_after = 1'b0;
+      end else if (enable === 1'b1) begin
+        source_after = 1'b0;
+        if (macro_writes[source_macro] !== 1'b1 && source_total != 0) begin
+          source_lines += 1;
+          if (source_lines == source_total) begin
+            source_lines = 0;
+            source_after = 1'b1;
+            source_last  = address;
+            rule_cycles[address_rule] += judging;
+          end
+        end
+      end else if (source_after && judging && address !== source_last) begin
+        violation($sformatf("source macro address moved from 0x%02h to 0x%02h after the last read of a step, at its pins",
+                            source_last, address));
+        source_after = 1'b0;
+      end
+
+      if (job_valid && job_ready) begin
+        source_after = 1'b0;
+        source_total = (job_data[9:8] == 2'd3 || job_data[11:10] == 2'd3) ? 0
+                     : 4 * (2 << job_data[11:10]) * (2 << job_data[9:8]);
+      end
+    end
+  endfunction
 
   // --------------------------------------------------------------------------
   // Cell rules, fabric domain
