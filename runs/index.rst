@@ -79,6 +79,7 @@ R58   part whole run       c9154f5    GDS, sign-off    +17.5    0      +5.4   0 
 R59   2-lane release bars  c9154f5    sign-off         +24.1    0      +8.1   0         0    6,585     ``r57_release_1_5.rst``
 R60   part release bars    c9154f5    sign-off         +17.5    0      +5.4   0         0    11,635    ``r57_release_1_5.rst``
 R61   2-lane DRC windows   c9154f5    sign-off drc     --       --     --     --        0    6,585     ``r61_drc_windows.txt``
+R62   1.5 survivors        1802c84    mutants, faults  --       --     --     --        --   --        ``r62_survivors.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 
 R15's slack is the hand-off netlist's, timed again with the views' SPEF.
