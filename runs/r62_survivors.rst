@@ -180,10 +180,15 @@ show only in the settled rates. The design's bench alone caught 96.7% and
 5. Planted faults
 =================
 
-The four new faults are ``[[fault]]`` entries of both sign-off
-configurations and stand in ``make check-faults``. ``signoff run
+The four new faults are ``[[fault]]`` entries of the part's sign-off
+configuration and stand in ``make check-faults``. ``signoff run
 signoff/ame.toml --only faults`` passed each of them with its message,
-and so did the derivative's run. The part's run passed 33 of 38 items and
+and so did the derivative's run, made while the derivative still built
+from this tree. Since then the derivative is made from release 1.5's
+commit in a checkout of its own, with release 1.5's gating bench and
+planted faults, so the four entries were taken out of its configuration;
+the rules themselves were run at two lanes as the table of section 4
+gives. The part's run passed 33 of 38 items and
 the derivative's 33 of 41. The other five and eight need a built layout
 (``build/ame/final.def`` and its neighbours), which the work tree of
 these runs did not hold, and ``make check-faults`` needs the same. Those

@@ -351,32 +351,6 @@ build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/so
 command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
 says    = "GATING source read position moved after the last read of a step"
 
-# Release 1.5's mutant survivors of draws 115 and 71 and of the release
-# draws, each stopped by a rule of the gating bench
-[[fault]]
-name    = "read_valid_stuck"
-patch   = "tests/faults/read_valid_stuck.patch"
-command = "make --no-print-directory LEVEL=ame_2lane gating-check"
-says    = "GATING window macro A of lane 0 enabled with no read or write"
-
-[[fault]]
-name    = "request_sync_unreset"
-patch   = "tests/faults/request_sync_unreset.patch"
-command = "make --no-print-directory LEVEL=ame_2lane gating-check"
-says    = "u_regs.u_gate_ack (acknowledge) opened within two edges of the compute reset's end"
-
-[[fault]]
-name    = "source_end_phase"
-patch   = "tests/faults/source_end_phase.patch"
-command = "make --no-print-directory LEVEL=ame_2lane gating-check"
-says    = "source macro address moved from 0x0f to 0x09 after the last read of a step"
-
-[[fault]]
-name    = "rate_every_digit"
-patch   = "tests/faults/rate_every_digit.patch"
-command = "make --no-print-directory LEVEL=ame_2lane gating-check"
-says    = "GATING scaled rate of candidate 2 not settled 25 cycles after its step start"
-
 [[fault]]
 name    = "queue_pop_at_push"
 build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/queue_pop_at_push.patch"
