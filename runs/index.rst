@@ -80,6 +80,8 @@ R59   2-lane release bars  c9154f5    sign-off         +24.1    0      +8.1   0 
 R60   part release bars    c9154f5    sign-off         +17.5    0      +5.4   0         0    11,635    ``r57_release_1_5.rst``
 R61   2-lane DRC windows   c9154f5    sign-off drc     --       --     --     --        0    6,585     ``r61_drc_windows.txt``
 R62   1.5 survivors        1802c84    mutants, faults  --       --     --     --        --   --        ``r62_survivors.rst``
+R63   1.4 area baseline    b1e6a65    area tables      --       --     --     --        --   11,635    ``r63_area_baseline.rst``
+R64   area attempts        adfae60    global route     +2.5     0      +7.5   0         --   10,943    ``r64_area_attempts.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 
 R15's slack is the hand-off netlist's, timed again with the views' SPEF.
@@ -125,3 +127,5 @@ the spares.
 R54 and R61 are unions of DRC draws (``make drc-union``); R54 starts from
 R50's listing with ``--earlier``, since R50's run folders were gone.
 R57 to R60 ran on clean clones of release 1.5's commit.
+R64 gives attempt 2's flow figures at global route; the record lists
+the other attempts and probes.
