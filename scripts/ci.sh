@@ -43,7 +43,12 @@ level_steps() {
   step "$level" loop         $make loop-check
   step "$level" gating       $make gating-check
   step "$level" scan-shift   $make scan-sim
-  step "$level" slvt-share   $make check-slvt
+  # The part's flow brings the SLVT share to its target after the clock
+  # tree and global route, so its placed design is not held to it here;
+  # make signoff holds the routed layout to it
+  if [ "$level" != ame ]; then
+    step "$level" slvt-share $make check-slvt
+  fi
   step "$level" own-faults   $make check-faults
   step "$level" early        signoff run "signoff/$level.toml" --early "$early_def" \
                              --out "build/signoff/ci-early-$level"
