@@ -18,7 +18,7 @@ holds, and the part keeps the slot of release 1.2: its outline, pins and
 pin order pass ``[frozen]`` against release 1.2's DEF, and its abstract
 is byte-equal to release 1.2's. Its sources are commit b1e6a65.
 
-.. image:: layout.png
+.. image:: layout_1.4.png
    :width: 600
    :alt: Routed layout of release 1.4
 
