@@ -568,3 +568,36 @@ own, all free (``views/2lane/ame_spares.txt``). The farthest register
 lies 31.8 um from a cluster's centre, within the 40 um that section 8
 gives. A metal-only change of the derivative is made on its own
 database, as section 8 describes for the part.
+
+12. Release 1.6
+===============
+
+Release 1.6 is a new layout of the 1.188 GHz part with less cell area,
+in the same slot and with the same RTL as release 1.4. For the core's
+owner:
+
+- Outline and pins: the abstract (``views/ame.lef``) is byte-equal to
+  release 1.2's and 1.4's, so the core's floorplan, pin access, grid,
+  M9 mesh and feed points of section 5 serve it as they are.
+- Area: 11,042.1 um2 of standard cells against release 1.4's 11,634.7
+  um2 (5.1% less, R65). The target of 10,470 um2 was missed; the
+  release note gives the cause.
+- Power on the workload: 98.36 mW in all, of which 25.05 mW logic,
+  against release 1.4's 99.15 and 25.83 mW (R65). The block's own drop
+  from the feed points of section 5 is 2.32% on VDD and 2.22% on VSS,
+  so the core's share of the 3% that section 5 gives still serves.
+- Timing: the port budgets and constraints of both modes are unchanged.
+  The Liberty views, the SDC, the gate netlist and the SPEF are new
+  (``make handoff``, committed copies in ``views/``); the SDC names
+  other reference registers for the register port's budgets.
+- Scan: 16 chains as before, in new orders. Inside each region of the
+  die the flops of one clock gate now follow each other. Chains 0 to 14
+  hold 762 or 763 flops on ``clk`` and chain 15 the 167 flops on
+  ``hclk``; chains 7, 14 and 15 shift out inverted
+  (``views/ame_scan_chains.txt``). Patterns of release 1.4 do not serve
+  release 1.6: the top's patterns are generated again from the new
+  netlist and chain description.
+- Spares: 736 spares and 46 tie cells in 46 clusters of release 1.6's
+  own layout, all free (``views/ame_spares.txt``).
+- The top's timing, LVS and scan runs are repeated with the new views;
+  the four instances of section 7 take the same GDS.

@@ -749,3 +749,42 @@ result (146)                       south, x 145.9 to 159.9,    the result queue 
 =================================  ==========================  ==========================================
 
 No pin faces the pinless back of a macro.
+
+14. Area
+========
+
+The area that counts is the routed standard-cell area: sign-off's
+``cell_area_um2``, the sum of the LEF sizes of every standard cell of
+the routed layout, with fill, decap, tap and end cells and the macros
+left out. ``make area-table`` gives the same sum by unit and by class of
+cell (flops, clock gates, logic, logic rebuilt by repair, repair
+buffers, hold buffers, clock tree, spares and ties), and on a signed-off
+layout it must equal sign-off's figure to 0.01 um2.
+
+Release 1.4 took 11,634.7 um2. Release 1.6 is a layout of the 1.188 GHz
+part with at least 10% less: at most 10,470 um2, computed by the part's
+sign-off configuration as the goal ``cell_area_um2``. The logic power of
+section 12 stays at most 26.80 mW, and every other target of this
+specification holds unchanged. The synthesized area, which sizes the
+outline, is recorded beside the routed one in the following table.
+Release 1.2 is a metal-only change of release 1.1, whose synthesized
+netlist it carries.
+
+=======  ===============  ===========  ===========  ============  ====
+Release  Synthesized um2  Synthesized  Routed um2   Routed cells  Run
+                          cells
+=======  ===============  ===========  ===========  ============  ====
+1.2      8,590.6          58,809       10,581.5     70,890        R28
+1.4      9,448.1          64,418       11,634.7     77,931        R45
+1.6      9,108.6          60,230       11,042.1     71,442        R65
+=======  ===============  ===========  ===========  ============  ====
+
+The outline rule of section 9 applied to release 1.6's netlist (9,108.6
+um2 of cells and 11,938.1 um2 of macros at 54% of the L) gives a box of
+274.59 x 183.06 um, 50,266 um2, which is 2.4% larger than the slot of
+release 1.2. The slot therefore stays, 271.35 x 180.90 um with its pins
+and pin order, and the netlist starts in it at 54.99%.
+
+Release 1.6 reached 11,042.1 um2, 5.1% under release 1.4, with every
+other target met, and the goal is open. What limits the area, and the
+attempts made, are given in Moulins-AME, release 1.6, section 3.
