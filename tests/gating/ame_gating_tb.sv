@@ -4,6 +4,8 @@
 
 `timescale 1ns/1ps
 
+`include "tb/ame_model_pkg.sv"
+
 module ame_gating_tb;
 
   import ame_gating_pkg::*;
@@ -24,6 +26,9 @@ module ame_gating_tb;
 
   localparam int        WINDOW_ROWS         = 72;
   localparam int        WINDOW_WORDS        = 6;
+  localparam int        SOURCE_POS          = 24;
+  localparam int        LENGTHS             = 19;
+  localparam int        CPMVS[6]            = '{3, -2, 5, 1, -4, 6};
 
   localparam bit [11:0] REG_CTRL            = 12'h004;
   localparam bit [11:0] REG_STATUS          = 12'h008;
@@ -649,27 +654,41 @@ module ame_gating_tb;
     return 18'(int'(tag) * 9973 + component * 21011 + 2);
   endfunction
 
-  task automatic send_job(bit [7:0] tag, int width, int height, bit six, int steps, int pos);
+  // A predictor whose distance to the CPMV has its top bit at length - 1,
+  // or is zero at length 0, so that the code length of the distance is
+  // 2 x length + 1
+  function automatic bit [17:0] predictor_at(int length, int component);
+    int distance;
+
+    distance = length == 0 ? 0
+             : length == 1 ? 1
+             : length == LENGTHS - 1 ? 131072
+             : 3 << (length - 2);
+    return 18'(CPMVS[component] >= 0 ? CPMVS[component] - distance : CPMVS[component] + distance);
+  endfunction
+
+  function automatic bit [280:0] descriptor(bit [7:0] tag, int width, int height, bit six, int steps, int pos,
+                                            int length);
     bit [280:0] job;
 
-    job          = '0;
-    job[7:0]     = tag;
-    job[9:8]     = 2'($clog2(width) - 3);
-    job[11:10]   = 2'($clog2(height) - 3);
-    job[12]      = six;
-    job[27:13]   = 15'(pos);
-    job[42:28]   = 15'(pos);
-    job[48:43]   = 6'(steps);
-    job[64:49]   = lambda(tag);
-    job[82:65]   = 18'(3);
-    job[100:83]  = -18'sd2;
-    job[118:101] = 18'(5);
-    job[136:119] = 18'(1);
-    job[154:137] = -18'sd4;
-    job[172:155] = 18'(6);
-    for (int component = 0; component < 6; component++)
-      job[173 + 18 * component +: 18] = predictor(tag, component);
+    job        = '0;
+    job[7:0]   = tag;
+    job[9:8]   = 2'($clog2(width) - 3);
+    job[11:10] = 2'($clog2(height) - 3);
+    job[12]    = six;
+    job[27:13] = 15'(pos);
+    job[42:28] = 15'(pos);
+    job[48:43] = 6'(steps);
+    job[64:49] = length < 0 ? lambda(tag) : lambda(tag) | 16'h8000;
+    for (int component = 0; component < 6; component++) begin
+      job[65 + 18 * component +: 18]  = 18'(CPMVS[component]);
+      job[173 + 18 * component +: 18] = length < 0 ? predictor(tag, component)
+                                      : predictor_at((length + 3 * component) % LENGTHS, component);
+    end
+    return job;
+  endfunction
 
+  task automatic send_job(bit [280:0] job);
     @(posedge clk);
     #(clk_drive);
     job_valid = 1'b1;
@@ -682,16 +701,31 @@ module ame_gating_tb;
 
   // A job with its window and source, all offered at once. An illegal job
   // (steps 0) still takes a window and a source. A mirror tag gives the
-  // window of that job with every bit inverted.
-  int steps_offered = 0;
+  // window of that job with every bit inverted. A length from 0 sets the
+  // predictors of the rate ladder instead of the usual ones.
+  typedef struct {
+    bit [280:0] job;
+    int         window_salt;
+    bit         inverse;
+    int         width;
+    int         height;
+  } offered_t;
+
+  int       steps_offered = 0;
+  offered_t offered[bit [7:0]];
 
   task automatic offer(bit [7:0] tag, int width, int height, bit six, int steps, int window_gap = 0,
-                       int mirror = -1);
+                       int mirror = -1, int length = -1);
+    offered_t given;
+
+    given         = '{descriptor(tag, width, height, six, steps, SOURCE_POS, length),
+                      mirror < 0 ? int'(tag) : mirror, mirror >= 0, width, height};
+    offered[tag]  = given;
     steps_offered += steps;
     fork
-      send_window(mirror < 0 ? int'(tag) : mirror, window_gap, mirror >= 0);
-      send_source(width, height, 24, int'(tag));
-      send_job(tag, width, height, six, steps, 24);
+      send_window(given.window_salt, window_gap, given.inverse);
+      send_source(width, height, SOURCE_POS, int'(tag));
+      send_job(given.job);
     join
   endtask
 
@@ -707,10 +741,54 @@ module ame_gating_tb;
     res_ready = ($urandom % 100) < ready_percent;
   end
 
+  // Every result must equal the reference model's for the job, window and
+  // source offered with its tag. Only the ports are read, so the rule also
+  // judges a flattened design.
+  int result_rule = -1;
+
+  initial result_rule = enrol_rule("the results against the model");
+
+  function automatic ame_model_pkg::result_t modelled(offered_t given);
+    ame_model_pkg::ame_window window;
+    ame_model_pkg::ame_source source;
+    int                       columns;
+
+    window = new();
+    source = new();
+    for (int row = 0; row < WINDOW_ROWS; row++)
+      for (int column = 0; column < 12 * WINDOW_WORDS; column++)
+        window.sample[row][column] = sample(column, row, given.window_salt) ^ {10{given.inverse}};
+    columns = given.width / 4;
+    for (int word = 0; word < given.width * given.height / 4; word++)
+      for (int k = 0; k < 4; k++)
+        source.sample[word][k] = sample(SOURCE_POS + 1 + 4 * (word % columns) + k, SOURCE_POS + word / columns,
+                                        int'(given.job[7:0]));
+    return ame_model_pkg::job_result(ame_model_pkg::job_t'(given.job), window, source);
+  endfunction
+
+  function automatic void judge_result(logic [143:0] data);
+    ame_model_pkg::result_t got;
+    ame_model_pkg::result_t want;
+
+    got = ame_model_pkg::result_t'(data);
+    if (!offered.exists(got.tag)) begin
+      fail($sformatf("result with tag 0x%02h, which no job offered", got.tag));
+      return;
+    end
+    want = modelled(offered[got.tag]);
+    rule_cycles[result_rule] += 1;
+    if (got.cost !== want.cost)
+      fail($sformatf("result 0x%02h has cost %0d, the model gives %0d", got.tag, got.cost, want.cost));
+    else if (data !== 144'(want))
+      fail($sformatf("result 0x%02h is 0x%036h, the model gives 0x%036h", got.tag, data, 144'(want)));
+  endfunction
+
   // Nothing is judged before the reset has acted
   always @(negedge clk)
-    if (armed && res_valid && res_ready)
+    if (armed && res_valid && res_ready) begin
       tags.push_back(res_data[7:0]);
+      judge_result(res_data);
+    end
 
   task automatic wait_results(int count);
     while (tags.size() < count)
@@ -894,6 +972,15 @@ module ame_gating_tb;
     ready_percent = 100;
     offer(8'h14, 8, 16, 1'b1, 1);
     wait_results(1);
+
+    // Rate ladder. Across these jobs each component's distance to its
+    // predictor takes every code length, and a lambda from 0x8000 makes
+    // every two bits of a rate move the cost. With one step at corner 0
+    // the distances of corners 1 and 2 add the same bits to all four
+    // candidates, so a wrong length always shows in the winning cost.
+    for (int length = 0; length < LENGTHS; length++)
+      offer(8'(8'h20 + length), 8, 8, 1'b1, 1, 0, -1, length);
+    wait_results(1 + LENGTHS);
   endtask
 
   // --------------------------------------------------------------------------
@@ -931,7 +1018,13 @@ module ame_gating_tb;
         expected      = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16};
         test_stalls();
       end
-      "resets": begin least_stalled = 20; expected = '{8'h14}; test_resets(); end
+      "resets": begin
+        least_stalled = 20;
+        expected      = '{8'h14};
+        for (int length = 0; length < LENGTHS; length++)
+          expected.push_back(8'(8'h20 + length));
+        test_resets();
+      end
       default:  fail($sformatf("no test named %s", test_name));
     endcase
 
