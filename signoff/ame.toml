@@ -383,6 +383,14 @@ patch   = "tests/faults/rate_every_digit.patch"
 command = "make --no-print-directory gating-check"
 says    = "GATING scaled rate of candidate 2 not settled 25 cycles after its step start"
 
+# Release 1.6's survivor of draw 120, stopped by the result rule of the
+# gating bench on its rate ladder
+[[fault]]
+name    = "rate_length_bit_11"
+patch   = "tests/faults/rate_length_bit_11.patch"
+command = "make --no-print-directory gating-check"
+says    = "result 0x20 has cost 1247, the model gives 1248"
+
 [[fault]]
 name    = "queue_pop_at_push"
 patch   = "tests/faults/queue_pop_at_push.patch"
