@@ -82,6 +82,7 @@ R61   2-lane DRC windows   c9154f5    sign-off drc     --       --     --     --
 R62   1.5 survivors        1802c84    mutants, faults  --       --     --     --        --   --        ``r62_survivors.rst``
 R63   1.4 area baseline    b1e6a65    area tables      --       --     --     --        --   11,635    ``r63_area_baseline.rst``
 R64   area attempts        adfae60    global route     +2.5     0      +7.5   0         --   10,943    ``r64_area_attempts.rst``
+R68   1.6 survivors        e9b316b    mutants, faults  --       --     --     --        --   --        ``r68_survivors.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 
 R15's slack is the hand-off netlist's, timed again with the views' SPEF.
