@@ -82,6 +82,8 @@ R61   2-lane DRC windows   c9154f5    sign-off drc     --       --     --     --
 R62   1.5 survivors        1802c84    mutants, faults  --       --     --     --        --   --        ``r62_survivors.rst``
 R63   1.4 area baseline    b1e6a65    area tables      --       --     --     --        --   11,635    ``r63_area_baseline.rst``
 R64   area attempts        adfae60    global route     +2.5     0      +7.5   0         --   10,943    ``r64_area_attempts.rst``
+R65   1.6 whole run        5d7c7d4    GDS, sign-off    +9.0     0      +7.0   0         0    11,042    ``r65_release_1_6.rst``
+R66   1.6 release bars     5d7c7d4    sign-off         +9.0     0      +7.0   0         0    11,042    ``r65_release_1_6.rst``
 R68   1.6 survivors        e9b316b    mutants, faults  --       --     --     --        --   --        ``r68_survivors.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 
@@ -129,4 +131,5 @@ R54 and R61 are unions of DRC draws (``make drc-union``); R54 starts from
 R50's listing with ``--earlier``, since R50's run folders were gone.
 R57 to R60 ran on clean clones of release 1.5's commit.
 R64 gives attempt 2's flow figures at global route; the record lists
-the other attempts and probes.
+the other attempts and probes. R65 and R66 ran on a clean clone of
+release 1.6's commit; R65 is open and R66 fails on the area goal.
