@@ -84,6 +84,7 @@ R63   1.4 area baseline    b1e6a65    area tables      --       --     --     --
 R64   area attempts        adfae60    global route     +2.5     0      +7.5   0         --   10,943    ``r64_area_attempts.rst``
 R65   1.6 whole run        5d7c7d4    GDS, sign-off    +9.0     0      +7.0   0         0    11,042    ``r65_release_1_6.rst``
 R66   1.6 release bars     5d7c7d4    sign-off         +9.0     0      +7.0   0         0    11,042    ``r65_release_1_6.rst``
+R67   1.6 DRC windows      5d7c7d4    sign-off drc     --       --     --     --        0    11,042    ``r67_drc_windows.txt``
 R68   1.6 survivors        e9b316b    mutants, faults  --       --     --     --        --   --        ``r68_survivors.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 
@@ -127,7 +128,7 @@ power; R46 made the grade from b1e6a65 in a checkout of 997ada4.
 R51 is the first layout of the two-lane derivative, with the flow's own
 timing after detailed routing and the area of its routed cells before
 the spares.
-R54 and R61 are unions of DRC draws (``make drc-union``); R54 starts from
+R54, R61 and R67 are unions of DRC draws (``make drc-union``); R54 starts from
 R50's listing with ``--earlier``, since R50's run folders were gone.
 R57 to R60 ran on clean clones of release 1.5's commit.
 R64 gives attempt 2's flow figures at global route; the record lists
