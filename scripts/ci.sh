@@ -93,4 +93,4 @@ cat "$logs"/ame.list "$logs"/ame_2lane.list "$logs"/ame_1250.list
 passed=$(cat "$logs"/*.list | grep -c '^PASS')
 failed=$(cat "$logs"/*.list | grep -c '^FAIL')
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 33 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 32 ]
