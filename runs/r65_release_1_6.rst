@@ -42,8 +42,8 @@ DEF, timing in both modes at SS, TT and FF (setup +9.0 ps, hold +7.0 ps),
 slew, capacitance and fanout, the grid and its drop (2.32% on VDD,
 2.22% on VSS), power (98.36 mW on the workload, 25.05 mW of it logic,
 against release 1.4's 25.83 mW), DRC on draw 120, LVS, routing and the
-planted faults (38 of 38). The lock group had no ``../shared/lock``
-beside the clone to compare; CI compares it.
+planted faults (38 of 38). The lock group was not applicable in the clone, which has no locked
+files beside it to compare; CI compares them.
 
 Mutants of draw 120: 27 of 30 and 19 of 20 (90% and 95%), 86.7% and
 90.0% by the design's testbench alone. Its survivors are the rate
