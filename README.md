@@ -37,7 +37,9 @@ smaller margins, and a threshold recovery that holds the SLVT share at
 1.2's, and the logic power stays under release 1.4's target. Release
 1.4 is rebuilt byte-equal by `make release-1.4`. The release note is
 `doc/release_1.6.rst`; integration notes section 12 serves the core's
-owner.
+owner. Release 1.6 is not signed off: its whole run is SIGNOFF OPEN
+(R65) and its release bars SIGNOFF FAIL (R66), each on the area goal
+alone, with every other check passing.
 
 The two-lane derivative of release 1.5 and the 1.25 GHz grade of
 release 1.3 are unchanged. Each is made in a checkout of its release
