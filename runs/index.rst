@@ -86,6 +86,7 @@ R65   1.6 whole run        5d7c7d4    GDS, sign-off    +9.0     0      +7.0   0 
 R66   1.6 release bars     5d7c7d4    sign-off         +9.0     0      +7.0   0         0    11,042    ``r65_release_1_6.rst``
 R67   1.6 DRC windows      5d7c7d4    sign-off drc     --       --     --     --        0    11,042    ``r67_drc_windows.txt``
 R68   1.6 survivors        e9b316b    mutants, faults  --       --     --     --        --   --        ``r68_survivors.rst``
+R69   1.7 candidates       5f34a1f    estimates        --       --     --     --        --   10,020    ``r69_area_candidates.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 
 R15's slack is the hand-off netlist's, timed again with the views' SPEF.
