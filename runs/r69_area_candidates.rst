@@ -213,7 +213,7 @@ Candidate                        Estimate um2    Held targets at risk
 3.2 Rate                         -225            settle time
 3.3 Vertical filter              -180            clock power of the rings
 3.4 Reference load               -135            timing to the far macros
-Total                            about -980
+Total                            about -1,020
 Release 1.6 less the total       about 10,020    target 10,470
 ===============================  ==============  ===========================
 
