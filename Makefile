@@ -262,6 +262,23 @@ release-1.4-tree:
 release-1.4: release-1.4-tree
 	$(MAKE) -C $(RELEASE_1_4_FOLDER) layout
 
+# ------------------------------------------------------------------ release 1.6
+# Release 1.6's layout of the part, from its commit in a checkout of its
+# own; its final DEF must equal R65's (SHA-256 d9c43d9d).
+RELEASE_1_6        := 5d7c7d4f650c0263355137ecb585954679225e5a
+RELEASE_1_6_FOLDER ?= build/release-1.6
+
+.PHONY: release-1.6 release-1.6-tree
+
+release-1.6-tree:
+	@if [ "$$(git -C $(RELEASE_1_6_FOLDER) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_6)" ]; then \
+	  rm -rf $(RELEASE_1_6_FOLDER) && git worktree prune && \
+	  git worktree add --detach $(RELEASE_1_6_FOLDER) $(RELEASE_1_6); \
+	fi
+
+release-1.6: release-1.6-tree
+	$(MAKE) -C $(RELEASE_1_6_FOLDER) layout
+
 layout: $(LAYOUT)/final.gds
 
 # ------------------------------------------------------------------ GDS
