@@ -322,16 +322,33 @@ walk is active or a subblock pulse is set, that is while a subblock is
 in flight; its registers hold their values in other cycles. The read
 data register also loads at the first edge after a stall, to take the
 held copy. The subblock pulses shift only while one of them is set or a
-subblock starts. The vertical filter's column store writes each arriving
-row once, into the next of five slots for columns 0 and 1 and of nine
-for columns 2 and 3, each slot behind its own gate; one-hot write
-pointers advance with the pipeline, and the filter reads each row where
-it stands, at the slot that the pointer and the row's age give. The rate
-pipeline runs from each step start for 32 cycles, in which every scaled
-rate settles (25 cycles are needed). The gating bench holds the lanes'
-pipeline gates, slots and pulses to the job rule (never with no job in
-the block, never in a stall), each gate to its own enable, and the rate
-pipeline to its window, counted from the step starts alone.
+subblock starts. The rate pipeline runs from each step start for 32
+cycles, in which every scaled rate settles (25 cycles are needed). The
+gating bench holds the lanes' pipeline gates, slots and pulses to the job
+rule (never with no job in the block, never in a stall), each gate to its
+own enable, and the rate pipeline to its window, counted from the step
+starts alone.
+
+The vertical filter's column store writes each row once and reads it
+where it stands. It is a ring of five slots for columns 0 and 1 and a
+ring of nine for columns 2 and 3, and each slot sits behind its own gate.
+Since release 1.7 the rings are aligned to the subblock. Row r of
+subblock k reaches the store in lane cycle 9k + r + 8 and is written at
+the edge that ends it, into slot r of the nine and slot r mod 5 of the
+five. The slot enables are taken from the subblock pulses, so a slot
+loads only while its row is in flight and holds in a stall together with
+the pulses.
+
+Columns 0 and 1 of output row i (i = 0 to 3) are filtered in the cycle in
+which row i + 5 arrives. Window rows 0 to 4 are read from slots
+(i + j) mod 5, and window row 5 is the arriving row. Columns 2 and 3 of
+output row i are filtered four cycles later, in the cycle in which the
+next subblock's row i arrives, from slots i to i + 5 of the nine. Slot i
+is written at the end of that cycle, so it still holds the old row when
+it is read. Each window row is therefore taken from one of four slots,
+selected by a one-hot output row index that is registered from the
+pulses a cycle ahead. The last subblock of a step needs no successor,
+since the pulses run on until its last row has been filtered.
 
 6. Clocks, resets and the crossing
 ==================================
