@@ -164,7 +164,9 @@ module ame_lane
   // The transform and the accumulator follow a pulse per subblock, sent at
   // its address phase 0, and not the phase counter: a later step may reset
   // the phase while the last subblocks of a candidate are still in flight.
+  localparam int PULSE_STORE  = 4;
   localparam int PULSE_SECOND = 8;
+  localparam int PULSE_LOWER  = 9;
   localparam int PULSE_UPPER  = 13;
   localparam int PULSE_ROWS   = 15;
   localparam int PULSE_THIRD  = 16;
@@ -192,10 +194,14 @@ module ame_lane
   end
 
   // Wide selects are registered from the pulses a cycle ahead
+  logic [3:0] lower_row;
+  logic [3:0] upper_row;
   logic       upper_half;
   logic [1:0] output_row;
 
   always_ff @(posedge pulse_clk) begin
+    lower_row     <= pulse[PULSE_LOWER - 1 +: 4];
+    upper_row     <= pulse[PULSE_UPPER - 1 +: 4];
     upper_half    <= |pulse[PULSE_UPPER - 1 +: 4];
     output_row[0] <= pulse[PULSE_OUTPUT] | pulse[PULSE_OUTPUT + 2];
     output_row[1] <= pulse[PULSE_OUTPUT + 1] | pulse[PULSE_OUTPUT + 2];
@@ -322,6 +328,9 @@ module ame_lane
     .run        (run),
     .load_taps  (phase == 4'd8),
     .frac_y     (frac_y),
+    .store_row  (pulse[PULSE_STORE +: 9]),
+    .lower_row  (lower_row),
+    .upper_row  (upper_row),
     .upper_half (upper_half),
     .filtered   (filtered),
     .prediction (prediction)

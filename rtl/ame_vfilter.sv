@@ -11,6 +11,9 @@ module ame_vfilter (
 
   input  logic                 load_taps,
   input  logic [3:0]           frac_y,
+  input  logic [8:0]           store_row,
+  input  logic [3:0]           lower_row,
+  input  logic [3:0]           upper_row,
   input  logic                 upper_half,
 
   input  logic [3:0][15:0]     filtered,
@@ -57,21 +60,15 @@ module ame_vfilter (
   // Column store
   // ==========================================================================
 
-  // Columns 0 and 1 are filtered while rows 5 to 8 arrive, columns 2 and 3
-  // in the four cycles after. The filter needs, for columns 0 and 1, the
-  // five rows before the newest and, for columns 2 and 3, the nine before,
-  // each at a fixed distance. Each row is written once, into the next slot
-  // of a ring of five slots for columns 0 and 1 and of nine for columns 2
-  // and 3, and read where it stands: only the written slot is clocked. The
-  // write pointers are one-hot and advance at every edge of the pipeline.
-  // With pointer p, the row k edges old stands in slot p - k, so place k
-  // of a shift register, read as window row j, is slot p + j.
+  // Row r of a subblock goes to slot r of the nine-slot ring and to slot
+  // r mod 5 of the five-slot ring, each written once at the pulse of its
+  // arrival. Columns 0 and 1 of output row i are filtered as row i + 5
+  // arrives, columns 2 and 3 as the next subblock's row i arrives, so that
+  // every window row is one of four slots.
   localparam int LOW_SLOTS  = 5;
   localparam int HIGH_SLOTS = 9;
 
   logic                  pipe_clk;
-  logic [LOW_SLOTS-1:0]  low_pointer;
-  logic [HIGH_SLOTS-1:0] high_pointer;
 
   ame_clock_gate u_gate_pipe (
     .clk         (clk),
@@ -80,25 +77,18 @@ module ame_vfilter (
     .gated_clk   (pipe_clk)
   );
 
-  always_ff @(posedge pipe_clk) begin
-    if (rst) begin
-      low_pointer  <= LOW_SLOTS'(1);
-      high_pointer <= HIGH_SLOTS'(1);
-    end else begin
-      low_pointer  <= {low_pointer[LOW_SLOTS-2:0], low_pointer[LOW_SLOTS-1]};
-      high_pointer <= {high_pointer[HIGH_SLOTS-2:0], high_pointer[HIGH_SLOTS-1]};
-    end
-  end
-
+  logic [LOW_SLOTS-1:0]             low_load;
   logic [LOW_SLOTS-1:0][1:0][15:0]  low_slot;
   logic [HIGH_SLOTS-1:0][1:0][15:0] high_slot;
+
+  assign low_load = store_row[LOW_SLOTS-1:0] | LOW_SLOTS'(store_row[HIGH_SLOTS-1:LOW_SLOTS]);
 
   for (genvar s = 0; s < LOW_SLOTS; s++) begin : g_low
     logic slot_clk;
 
     ame_clock_gate u_gate_slot (
       .clk         (clk),
-      .enable      ((run & low_pointer[s] & ~stall) | rst),
+      .enable      ((low_load[s] & ~stall) | rst),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -113,7 +103,7 @@ module ame_vfilter (
 
     ame_clock_gate u_gate_slot (
       .clk         (clk),
-      .enable      ((run & high_pointer[s] & ~stall) | rst),
+      .enable      ((store_row[s] & ~stall) | rst),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -123,23 +113,23 @@ module ame_vfilter (
     end
   end
 
-  // Window row j: slot p + j of the ring that the half selects; row 5 of
-  // columns 0 and 1 is the row arriving now.
+  // The halves are ORed without a select. Their row indices are never set
+  // in the same cycle, and both are zero between subblocks.
   logic [5:0][1:0][15:0] window;
 
   always_comb begin
     window = '0;
     for (int j = 0; j < 6; j++) begin
-      for (int s = 0; s < HIGH_SLOTS; s++) begin
-        if (upper_half && high_pointer[(s + HIGH_SLOTS - j) % HIGH_SLOTS]) begin
-          window[j] = window[j] | high_slot[s];
+      for (int i = 0; i < 4; i++) begin
+        if (upper_row[i]) begin
+          window[j] = window[j] | high_slot[i + j];
         end
       end
     end
     for (int j = 0; j < 5; j++) begin
-      for (int s = 0; s < LOW_SLOTS; s++) begin
-        if (!upper_half && low_pointer[(s + LOW_SLOTS - j) % LOW_SLOTS]) begin
-          window[j] = window[j] | low_slot[s];
+      for (int i = 0; i < 4; i++) begin
+        if (lower_row[i]) begin
+          window[j] = window[j] | low_slot[(i + j) % LOW_SLOTS];
         end
       end
     end
