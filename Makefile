@@ -359,25 +359,26 @@ gate-faults: $(BUILD)/global_place.odb
 # turned SLVT, an RTL copy whose result count leaves reset unknown, an RTL
 # copy whose step decision is registered two cycles late, a chain list one
 # flop too long, an RTL copy whose rate gate is held open, one whose stall
-# rises a cycle late, and twenty-seven more against the gating testbench's
+# rises a cycle late, and thirty more against the gating testbench's
 # hold, load, walk, width, edge, reset hold, window macro, read hold, source
-# macro, pipeline run, column store slot, pulse, rate window, register
-# count, source issue, source stall flag, scaled rate, source read end,
-# macro pin, request synchronizer and model result rules. Every fault aimed at a lane plants in lane 1, which both levels
-# have.
+# macro, pipeline run, column store slot, column store row, pulse, rate
+# window, register count, source issue, source stall flag, scaled rate,
+# source read end, macro pin, request synchronizer and model result rules.
+# Every fault aimed at a lane plants in lane 1, which both levels have.
 # One late cycle would still meet the loop limit of ten. The design's
 # testbench must stop on a fabric domain that leaves reset a cycle late, a
-# result count that misses a push in a pop, and a lane that skips its last
-# subblock's clamp. The proof's netlist copy must stop on a scan flop whose
-# enable comes from the clock.
+# result count that misses a push in a pop, a lane that skips its last
+# subblock's clamp, and a vertical filter whose upper row index is
+# registered a cycle late. The proof's netlist copy must stop on a scan
+# flop whose enable comes from the clock.
 FAULTS         := $(BUILD)/faults
 FAULT_RTL      := $(patsubst rtl/%,$(FAULTS)/xcheck_tree/rtl/%,$(RTL))
 FAULT_LOOP_RTL := $(patsubst rtl/%,$(FAULTS)/loop_tree/rtl/%,$(RTL))
 FAULT_GATING_RTL := $(patsubst rtl/%,$(FAULTS)/gating_tree/rtl/%,$(RTL))
 FAULT_BENCH_RTL := $(patsubst rtl/%,$(FAULTS)/bench_tree/rtl/%,$(RTL))
 FAULT_CHECKS   := floorplan slvt xcheck loop scan-sim gating stall-hold source-load walk gate-edge walk-width reset-hold \
-                  macro-idle macro-reset macro-stall read-hold source-macro pipe-run column-slot pulse-idle rate-window \
-                  bench-reset-hold bench-queue bench-clamp scan-enable
+                  macro-idle macro-reset macro-stall read-hold source-macro pipe-run column-slot column-row pulse-idle \
+                  rate-window bench-reset-hold bench-queue bench-clamp bench-column scan-enable
 
 .PHONY: check-faults skew-fault
 
@@ -416,6 +417,9 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             source_enable_stuck:"GATING source macro enabled with no write or read" \
 	             pipe_run_held:"u_lane.u_address.u_gate_address (macro addresses) opened with no job in the block" \
 	             slot_enable_open:"u_gate_slot (column store slot, columns 0 and 1) opened while its group was idle" \
+	             slot_high_open:"u_gate_slot (column store slot, columns 2 and 3) opened while its group was idle" \
+	             lower_row_late:"GATING column store read for two output rows in one cycle" \
+	             upper_half_late:"GATING column store half flag disagrees with its upper row index" \
 	             pulse_shift_idle:"u_lane.u_gate_pulse (subblock pulses) opened with no job in the block" \
 	             rate_window_stuck:"GATING rate pipeline ran more than 32 cycles after a step start" \
 	             steps_count_bit_stuck:"STEPS reads 0x00000000, expected 0x40000000" \
@@ -451,6 +455,11 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	! $(MAKE) --no-print-directory bench-check BENCH_RTL="$(FAULT_BENCH_RTL)" BENCH=$(FAULTS)/bench BENCH_RUNS=smoke,1 \
 	  > $(FAULTS)/lane_clamp_last_skipped.log 2>&1
 	grep -q "(-256,-256) (0,0)): field clamp got 0 expected 1" $(FAULTS)/lane_clamp_last_skipped.log
+	rm -rf $(FAULTS)/bench_tree && mkdir -p $(FAULTS)/bench_tree && cp -r rtl $(FAULTS)/bench_tree/
+	patch -s -p1 -d $(FAULTS)/bench_tree < tests/faults/upper_row_late.patch
+	! $(MAKE) --no-print-directory bench-check BENCH_RTL="$(FAULT_BENCH_RTL)" BENCH=$(FAULTS)/bench BENCH_RUNS=smoke,1 \
+	  > $(FAULTS)/upper_row_late.log 2>&1
+	grep -q "field cost got 16294 expected 102" $(FAULTS)/upper_row_late.log
 	$(MAKE) --no-print-directory $(CHECK_NETLIST)
 	sed '0,/\.SE(net[0-9]*)/s//.SE(clk)/' $(CHECK_NETLIST) > $(FAULTS)/scan_enable.v
 	! python3 scripts/netlist_copy.py $(FAULTS)/scan_enable.v $(FAULTS)/scan_enable_copy.v --scan-enable scan_en \

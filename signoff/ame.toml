@@ -295,11 +295,41 @@ patch   = "tests/faults/pipe_run_held.patch"
 command = "make --no-print-directory gating-check"
 says    = "u_lane.u_address.u_gate_address (macro addresses) opened with no job in the block"
 
+# Made again on release 1.7's column store, whose slots load at their
+# rows' pulses: the write pointer that the earlier patch left out of the
+# gate enable is gone, so the slots of columns 0 and 1 now open on every
+# pipeline cycle instead, against the same group rule
 [[fault]]
 name    = "slot_enable_open"
 patch   = "tests/faults/slot_enable_open.patch"
 command = "make --no-print-directory gating-check"
 says    = "u_gate_slot (column store slot, columns 0 and 1) opened while its group was idle"
+
+[[fault]]
+name    = "slot_high_open"
+patch   = "tests/faults/slot_high_open.patch"
+command = "make --no-print-directory gating-check"
+says    = "u_gate_slot (column store slot, columns 2 and 3) opened while its group was idle"
+
+# Release 1.7's output row indices and half flag of the vertical filter,
+# each registered a cycle late
+[[fault]]
+name    = "lower_row_late"
+patch   = "tests/faults/lower_row_late.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING column store read for two output rows in one cycle"
+
+[[fault]]
+name    = "upper_half_late"
+patch   = "tests/faults/upper_half_late.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING column store half flag disagrees with its upper row index"
+
+[[fault]]
+name    = "upper_row_late"
+patch   = "tests/faults/upper_row_late.patch"
+command = "make --no-print-directory bench-check BENCH_RUNS=smoke,1"
+says    = "field cost got 16294 expected 102"
 
 [[fault]]
 name    = "pulse_shift_idle"

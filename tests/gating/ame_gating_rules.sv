@@ -477,6 +477,38 @@ module ame_gating_walk (
 endmodule
 
 // ============================================================================
+// Column store row assertion
+// ============================================================================
+
+// The vertical filter ORs the window rows of its two halves without a
+// select, so at most one output row index may be set in a cycle, and the
+// half flag that picks window row 5 must follow the upper index.
+module ame_gating_column_rows (
+  input logic       clk,
+  input logic       reset,
+  input logic [3:0] lower_row,
+  input logic [3:0] upper_row,
+  input logic       upper_half
+);
+
+  int index = -1;
+
+  initial index = ame_gating_pkg::enrol_rule({"the row indices of ",
+    ame_gating_pkg::below_dut(ame_gating_pkg::parent_of($sformatf("%m")))});
+
+  always @(negedge clk)
+    if (ame_gating_pkg::armed && !reset) begin
+      ame_gating_pkg::rule_cycles[index] += |{lower_row, upper_row};
+      column_rows_one_hot: assert ($countones({lower_row, upper_row}) <= 1)
+        else $error("GATING column store read for two output rows in one cycle (lower 0x%01h, upper 0x%01h)",
+                    lower_row, upper_row);
+      column_half_follows: assert (upper_half === |upper_row)
+        else $error("GATING column store half flag disagrees with its upper row index");
+    end
+
+endmodule
+
+// ============================================================================
 // Window macro assertion
 // ============================================================================
 
@@ -1075,6 +1107,14 @@ bind ame_lane ame_gating_read_hold #(LANE_ID) u_gating_read_hold (
   .data_b (u_read.data_b),
   .word_a (word_a),
   .word_b (word_b)
+);
+
+bind ame_vfilter ame_gating_column_rows u_gating_column_rows (
+  .clk        (clk),
+  .reset      (rst),
+  .lower_row  (lower_row),
+  .upper_row  (upper_row),
+  .upper_half (upper_half)
 );
 
 bind ame_rate ame_gating_rate_window u_gating_rate_window (
