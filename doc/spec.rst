@@ -340,15 +340,17 @@ loads only while its row is in flight and holds in a stall together with
 the pulses.
 
 Columns 0 and 1 of output row i (i = 0 to 3) are filtered in the cycle in
-which row i + 5 arrives. Window rows 0 to 4 are read from slots
+which row i + 5 arrives. Window row j (j = 0 to 4) is read from slot
 (i + j) mod 5, and window row 5 is the arriving row. Columns 2 and 3 of
 output row i are filtered four cycles later, in the cycle in which the
 next subblock's row i arrives, from slots i to i + 5 of the nine. Slot i
 is written at the end of that cycle, so it still holds the old row when
 it is read. Each window row is therefore taken from one of four slots,
 selected by a one-hot output row index that is registered from the
-pulses a cycle ahead. The last subblock of a step needs no successor,
-since the pulses run on until its last row has been filtered.
+pulses a cycle ahead. The two halves' window rows are ORed, so at most
+one row index may be set in a cycle, and the gating bench holds them to
+that. The last subblock of a step needs no successor, since the pulses
+run on until its last row has been filtered.
 
 6. Clocks, resets and the crossing
 ==================================

@@ -60,15 +60,15 @@ module ame_vfilter (
   // Column store
   // ==========================================================================
 
-  // Row r of a subblock goes to slot r of the nine-slot ring and to slot
-  // r mod 5 of the five-slot ring, each written once at the pulse of its
-  // arrival. Columns 0 and 1 of output row i are filtered as row i + 5
-  // arrives, columns 2 and 3 as the next subblock's row i arrives, so that
-  // every window row is one of four slots.
+  // Row r of a subblock is written once, at the pulse of its arrival, to
+  // slot r of the nine-slot ring and slot r mod 5 of the five-slot ring.
+  // Columns 2 and 3 of output row i are filtered as the next subblock's row
+  // i arrives, so slot i is read in the cycle that overwrites it; the write
+  // lands at the edge, after the read.
   localparam int LOW_SLOTS  = 5;
   localparam int HIGH_SLOTS = 9;
 
-  logic                  pipe_clk;
+  logic pipe_clk;
 
   ame_clock_gate u_gate_pipe (
     .clk         (clk),
