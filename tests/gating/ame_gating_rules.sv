@@ -94,7 +94,7 @@ package ame_gating_pkg;
       39: return '{"g_lane[*].u_lane.u_hfilter.u_gate_taps",     QUALIFIED,    CLK,  COMPUTE,         "horizontal taps"};
       40: return '{"g_lane[*].u_lane.u_hfilter.u_gate_pipe",     JOB,          CLK,  COMPUTE,         "horizontal filter"};
       41: return '{"g_lane[*].u_lane.u_vfilter.u_gate_taps",     QUALIFIED,    CLK,  COMPUTE,         "vertical taps"};
-      42: return '{"g_lane[*].u_lane.u_vfilter.u_gate_pipe",     JOB,          CLK,  COMPUTE,         "vertical filter and slot pointers"};
+      42: return '{"g_lane[*].u_lane.u_vfilter.u_gate_pipe",     JOB,          CLK,  COMPUTE,         "vertical filter"};
       43: return '{"g_lane[*].u_lane.u_hadamard.u_gate_pipe",    JOB,          CLK,  COMPUTE,         "source row and coefficients"};
       44: return '{"g_lane[*].u_lane.u_hadamard.u_gate_store",   JOB,          CLK,  COMPUTE,         "transformed rows"};
       45: return '{"g_lane[*].u_lane.u_satd.u_gate_sum",         JOB,          CLK,  COMPUTE,         "SATD accumulator"};
@@ -472,6 +472,38 @@ module ame_gating_walk (
         else $error("GATING walk reached a row end at its first subblock or lost its height code");
       walk_width_known: assert (step_wcode == walk_wcode)
         else $error("GATING walk started a subblock with a stale width code");
+    end
+
+endmodule
+
+// ============================================================================
+// Column store row assertion
+// ============================================================================
+
+// The vertical filter ORs the window rows of its two halves without a
+// select, so at most one output row index may be set in a cycle, and the
+// half flag that picks window row 5 must follow the upper index.
+module ame_gating_column_rows (
+  input logic       clk,
+  input logic       reset,
+  input logic [3:0] lower_row,
+  input logic [3:0] upper_row,
+  input logic       upper_half
+);
+
+  int index = -1;
+
+  initial index = ame_gating_pkg::enrol_rule({"the row indices of ",
+    ame_gating_pkg::below_dut(ame_gating_pkg::parent_of($sformatf("%m")))});
+
+  always @(negedge clk)
+    if (ame_gating_pkg::armed && !reset) begin
+      ame_gating_pkg::rule_cycles[index] += |{lower_row, upper_row};
+      column_rows_one_hot: assert ($countones({lower_row, upper_row}) <= 1)
+        else $error("GATING column store read for two output rows in one cycle (lower 0x%01h, upper 0x%01h)",
+                    lower_row, upper_row);
+      column_half_follows: assert (upper_half === |upper_row)
+        else $error("GATING column store half flag disagrees with its upper row index");
     end
 
 endmodule
@@ -986,20 +1018,20 @@ bind ame_hfilter        ame_gating_group #("u_gate_taps")      u_gating_taps    
 bind ame_hfilter        ame_gating_group #("u_gate_pipe")      u_gating_pipe      (.clk(clk), .gated_clk(pipe_clk),      .load(run),                                .stall(stall), .reset(rst));
 bind ame_vfilter        ame_gating_group #("u_gate_taps")      u_gating_taps      (.clk(clk), .gated_clk(taps_clk),      .load(load_taps),                          .stall(stall), .reset(rst));
 bind ame_vfilter        ame_gating_group #("u_gate_pipe")      u_gating_pipe      (.clk(clk), .gated_clk(pipe_clk),      .load(run),                                .stall(stall), .reset(rst));
-bind ame_vfilter        ame_gating_group #("g_low[0].u_gate_slot")  u_gating_low0  (.clk(clk), .gated_clk(g_low[0].slot_clk),  .load(run & low_pointer[0]),  .stall(stall), .reset(rst));
-bind ame_vfilter        ame_gating_group #("g_low[1].u_gate_slot")  u_gating_low1  (.clk(clk), .gated_clk(g_low[1].slot_clk),  .load(run & low_pointer[1]),  .stall(stall), .reset(rst));
-bind ame_vfilter        ame_gating_group #("g_low[2].u_gate_slot")  u_gating_low2  (.clk(clk), .gated_clk(g_low[2].slot_clk),  .load(run & low_pointer[2]),  .stall(stall), .reset(rst));
-bind ame_vfilter        ame_gating_group #("g_low[3].u_gate_slot")  u_gating_low3  (.clk(clk), .gated_clk(g_low[3].slot_clk),  .load(run & low_pointer[3]),  .stall(stall), .reset(rst));
-bind ame_vfilter        ame_gating_group #("g_low[4].u_gate_slot")  u_gating_low4  (.clk(clk), .gated_clk(g_low[4].slot_clk),  .load(run & low_pointer[4]),  .stall(stall), .reset(rst));
-bind ame_vfilter        ame_gating_group #("g_high[0].u_gate_slot") u_gating_high0 (.clk(clk), .gated_clk(g_high[0].slot_clk), .load(run & high_pointer[0]), .stall(stall), .reset(rst));
-bind ame_vfilter        ame_gating_group #("g_high[1].u_gate_slot") u_gating_high1 (.clk(clk), .gated_clk(g_high[1].slot_clk), .load(run & high_pointer[1]), .stall(stall), .reset(rst));
-bind ame_vfilter        ame_gating_group #("g_high[2].u_gate_slot") u_gating_high2 (.clk(clk), .gated_clk(g_high[2].slot_clk), .load(run & high_pointer[2]), .stall(stall), .reset(rst));
-bind ame_vfilter        ame_gating_group #("g_high[3].u_gate_slot") u_gating_high3 (.clk(clk), .gated_clk(g_high[3].slot_clk), .load(run & high_pointer[3]), .stall(stall), .reset(rst));
-bind ame_vfilter        ame_gating_group #("g_high[4].u_gate_slot") u_gating_high4 (.clk(clk), .gated_clk(g_high[4].slot_clk), .load(run & high_pointer[4]), .stall(stall), .reset(rst));
-bind ame_vfilter        ame_gating_group #("g_high[5].u_gate_slot") u_gating_high5 (.clk(clk), .gated_clk(g_high[5].slot_clk), .load(run & high_pointer[5]), .stall(stall), .reset(rst));
-bind ame_vfilter        ame_gating_group #("g_high[6].u_gate_slot") u_gating_high6 (.clk(clk), .gated_clk(g_high[6].slot_clk), .load(run & high_pointer[6]), .stall(stall), .reset(rst));
-bind ame_vfilter        ame_gating_group #("g_high[7].u_gate_slot") u_gating_high7 (.clk(clk), .gated_clk(g_high[7].slot_clk), .load(run & high_pointer[7]), .stall(stall), .reset(rst));
-bind ame_vfilter        ame_gating_group #("g_high[8].u_gate_slot") u_gating_high8 (.clk(clk), .gated_clk(g_high[8].slot_clk), .load(run & high_pointer[8]), .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_low[0].u_gate_slot")  u_gating_low0  (.clk(clk), .gated_clk(g_low[0].slot_clk),  .load(store_row[0] | store_row[5]), .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_low[1].u_gate_slot")  u_gating_low1  (.clk(clk), .gated_clk(g_low[1].slot_clk),  .load(store_row[1] | store_row[6]), .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_low[2].u_gate_slot")  u_gating_low2  (.clk(clk), .gated_clk(g_low[2].slot_clk),  .load(store_row[2] | store_row[7]), .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_low[3].u_gate_slot")  u_gating_low3  (.clk(clk), .gated_clk(g_low[3].slot_clk),  .load(store_row[3] | store_row[8]), .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_low[4].u_gate_slot")  u_gating_low4  (.clk(clk), .gated_clk(g_low[4].slot_clk),  .load(store_row[4]),                .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[0].u_gate_slot") u_gating_high0 (.clk(clk), .gated_clk(g_high[0].slot_clk), .load(store_row[0]),                .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[1].u_gate_slot") u_gating_high1 (.clk(clk), .gated_clk(g_high[1].slot_clk), .load(store_row[1]),                .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[2].u_gate_slot") u_gating_high2 (.clk(clk), .gated_clk(g_high[2].slot_clk), .load(store_row[2]),                .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[3].u_gate_slot") u_gating_high3 (.clk(clk), .gated_clk(g_high[3].slot_clk), .load(store_row[3]),                .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[4].u_gate_slot") u_gating_high4 (.clk(clk), .gated_clk(g_high[4].slot_clk), .load(store_row[4]),                .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[5].u_gate_slot") u_gating_high5 (.clk(clk), .gated_clk(g_high[5].slot_clk), .load(store_row[5]),                .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[6].u_gate_slot") u_gating_high6 (.clk(clk), .gated_clk(g_high[6].slot_clk), .load(store_row[6]),                .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[7].u_gate_slot") u_gating_high7 (.clk(clk), .gated_clk(g_high[7].slot_clk), .load(store_row[7]),                .stall(stall), .reset(rst));
+bind ame_vfilter        ame_gating_group #("g_high[8].u_gate_slot") u_gating_high8 (.clk(clk), .gated_clk(g_high[8].slot_clk), .load(store_row[8]),                .stall(stall), .reset(rst));
 bind ame_hadamard       ame_gating_group #("u_gate_pipe")      u_gating_pipe      (.clk(clk), .gated_clk(pipe_clk),      .load(run),                                .stall(stall), .reset(rst));
 bind ame_hadamard       ame_gating_group #("u_gate_store")     u_gating_store     (.clk(clk), .gated_clk(store_clk),     .load(row_load),                           .stall(stall), .reset(rst));
 bind ame_satd           ame_gating_group #("u_gate_sum")       u_gating_sum       (.clk(clk), .gated_clk(sum_clk),       .load(accumulate),                         .stall(stall), .reset(rst));
@@ -1075,6 +1107,14 @@ bind ame_lane ame_gating_read_hold #(LANE_ID) u_gating_read_hold (
   .data_b (u_read.data_b),
   .word_a (word_a),
   .word_b (word_b)
+);
+
+bind ame_vfilter ame_gating_column_rows u_gating_column_rows (
+  .clk        (clk),
+  .reset      (rst),
+  .lower_row  (lower_row),
+  .upper_row  (upper_row),
+  .upper_half (upper_half)
 );
 
 bind ame_rate ame_gating_rate_window u_gating_rate_window (
