@@ -202,7 +202,8 @@ Unit                Contents
                     vertical filter, conversion, Hadamard, SATD accumulator
 ``ame_seq``         job intake, descriptor check, store flags, step, corner and pass
                     counters, step start, winner update, source read schedule, result
-``ame_rate``        exp-Golomb lengths and the rate of each candidate
+``ame_rate``        window counter, one difference and exp-Golomb length encoder, bit
+                    sums, serial multiplier by lambda, scaled rates, cost adders
 ``ame_compare``     4-input minimum network, lowest index on ties
 ``ame_src_store``   source macro, loader, source row broadcast registers
 ``ame_ref_load``    input register, one write register set per lane
@@ -258,6 +259,49 @@ A step of nsb subblocks takes 9 nsb + ``SATD_LAT`` + 3 cycles from one
 decision to the next. For a 16x16 CU (nsb = 16) this is 144 +
 ``SATD_LAT`` + 3 cycles, within the limit of 176 at four lanes. With two
 lanes a step takes two passes, 9 nsb more.
+
+3.4 Rate
+--------
+
+The rate unit forms the four scaled rates of a step one after another
+from the step inputs (the current CPMVs, the candidates, the predictors,
+the corner, the model and lambda), which hold until the next decision.
+Cycles are counted from the one in which ``step_start`` is high (cycle
+0). The unit reads the current CPMVs and the predictors from cycle 1 and
+the candidates from cycle 7. The candidates are registered from the
+current corner vector and are valid from cycle 2.
+
+A counter that the step start sets to 1 selects one distance a cycle. A
+single subtractor and a single exp-Golomb length encoder give its code
+length within that cycle. The lengths of
+the current components are summed twice: once without the corner's x
+component, for candidates 0 and 1, and once without its y component, for
+candidates 2 and 3. A component that the 4-parameter model does not use
+adds nothing. A candidate's bits are the sum for its axis plus the
+length of its own moved component.
+
+The bits are multiplied by lambda two bits a cycle, the most significant
+pair first, with 3 x lambda held in a register. Bits 23 to 15 of the
+24-bit product are kept as the candidate's scaled rate, and the cost
+adder adds it with rounding (section 2.6). The schedule is given in the
+following table, for candidate c from 0 to 3.
+
+===================  ==========================================================
+Cycle                Work
+===================  ==========================================================
+0                    both sums cleared
+1 to 6               length of component x0, y0, x1, y1, x2, y2, added to the
+                     sums
+7 + 4c               length of candidate c, its bits registered
+8 + 4c to 11 + 4c    product digits 3 to 0 of candidate c
+end of 11 + 4c       scaled rate of candidate c loaded
+===================  ==========================================================
+
+Every scaled rate is therefore loaded by the end of cycle 23 and is not
+written again until the next step start. The first SATD of a step
+arrives in cycle 9 nsb + ``SATD_LAT`` + 1, because the lane's cycle 0 is
+cycle 1 here. For the smallest CU (8x8, nsb = 4) that is cycle 56, 32
+cycles after the last rate is loaded.
 
 4. Memories
 ===========
@@ -327,11 +371,15 @@ row once, into the next of five slots for columns 0 and 1 and of nine
 for columns 2 and 3, each slot behind its own gate; one-hot write
 pointers advance with the pipeline, and the filter reads each row where
 it stands, at the slot that the pointer and the row's age give. The rate
-pipeline runs from each step start for 32 cycles, in which every scaled
-rate settles (25 cycles are needed). The gating bench holds the lanes'
+unit's registers, except the cost adders, run from each step start for 24
+cycles, the ends of cycles 0 to 23 of section 3.4, which is exactly the
+rate schedule. The scaled rate of candidate c is settled from the end of
+cycle 11 + 4c to the end of the step. The gating bench holds the lanes'
 pipeline gates, slots and pulses to the job rule (never with no job in
-the block, never in a stall), each gate to its own enable, and the rate
-pipeline to its window, counted from the step starts alone.
+the block, never in a stall), each gate to its own enable, the rate
+schedule to its window, counted from the step starts alone, and each
+scaled rate to lambda times its bits from its settle cycle on and at
+every cost adder load.
 
 6. Clocks, resets and the crossing
 ==================================
