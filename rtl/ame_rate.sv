@@ -10,7 +10,7 @@ module ame_rate
   input  logic                                 scan_en,
   input  logic                                 stall,
 
-  // step inputs, stable from the cycle after step start
+  // step inputs, held until the next decision
   input  logic                                 run,
   input  logic                                 step_start,
   input  logic                                 model6,
@@ -31,6 +31,7 @@ module ame_rate
   localparam int D_W   = MV_W + 1;
   localparam int LEN_W = 6;
   localparam int BIT_W = 8;
+  localparam int ACC_W = LAMBDA_W + BIT_W;
 
   // Signed order-0 exp-Golomb length, 2*msb(|d|) + 3, or 1 for zero
   function automatic logic [LEN_W-1:0] eg_length(input logic [D_W-1:0] d);
@@ -44,24 +45,19 @@ module ame_rate
     eg_length = (magnitude == '0) ? LEN_W'(1) : LEN_W'({msb, 1'b0} + 3);
   endfunction
 
-  function automatic logic [D_W-1:0] diff(input logic [MV_W-1:0] a, input logic [MV_W-1:0] b);
-    diff = {a[MV_W-1], a} - {b[MV_W-1], b};
-  endfunction
+  // ---------------------------------------------------------------- schedule
+  // Counts 1 to 6 take the current components, count 7 + 4c the length of
+  // candidate c, and counts 8 + 4c to 11 + 4c its product digits.
+  localparam int LAST_COMPONENT = 6;
+  localparam int FIRST_DIGIT    = LAST_COMPONENT + 2;
+  localparam int LAST_COUNT     = FIRST_DIGIT + 4 * CANDIDATES - 1;
+  localparam int COUNT_W        = $clog2(LAST_COUNT + 1);
 
-  // The rate pipeline computes from step inputs that hold for the whole
-  // step, so it runs only in a window after each step start. Stage 4 holds
-  // the bits from the sixth cycle after the start; stage 5 then needs at
-  // most three cycles to reach the first digit of a candidate and sixteen
-  // for all four, so every scaled rate is settled 25 cycles after the
-  // start, long before the step's first SATD. The window takes 32.
-  localparam int WINDOW   = 32;
-  localparam int WINDOW_W = $clog2(WINDOW + 1);
+  logic               rate_clk;
+  logic [COUNT_W-1:0] count_q;
+  logic               in_window;
 
-  logic                rate_clk;
-  logic [WINDOW_W-1:0] window_q;
-  logic                in_window;
-
-  assign in_window = step_start | (window_q != '0);
+  assign in_window = step_start | (count_q != '0);
 
   ame_clock_gate u_gate_rate (
     .clk         (clk),
@@ -70,127 +66,73 @@ module ame_rate
     .gated_clk   (rate_clk)
   );
 
+  // A step lasts longer than the window, so each step start finds the
+  // counter at zero and the gate opened by step_start alone.
   always_ff @(posedge rate_clk) begin
-    if (rst) begin
-      window_q <= '0;
-    end else if (step_start) begin
-      window_q <= WINDOW_W'(WINDOW - 1);
-    end else begin
-      window_q <= window_q - 1'b1;
-    end
+    if (rst || count_q == COUNT_W'(LAST_COUNT))
+      count_q <= '0;
+    else
+      count_q <= count_q + 1'b1;
   end
 
-  // Stage 0: predictor of the corner
-  logic [MV_W-1:0] pred_x;
-  logic [MV_W-1:0] pred_y;
-  logic [MV_W-1:0] pred_x_q;
-  logic [MV_W-1:0] pred_y_q;
-  logic [1:0]      corner_q;
+  // ---------------------------------------------------------------- one length a cycle
+  logic [5:0][MV_W-1:0] current;
+  logic [5:0][MV_W-1:0] predictor;
+  logic [3:0][MV_W-1:0] candidate;
+  logic                 taking_current;
+  logic [1:0]           measured;
+  logic [2:0]           component;
+  logic [MV_W-1:0]      minuend;
+  logic [MV_W-1:0]      subtrahend;
+  logic [LEN_W-1:0]     length;
 
-  always_comb begin
-    case (corner)
-      2'd0:    {pred_y, pred_x} = pred[0*2*MV_W +: 2*MV_W];
-      2'd1:    {pred_y, pred_x} = pred[1*2*MV_W +: 2*MV_W];
-      default: {pred_y, pred_x} = pred[2*2*MV_W +: 2*MV_W];
-    endcase
-  end
+  assign current   = cpmv;
+  assign predictor = pred;
+  assign candidate = cand;
 
-  always_ff @(posedge rate_clk) begin
-    pred_x_q <= pred_x;
-    pred_y_q <= pred_y;
-    corner_q <= corner;
-  end
+  // Components are numbered x0, y0, x1, y1, x2, y2, so a candidate's own
+  // predictor is component 2 x corner + axis.
+  assign taking_current = (count_q != '0) && (count_q <= COUNT_W'(LAST_COMPONENT));
+  assign measured       = 2'((count_q - COUNT_W'(FIRST_DIGIT - 1)) >> 2);
+  assign component      = taking_current ? 3'(count_q - 1'b1) : {corner, measured[1]};
+  assign minuend        = taking_current ? current[component] : candidate[measured];
+  assign subtrahend     = predictor[component];
+  assign length         = eg_length({minuend[MV_W-1], minuend} - {subtrahend[MV_W-1], subtrahend});
 
-  // Stage 1: differences to the predictors
-  logic [5:0][D_W-1:0] d_cur_q;
-  logic [3:0][D_W-1:0] d_cand_q;
-  logic [2:0]          in_use_q;
-  logic [1:0]          corner1_q;
+  // ---------------------------------------------------------------- bits
+  // Sum 0 leaves out the corner's x component, for candidates 0 and 1, and
+  // sum 1 its y component, for candidates 2 and 3.
+  logic [1:0][BIT_W-1:0] sum_q;
+  logic [BIT_W-1:0]      bits_q;
+  logic                  in_use;
 
-  always_ff @(posedge rate_clk) begin
-    for (int c = 0; c < 6; c++)
-      d_cur_q[c] <= diff(cpmv[MV_W*c +: MV_W], pred[MV_W*c +: MV_W]);
-    d_cand_q[0] <= diff(cand[0*MV_W +: MV_W], pred_x_q);
-    d_cand_q[1] <= diff(cand[1*MV_W +: MV_W], pred_x_q);
-    d_cand_q[2] <= diff(cand[2*MV_W +: MV_W], pred_y_q);
-    d_cand_q[3] <= diff(cand[3*MV_W +: MV_W], pred_y_q);
-    in_use_q    <= {model6, 2'b11};
-    corner1_q   <= corner_q;
-  end
-
-  // Stage 2: code lengths
-  logic [5:0][LEN_W-1:0] len_cur_q;
-  logic [3:0][LEN_W-1:0] len_cand_q;
-  logic [2:0]            keep_q;
-  logic [1:0]            corner2_q;
+  assign in_use = taking_current && (model6 || !component[2]);
 
   always_ff @(posedge rate_clk) begin
-    for (int c = 0; c < 6; c++)
-      len_cur_q[c] <= eg_length(d_cur_q[c]);
-    for (int c = 0; c < 4; c++)
-      len_cand_q[c] <= eg_length(d_cand_q[c]);
-    for (int k = 0; k < 3; k++)
-      keep_q[k] <= in_use_q[k] & (corner1_q != 2'(k));
-    corner2_q <= corner1_q;
+    for (int axis = 0; axis < 2; axis++)
+      sum_q[axis] <= (step_start ? '0 : sum_q[axis])
+                   + ((in_use && !(component[2:1] == corner && component[0] == 1'(axis))) ? BIT_W'(length) : '0);
   end
 
-  // Stage 3: lengths that all candidates share, and the corner's own
-  logic [BIT_W-1:0]      other;
-  logic [LEN_W-1:0]      len_x;
-  logic [LEN_W-1:0]      len_y;
-  logic [BIT_W-1:0]      other_q;
-  logic [LEN_W-1:0]      len_x_q;
-  logic [LEN_W-1:0]      len_y_q;
-  logic [3:0][LEN_W-1:0] len_cand3_q;
+  // Loaded in every cycle: from count 7 + 4c to 10 + 4c it takes the same
+  // bits of candidate c, which its digits read one cycle later.
+  always_ff @(posedge rate_clk)
+    bits_q <= sum_q[measured[1]] + BIT_W'(length);
 
-  always_comb begin
-    other = '0;
-    for (int k = 0; k < 3; k++)
-      if (keep_q[k])
-        other = other + BIT_W'(len_cur_q[2*k]) + BIT_W'(len_cur_q[2*k+1]);
-  end
+  // ---------------------------------------------------------------- lambda times bits
+  // Two bits a cycle, the most significant pair first
+  logic [1:0]          slot;
+  logic [1:0]          digit_index;
+  logic [1:0]          digit;
+  logic [LAMBDA_W+1:0] triple_q;
+  logic [LAMBDA_W+1:0] partial;
+  logic [ACC_W-1:0]    acc_q;
+  logic [ACC_W-1:0]    acc_next;
+  logic [3:0][8:0]     scaled_q;
 
-  always_comb begin
-    case (corner2_q)
-      2'd0:    {len_y, len_x} = {len_cur_q[1], len_cur_q[0]};
-      2'd1:    {len_y, len_x} = {len_cur_q[3], len_cur_q[2]};
-      default: {len_y, len_x} = {len_cur_q[5], len_cur_q[4]};
-    endcase
-  end
-
-  always_ff @(posedge rate_clk) begin
-    other_q     <= other;
-    len_x_q     <= len_x;
-    len_y_q     <= len_y;
-    len_cand3_q <= len_cand_q;
-  end
-
-  // Stage 4: bits of each candidate
-  logic [3:0][BIT_W-1:0] bits_q;
-
-  always_ff @(posedge rate_clk) begin
-    bits_q[0] <= other_q + BIT_W'(len_cand3_q[0]) + BIT_W'(len_y_q);
-    bits_q[1] <= other_q + BIT_W'(len_cand3_q[1]) + BIT_W'(len_y_q);
-    bits_q[2] <= other_q + BIT_W'(len_x_q) + BIT_W'(len_cand3_q[2]);
-    bits_q[3] <= other_q + BIT_W'(len_x_q) + BIT_W'(len_cand3_q[3]);
-  end
-
-  // Stage 5: lambda times bits, two bits a cycle and one candidate after
-  // another, settled about twenty cycles after the bits
-  localparam int ACC_W = LAMBDA_W + BIT_W;
-
-  logic [1:0]               slot_q;
-  logic [1:0]               digit_q;
-  logic [LAMBDA_W+1:0]      triple_q;
-  logic [ACC_W-1:0]         acc_q;
-  logic [ACC_W-1:0]         acc_next;
-  logic [LAMBDA_W+1:0]      partial;
-  logic [BIT_W-1:0]         slot_bits;
-  logic [1:0]               digit;
-  logic [3:0][8:0]          scaled_q;
-
-  assign slot_bits = bits_q[slot_q];
-  assign digit     = slot_bits[2*digit_q +: 2];
+  assign slot        = 2'((count_q - COUNT_W'(FIRST_DIGIT)) >> 2);
+  assign digit_index = ~count_q[1:0];
+  assign digit       = bits_q[2*digit_index +: 2];
 
   always_comb begin
     case (digit)
@@ -201,25 +143,14 @@ module ame_rate
     endcase
   end
 
-  assign acc_next = ((digit_q == 2'd3) ? '0 : {acc_q[ACC_W-3:0], 2'b00}) + ACC_W'(partial);
-
-  always_ff @(posedge rate_clk) begin
-    if (rst) begin
-      slot_q  <= '0;
-      digit_q <= 2'd3;
-    end else begin
-      digit_q <= digit_q - 2'd1;
-      if (digit_q == 2'd0)
-        slot_q <= slot_q + 2'd1;
-    end
-  end
+  assign acc_next = ((digit_index == 2'd3) ? '0 : {acc_q[ACC_W-3:0], 2'b00}) + ACC_W'(partial);
 
   // Kept from bit 15, for the rounding in the cost adder
   always_ff @(posedge rate_clk) begin
     triple_q <= {2'b00, lambda} + {1'b0, lambda, 1'b0};
     acc_q    <= acc_next;
-    if (digit_q == 2'd0)
-      scaled_q[slot_q] <= acc_next[ACC_W-1:15];
+    if (count_q >= COUNT_W'(FIRST_DIGIT) && digit_index == 2'd0)
+      scaled_q[slot] <= acc_next[ACC_W-1:15];
   end
 
   // Cost adders, loop edge 1

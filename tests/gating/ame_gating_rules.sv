@@ -58,7 +58,7 @@ package ame_gating_pkg;
        3: return '{"u_seq.u_gate_steps",                         JOB,          CLK,  COMPUTE,         "step count"};
        4: return '{"u_seq.u_gate_busy",                          JOB,          CLK,  COMPUTE,         "busy-cycle count"};
        5: return '{"u_seq.u_gate_stall",                         STALL_COUNT,  CLK,  COMPUTE,         "stall-cycle count"};
-       6: return '{"u_rate.u_gate_rate",                         JOB,          CLK,  COMPUTE,         "rate pipeline"};
+       6: return '{"u_rate.u_gate_rate",                         JOB,          CLK,  COMPUTE,         "rate schedule"};
        7: return '{"u_rate.g_pass[*].u_gate_cost",               JOB,          CLK,  COMPUTE,         "cost adders"};
        8: return '{"u_compare.u_gate_cand",                      JOB,          CLK,  COMPUTE,         "candidate vectors"};
        9: return '{"u_compare.g_corner[*].u_gate_corner",        JOB,          CLK,  COMPUTE,         "current corner vector"};
@@ -666,10 +666,10 @@ endmodule
 // Rate window assertion
 // ============================================================================
 
-// The rate pipeline computes from inputs that hold for a whole step, so it
-// runs only from a step start to 31 cycles after it, where every scaled
-// rate has settled. Counted here from the step starts alone: a window
-// that does not close changes no port, so only this check sees it.
+// The rate schedule computes from inputs that hold for a whole step, so it
+// runs only from a step start to 23 cycles after it, where the last scaled
+// rate is loaded. Counted here from the step starts alone: a window that
+// does not close changes no port, so only this check sees it.
 module ame_gating_rate_window (
   input logic clk,
   input logic gated_clk,
@@ -677,7 +677,7 @@ module ame_gating_rate_window (
   input logic step_start
 );
 
-  localparam int WINDOW = 32;
+  localparam int WINDOW = 24;
 
   int index   = -1;
   int since   = WINDOW;
@@ -694,7 +694,7 @@ module ame_gating_rate_window (
     if (judged) begin
       ame_gating_pkg::hold_cycles[index] += opened;
       rate_in_window: assert (!opened || allowed)
-        else $error("GATING rate pipeline ran more than %0d cycles after a step start", WINDOW);
+        else $error("GATING rate schedule ran more than %0d cycles after a step start", WINDOW);
     end
     if (step_start)
       since = 0;
@@ -711,37 +711,68 @@ endmodule
 // Settled rate assertion
 // ============================================================================
 
-// The rate window closes 32 cycles after a step start on the claim that
-// every scaled rate has settled 25 cycles after it. So from then to the
-// window's end, and at every load of a cost adder, each rate must be
-// lambda times its bits with the upper nine bits of the product kept. A
-// rate that moves after it settled, or is taken too soon, changes a cost
-// only for some lambdas, so the bench checks the rates themselves.
+// Candidate c's scaled rate is loaded 11 + 4c cycles after its step start
+// and must then hold to the window's end. From then, and at every load of
+// a cost adder, it must be lambda times the candidate's bits with the
+// upper nine bits of the product kept. The bits are counted here from the
+// step inputs. A rate that moves after it settled, or is taken too soon,
+// changes a cost only for some lambdas, so the bench checks the rates
+// themselves.
 module ame_gating_rate_settled (
-  input logic            clk,
-  input logic            reset,
-  input logic            stall,
-  input logic            step_start,
-  input logic            satd_valid,
-  input logic [1:0]      collect_pass,
-  input logic [15:0]     lambda,
-  input logic [3:0][7:0] bits,
-  input logic [3:0][8:0] scaled
+  input logic             clk,
+  input logic             reset,
+  input logic             stall,
+  input logic             step_start,
+  input logic             satd_valid,
+  input logic [1:0]       collect_pass,
+  input logic             model6,
+  input logic [1:0]       corner,
+  input logic [5:0][17:0] cpmv,
+  input logic [3:0][17:0] cand,
+  input logic [5:0][17:0] pred,
+  input logic [15:0]      lambda,
+  input logic [3:0][8:0]  scaled
 );
 
-  localparam int SETTLED = 25;
-  localparam int WINDOW  = 32;
+  localparam int FIRST_SETTLED = 11;
+  localparam int WINDOW        = 24;
 
   int index = -1;
   int since = -1;
 
   initial index = ame_gating_pkg::enrol_rule("the settled rates");
 
+  // Code length of a signed order-0 exp-Golomb code
+  function automatic int code_length(logic [17:0] value, logic [17:0] predictor);
+    int distance;
+    int number;
+    int length;
+
+    distance = int'($signed(value)) - int'($signed(predictor));
+    number   = distance > 0 ? 2 * distance - 1 : -2 * distance;
+    length   = 1;
+    while ((number + 1) >> ((length + 1) / 2) != 0)
+      length += 2;
+    return length;
+  endfunction
+
+  function automatic int candidate_bits(int candidate);
+    int bits;
+    int moved;
+
+    bits  = 0;
+    moved = 2 * int'(corner) + candidate / 2;
+    for (int component = 0; component < (model6 ? 6 : 4); component++)
+      bits += component == moved ? code_length(cand[candidate], pred[component])
+                                 : code_length(cpmv[component], pred[component]);
+    return bits;
+  endfunction
+
   function automatic void judge(int candidate, string when);
     logic [23:0] product;
 
     ame_gating_pkg::rule_cycles[index] += 1;
-    product = 24'(lambda) * 24'(bits[candidate]);
+    product = 24'(lambda) * 24'(candidate_bits(candidate));
     rate_settled: assert (scaled[candidate] === product[23:15])
       else $error("GATING scaled rate of candidate %0d not settled %s (0x%03h, expected 0x%03h)", candidate, when,
                   scaled[candidate], product[23:15]);
@@ -749,8 +780,8 @@ module ame_gating_rate_settled (
 
   always @(negedge clk) begin
     if (ame_gating_pkg::armed && !reset) begin
-      if (since >= SETTLED && since <= WINDOW)
-        for (int candidate = 0; candidate < ame_pkg::CANDIDATES; candidate++)
+      for (int candidate = 0; candidate < ame_pkg::CANDIDATES; candidate++)
+        if (since >= FIRST_SETTLED + 4 * candidate && since <= WINDOW)
           judge(candidate, $sformatf("%0d cycles after its step start", since));
       if (satd_valid && !stall)
         for (int lane = 0; lane < ame_pkg::LANES; lane++)
@@ -1111,8 +1142,12 @@ bind ame_rate ame_gating_rate_settled u_gating_rate_settled (
   .step_start   (step_start),
   .satd_valid   (satd_valid),
   .collect_pass (collect_pass),
+  .model6       (model6),
+  .corner       (corner),
+  .cpmv         (cpmv),
+  .cand         (cand),
+  .pred         (pred),
   .lambda       (lambda),
-  .bits         (bits_q),
   .scaled       (scaled_q)
 );
 
