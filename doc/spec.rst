@@ -273,27 +273,31 @@ current corner vector and are valid from cycle 2.
 
 A counter that the step start sets to 1 selects one distance a cycle. A
 single subtractor and a single exp-Golomb length encoder give its code
-length within that cycle. The lengths of
-the current components are summed twice: once without the corner's x
-component, for candidates 0 and 1, and once without its y component, for
-candidates 2 and 3. A component that the 4-parameter model does not use
-adds nothing. A candidate's bits are the sum for its axis plus the
-length of its own moved component.
+length, which is registered. The lengths of the current components are
+summed twice, a cycle after they are measured: once without the corner's
+x component, for candidates 0 and 1, and once without its y component,
+for candidates 2 and 3. A component that the 4-parameter model does not
+use adds nothing. A candidate's bits are the sum for its axis plus the
+registered length of its own moved component, which is measured again in
+every cycle of its product.
 
-The bits are multiplied by lambda two bits a cycle, the most significant
-pair first, with 3 x lambda held in a register. Bits 23 to 15 of the
-24-bit product are kept as the candidate's scaled rate, and the cost
-adder adds it with rounding (section 2.6). The schedule is given in the
-following table, for candidate c from 0 to 3.
+The bits are multiplied by lambda two bits a cycle, the least significant
+pair first. Each cycle adds 0, 1, 2 or 3 times lambda to a 16-bit
+accumulator and drops the two lowest bits of the sum, which no later
+digit can change. After the fourth digit the accumulator holds bits 23
+to 8 of the 24-bit product, and bits 23 to 15 are kept as the
+candidate's scaled rate, which the cost adder adds with rounding
+(section 2.6). The schedule is given in the following table, for
+candidate c from 0 to 3.
 
 ===================  ==========================================================
 Cycle                Work
 ===================  ==========================================================
 0                    both sums cleared
-1 to 6               length of component x0, y0, x1, y1, x2, y2, added to the
-                     sums
-7 + 4c               length of candidate c, its bits registered
-8 + 4c to 11 + 4c    product digits 3 to 0 of candidate c
+1 to 6               length of component x0, y0, x1, y1, x2, y2
+2 to 7               length measured in the cycle before, added to the sums
+7 + 4c to 10 + 4c    length of candidate c
+8 + 4c to 11 + 4c    product digits 0 to 3 of candidate c
 end of 11 + 4c       scaled rate of candidate c loaded
 ===================  ==========================================================
 

@@ -31,7 +31,6 @@ module ame_rate
   localparam int D_W   = MV_W + 1;
   localparam int LEN_W = 6;
   localparam int BIT_W = 8;
-  localparam int ACC_W = LAMBDA_W + BIT_W;
 
   // Signed order-0 exp-Golomb length, 2*msb(|d|) + 3, or 1 for zero
   function automatic logic [LEN_W-1:0] eg_length(input logic [D_W-1:0] d);
@@ -46,8 +45,8 @@ module ame_rate
   endfunction
 
   // ---------------------------------------------------------------- schedule
-  // Counts 1 to 6 take the current components, count 7 + 4c the length of
-  // candidate c, and counts 8 + 4c to 11 + 4c its product digits.
+  // Counts 1 to 6 measure the current components, count 7 + 4c the length
+  // of candidate c, and counts 8 + 4c to 11 + 4c form its product digits.
   localparam int LAST_COMPONENT = 6;
   localparam int FIRST_DIGIT    = LAST_COMPONENT + 2;
   localparam int LAST_COUNT     = FIRST_DIGIT + 4 * CANDIDATES - 1;
@@ -56,6 +55,7 @@ module ame_rate
   logic               rate_clk;
   logic [COUNT_W-1:0] count_q;
   logic               in_window;
+  logic [1:0]         slot;
 
   assign in_window = step_start | (count_q != '0);
 
@@ -75,82 +75,97 @@ module ame_rate
       count_q <= count_q + 1'b1;
   end
 
+  assign slot = 2'((count_q - COUNT_W'(FIRST_DIGIT)) >> 2);
+
   // ---------------------------------------------------------------- one length a cycle
-  logic [5:0][MV_W-1:0] current;
-  logic [5:0][MV_W-1:0] predictor;
+  // Entry k of the component lists is read at count k, so the count selects
+  // them directly. Entries 0 and 7 are never read.
+  logic [7:0][MV_W-1:0] current;
+  logic [7:0][MV_W-1:0] predictor;
   logic [3:0][MV_W-1:0] candidate;
+  logic [MV_W-1:0]      corner_x;
+  logic [MV_W-1:0]      corner_y;
   logic                 taking_current;
   logic [1:0]           measured;
-  logic [2:0]           component;
   logic [MV_W-1:0]      minuend;
   logic [MV_W-1:0]      subtrahend;
-  logic [LEN_W-1:0]     length;
+  logic [LEN_W-1:0]     length_q;
 
-  assign current   = cpmv;
-  assign predictor = pred;
+  assign current   = {cpmv[5*MV_W +: MV_W], cpmv, cpmv[0 +: MV_W]};
+  assign predictor = {pred[5*MV_W +: MV_W], pred, pred[0 +: MV_W]};
   assign candidate = cand;
 
-  // Components are numbered x0, y0, x1, y1, x2, y2, so a candidate's own
-  // predictor is component 2 x corner + axis.
+  always_comb begin
+    case (corner)
+      2'd0:    {corner_y, corner_x} = pred[0*2*MV_W +: 2*MV_W];
+      2'd1:    {corner_y, corner_x} = pred[1*2*MV_W +: 2*MV_W];
+      default: {corner_y, corner_x} = pred[2*2*MV_W +: 2*MV_W];
+    endcase
+  end
+
   assign taking_current = (count_q != '0) && (count_q <= COUNT_W'(LAST_COMPONENT));
   assign measured       = 2'((count_q - COUNT_W'(FIRST_DIGIT - 1)) >> 2);
-  assign component      = taking_current ? 3'(count_q - 1'b1) : {corner, measured[1]};
-  assign minuend        = taking_current ? current[component] : candidate[measured];
-  assign subtrahend     = predictor[component];
-  assign length         = eg_length({minuend[MV_W-1], minuend} - {subtrahend[MV_W-1], subtrahend});
+  assign minuend        = taking_current ? current[count_q[2:0]] : candidate[measured];
+  assign subtrahend     = taking_current ? predictor[count_q[2:0]] : (measured[1] ? corner_y : corner_x);
+
+  always_ff @(posedge rate_clk)
+    length_q <= eg_length({minuend[MV_W-1], minuend} - {subtrahend[MV_W-1], subtrahend});
 
   // ---------------------------------------------------------------- bits
   // Sum 0 leaves out the corner's x component, for candidates 0 and 1, and
-  // sum 1 its y component, for candidates 2 and 3.
+  // sum 1 its y component, for candidates 2 and 3. Component j's length is
+  // added at count j + 2, a cycle after it is measured.
   logic [1:0][BIT_W-1:0] sum_q;
-  logic [BIT_W-1:0]      bits_q;
-  logic                  in_use;
+  logic [2:0]            added;
+  logic                  adding;
+  logic [BIT_W-1:0]      bits;
 
-  assign in_use = taking_current && (model6 || !component[2]);
+  assign added  = 3'(count_q - 2'd2);
+  assign adding = (count_q >= COUNT_W'(2)) && (count_q <= COUNT_W'(LAST_COMPONENT + 1)) && (model6 || !added[2]);
 
   always_ff @(posedge rate_clk) begin
     for (int axis = 0; axis < 2; axis++)
       sum_q[axis] <= (step_start ? '0 : sum_q[axis])
-                   + ((in_use && !(component[2:1] == corner && component[0] == 1'(axis))) ? BIT_W'(length) : '0);
+                   + ((adding && !(added[2:1] == corner && added[0] == 1'(axis))) ? BIT_W'(length_q) : '0);
   end
 
-  // Loaded in every cycle: from count 7 + 4c to 10 + 4c it takes the same
-  // bits of candidate c, which its digits read one cycle later.
-  always_ff @(posedge rate_clk)
-    bits_q <= sum_q[measured[1]] + BIT_W'(length);
+  // From count 8 + 4c to 11 + 4c the length register holds candidate c's
+  // own length, measured again in every cycle from count 7 + 4c.
+  assign bits = sum_q[slot[1]] + BIT_W'(length_q);
 
   // ---------------------------------------------------------------- lambda times bits
-  // Two bits a cycle, the most significant pair first
-  logic [1:0]          slot;
+  // Two bits a cycle, the least significant pair first. Each step drops
+  // the two lowest bits of the sum, which no later digit can change, so
+  // the accumulator holds the product shifted right by 2 x (digits + 1).
   logic [1:0]          digit_index;
   logic [1:0]          digit;
-  logic [LAMBDA_W+1:0] triple_q;
   logic [LAMBDA_W+1:0] partial;
-  logic [ACC_W-1:0]    acc_q;
-  logic [ACC_W-1:0]    acc_next;
+  logic [LAMBDA_W+1:0] acc_sum;
+  logic [LAMBDA_W-1:0] acc_q;
+  logic [LAMBDA_W-1:0] acc_next;
   logic [3:0][8:0]     scaled_q;
 
-  assign slot        = 2'((count_q - COUNT_W'(FIRST_DIGIT)) >> 2);
-  assign digit_index = ~count_q[1:0];
-  assign digit       = bits_q[2*digit_index +: 2];
+  assign digit_index = count_q[1:0];
+  assign digit       = bits[2*digit_index +: 2];
 
   always_comb begin
     case (digit)
       2'd0:    partial = '0;
       2'd1:    partial = {2'b00, lambda};
       2'd2:    partial = {1'b0, lambda, 1'b0};
-      default: partial = triple_q;
+      default: partial = {2'b00, lambda} + {1'b0, lambda, 1'b0};
     endcase
   end
 
-  assign acc_next = ((digit_index == 2'd3) ? '0 : {acc_q[ACC_W-3:0], 2'b00}) + ACC_W'(partial);
+  assign acc_sum  = ((digit_index == 2'd0) ? '0 : (LAMBDA_W+2)'(acc_q)) + partial;
+  assign acc_next = acc_sum[LAMBDA_W+1:2];
 
-  // Kept from bit 15, for the rounding in the cost adder
+  // After the last digit the accumulator holds bits 23 to 8 of the product,
+  // and bits 23 to 15 are kept for the rounding in the cost adder.
   always_ff @(posedge rate_clk) begin
-    triple_q <= {2'b00, lambda} + {1'b0, lambda, 1'b0};
-    acc_q    <= acc_next;
-    if (count_q >= COUNT_W'(FIRST_DIGIT) && digit_index == 2'd0)
-      scaled_q[slot] <= acc_next[ACC_W-1:15];
+    acc_q <= acc_next;
+    if (count_q >= COUNT_W'(FIRST_DIGIT) && digit_index == 2'd3)
+      scaled_q[slot] <= acc_next[LAMBDA_W-1:7];
   end
 
   // Cost adders, loop edge 1
