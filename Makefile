@@ -401,7 +401,7 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	! $(MAKE) --no-print-directory scan-sim SCAN_CHAINS=$(FAULTS)/scan_chains.txt SCAN_SIM=$(FAULTS)/scan_sim \
 	  > $(FAULTS)/scan_sim.log 2>&1
 	grep -q "SCAN FAIL: 1 of 16 chains" $(FAULTS)/scan_sim/scan_sim.log
-	for fault in gate_rate_open:"u_rate.u_gate_rate (rate pipeline) opened with no job in the block" \
+	for fault in gate_rate_open:"u_rate.u_gate_rate (rate schedule) opened with no job in the block" \
 	             start_ignores_full:"GATING stall while the control hub holds job data" \
 	             lane_stall_on_level:"GATING stall while a lane holds job data" \
 	             source_open_early:"GATING source word taken while the source store reads" \
@@ -417,7 +417,7 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             pipe_run_held:"u_lane.u_address.u_gate_address (macro addresses) opened with no job in the block" \
 	             slot_enable_open:"u_gate_slot (column store slot, columns 0 and 1) opened while its group was idle" \
 	             pulse_shift_idle:"u_lane.u_gate_pulse (subblock pulses) opened with no job in the block" \
-	             rate_window_stuck:"GATING rate pipeline ran more than 32 cycles after a step start" \
+	             rate_window_stuck:"GATING rate schedule ran more than 24 cycles after a step start" \
 	             steps_count_bit_stuck:"STEPS reads 0x00000000, expected 0x40000000" \
 	             source_enable_in_reset:"GATING source macro enabled with no write or read" \
 	             read_hold_bit_48:"GATING read data of window macro B of lane 1 changed over a stall, first at bit 48" \
@@ -428,7 +428,7 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             read_valid_stuck:"GATING window macro A of lane 0 enabled with no read or write" \
 	             request_sync_unreset:"u_regs.u_gate_ack (acknowledge) opened within two edges of the compute reset's end" \
 	             source_end_phase:"source macro address moved from 0x0f to 0x09 after the last read of a step" \
-	             rate_every_digit:"GATING scaled rate of candidate 2 not settled 25 cycles after its step start" \
+	             rate_digit_early:"GATING scaled rate of candidate 2 not settled 19 cycles after its step start" \
 	             rate_length_bit_11:"result 0x20 has cost 1247, the model gives 1248"; do \
 	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree && cp -r rtl $(FAULTS)/gating_tree/; \
 	  patch -s -p1 -d $(FAULTS)/gating_tree < tests/faults/$${fault%%:*}.patch; \

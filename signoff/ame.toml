@@ -215,7 +215,7 @@ needs   = ["build/ame/final.def", "build/ame/scan_chains.txt"]
 name    = "gate_rate_open"
 patch   = "tests/faults/gate_rate_open.patch"
 command = "make --no-print-directory gating-check"
-says    = "u_rate.u_gate_rate (rate pipeline) opened with no job in the block"
+says    = "u_rate.u_gate_rate (rate schedule) opened with no job in the block"
 
 [[fault]]
 name    = "start_ignores_full"
@@ -311,7 +311,7 @@ says    = "u_lane.u_gate_pulse (subblock pulses) opened with no job in the block
 name    = "rate_window_stuck"
 patch   = "tests/faults/rate_window_stuck.patch"
 command = "make --no-print-directory gating-check"
-says    = "GATING rate pipeline ran more than 32 cycles after a step start"
+says    = "GATING rate schedule ran more than 24 cycles after a step start"
 
 # Release 1.4's mutant survivors of draw 56 and draw 51's survivor 110,
 # each stopped by a rule of the gating bench
@@ -377,11 +377,17 @@ patch   = "tests/faults/source_end_phase.patch"
 command = "make --no-print-directory gating-check"
 says    = "source macro address moved from 0x0f to 0x09 after the last read of a step"
 
+# Replaces rate_every_digit, which wrote every partial product into the
+# scaled rate. The serial rate unit forms each candidate's product once a
+# step and writes only that candidate's rate during it, so partial values
+# stand there only before the rate is due, and no rule or port can see
+# them. This fault loads one rate a cycle early, which the settled rate
+# rule stops where that rate is due.
 [[fault]]
-name    = "rate_every_digit"
-patch   = "tests/faults/rate_every_digit.patch"
+name    = "rate_digit_early"
+patch   = "tests/faults/rate_digit_early.patch"
 command = "make --no-print-directory gating-check"
-says    = "GATING scaled rate of candidate 2 not settled 25 cycles after its step start"
+says    = "GATING scaled rate of candidate 2 not settled 19 cycles after its step start"
 
 # Release 1.6's survivor of draw 120, stopped by the result rule of the
 # gating bench on its rate ladder
