@@ -205,7 +205,8 @@ Unit                Contents
 ``ame_rate``        exp-Golomb lengths and the rate of each candidate
 ``ame_compare``     4-input minimum network, lowest index on ties
 ``ame_src_store``   source macro, loader, source row broadcast registers
-``ame_ref_load``    input register, one write register set per lane
+``ame_ref_load``    input register, one write register set for all lanes, write enables
+                    per lane
 ``ame_res_queue``   2-entry result queue, the stall register and its copies
 ``ame_regs``        AHB-Lite register block and the crossing
 wrappers            ``ame_ref_ram``, ``ame_src_ram``, ``ame_clock_gate``, ``ame_sync``,
@@ -275,6 +276,24 @@ lies in words x0 / 12 and x0 / 12 + 1, one in each macro, so one read of
 each macro gives it. Clamped columns stay inside that segment. A reference
 write goes to the same macro and address in every lane at once.
 
+The reference load therefore holds one write register set, the macro
+address and the 128-bit word, which drives the write pins of all eight
+window macros. It loads from the input register in the cycle after a word
+is taken, behind one clock gate that takes the control hub's stall copy.
+Each lane keeps its own pair of write enables (macro A and macro B) behind
+a gate with the lane's stall copy, so that the enable of every macro is
+registered next to it. A write that meets a stall is held by both and
+reaches the macro in the first cycle after the stall.
+
+The shared set is timed against the placed distances of release 1.6
+(run R65). From a point between the lanes the farthest data pin, on lane
+3's macro B, lies 154 um away (Manhattan). In that layout the input
+register already drove each lane's set over up to 173 um, in at most 280
+ps of wire and buffers and with 400 ps of slack or more. The same wire to
+the macros, with the macro's setup time of 50 ps in place of the flop's 40
+ps and a tree to eight pins, is estimated to leave about 300 ps of slack.
+One set per pair of lanes is therefore not needed.
+
 The source CU is stored one 4-sample row segment a word, in raster order,
 at most 256 words for 32x32.
 
@@ -298,7 +317,10 @@ results after this cycle's push and pop". A result is therefore never
 pushed into a full queue, even when illegal jobs are answered in
 consecutive cycles. The register is replicated, one copy for each lane and
 one for the control hub, all with the same inputs. Synthesis keeps the
-copies, and each copy is placed at the clock gates of its region.
+copies, and each copy is placed at the clock gates of its region. The
+reference load's shared write register takes the hub's copy, and its
+write enables take the copy of their lane (section 4). The copies are
+equal in every cycle, so the word and its enables move together.
 
 Every register group with an enable sits behind an ``ame_clock_gate`` whose
 enable includes the stall, and whose test enable is ``scan_en``. The
