@@ -99,8 +99,8 @@ module ame
   logic                          source_closed;
   logic [LANES-1:0]              wr_en_a;
   logic [LANES-1:0]              wr_en_b;
-  logic [LANES-1:0][7:0]         wr_addr;
-  logic [LANES-1:0][REF_W-1:0]   wr_data;
+  logic [7:0]                    wr_addr;
+  logic [REF_W-1:0]              wr_data;
   logic [LANES-1:0][SRC_W-1:0]   src_row;
 
   ame_ref_load u_ref_load (
@@ -270,8 +270,8 @@ module ame
       .stall      (stall_lane[lane]),
       .wr_en_a    (wr_en_a[lane]),
       .wr_en_b    (wr_en_b[lane]),
-      .wr_addr    (wr_addr[lane]),
-      .wr_data    (wr_data[lane]),
+      .wr_addr    (wr_addr),
+      .wr_data    (wr_data),
       .step_start (step_start),
       .pass       (pass),
       .corner     (corner),

@@ -1,5 +1,5 @@
 // ============================================================================
-// ame_ref_load.sv : reference port, window flags, lane write registers
+// ame_ref_load.sv : reference port, window flags, shared write registers
 // ============================================================================
 
 module ame_ref_load
@@ -23,8 +23,8 @@ module ame_ref_load
 
   output logic [LANES-1:0]            wr_en_a,
   output logic [LANES-1:0]            wr_en_b,
-  output logic [LANES-1:0][7:0]       wr_addr,
-  output logic [LANES-1:0][REF_W-1:0] wr_data
+  output logic [7:0]                  wr_addr,
+  output logic [REF_W-1:0]            wr_data
 );
 
   logic take;
@@ -79,14 +79,31 @@ module ame_ref_load
   assign in_range = (in_row_q < 7'(WIN_SIZE)) & (in_word_q < 3'(WIN_WORDS));
   assign ram_addr = {in_row_q, 1'b0} + {1'b0, in_row_q} + {6'd0, in_word_q[2:1]};
 
-  // Write register set, one per lane, placed at the lane
+  // Write address and word, shared by the lanes
+  logic             data_clk;
+  logic [7:0]       addr_q;
+  logic [REF_W-1:0] data_q;
+
+  ame_clock_gate u_gate_data (
+    .clk         (clk),
+    .enable      ((in_valid_q & ~stall) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    addr_q <= ram_addr;
+    data_q <= in_data_q;
+  end
+
+  assign wr_addr = addr_q;
+  assign wr_data = data_q;
+
+  // Write enables, placed at each lane's macros
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic             en_clk;
-    logic             data_clk;
-    logic             en_a_q;
-    logic             en_b_q;
-    logic [7:0]       addr_q;
-    logic [REF_W-1:0] data_q;
+    logic en_clk;
+    logic en_a_q;
+    logic en_b_q;
 
     ame_clock_gate u_gate_en (
       .clk         (clk),
@@ -105,22 +122,8 @@ module ame_ref_load
       end
     end
 
-    ame_clock_gate u_gate_data (
-      .clk         (clk),
-      .enable      ((in_valid_q & ~stall_lane[lane]) | rst),
-      .test_enable (scan_en),
-      .gated_clk   (data_clk)
-    );
-
-    always_ff @(posedge data_clk) begin
-      addr_q <= ram_addr;
-      data_q <= in_data_q;
-    end
-
     assign wr_en_a[lane] = en_a_q;
     assign wr_en_b[lane] = en_b_q;
-    assign wr_addr[lane] = addr_q;
-    assign wr_data[lane] = data_q;
   end
 
   // Window flags

@@ -38,8 +38,8 @@ CLASSES = [
     # hold
     (r".", r".*/SI$", NO_CELLS,
      "scan chain hop, QN straight into the next flop's SI"),
-    (r"u_ref_load\.g_lane\[\d+\]\.data_q\[", LANE + r"u_read\.u_ram_[ab]\.u_macro/wd_in\[", None,
-     "reference write data to the window macro's wd_in, hold-buffered"),
+    (r"u_ref_load\.data_q\[", LANE + r"u_read\.u_ram_[ab]\.u_macro/wd_in\[", None,
+     "shared reference write data to a window macro's wd_in"),
 ]
 
 CHECKS = {"setup": ("SS", "setup.rpt", "max"), "hold": ("FF", "hold.rpt", "min")}

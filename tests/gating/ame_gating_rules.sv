@@ -66,7 +66,7 @@ package ame_gating_pkg;
       11: return '{"u_ref_load.u_gate_in_ctrl",                  FREE,         CLK,  COMPUTE,         "reference port flags"};
       12: return '{"u_ref_load.u_gate_in_data",                  REF_PORT,     CLK,  COMPUTE,         "reference port word"};
       13: return '{"u_ref_load.g_lane[*].u_gate_en",             FREE,         CLK,  COMPUTE,         "lane write enables"};
-      14: return '{"u_ref_load.g_lane[*].u_gate_data",           QUALIFIED,    CLK,  COMPUTE,         "lane write word"};
+      14: return '{"u_ref_load.u_gate_data",                     QUALIFIED,    CLK,  COMPUTE,         "shared write word"};
       15: return '{"u_ref_load.u_gate_flag",                     FREE,         CLK,  COMPUTE,         "window flags"};
       16: return '{"u_src_store.u_gate_in_data",                 SRC_PORT,     CLK,  COMPUTE,         "source port word"};
       17: return '{"u_src_store.u_gate_seq",                     FREE,         CLK,  COMPUTE,         "source read sequencer"};
@@ -885,7 +885,6 @@ endmodule
 module ame_gating_write_lanes (
   input logic                       clk,
   input logic                       rst,
-  input logic                       in_valid_q,
   input logic [ame_pkg::LANES-1:0]  stall_lane
 );
 
@@ -894,14 +893,6 @@ module ame_gating_write_lanes (
       .clk       (clk),
       .gated_clk (ame_ref_load.g_lane[lane].en_clk),
       .load      (1'b1),
-      .stall     (stall_lane[lane]),
-      .reset     (rst)
-    );
-
-    ame_gating_group #("u_gate_data", "g_lane", lane) u_gating_data (
-      .clk       (clk),
-      .gated_clk (ame_ref_load.g_lane[lane].data_clk),
-      .load      (in_valid_q),
       .stall     (stall_lane[lane]),
       .reset     (rst)
     );
@@ -952,8 +943,9 @@ bind ame_compare ame_gating_group #("u_gate_cost")               u_gating_cost  
 // -------------------------------------------------------------- reference load
 bind ame_ref_load ame_gating_group #("u_gate_in_ctrl")         u_gating_in_ctrl (.clk(clk), .gated_clk(in_ctrl_clk),        .load(1'b1),       .stall(stall),         .reset(rst));
 bind ame_ref_load ame_gating_group #("u_gate_in_data")         u_gating_in_data (.clk(clk), .gated_clk(in_data_clk),        .load(take),       .stall(stall),         .reset(rst));
+bind ame_ref_load ame_gating_group #("u_gate_data")            u_gating_data    (.clk(clk), .gated_clk(data_clk),           .load(in_valid_q), .stall(stall),         .reset(rst));
 bind ame_ref_load ame_gating_group #("u_gate_flag")            u_gating_flag    (.clk(clk), .gated_clk(flag_clk),           .load(1'b1),       .stall(stall),         .reset(rst));
-bind ame_ref_load ame_gating_write_lanes                       u_gating_lanes   (.clk(clk), .rst(rst), .in_valid_q(in_valid_q), .stall_lane(stall_lane));
+bind ame_ref_load ame_gating_write_lanes                       u_gating_lanes   (.clk(clk), .rst(rst), .stall_lane(stall_lane));
 
 // -------------------------------------------------------------- source store
 bind ame_src_store ame_gating_group #("u_gate_in_data")        u_gating_in_data (.clk(clk), .gated_clk(in_data_clk),        .load(take),                                 .stall(stall),         .reset(rst));
