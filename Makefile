@@ -359,11 +359,12 @@ gate-faults: $(BUILD)/global_place.odb
 # turned SLVT, an RTL copy whose result count leaves reset unknown, an RTL
 # copy whose step decision is registered two cycles late, a chain list one
 # flop too long, an RTL copy whose rate gate is held open, one whose stall
-# rises a cycle late, and twenty-seven more against the gating testbench's
+# rises a cycle late, and thirty more against the gating testbench's
 # hold, load, walk, width, edge, reset hold, window macro, read hold, source
 # macro, pipeline run, column store slot, pulse, rate window, register
 # count, source issue, source stall flag, scaled rate, source read end,
-# macro pin, request synchronizer and model result rules. Every fault aimed at a lane plants in lane 1, which both levels
+# macro pin, request synchronizer, model result and reference write gate
+# rules. Every fault aimed at a lane plants in lane 1, which both levels
 # have.
 # One late cycle would still meet the loop limit of ten. The design's
 # testbench must stop on a fabric domain that leaves reset a cycle late, a
@@ -429,7 +430,10 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             request_sync_unreset:"u_regs.u_gate_ack (acknowledge) opened within two edges of the compute reset's end" \
 	             source_end_phase:"source macro address moved from 0x0f to 0x09 after the last read of a step" \
 	             rate_every_digit:"GATING scaled rate of candidate 2 not settled 25 cycles after its step start" \
-	             rate_length_bit_11:"result 0x20 has cost 1247, the model gives 1248"; do \
+	             rate_length_bit_11:"result 0x20 has cost 1247, the model gives 1248" \
+	             refload_word_idle:"u_ref_load.u_gate_data (shared write word) opened while its group was idle" \
+	             refload_word_in_stall:"u_ref_load.u_gate_data (shared write word) opened in a stall" \
+	             refload_enable_in_stall:"u_gate_en (lane write enables) opened in a stall"; do \
 	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree && cp -r rtl $(FAULTS)/gating_tree/; \
 	  patch -s -p1 -d $(FAULTS)/gating_tree < tests/faults/$${fault%%:*}.patch; \
 	  ! $(MAKE) --no-print-directory gating-check GATING_RTL="$(FAULT_GATING_RTL)" GATING=$(FAULTS)/$${fault%%:*} \
@@ -456,7 +460,7 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	! python3 scripts/netlist_copy.py $(FAULTS)/scan_enable.v $(FAULTS)/scan_enable_copy.v --scan-enable scan_en \
 	  > $(FAULTS)/scan_enable.log 2>&1
 	grep -q "does not follow scan_en" $(FAULTS)/scan_enable.log
-	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS) count-preset source-reset read-hold-bits source-issue source-stall-flag rate-settled source-read-end read-flag request-sync source-address rate-digit rate-length"
+	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS) count-preset source-reset read-hold-bits source-issue source-stall-flag rate-settled source-read-end read-flag request-sync source-address rate-digit rate-length reference-write"
 
 # The skew check must stop on a register clocked from the port. It needs
 # the routed database, so it runs with sign-off rather than in CI.

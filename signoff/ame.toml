@@ -391,6 +391,27 @@ patch   = "tests/faults/rate_length_bit_11.patch"
 command = "make --no-print-directory gating-check"
 says    = "result 0x20 has cost 1247, the model gives 1248"
 
+# Release 1.7 shares the reference load's write register set among the
+# lanes. Its gate takes the hub's stall copy, and each lane's write enable
+# gate keeps the lane's own. A fault is planted against the rule of each.
+[[fault]]
+name    = "refload_word_idle"
+patch   = "tests/faults/refload_word_idle.patch"
+command = "make --no-print-directory gating-check"
+says    = "u_ref_load.u_gate_data (shared write word) opened while its group was idle"
+
+[[fault]]
+name    = "refload_word_in_stall"
+patch   = "tests/faults/refload_word_in_stall.patch"
+command = "make --no-print-directory gating-check"
+says    = "u_ref_load.u_gate_data (shared write word) opened in a stall"
+
+[[fault]]
+name    = "refload_enable_in_stall"
+patch   = "tests/faults/refload_enable_in_stall.patch"
+command = "make --no-print-directory gating-check"
+says    = "u_gate_en (lane write enables) opened in a stall"
+
 [[fault]]
 name    = "queue_pop_at_push"
 patch   = "tests/faults/queue_pop_at_push.patch"
