@@ -198,8 +198,8 @@ table. Cell counts are from the first synthesis (runs/ has the figures).
 Unit                Contents
 ==================  ==================================================================
 ``ame_lane``        candidate, subblock vectors, window address and clamp, two
-                    reference macros, read-data hold, horizontal filter, column store,
-                    vertical filter, conversion, Hadamard, SATD accumulator
+                    reference macros, stall address copy, horizontal filter, column
+                    store, vertical filter, conversion, Hadamard, SATD accumulator
 ``ame_seq``         job intake, descriptor check, store flags, step, corner and pass
                     counters, step start, winner update, source read schedule, result
 ``ame_rate``        exp-Golomb lengths and the rate of each candidate
@@ -280,9 +280,22 @@ at most 256 words for 32x32.
 
 The kit's macro model drives read data unknown when the macro is not
 enabled, and a real macro may not hold it either. The design never relies
-on read data surviving a disabled cycle. In the first stalled cycle the
-read data is caught in a hold register, and in the first cycle after the
-stall the pipeline takes it from there.
+on read data surviving a disabled cycle. Instead, a window macro reads the
+address of its lane's last read again in every stalled cycle, so its
+output still holds that word at the first edge after the stall, where the
+read data register takes it. The stall is registered, and the address
+registers and the read flag have already advanced when it arrives. Each
+lane therefore keeps a copy of the address of each macro and of the read
+flag, loaded with the address registers. In a stall the macro pins take
+that copy, the macro is enabled only if the cycle before the stall was a
+read, and the write pin is low. A reference write that waits in a stall
+is made in the first cycle after it. The compute reset clears the copied
+read flag, so a stall in the first cycle after a reset enables no macro.
+
+Every stalled cycle that follows a read costs one read of each window
+macro of the lane. A stall meets a lane with a job inside only if the
+queue fills while the job runs, which section 5 rules out, so the
+workload never pays for it.
 
 The kit's Verilog models OR each write into the stored word and start
 unknown, so they cannot serve a bit-exact testbench. ``models/`` holds the
@@ -319,10 +332,9 @@ run on the ungated clock.
 Gates follow the data, not only the stall (release 1.4). A lane's
 pipeline from the macro addresses to the transform runs only while its
 walk is active or a subblock pulse is set, that is while a subblock is
-in flight; its registers hold their values in other cycles. The read
-data register also loads at the first edge after a stall, to take the
-held copy. The subblock pulses shift only while one of them is set or a
-subblock starts. The vertical filter's column store writes each arriving
+in flight; its registers hold their values in other cycles. The
+subblock pulses shift only while one of them is set or a subblock
+starts. The vertical filter's column store writes each arriving
 row once, into the next of five slots for columns 0 and 1 and of nine
 for columns 2 and 3, each slot behind its own gate; one-hot write
 pointers advance with the pipeline, and the filter reads each row where
@@ -331,7 +343,17 @@ pipeline runs from each step start for 32 cycles, in which every scaled
 rate settles (25 cycles are needed). The gating bench holds the lanes'
 pipeline gates, slots and pulses to the job rule (never with no job in
 the block, never in a stall), each gate to its own enable, and the rate
-pipeline to its window, counted from the step starts alone.
+pipeline to its window, counted in unstalled cycles from the step starts
+alone.
+
+A window macro is enabled only for a word of the window loader or a read
+of its lane's walk. In a stall it may be enabled only to read again,
+with the write pin low, the address that it read in the last cycle
+before the stall, and only if that cycle was a read. The read data that
+a lane takes at the first edge after a stall must equal the data of
+that last read. The gating bench holds every window macro to both rules,
+also with stalls forced into a running job, where the queue cannot put
+them.
 
 6. Clocks, resets and the crossing
 ==================================
