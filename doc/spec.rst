@@ -289,8 +289,9 @@ lane therefore keeps a copy of the address of each macro and of the read
 flag, loaded with the address registers. In a stall the macro pins take
 that copy, the macro is enabled only if the cycle before the stall was a
 read, and the write pin is low. A reference write that waits in a stall
-is made in the first cycle after it. The compute reset clears the copied
-read flag, so a stall in the first cycle after a reset enables no macro.
+is made in the first cycle after it. The compute reset holds the macros
+disabled in a stall and clears the copied read flag, so a stall in the
+first cycle after a reset enables no macro either.
 
 Every stalled cycle that follows a read costs one read of each window
 macro of the lane. A stall meets a lane with a job inside only if the

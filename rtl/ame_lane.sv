@@ -249,6 +249,9 @@ module ame_lane
   logic [7:0] address_a;
   logic [7:0] address_b;
   logic       read_valid;
+  logic [7:0] last_address_a;
+  logic [7:0] last_address_b;
+  logic       last_read;
   logic       clamp_subblock;
 
   ame_window_address u_address (
@@ -264,6 +267,9 @@ module ame_lane
     .address_a      (address_a),
     .address_b      (address_b),
     .read_valid     (read_valid),
+    .last_address_a (last_address_a),
+    .last_address_b (last_address_b),
+    .last_read      (last_read),
     .clamp_subblock (clamp_subblock)
   );
 
@@ -275,20 +281,23 @@ module ame_lane
   logic [119:0] word_b;
 
   ame_window_read u_read (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .stall         (stall),
-    .run           (run),
-    .write_a       (wr_en_a),
-    .write_b       (wr_en_b),
-    .write_address (wr_addr),
-    .write_data    (wr_data),
-    .address_a     (address_a),
-    .address_b     (address_b),
-    .read_valid    (read_valid),
-    .word_a        (word_a),
-    .word_b        (word_b)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .stall          (stall),
+    .run            (run),
+    .write_a        (wr_en_a),
+    .write_b        (wr_en_b),
+    .write_address  (wr_addr),
+    .write_data     (wr_data),
+    .address_a      (address_a),
+    .address_b      (address_b),
+    .read_valid     (read_valid),
+    .last_address_a (last_address_a),
+    .last_address_b (last_address_b),
+    .last_read      (last_read),
+    .word_a         (word_a),
+    .word_b         (word_b)
   );
 
   // ==========================================================================

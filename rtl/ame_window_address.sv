@@ -17,6 +17,9 @@ module ame_window_address (
   output logic [7:0]         address_a,
   output logic [7:0]         address_b,
   output logic               read_valid,
+  output logic [7:0]         last_address_a,
+  output logic [7:0]         last_address_b,
+  output logic               last_read,
   output logic               clamp_subblock
 );
 
@@ -75,8 +78,10 @@ module ame_window_address (
   always_ff @(posedge address_clk) begin
     if (rst) begin
       read_valid <= 1'b0;
+      last_read  <= 1'b0;
     end else begin
       read_valid <= active;
+      last_read  <= read_valid;
     end
   end
 
@@ -84,6 +89,17 @@ module ame_window_address (
     address_a <= row_words + 8'(offset_a);
     address_b <= row_words + 8'(offset_b);
     row_next  <= row_following;
+  end
+
+  // ==========================================================================
+  // Last applied read
+  // ==========================================================================
+
+  // The stall is registered, so these registers have already advanced when
+  // it arrives. The macros read again from this copy of the cycle before.
+  always_ff @(posedge address_clk) begin
+    last_address_a <= address_a;
+    last_address_b <= address_b;
   end
 
   // ==========================================================================
