@@ -15,13 +15,12 @@ package ame_gating_pkg;
     FREE,          // every cycle out of the stall
     QUALIFIED,     // on its own enable, never in a stall
     JOB,           // only while a job is in the block, never in a stall
+    BUSY_COUNT,    // only while a job is in the block, stalled or not
     JOB_PORT,      // exactly on a descriptor transfer
     REF_PORT,      // exactly on a reference word transfer
     SRC_PORT,      // exactly on a source word transfer
     RESULT_PORT,   // exactly on a result transfer
     STALL_COUNT,   // exactly in stall cycles
-    STALL_CHANGE,  // exactly where the stall differs from the cycle before
-    STALL_FIRST,   // exactly in the first cycle of a stall
     STALL_TAIL,    // in a stall and in the cycle after it
     SOURCE_HOLD,   // at most in the first cycle of a stall
     CROSSING,      // handshake state, judged by its reset alone
@@ -48,7 +47,7 @@ package ame_gating_pkg;
   } gate_t;
 
   // Gates by their instance path below dut, with every index written [*]
-  localparam int ROWS = 60;
+  localparam int ROWS = 58;
 
   function automatic gate_t row(int number);
     case (number)
@@ -56,7 +55,7 @@ package ame_gating_pkg;
        1: return '{"u_seq.u_gate_ctl",                           FREE,         CLK,  COMPUTE,         "job control"};
        2: return '{"u_seq.u_gate_jobs",                          RESULT_PORT,  CLK,  COMPUTE,         "finished-job count"};
        3: return '{"u_seq.u_gate_steps",                         JOB,          CLK,  COMPUTE,         "step count"};
-       4: return '{"u_seq.u_gate_busy",                          JOB,          CLK,  COMPUTE,         "busy-cycle count"};
+       4: return '{"u_seq.u_gate_busy",                          BUSY_COUNT,   CLK,  COMPUTE,         "busy-cycle count"};
        5: return '{"u_seq.u_gate_stall",                         STALL_COUNT,  CLK,  COMPUTE,         "stall-cycle count"};
        6: return '{"u_rate.u_gate_rate",                         JOB,          CLK,  COMPUTE,         "rate pipeline"};
        7: return '{"u_rate.g_pass[*].u_gate_cost",               JOB,          CLK,  COMPUTE,         "cost adders"};
@@ -87,31 +86,29 @@ package ame_gating_pkg;
       32: return '{"g_lane[*].u_lane.u_vector.u_gate_row",       JOB,          CLK,  COMPUTE,         "row start vector"};
       33: return '{"g_lane[*].u_lane.u_vector.u_gate_top",       JOB,          CLK,  COMPUTE,         "window position"};
       34: return '{"g_lane[*].u_lane.u_address.u_gate_address",  JOB,          CLK,  COMPUTE,         "macro addresses"};
-      35: return '{"g_lane[*].u_lane.u_read.u_gate_stalled",     STALL_CHANGE, CLK,  COMPUTE,         "read stall flag"};
-      36: return '{"g_lane[*].u_lane.u_read.u_gate_hold",        STALL_FIRST,  CLK,  COMPUTE,         "read data hold"};
-      37: return '{"g_lane[*].u_lane.u_read.u_gate_word",        QUALIFIED,    CLK,  COMPUTE,         "read data"};
-      38: return '{"g_lane[*].u_lane.u_hfilter.u_gate_align",    QUALIFIED,    CLK,  COMPUTE,         "row alignment"};
-      39: return '{"g_lane[*].u_lane.u_hfilter.u_gate_taps",     QUALIFIED,    CLK,  COMPUTE,         "horizontal taps"};
-      40: return '{"g_lane[*].u_lane.u_hfilter.u_gate_pipe",     JOB,          CLK,  COMPUTE,         "horizontal filter"};
-      41: return '{"g_lane[*].u_lane.u_vfilter.u_gate_taps",     QUALIFIED,    CLK,  COMPUTE,         "vertical taps"};
-      42: return '{"g_lane[*].u_lane.u_vfilter.u_gate_pipe",     JOB,          CLK,  COMPUTE,         "vertical filter and slot pointers"};
-      43: return '{"g_lane[*].u_lane.u_hadamard.u_gate_pipe",    JOB,          CLK,  COMPUTE,         "source row and coefficients"};
-      44: return '{"g_lane[*].u_lane.u_hadamard.u_gate_store",   JOB,          CLK,  COMPUTE,         "transformed rows"};
-      45: return '{"g_lane[*].u_lane.u_satd.u_gate_sum",         JOB,          CLK,  COMPUTE,         "SATD accumulator"};
-      46: return '{"g_lane[*].u_lane.u_satd.u_gate_valid",       FREE,         CLK,  COMPUTE,         "SATD valid"};
-      47: return '{"u_regs.u_gate_ack",                          REQUEST_SYNC, CLK,  COMPUTE,         "acknowledge"};
-      48: return '{"u_regs.u_gate_enable",                       REQUEST_SYNC, CLK,  COMPUTE,         "compute copy of CTRL"};
-      49: return '{"u_regs.u_gate_event",                        CROSSING,     CLK,  FABRIC_ON_CLK,   "result events"};
-      50: return '{"u_regs.u_gate_snap",                         CROSSING,     CLK,  NO_RESET,        "snapshot holding register"};
-      51: return '{"u_regs.u_gate_ap",                           BUS,          HCLK, NO_RESET,        "address phase"};
-      52: return '{"u_regs.u_gate_hold",                         CROSSING,     HCLK, FABRIC,          "reset hold count"};
-      53: return '{"u_regs.u_gate_err",                          CROSSING,     HCLK, FABRIC,          "error response"};
-      54: return '{"u_regs.u_gate_req",                          CROSSING,     HCLK, FABRIC,          "request"};
-      55: return '{"u_regs.u_gate_ctrl",                         CROSSING,     HCLK, FABRIC,          "CTRL and sticky bits"};
-      56: return '{"u_regs.u_gate_ctrl_hold",                    CROSSING,     HCLK, NO_RESET,        "control holding register"};
-      57: return '{"u_regs.u_gate_shadow",                       CROSSING,     HCLK, COMPUTE_ON_HCLK, "snapshot copy"};
-      58: return '{"g_lane[*].u_lane.u_vfilter.g_low[*].u_gate_slot",  JOB,    CLK,  COMPUTE,         "column store slot, columns 0 and 1"};
-      59: return '{"g_lane[*].u_lane.u_vfilter.g_high[*].u_gate_slot", JOB,    CLK,  COMPUTE,         "column store slot, columns 2 and 3"};
+      35: return '{"g_lane[*].u_lane.u_read.u_gate_word",        QUALIFIED,    CLK,  COMPUTE,         "read data"};
+      36: return '{"g_lane[*].u_lane.u_hfilter.u_gate_align",    QUALIFIED,    CLK,  COMPUTE,         "row alignment"};
+      37: return '{"g_lane[*].u_lane.u_hfilter.u_gate_taps",     QUALIFIED,    CLK,  COMPUTE,         "horizontal taps"};
+      38: return '{"g_lane[*].u_lane.u_hfilter.u_gate_pipe",     JOB,          CLK,  COMPUTE,         "horizontal filter"};
+      39: return '{"g_lane[*].u_lane.u_vfilter.u_gate_taps",     QUALIFIED,    CLK,  COMPUTE,         "vertical taps"};
+      40: return '{"g_lane[*].u_lane.u_vfilter.u_gate_pipe",     JOB,          CLK,  COMPUTE,         "vertical filter and slot pointers"};
+      41: return '{"g_lane[*].u_lane.u_hadamard.u_gate_pipe",    JOB,          CLK,  COMPUTE,         "source row and coefficients"};
+      42: return '{"g_lane[*].u_lane.u_hadamard.u_gate_store",   JOB,          CLK,  COMPUTE,         "transformed rows"};
+      43: return '{"g_lane[*].u_lane.u_satd.u_gate_sum",         JOB,          CLK,  COMPUTE,         "SATD accumulator"};
+      44: return '{"g_lane[*].u_lane.u_satd.u_gate_valid",       FREE,         CLK,  COMPUTE,         "SATD valid"};
+      45: return '{"u_regs.u_gate_ack",                          REQUEST_SYNC, CLK,  COMPUTE,         "acknowledge"};
+      46: return '{"u_regs.u_gate_enable",                       REQUEST_SYNC, CLK,  COMPUTE,         "compute copy of CTRL"};
+      47: return '{"u_regs.u_gate_event",                        CROSSING,     CLK,  FABRIC_ON_CLK,   "result events"};
+      48: return '{"u_regs.u_gate_snap",                         CROSSING,     CLK,  NO_RESET,        "snapshot holding register"};
+      49: return '{"u_regs.u_gate_ap",                           BUS,          HCLK, NO_RESET,        "address phase"};
+      50: return '{"u_regs.u_gate_hold",                         CROSSING,     HCLK, FABRIC,          "reset hold count"};
+      51: return '{"u_regs.u_gate_err",                          CROSSING,     HCLK, FABRIC,          "error response"};
+      52: return '{"u_regs.u_gate_req",                          CROSSING,     HCLK, FABRIC,          "request"};
+      53: return '{"u_regs.u_gate_ctrl",                         CROSSING,     HCLK, FABRIC,          "CTRL and sticky bits"};
+      54: return '{"u_regs.u_gate_ctrl_hold",                    CROSSING,     HCLK, NO_RESET,        "control holding register"};
+      55: return '{"u_regs.u_gate_shadow",                       CROSSING,     HCLK, COMPUTE_ON_HCLK, "snapshot copy"};
+      56: return '{"g_lane[*].u_lane.u_vfilter.g_low[*].u_gate_slot",  JOB,    CLK,  COMPUTE,         "column store slot, columns 0 and 1"};
+      57: return '{"g_lane[*].u_lane.u_vfilter.g_high[*].u_gate_slot", JOB,    CLK,  COMPUTE,         "column store slot, columns 2 and 3"};
       default: return '{"", FREE, CLK, COMPUTE, ""};
     endcase
   endfunction
@@ -176,6 +173,7 @@ package ame_gating_pkg;
   string       hold_names[$];
   int unsigned hold_cycles[$];
   int unsigned read_holds[2];
+  int unsigned rereads[2];
   logic [119:0] read_zeros[int];
   logic [119:0] read_ones[int];
   string       rule_names[$];
@@ -186,6 +184,14 @@ package ame_gating_pkg;
   logic        macro_enables[$];
   logic        macro_writes[$];
   logic [7:0]  macro_addresses[$];
+
+  // Stalls forced into the stall registers, asked for by the bench and
+  // given where the hierarchy is kept
+  bit          force_given          = 1'b0;
+  int          stall_requests       = 0;
+  bit          stall_forced         = 1'b0;
+  int unsigned forced_cycles        = 0;
+  int unsigned forced_after_reset   = 0;
 
   // Count preset, asked for by the bench and given where the hierarchy is kept
   bit          preset_asked = 1'b0;
@@ -390,7 +396,8 @@ endmodule
 
 // The block holds one job at a time and pushes its result after the job's
 // last cost, so the queue cannot fill while a job is inside. A stall copy
-// must therefore be low in every cycle in which its region holds job data.
+// must therefore be low in every cycle in which its region holds job data,
+// except in the stalls that the bench forces.
 module ame_gating_hold #(
   parameter string REGION = ""
 ) (
@@ -405,7 +412,7 @@ module ame_gating_hold #(
   initial index = ame_gating_pkg::enrol_hold(REGION);
 
   always @(negedge clk)
-    if (ame_gating_pkg::armed && !reset) begin
+    if (ame_gating_pkg::armed && !reset && !ame_gating_pkg::stall_forced) begin
       ame_gating_pkg::hold_cycles[index] += holding;
       no_stall_while_holding: assert (!(stall && holding))
         else $error("GATING stall while %s holds job data", REGION);
@@ -481,36 +488,57 @@ endmodule
 // ============================================================================
 
 // A window macro is enabled only for a word of the window loader or a read
-// of its lane's walk, and never in a stall. The walk reads both macros in
-// each lane cycle after one in which it was active, and the bench keeps its
-// own copy of that flag. A macro enabled for no access changes no port, so
-// only this check sees it. The macro enables have no reset term, so a read
-// or write of the cycle before may still stand in the first reset cycle.
+// of its lane's walk. The walk reads both macros in each lane cycle after
+// one in which it was active, and the bench keeps its own copy of that
+// flag. In a stall a macro may only read again, unwritten, the address of
+// its read in the last cycle before the stall. A macro enabled for no
+// access changes no port, so only this check sees it. The enables out of a
+// stall have no reset term, so a read or write of the cycle before may
+// still stand in the first reset cycle.
 module ame_gating_macro #(
   parameter int LANE = 0
 ) (
-  input logic clk,
-  input logic stall,
-  input logic reset,
-  input logic active,
-  input logic write_a,
-  input logic write_b,
-  input logic enable_a,
-  input logic enable_b
+  input logic       clk,
+  input logic       stall,
+  input logic       reset,
+  input logic       active,
+  input logic       write_a,
+  input logic       write_b,
+  input logic       enable_a,
+  input logic       enable_b,
+  input logic       write_pin_a,
+  input logic       write_pin_b,
+  input logic [7:0] address_a,
+  input logic [7:0] address_b
 );
 
-  int   index   = -1;
-  logic reading = 1'b0;
+  int         index   = -1;
+  logic       reading = 1'b0;
+  bit         last_read[2];
+  logic [7:0] last_address[2];
 
   initial index = ame_gating_pkg::enrol_hold("the window macros of a lane");
 
-  function automatic string misuse(string macro, logic enable, logic write);
+  function automatic string misuse(int macro, logic enable, logic write, logic write_pin, logic [7:0] address);
+    string side;
+
+    side = macro == 0 ? "A" : "B";
     if (enable !== 1'b1)
       return "";
-    if (stall)
-      return $sformatf("GATING window macro %s of lane %0d enabled in a stall", macro, LANE);
+    if (stall) begin
+      if (write_pin !== 1'b0)
+        return $sformatf("GATING window macro %s of lane %0d written in a stall", side, LANE);
+      if (!last_read[macro] || reset)
+        return $sformatf("GATING window macro %s of lane %0d enabled in a stall %s", side, LANE,
+                         reset ? "in the compute reset" : "after a cycle with no read");
+      if (address !== last_address[macro])
+        return $sformatf("GATING window macro %s of lane %0d read 0x%02h in a stall, not 0x%02h of its last read",
+                         side, LANE, address, last_address[macro]);
+      ame_gating_pkg::rereads[macro] += 1;
+      return "";
+    end
     if (!(write || reading))
-      return $sformatf("GATING window macro %s of lane %0d enabled with no read or write%s", macro, LANE,
+      return $sformatf("GATING window macro %s of lane %0d enabled with no read or write%s", side, LANE,
                        reset ? " in the compute reset" : "");
     return "";
   endfunction
@@ -521,16 +549,23 @@ module ame_gating_macro #(
       string why_b;
 
       ame_gating_pkg::hold_cycles[index] += (enable_a === 1'b1) || (enable_b === 1'b1);
-      why_a = misuse("A", enable_a, write_a);
-      why_b = misuse("B", enable_b, write_b);
+      why_a = misuse(0, enable_a, write_a, write_pin_a, address_a);
+      why_b = misuse(1, enable_b, write_b, write_pin_b, address_b);
       macro_a_accessed: assert (why_a == "") else $error("%s", why_a);
       macro_b_accessed: assert (why_b == "") else $error("%s", why_b);
     end
 
-    if (reset)
-      reading = 1'b0;
-    else if (!stall)
-      reading = active;
+    if (reset) begin
+      reading      = 1'b0;
+      last_read[0] = 1'b0;
+      last_read[1] = 1'b0;
+    end else if (!stall) begin
+      reading         = active;
+      last_read[0]    = enable_a === 1'b1 && write_pin_a !== 1'b1;
+      last_read[1]    = enable_b === 1'b1 && write_pin_b !== 1'b1;
+      last_address[0] = address_a;
+      last_address[1] = address_b;
+    end
   end
 
 endmodule
@@ -572,21 +607,23 @@ module ame_gating_source_macro (
 endmodule
 
 // ============================================================================
-// Read data hold assertion
+// Read data over a stall
 // ============================================================================
 
-// In the first stalled cycle a lane keeps its macros' read data in the
-// hold registers, and at the first edge after the stall the read data
-// registers take that copy. No job is inside in a stall, so a wrong copy
-// changes no port, and only this check sees it. The macro model gives
-// known data there only after a window word was written in the cycle
-// before the stall, and bits that it gives unknown are not judged.
+// When the last cycle before a stall read a window macro, the lane's read
+// data register takes that read's data at the first edge after the stall,
+// as it would have at the first stalled edge. The macro's output holds the
+// data in the first stalled cycle, and the bench keeps it from there. Only
+// a stall forced into a running job follows a read, and bits that the
+// macro model gives unknown are not judged.
 module ame_gating_read_hold #(
   parameter int LANE = 0
 ) (
   input logic         clk,
   input logic         stall,
   input logic         reset,
+  input logic         read_a,
+  input logic         read_b,
   input logic [127:0] data_a,
   input logic [127:0] data_b,
   input logic [119:0] word_a,
@@ -595,9 +632,10 @@ module ame_gating_read_hold #(
 
   logic [119:0] caught_a;
   logic [119:0] caught_b;
+  bit           read_before[2];
+  bit           caught[2];
+  bit           taking[2];
   bit           stalled = 1'b0;
-  bit           caught  = 1'b0;
-  bit           taking  = 1'b0;
 
   function automatic bit known(logic [119:0] word);
     for (int i = 0; i < 120; i++)
@@ -606,7 +644,7 @@ module ame_gating_read_hold #(
     return 1'b0;
   endfunction
 
-  // Lowest known bit that the word changed, or -1
+  // Lowest bit of a known copy that the word does not equal, or -1
   function automatic int changed(logic [119:0] word, logic [119:0] copy);
     for (int i = 0; i < 120; i++)
       if (!$isunknown(copy[i]) && word[i] !== copy[i])
@@ -631,31 +669,42 @@ module ame_gating_read_hold #(
   endfunction
 
   always @(negedge clk) begin
-    if (ame_gating_pkg::armed && !reset && taking) begin
-      ame_gating_pkg::read_holds[0] += known(caught_a);
-      ame_gating_pkg::read_holds[1] += known(caught_b);
-      tally(0, caught_a);
-      tally(1, caught_b);
-      read_a_kept: assert (changed(word_a, caught_a) < 0)
-        else $error("GATING read data of window macro A of lane %0d changed over a stall, first at bit %0d", LANE,
-                    changed(word_a, caught_a));
-      read_b_kept: assert (changed(word_b, caught_b) < 0)
-        else $error("GATING read data of window macro B of lane %0d changed over a stall, first at bit %0d", LANE,
-                    changed(word_b, caught_b));
+    if (ame_gating_pkg::armed && !reset) begin
+      if (taking[0]) begin
+        ame_gating_pkg::read_holds[0] += known(caught_a);
+        tally(0, caught_a);
+        read_a_kept: assert (changed(word_a, caught_a) < 0)
+          else $error("GATING read data of window macro A of lane %0d changed over a stall, first at bit %0d", LANE,
+                      changed(word_a, caught_a));
+      end
+      if (taking[1]) begin
+        ame_gating_pkg::read_holds[1] += known(caught_b);
+        tally(1, caught_b);
+        read_b_kept: assert (changed(word_b, caught_b) < 0)
+          else $error("GATING read data of window macro B of lane %0d changed over a stall, first at bit %0d", LANE,
+                      changed(word_b, caught_b));
+      end
     end
 
     if (reset) begin
-      stalled = 1'b0;
-      caught  = 1'b0;
-      taking  = 1'b0;
+      stalled     = 1'b0;
+      caught      = '{1'b0, 1'b0};
+      taking      = '{1'b0, 1'b0};
+      read_before = '{1'b0, 1'b0};
     end else begin
       if (stall && !stalled) begin
         caught_a = data_a[119:0];
         caught_b = data_b[119:0];
-        caught   = 1'b1;
+        caught   = read_before;
       end
-      taking  = caught && stalled && !stall;
-      caught  = caught && stall;
+      for (int macro = 0; macro < 2; macro++) begin
+        taking[macro] = caught[macro] && stalled && !stall;
+        caught[macro] = caught[macro] && stall;
+      end
+      if (!stall) begin
+        read_before[0] = read_a === 1'b1;
+        read_before[1] = read_b === 1'b1;
+      end
       stalled = stall;
     end
   end
@@ -667,13 +716,14 @@ endmodule
 // ============================================================================
 
 // The rate pipeline computes from inputs that hold for a whole step, so it
-// runs only from a step start to 31 cycles after it, where every scaled
-// rate has settled. Counted here from the step starts alone: a window
-// that does not close changes no port, so only this check sees it.
+// runs only from a step start to 31 unstalled cycles after it, where every
+// scaled rate has settled. Counted here from the step starts alone: a
+// window that does not close changes no port, so only this check sees it.
 module ame_gating_rate_window (
   input logic clk,
   input logic gated_clk,
   input logic reset,
+  input logic stall,
   input logic step_start
 );
 
@@ -696,9 +746,9 @@ module ame_gating_rate_window (
       rate_in_window: assert (!opened || allowed)
         else $error("GATING rate pipeline ran more than %0d cycles after a step start", WINDOW);
     end
-    if (step_start)
+    if (step_start && !stall)
       since = 0;
-    else if (since < WINDOW)
+    else if (!stall && since < WINDOW)
       since++;
     allowed = reset || since < WINDOW;
     opened  = 1'b0;
@@ -760,9 +810,9 @@ module ame_gating_rate_settled (
 
     if (reset)
       since = -1;
-    else if (step_start)
+    else if (step_start && !stall)
       since = 0;
-    else if (since >= 0 && since <= WINDOW)
+    else if (!stall && since >= 0 && since <= WINDOW)
       since++;
   end
 
@@ -828,6 +878,45 @@ module ame_gating_source_end (
     last_before     = last;
     position_before = position;
     judged          = !reset;
+  end
+
+endmodule
+
+// ============================================================================
+// Forced stall
+// ============================================================================
+
+// The queue cannot fill while a job is inside, so a stall that meets a
+// running job, or the first cycle after a reset, is forced here. Each
+// requested cycle sets the stall registers just after its edge, where they
+// hold until the next edge, and the compute reset drops the rest of a
+// request as it clears the registers.
+module ame_gating_stall_force (
+  input logic clk,
+  input logic rst
+);
+
+  bit reset_before = 1'b0;
+
+  initial ame_gating_pkg::force_given = 1'b1;
+
+  always @(posedge clk) begin
+    #(0.001);
+    ame_gating_pkg::stall_forced = 1'b0;
+    if (ame_gating_pkg::stall_requests > 0) begin
+      ame_res_queue.stall_hub_q  = 1'b1;
+      ame_res_queue.stall_lane_q = '1;
+      ame_gating_pkg::stall_requests     -= 1;
+      ame_gating_pkg::stall_forced        = 1'b1;
+      ame_gating_pkg::forced_cycles      += 1;
+      ame_gating_pkg::forced_after_reset += reset_before;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst)
+      ame_gating_pkg::stall_requests = 0;
+    reset_before = rst;
   end
 
 endmodule
@@ -978,9 +1067,7 @@ bind ame_affine_vector  ame_gating_group #("u_gate_current")   u_gating_current 
 bind ame_affine_vector  ame_gating_group #("u_gate_row")       u_gating_row       (.clk(clk), .gated_clk(row_clk),       .load(start_gradient | (advance & row_end)), .stall(stall), .reset(rst));
 bind ame_affine_vector  ame_gating_group #("u_gate_top")       u_gating_top       (.clk(clk), .gated_clk(top_clk),       .load(load_top),                           .stall(stall), .reset(rst));
 bind ame_window_address ame_gating_group #("u_gate_address")   u_gating_address   (.clk(clk), .gated_clk(address_clk),   .load(run),                                .stall(stall), .reset(rst));
-bind ame_window_read    ame_gating_group #("u_gate_stalled")   u_gating_stalled   (.clk(clk), .gated_clk(stalled_clk),   .load(stall ^ stalled),                    .stall(1'b0),  .reset(rst));
-bind ame_window_read    ame_gating_group #("u_gate_hold")      u_gating_hold      (.clk(clk), .gated_clk(hold_clk),      .load(stall & ~stalled),                   .stall(1'b0),  .reset(rst));
-bind ame_window_read    ame_gating_group #("u_gate_word")      u_gating_word      (.clk(clk), .gated_clk(word_clk),      .load(run | stalled),                      .stall(stall), .reset(rst));
+bind ame_window_read    ame_gating_group #("u_gate_word")      u_gating_word      (.clk(clk), .gated_clk(word_clk),      .load(run),                                .stall(stall), .reset(rst));
 bind ame_hfilter        ame_gating_group #("u_gate_align")     u_gating_align     (.clk(clk), .gated_clk(align_clk),     .load(load_align),                         .stall(stall), .reset(rst));
 bind ame_hfilter        ame_gating_group #("u_gate_taps")      u_gating_taps      (.clk(clk), .gated_clk(taps_clk),      .load(load_taps),                          .stall(stall), .reset(rst));
 bind ame_hfilter        ame_gating_group #("u_gate_pipe")      u_gating_pipe      (.clk(clk), .gated_clk(pipe_clk),      .load(run),                                .stall(stall), .reset(rst));
@@ -1057,20 +1144,26 @@ bind ame_src_store ame_gating_source_macro u_gating_source_macro (
 );
 
 bind ame_lane ame_gating_macro #(LANE_ID) u_gating_macro (
-  .clk      (clk),
-  .stall    (stall),
-  .reset    (rst),
-  .active   (active),
-  .write_a  (wr_en_a),
-  .write_b  (wr_en_b),
-  .enable_a (u_read.u_ram_a.u_macro.ce_in),
-  .enable_b (u_read.u_ram_b.u_macro.ce_in)
+  .clk         (clk),
+  .stall       (stall),
+  .reset       (rst),
+  .active      (active),
+  .write_a     (wr_en_a),
+  .write_b     (wr_en_b),
+  .enable_a    (u_read.u_ram_a.u_macro.ce_in),
+  .enable_b    (u_read.u_ram_b.u_macro.ce_in),
+  .write_pin_a (u_read.u_ram_a.u_macro.we_in),
+  .write_pin_b (u_read.u_ram_b.u_macro.we_in),
+  .address_a   (u_read.u_ram_a.u_macro.addr_in),
+  .address_b   (u_read.u_ram_b.u_macro.addr_in)
 );
 
 bind ame_lane ame_gating_read_hold #(LANE_ID) u_gating_read_hold (
   .clk    (clk),
   .stall  (stall),
   .reset  (rst),
+  .read_a (u_read.u_ram_a.u_macro.ce_in & ~u_read.u_ram_a.u_macro.we_in),
+  .read_b (u_read.u_ram_b.u_macro.ce_in & ~u_read.u_ram_b.u_macro.we_in),
   .data_a (u_read.data_a),
   .data_b (u_read.data_b),
   .word_a (word_a),
@@ -1081,6 +1174,7 @@ bind ame_rate ame_gating_rate_window u_gating_rate_window (
   .clk        (clk),
   .gated_clk  (rate_clk),
   .reset      (rst),
+  .stall      (stall),
   .step_start (step_start)
 );
 
@@ -1129,4 +1223,9 @@ bind ame_src_store ame_gating_source_end u_gating_source_end (
 
 bind ame_seq ame_gating_count_preset u_gating_count_preset (
   .clk (clk)
+);
+
+bind ame_res_queue ame_gating_stall_force u_gating_stall_force (
+  .clk (clk),
+  .rst (rst)
 );

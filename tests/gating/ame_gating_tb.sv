@@ -283,12 +283,11 @@ module ame_gating_tb;
       QUALIFIED:    if (opened && stall) return "opened in a stall";
       JOB:          if (opened && stall) return "opened in a stall";
                     else if (opened && previous.idle) return "opened with no job in the block";
+      BUSY_COUNT:   if (opened && previous.idle) return "opened with no job in the block";
       JOB_PORT:     if (opened != previous.job_take) return opened ? "opened with no descriptor taken" : "missed a descriptor";
       REF_PORT:     if (opened != previous.ref_take) return opened ? "opened with no reference word taken" : "missed a reference word";
       SRC_PORT:     if (opened != previous.src_take) return opened ? "opened with no source word taken" : "missed a source word";
       RESULT_PORT:  if (opened != previous.pop) return opened ? "opened with no result taken" : "missed a result";
-      STALL_CHANGE: if (opened != (stall != stall_previous)) return "did not follow a change of the stall";
-      STALL_FIRST:  if (opened != (stall && !stall_previous)) return "did not open in exactly the first stalled cycle";
       STALL_TAIL:   if (opened != (stall || stall_previous)) return "did not open in exactly the stall and the cycle after";
       REQUEST_SYNC: if (opened && reset_distance <= 2) return "opened within two edges of the compute reset's end";
       SOURCE_HOLD:  if (opened && !(stall && !stall_previous)) return "opened outside the first stalled cycle";
@@ -353,16 +352,21 @@ module ame_gating_tb;
   // design too. A window macro read is due only after an edge at which its
   // lane's address gate opened out of reset, since the read flag loads
   // there and the pipeline runs on for a subblock after the walk ends. The
-  // pins of one cycle are judged at the next falling edge, once the stall
-  // of that cycle is known.
+  // flag holds through a stall, whose edges leave the gate closed. In
+  // a stall a macro may only read again the address of its read in the
+  // last cycle before the stall. The pins of one cycle are judged at the
+  // next falling edge, once the stall of that cycle is known.
   typedef struct {
-    int    macro;
-    int    address_gate;
-    int    lane;
-    string side;
-    logic  enable;
-    logic  write;
-    bit    reading;
+    int         macro;
+    int         address_gate;
+    int         lane;
+    string      side;
+    logic       enable;
+    logic       write;
+    logic [7:0] address;
+    bit         reading;
+    bit         last_read;
+    logic [7:0] last_address;
   } window_pins_t;
 
   string        window_sides[2] = '{"A", "B"};
@@ -389,7 +393,7 @@ module ame_gating_tb;
         foreach (window_sides[k])
           if (macro_names[m] == $sformatf("g_lane[%0d].u_lane.u_read.u_ram_%s.u_macro", lane, window_sides[k].tolower()))
             window_pins.push_back('{m, address_gates.exists(lane) ? address_gates[lane] : -1, lane, window_sides[k],
-                                    1'bx, 1'bx, 1'b0});
+                                    1'bx, 1'bx, 'x, 1'b0, 1'b0, 'x});
     end
 
     foreach (window_pins[w])
@@ -408,17 +412,34 @@ module ame_gating_tb;
     foreach (window_pins[w]) begin
       if (judging && window_pins[w].enable === 1'b1) begin
         rule_cycles[macro_rule] += 1;
-        if (stall_now)
-          violation($sformatf("window macro %s of lane %0d enabled in a stall, at its pins", window_pins[w].side,
+        if (stall_now && window_pins[w].write !== 1'b0)
+          violation($sformatf("window macro %s of lane %0d written in a stall, at its pins", window_pins[w].side,
                               window_pins[w].lane));
-        else if (window_pins[w].write !== 1'b1 && !window_pins[w].reading)
+        else if (stall_now && !window_pins[w].last_read)
+          violation($sformatf("window macro %s of lane %0d enabled in a stall after a cycle with no read, at its pins",
+                              window_pins[w].side, window_pins[w].lane));
+        else if (stall_now && window_pins[w].address !== window_pins[w].last_address)
+          violation($sformatf("window macro %s of lane %0d read 0x%02h in a stall, not 0x%02h of its last read, at its pins",
+                              window_pins[w].side, window_pins[w].lane, window_pins[w].address,
+                              window_pins[w].last_address));
+        else if (!stall_now && window_pins[w].write !== 1'b1 && !window_pins[w].reading)
           violation($sformatf("window macro %s of lane %0d enabled with no read or write%s, at its pins",
                               window_pins[w].side, window_pins[w].lane, previous.reset ? " in the compute reset" : ""));
       end
 
+      // The stall of a reset cycle is not seen, and its pins start no re-read
+      if (previous.reset) begin
+        window_pins[w].last_read = 1'b0;
+      end else if (!stall_now) begin
+        window_pins[w].last_read    = window_pins[w].enable === 1'b1 && window_pins[w].write !== 1'b1;
+        window_pins[w].last_address = window_pins[w].address;
+      end
+
       window_pins[w].enable  = macro_enables[window_pins[w].macro];
       window_pins[w].write   = macro_writes[window_pins[w].macro];
-      window_pins[w].reading = cell_opened[window_pins[w].address_gate] && !previous.reset;
+      window_pins[w].address = macro_addresses[window_pins[w].macro];
+      if (previous.reset || !stall_now)
+        window_pins[w].reading = cell_opened[window_pins[w].address_gate] && !previous.reset;
     end
 
     // A step reads 4 x rows x columns source lines. The read position then
@@ -864,6 +885,47 @@ module ame_gating_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Forced stalls
+  // --------------------------------------------------------------------------
+
+  // The stall registers take a forced stall only where the hierarchy is
+  // kept. Reads are counted at the first window macro's pins, out of the
+  // forced stalls, where it reads again.
+  function automatic bit reading_now();
+    return macro_enables[window_pins[0].macro] === 1'b1 && macro_writes[window_pins[0].macro] !== 1'b1 &&
+           !stall_forced;
+  endfunction
+
+  task automatic skip_reads(int count);
+    repeat (count)
+      do @(negedge clk); while (!reading_now());
+  endtask
+
+  // A stall of the given length from the cycle after the next read
+  task automatic stall_after_read(int length);
+    skip_reads(1);
+    stall_requests = length;
+    if (!force_given) begin
+      stall_requests = 0;
+      return;
+    end
+    while (stall_requests != 0)
+      @(negedge clk);
+  endtask
+
+  // Stalls forced into a running job from its first read: one of exactly
+  // one cycle after every eleventh read, then one of forty cycles
+  task automatic stall_walk();
+    skip_reads(1);
+    repeat (12) begin
+      skip_reads(10);
+      stall_after_read(1);
+    end
+    skip_reads(4);
+    stall_after_read(40);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Tests
   // --------------------------------------------------------------------------
 
@@ -947,16 +1009,38 @@ module ame_gating_tb;
       end
     join
     wait_results(16);
+
+    // Stalls forced into two running jobs, the second reading the inverse
+    // of the first one's window at the same addresses, so that each bit of
+    // the read data kept over a stall is judged at 0 and at 1
+    offer(8'h17, 16, 16, 1'b0, 1);
+    stall_walk();
+    wait_results(17);
+    offer(8'h18, 16, 16, 1'b0, 1, 0, 8'h17);
+    stall_walk();
+    wait_results(18);
   endtask
 
-  // A compute reset in the middle of a job, a fabric reset and a compute
-  // reset in a stall, then a job to the end
+  // A compute reset in a stall forced into a running job, with a stall
+  // forced into the first cycle after it, a fabric reset and a compute
+  // reset in a stall, then a job with a stall forced into the first cycle
+  // after a fabric reset, and jobs to the end
   task automatic test_resets();
     set_enable();
 
     offer(8'h11, 16, 16, 1'b1, 2);
-    cycles(90);
-    compute_pulse();
+    skip_reads(40);
+    fork
+      stall_after_read(STALL_CYCLES);
+      begin
+        cycles(20);
+        compute_pulse();
+      end
+      begin
+        @(negedge compute_reset);
+        stall_requests = 1;
+      end
+    join
     cycles(SETTLE_CYCLES);
 
     ready_percent = 0;
@@ -971,7 +1055,16 @@ module ame_gating_tb;
 
     ready_percent = 100;
     offer(8'h14, 8, 16, 1'b1, 1);
+    skip_reads(20);
+    fork
+      fabric_pulse();
+      begin
+        @(negedge fabric_reset_on_clk);
+        stall_requests = 1;
+      end
+    join
     wait_results(1);
+    set_enable();
 
     // Rate ladder. Across these jobs each component's distance to its
     // predictor takes every code length, and a lambda from 0x8000 makes
@@ -1015,7 +1108,7 @@ module ame_gating_tb;
     case (test_name)
       "stalls": begin
         least_stalled = 2 * STALL_CYCLES;
-        expected      = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16};
+        expected      = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 8'h17, 8'h18};
         test_stalls();
       end
       "resets": begin
@@ -1060,17 +1153,25 @@ module ame_gating_tb;
     end
     report_unloaded();
     if (wrappers != 0) begin
-      $display("GATING known read data kept over a stall: %0d times from macro A, %0d from macro B", read_holds[0],
-               read_holds[1]);
-      if (test_name == "stalls" && (read_holds[0] == 0 || read_holds[1] == 0))
-        fail("no stall met a window word written to each macro, so the read data hold judged nothing");
+      $display("GATING %0d stalled cycles forced, %0d of them first after a compute reset", forced_cycles,
+               forced_after_reset);
+      $display("GATING read data kept over a stall after a read: %0d times from macro A, %0d from macro B",
+               read_holds[0], read_holds[1]);
+      $display("GATING window macro reads again in a stall: %0d from macro A, %0d from macro B", rereads[0],
+               rereads[1]);
+      if (!force_given)
+        fail("the stall registers took no forced stall");
+      if (test_name == "resets" && forced_after_reset == 0)
+        fail("no forced stall met the first cycle after the compute reset");
+      if (read_holds[0] == 0 || read_holds[1] == 0 || rereads[0] == 0 || rereads[1] == 0)
+        fail("no forced stall followed a read of each macro, so the read data rule judged nothing");
       if (test_name == "stalls")
         foreach (read_zeros[key]) begin
           logic [119:0] both;
 
           both = read_zeros[key] & read_ones[key];
           if (both != '1)
-            fail($sformatf("the read data hold of lane %0d judged %0d of 120 bits of macro %s at both values", key / 2,
+            fail($sformatf("the read data rule of lane %0d judged %0d of 120 bits of macro %s at both values", key / 2,
                            $countones(both), key % 2 == 0 ? "A" : "B"));
         end
     end
