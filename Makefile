@@ -359,9 +359,9 @@ gate-faults: $(BUILD)/global_place.odb
 # turned SLVT, an RTL copy whose result count leaves reset unknown, an RTL
 # copy whose step decision is registered two cycles late, a chain list one
 # flop too long, an RTL copy whose rate gate is held open, one whose stall
-# rises a cycle late, and twenty-seven more against the gating testbench's
-# hold, load, walk, width, edge, reset hold, window macro, read hold, source
-# macro, pipeline run, column store slot, pulse, rate window, register
+# rises a cycle late, and thirty more against the gating testbench's
+# hold, load, walk, width, edge, reset hold, window macro, read data over a
+# stall, source macro, pipeline run, column store slot, pulse, rate window, register
 # count, source issue, source stall flag, scaled rate, source read end,
 # macro pin, request synchronizer and model result rules. Every fault aimed at a lane plants in lane 1, which both levels
 # have.
@@ -406,12 +406,12 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             lane_stall_on_level:"GATING stall while a lane holds job data" \
 	             source_open_early:"GATING source word taken while the source store reads" \
 	             walk_row_end_early:"GATING walk reached a row end at its first subblock" \
-	             gate_clock_inverted:"u_gate_hold pulsed while its clk was low" \
+	             gate_clock_inverted:"u_gate_word pulsed while its clk was low" \
 	             walk_width_late:"GATING walk started a subblock with a stale width code" \
 	             reset_hold_stuck:"GATING transfer taken in the fabric reset still held after hresetn rose" \
 	             macro_enable_stuck:"GATING window macro B of lane 1 enabled with no read or write" \
 	             read_valid_reset_high:"GATING window macro A of lane 1 enabled with no read or write in the compute reset" \
-	             macro_b_in_stall:"GATING window macro B of lane 0 enabled in a stall" \
+	             macro_b_in_stall:"GATING window macro B of lane 0 written in a stall" \
 	             read_hold_bit_stuck:"GATING read data of window macro B of lane 1 changed over a stall" \
 	             source_enable_stuck:"GATING source macro enabled with no write or read" \
 	             pipe_run_held:"u_lane.u_address.u_gate_address (macro addresses) opened with no job in the block" \
@@ -429,7 +429,10 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             request_sync_unreset:"u_regs.u_gate_ack (acknowledge) opened within two edges of the compute reset's end" \
 	             source_end_phase:"source macro address moved from 0x0f to 0x09 after the last read of a step" \
 	             rate_every_digit:"GATING scaled rate of candidate 2 not settled 25 cycles after its step start" \
-	             rate_length_bit_11:"result 0x20 has cost 1247, the model gives 1248"; do \
+	             rate_length_bit_11:"result 0x20 has cost 1247, the model gives 1248" \
+	             macro_reread_current:"GATING window macro A of lane 1 read 0x70 in a stall, not 0x6d of its last read" \
+	             last_read_reset_kept:"GATING window macro A of lane 1 enabled in a stall after a cycle with no read" \
+	             stall_read_in_reset:"GATING window macro A of lane 1 enabled in a stall in the compute reset"; do \
 	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree && cp -r rtl $(FAULTS)/gating_tree/; \
 	  patch -s -p1 -d $(FAULTS)/gating_tree < tests/faults/$${fault%%:*}.patch; \
 	  ! $(MAKE) --no-print-directory gating-check GATING_RTL="$(FAULT_GATING_RTL)" GATING=$(FAULTS)/$${fault%%:*} \
@@ -456,7 +459,7 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	! python3 scripts/netlist_copy.py $(FAULTS)/scan_enable.v $(FAULTS)/scan_enable_copy.v --scan-enable scan_en \
 	  > $(FAULTS)/scan_enable.log 2>&1
 	grep -q "does not follow scan_en" $(FAULTS)/scan_enable.log
-	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS) count-preset source-reset read-hold-bits source-issue source-stall-flag rate-settled source-read-end read-flag request-sync source-address rate-digit rate-length"
+	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS) count-preset source-reset read-hold-bits source-issue source-stall-flag rate-settled source-read-end read-flag request-sync source-address rate-digit rate-length macro-reread read-copy-reset macro-stall-reset"
 
 # The skew check must stop on a register clocked from the port. It needs
 # the routed database, so it runs with sign-off rather than in CI.

@@ -241,11 +241,13 @@ patch   = "tests/faults/walk_row_end_early.patch"
 command = "make --no-print-directory gating-check"
 says    = "GATING walk reached a row end at its first subblock"
 
+# Re-made on the read data register's gate in release 1.7, since the read
+# data hold gate that it inverted was removed with the hold
 [[fault]]
 name    = "gate_clock_inverted"
 patch   = "tests/faults/gate_clock_inverted.patch"
 command = "make --no-print-directory gating-check"
-says    = "u_gate_hold pulsed while its clk was low"
+says    = "u_gate_word pulsed while its clk was low"
 
 [[fault]]
 name    = "walk_width_late"
@@ -271,12 +273,18 @@ patch   = "tests/faults/read_valid_reset_high.patch"
 command = "make --no-print-directory gating-check"
 says    = "GATING window macro A of lane 1 enabled with no read or write in the compute reset"
 
+# Re-made in release 1.7: a macro may now be enabled in a stall to read
+# again, so the fault leaves the stall out of all three pins and the rule
+# stops it on the write
 [[fault]]
 name    = "macro_b_in_stall"
 patch   = "tests/faults/macro_b_in_stall.patch"
 command = "make --no-print-directory gating-check"
-says    = "GATING window macro B of lane 0 enabled in a stall"
+says    = "GATING window macro B of lane 0 written in a stall"
 
+# Re-made in release 1.7, which removed the hold registers: macro B of
+# lane 1 is left disabled in a stall, the hazard that the hold once met,
+# and the same rule on read data over a stall must stop it
 [[fault]]
 name    = "read_hold_bit_stuck"
 patch   = "tests/faults/read_hold_bit_stuck.patch"
@@ -327,6 +335,9 @@ patch   = "tests/faults/source_enable_in_reset.patch"
 command = "make --no-print-directory gating-check"
 says    = "GATING source macro enabled with no write or read"
 
+# Re-made in release 1.7 on the word that the read data register takes at
+# the first edge after a stall, since the hold register is gone; it still
+# needs every bit judged at both values
 [[fault]]
 name    = "read_hold_bit_48"
 patch   = "tests/faults/read_hold_bit_48.patch"
@@ -364,6 +375,24 @@ name    = "read_valid_stuck"
 patch   = "tests/faults/read_valid_stuck.patch"
 command = "make --no-print-directory gating-check"
 says    = "GATING window macro A of lane 0 enabled with no read or write"
+
+[[fault]]
+name    = "macro_reread_current"
+patch   = "tests/faults/macro_reread_current.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING window macro A of lane 1 read 0x70 in a stall, not 0x6d of its last read"
+
+[[fault]]
+name    = "last_read_reset_kept"
+patch   = "tests/faults/last_read_reset_kept.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING window macro A of lane 1 enabled in a stall after a cycle with no read"
+
+[[fault]]
+name    = "stall_read_in_reset"
+patch   = "tests/faults/stall_read_in_reset.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING window macro A of lane 1 enabled in a stall in the compute reset"
 
 [[fault]]
 name    = "request_sync_unreset"
