@@ -418,7 +418,7 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             slot_enable_open:"u_gate_slot (column store slot, columns 0 and 1) opened while its group was idle" \
 	             pulse_shift_idle:"u_lane.u_gate_pulse (subblock pulses) opened with no job in the block" \
 	             rate_window_stuck:"GATING rate pipeline ran more than 32 cycles after a step start" \
-	             steps_count_bit_stuck:"STEPS reads 0x00000000, expected 0x40000000" \
+	             steps_count_bit_stuck:"STEPS reads 0x00000002, expected 0x40000002" \
 	             source_enable_in_reset:"GATING source macro enabled with no write or read" \
 	             read_hold_bit_48:"GATING read data of window macro B of lane 1 changed over a stall, first at bit 48" \
 	             source_issue_idle:"u_src_store.u_gate_data (source read data) opened with no job in the block" \
@@ -430,7 +430,7 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             source_end_phase:"source macro address moved from 0x0f to 0x09 after the last read of a step" \
 	             rate_every_digit:"GATING scaled rate of candidate 2 not settled 25 cycles after its step start" \
 	             rate_length_bit_11:"result 0x20 has cost 1247, the model gives 1248" \
-	             macro_reread_current:"GATING window macro A of lane 1 read 0x70 in a stall, not 0x6d of its last read" \
+	             macro_reread_current:"GATING window macro A of lane 1 read 0x4c in a stall, not 0x49 of its last read" \
 	             last_read_reset_kept:"GATING window macro A of lane 1 enabled in a stall after a cycle with no read" \
 	             stall_read_in_reset:"GATING window macro A of lane 1 enabled in a stall in the compute reset"; do \
 	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree && cp -r rtl $(FAULTS)/gating_tree/; \

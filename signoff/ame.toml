@@ -323,11 +323,12 @@ says    = "GATING rate pipeline ran more than 32 cycles after a step start"
 
 # Release 1.4's mutant survivors of draw 56 and draw 51's survivor 110,
 # each stopped by a rule of the gating bench
+# The stalls run counts two more steps since release 1.7's forced stalls
 [[fault]]
 name    = "steps_count_bit_stuck"
 patch   = "tests/faults/steps_count_bit_stuck.patch"
 command = "make --no-print-directory gating-check"
-says    = "STEPS reads 0x00000000, expected 0x40000000"
+says    = "STEPS reads 0x00000002, expected 0x40000002"
 
 [[fault]]
 name    = "source_enable_in_reset"
@@ -380,7 +381,7 @@ says    = "GATING window macro A of lane 0 enabled with no read or write"
 name    = "macro_reread_current"
 patch   = "tests/faults/macro_reread_current.patch"
 command = "make --no-print-directory gating-check"
-says    = "GATING window macro A of lane 1 read 0x70 in a stall, not 0x6d of its last read"
+says    = "GATING window macro A of lane 1 read 0x4c in a stall, not 0x49 of its last read"
 
 [[fault]]
 name    = "last_read_reset_kept"
