@@ -931,7 +931,7 @@ module ame_gating_tb;
 
   // Results are held back until the queue fills, first behind an illegal
   // job and then with the next window half loaded, so that the stall meets
-  // words in the lane write registers and the read data hold.
+  // words in the lane write registers. Two jobs then meet forced stalls.
   task automatic test_stalls();
     set_enable();
     preset_counts(32'h3FFF_FFF0);
