@@ -359,7 +359,7 @@ gate-faults: $(BUILD)/global_place.odb
 # turned SLVT, an RTL copy whose result count leaves reset unknown, an RTL
 # copy whose step decision is registered two cycles late, a chain list one
 # flop too long, an RTL copy whose rate gate is held open, one whose stall
-# rises a cycle late, and thirty more against the gating testbench's
+# rises a cycle late, and thirty-one more against the gating testbench's
 # hold, load, walk, width, edge, reset hold, window macro, read data over a
 # stall, source macro, pipeline run, column store slot, pulse, rate window, register
 # count, source issue, source stall flag, scaled rate, source read end,
@@ -432,7 +432,8 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             rate_length_bit_11:"result 0x20 has cost 1247, the model gives 1248" \
 	             macro_reread_current:"GATING window macro A of lane 1 read 0x4c in a stall, not 0x49 of its last read" \
 	             last_read_reset_kept:"GATING window macro A of lane 1 enabled in a stall after a cycle with no read" \
-	             stall_read_in_reset:"GATING window macro A of lane 1 enabled in a stall in the compute reset"; do \
+	             stall_read_in_reset:"GATING window macro A of lane 1 enabled in a stall in the compute reset" \
+	             word_gate_free:"u_lane.u_read.u_gate_word (read data) opened while its group was idle"; do \
 	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree && cp -r rtl $(FAULTS)/gating_tree/; \
 	  patch -s -p1 -d $(FAULTS)/gating_tree < tests/faults/$${fault%%:*}.patch; \
 	  ! $(MAKE) --no-print-directory gating-check GATING_RTL="$(FAULT_GATING_RTL)" GATING=$(FAULTS)/$${fault%%:*} \
@@ -459,7 +460,7 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	! python3 scripts/netlist_copy.py $(FAULTS)/scan_enable.v $(FAULTS)/scan_enable_copy.v --scan-enable scan_en \
 	  > $(FAULTS)/scan_enable.log 2>&1
 	grep -q "does not follow scan_en" $(FAULTS)/scan_enable.log
-	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS) count-preset source-reset read-hold-bits source-issue source-stall-flag rate-settled source-read-end read-flag request-sync source-address rate-digit rate-length macro-reread read-copy-reset macro-stall-reset"
+	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS) count-preset source-reset read-hold-bits source-issue source-stall-flag rate-settled source-read-end read-flag request-sync source-address rate-digit rate-length macro-reread read-copy-reset macro-stall-reset read-data-gate"
 
 # The skew check must stop on a register clocked from the port. It needs
 # the routed database, so it runs with sign-off rather than in CI.

@@ -396,6 +396,12 @@ command = "make --no-print-directory gating-check"
 says    = "GATING window macro A of lane 1 enabled in a stall in the compute reset"
 
 [[fault]]
+name    = "word_gate_free"
+patch   = "tests/faults/word_gate_free.patch"
+command = "make --no-print-directory gating-check"
+says    = "u_lane.u_read.u_gate_word (read data) opened while its group was idle"
+
+[[fault]]
 name    = "request_sync_unreset"
 patch   = "tests/faults/request_sync_unreset.patch"
 command = "make --no-print-directory gating-check"
