@@ -376,13 +376,13 @@ gate-faults: $(BUILD)/global_place.odb
 # turned SLVT, an RTL copy whose result count leaves reset unknown, an RTL
 # copy whose step decision is registered two cycles late, a chain list one
 # flop too long, an RTL copy whose rate gate is held open, one whose stall
-# rises a cycle late, and thirty more against the gating testbench's
-# hold, load, walk, width, edge, reset hold, window macro, read hold, source
-# macro, pipeline run, column store slot, column store row, pulse, rate
-# window, register count, source issue, source stall flag, scaled rate,
-# source read end, macro pin, request synchronizer, model result and
-# reference write gate rules. Every fault aimed at a lane plants in lane
-# 1, which both levels have.
+# rises a cycle late, and more than thirty others against the gating
+# testbench's hold, load, walk, width, edge, reset hold, window macro, read
+# data over a stall, source macro, pipeline run, column store slot, column
+# store row, pulse, rate window, register count, source issue, source stall
+# flag, scaled rate, source read end, macro pin, request synchronizer,
+# model result and reference write gate rules. Every fault aimed at a lane
+# plants in lane 1, which both levels have.
 # One late cycle would still meet the loop limit of ten. The design's
 # testbench must stop on a fabric domain that leaves reset a cycle late, a
 # result count that misses a push in a pop, a lane that skips its last
@@ -425,12 +425,12 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             lane_stall_on_level:"GATING stall while a lane holds job data" \
 	             source_open_early:"GATING source word taken while the source store reads" \
 	             walk_row_end_early:"GATING walk reached a row end at its first subblock" \
-	             gate_clock_inverted:"u_gate_hold pulsed while its clk was low" \
+	             gate_clock_inverted:"u_gate_word pulsed while its clk was low" \
 	             walk_width_late:"GATING walk started a subblock with a stale width code" \
 	             reset_hold_stuck:"GATING transfer taken in the fabric reset still held after hresetn rose" \
 	             macro_enable_stuck:"GATING window macro B of lane 1 enabled with no read or write" \
 	             read_valid_reset_high:"GATING window macro A of lane 1 enabled with no read or write in the compute reset" \
-	             macro_b_in_stall:"GATING window macro B of lane 0 enabled in a stall" \
+	             macro_b_in_stall:"GATING window macro B of lane 0 written in a stall" \
 	             read_hold_bit_stuck:"GATING read data of window macro B of lane 1 changed over a stall" \
 	             source_enable_stuck:"GATING source macro enabled with no write or read" \
 	             pipe_run_held:"u_lane.u_address.u_gate_address (macro addresses) opened with no job in the block" \
@@ -440,7 +440,7 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             upper_half_late:"GATING column store half flag disagrees with its upper row index" \
 	             pulse_shift_idle:"u_lane.u_gate_pulse (subblock pulses) opened with no job in the block" \
 	             rate_window_stuck:"GATING rate schedule ran more than 24 cycles after a step start" \
-	             steps_count_bit_stuck:"STEPS reads 0x00000000, expected 0x40000000" \
+	             steps_count_bit_stuck:"STEPS reads 0x00000002, expected 0x40000002" \
 	             source_enable_in_reset:"GATING source macro enabled with no write or read" \
 	             read_hold_bit_48:"GATING read data of window macro B of lane 1 changed over a stall, first at bit 48" \
 	             source_issue_idle:"u_src_store.u_gate_data (source read data) opened with no job in the block" \
@@ -454,7 +454,11 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             rate_length_bit_11:"result 0x20 has cost 1247, the model gives 1248" \
 	             refload_word_idle:"u_ref_load.u_gate_data (shared write word) opened while its group was idle" \
 	             refload_word_in_stall:"u_ref_load.u_gate_data (shared write word) opened in a stall" \
-	             refload_enable_in_stall:"u_gate_en (lane write enables) opened in a stall"; do \
+	             refload_enable_in_stall:"u_gate_en (lane write enables) opened in a stall" \
+	             macro_reread_current:"GATING window macro A of lane 1 read 0x4c in a stall, not 0x49 of its last read" \
+	             last_read_reset_kept:"GATING window macro A of lane 1 enabled in a stall after a cycle with no read" \
+	             stall_read_in_reset:"GATING window macro A of lane 1 enabled in a stall in the compute reset" \
+	             word_gate_free:"u_lane.u_read.u_gate_word (read data) opened while its group was idle"; do \
 	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree && cp -r rtl $(FAULTS)/gating_tree/; \
 	  patch -s -p1 -d $(FAULTS)/gating_tree < tests/faults/$${fault%%:*}.patch; \
 	  ! $(MAKE) --no-print-directory gating-check GATING_RTL="$(FAULT_GATING_RTL)" GATING=$(FAULTS)/$${fault%%:*} \
@@ -486,7 +490,7 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	! python3 scripts/netlist_copy.py $(FAULTS)/scan_enable.v $(FAULTS)/scan_enable_copy.v --scan-enable scan_en \
 	  > $(FAULTS)/scan_enable.log 2>&1
 	grep -q "does not follow scan_en" $(FAULTS)/scan_enable.log
-	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS) count-preset source-reset read-hold-bits source-issue source-stall-flag rate-settled source-read-end read-flag request-sync source-address rate-digit rate-length reference-write"
+	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS) count-preset source-reset read-hold-bits source-issue source-stall-flag rate-settled source-read-end read-flag request-sync source-address rate-digit rate-length reference-write macro-reread read-copy-reset macro-stall-reset read-data-gate"
 
 # The skew check must stop on a register clocked from the port. It needs
 # the routed database, so it runs with sign-off rather than in CI.
