@@ -128,9 +128,8 @@ BUILD       := build/$(LEVEL)
 FUNC_SDC    := constraints/ame_func.sdc
 SHIFT_SDC   := constraints/ame_shift.sdc
 ifeq ($(LEVEL),ame)
-# The part keeps the slot of release 1.2: every signal pin is copied from
-# its abstract
-SLOT_PINS   := views/$(DESIGN).lef
+# The part keeps the pin edges, order and shapes of release 1.2's abstract
+SLOT_PINS   := flow/release_1.2_pins.lef
 VIEWS_DIR   := views
 else
 SLOT_PINS   :=
@@ -525,22 +524,6 @@ regs-routed: $(LAYOUT)/final.v
 	grep -q "^BENCH FAIL" $(LAYOUT)/checks/release-1.1/regs_netlist/netlist.log
 	@echo "register test: passes on the routed netlist of $(LAYOUT), fails on release 1.1's"
 
-# ------------------------------------------------------------------ slot
-# The part's abstract must be release 1.2's, pins and obstructions
-# included, so that each release takes the same slot; one moved pin shape
-# must fail the comparison.
-SLOT_LEF ?= $(HANDOFF)/$(DESIGN).lef
-
-.PHONY: slot-lef
-
-slot-lef: $(SLOT_LEF)
-	@mkdir -p $(FAULTS)
-	awk '/^  PIN clk$$/ { clock = 1 } clock && $$1 == "RECT" { $$3 += 0.048; $$5 += 0.048; clock = 0 } { print }' \
-	  views/$(DESIGN).lef > $(FAULTS)/slot.lef
-	! cmp -s $(FAULTS)/slot.lef views/$(DESIGN).lef
-	cmp $(SLOT_LEF) views/$(DESIGN).lef
-	@echo "slot: $(SLOT_LEF) equals the release 1.2 abstract views/$(DESIGN).lef"
-
 # ------------------------------------------------------------------ GDS comparison
 # Layer by layer XOR of two layouts of a metal-only change: it fails when a
 # layer other than a metal or via differs, or a cell moved. Its boxes file
@@ -637,7 +620,7 @@ SIGNOFF_ARGS    ?=
 SIGNOFF_OUT     ?= build/signoff/$(CONFIG)
 SIGNOFF_CHECKS  := xcheck loop-check gating-check scan-sim equiv clock-skew skew-fault check-floorplan check-spares check-slvt \
                    handoff-check handoff-faults power-table power-table-fault area-signoff area-table-fault \
-                   $(if $(filter ame,$(LEVEL)),slot-lef regs-routed,regs-netlist)
+                   $(if $(filter ame,$(LEVEL)),regs-routed,regs-netlist)
 SIGNOFF_VIEWS   := CHECK_DEF=$(LAYOUT)/final.def XCHECK_NETLIST=$(LAYOUT)/final.v \
                    CLOCK_DB=$(LAYOUT)/final.odb CLOCK_SPEF=$(LAYOUT)/spares.spef CLOCK_SDC=$(LAYOUT)/synth.sdc \
                    CHECK_SIZES=$(LAYOUT)/floorplan_sizes.tcl SCAN_CHAINS=$(LAYOUT)/scan_chains.txt \

@@ -126,8 +126,8 @@ if {$ame(arrangement) eq "row"} {
     # a shared channel. Lane 2 stands back to back with lane 1 and faces the
     # notch's west edge, so its channel opens into the strip under the notch.
     # Lane 3 is a tile in that strip, its macros facing each other across the
-    # lane channel, and keeps the clearance from the notch for the reference
-    # pins.
+    # lane channel. It stands on the south edge, and the strip above it
+    # keeps at least the notch clearance for the reference pins' wires.
     set channel $ame(column_channel)
 
     # The columns stand flush with the core's south and north edges, so that
@@ -146,7 +146,7 @@ if {$ame(arrangement) eq "row"} {
     set east_offset [ceil_to [expr {$macro_width + $ame(lane_channel)}] $grid_x]
     set tile_width [expr {$east_offset + $macro_width}]
     set lane3_x [floor_to [expr {($notch_x + $width - $margin - $tile_width) / 2}] $grid_x]
-    set lane3_y [floor_to [expr {$notch_y - $margin - $ame(notch_clearance) - $halo - $macro_height}] $grid_y]
+    set lane3_y [ceil_to [expr {$bottom_edge + $halo}] $grid_y]
 
     set source_x [ceil_to [expr {$west_edge + $halo}] $grid_x]
     set source_y [ceil_to [expr {$bottom_edge + $halo}] $grid_y]
@@ -156,7 +156,7 @@ if {$ame(arrangement) eq "row"} {
         "hub strip wider than its macro"    [expr {$lane0_x - $halo - $source_x - $source_width - $halo >= $ame(row_min_width)}] \
         "lane 3 under the notch"            [expr {$lane3_x >= $notch_x - $margin + $halo}] \
         "lane 3 inside the east edge"       [expr {$lane3_x + $tile_width <= $width - $margin - $halo}] \
-        "lane 3 inside the south edge"      [expr {$lane3_y >= $bottom_edge + $halo}] \
+        "lane 3 clear of the notch"         [expr {$lane3_y + $macro_height + $halo + $ame(notch_clearance) <= $notch_y - $margin}] \
     ]
 
     set lane_form {column column column tile}

@@ -24,15 +24,21 @@ proc ports_matching {block patterns} {
     lmap entry [lsort -index 0 [lsort -integer -index 1 $found]] {lindex $entry 2}
 }
 
-# ------------------------------------------------------------------ given slot
-# A grade that takes the slot of an earlier part copies every signal pin's
-# layer and shape from that part's abstract, and places nothing else.
+# ------------------------------------------------------------------ given pins
+# A part that keeps the pins of an earlier abstract copies every signal
+# pin's layer and shape from it. On an outline of another size each pin
+# slides along its own edge in proportion, west and south edges from the
+# die's corner and the notch's edges from the notch's corner, and lands on
+# the nearest track of its layer, so that edges and order stay.
 proc slot_pins {lef_file} {
     set channel [open $lef_file]
     set pins {}
     set name ""
+    set size {}
     foreach line [split [read $channel] "\n"] {
-        if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+        if {[regexp {^  SIZE (\S+) BY (\S+) ;} $line -> width height]} {
+            set size [list $width $height]
+        } elseif {[regexp {^  PIN (\S+)$} $line -> pin]} {
             set name $pin
             set layer ""
         } elseif {[regexp {^\s+USE (POWER|GROUND) ;} $line]} {
@@ -45,22 +51,77 @@ proc slot_pins {lef_file} {
         }
     }
     close $channel
-    return $pins
+    return [list $size $pins]
+}
+
+proc floor_to {value grid} {
+    expr {floor($value / $grid + 1e-6) * $grid}
+}
+
+proc on_layer_track {block layer_name value direction} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    if {$direction eq "y"} {
+        lassign [$grid getGridPatternY 0] origin - track
+    } else {
+        lassign [$grid getGridPatternX 0] origin - track
+    }
+    set origin [ord::dbu_to_microns $origin]
+    set track [ord::dbu_to_microns $track]
+    expr {$origin + round(($value - $origin) / $track) * $track}
 }
 
 if {[info exists ame(slot_lef)]} {
+    lassign [slot_pins $ame(slot_lef)] slot_size pins
+    lassign $slot_size slot_width slot_height
+    set slot_notch_x [floor_to [expr {(1 - $ame(notch_width)) * $slot_width}] $ame(macro_grid_x)]
+    set slot_notch_y [floor_to [expr {(1 - $ame(notch_height)) * $slot_height}] $ame(outline_step)]
+    set width $floorplan(width)
+    set height $floorplan(height)
+    set notch_x $floorplan(notch_x)
+    set notch_y $floorplan(notch_y)
+    set same [expr {abs($width - $slot_width) < 1e-3 && abs($height - $slot_height) < 1e-3}]
     set placed 0
-    foreach pin [slot_pins $ame(slot_lef)] {
+    set taken {}
+    foreach pin $pins {
         lassign $pin name layer x1 y1 x2 y2
-        place_pin -pin_name $name -layer $layer -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] \
-                  -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+        set x [expr {($x1 + $x2) / 2.0}]
+        set y [expr {($y1 + $y2) / 2.0}]
+        set pin_width [expr {$x2 - $x1}]
+        set pin_height [expr {$y2 - $y1}]
+        if {!$same} {
+            if {abs($x1) < 1e-3} {
+                set edge west
+                set y [on_layer_track $block $layer [expr {$y * $height / $slot_height}] y]
+            } elseif {abs($y1) < 1e-3} {
+                set edge south
+                set x [on_layer_track $block $layer [expr {$x * $width / $slot_width}] x]
+            } elseif {abs($x2 - $slot_notch_x) < 1e-3} {
+                set edge notch_west
+                set x [expr {$notch_x - $pin_width / 2.0}]
+                set y [on_layer_track $block $layer \
+                           [expr {$notch_y + ($y - $slot_notch_y) * ($height - $notch_y) / ($slot_height - $slot_notch_y)}] y]
+            } elseif {abs($y2 - $slot_notch_y) < 1e-3} {
+                set edge notch_south
+                set y [expr {$notch_y - $pin_height / 2.0}]
+                set x [on_layer_track $block $layer \
+                           [expr {$notch_x + ($x - $slot_notch_x) * ($width - $notch_x) / ($slot_width - $slot_notch_x)}] x]
+            } else {
+                error "pin $name of $ame(slot_lef) lies on no edge that slides"
+            }
+            set key [format "%s %s %.4f %.4f" $edge $layer $x $y]
+            if {[dict exists $taken $key]} {
+                error "pins $name and [dict get $taken $key] land on one track"
+            }
+            dict set taken $key $name
+        }
+        place_pin -pin_name $name -layer $layer -pin_size [list $pin_width $pin_height] -location [list $x $y]
         incr placed
     }
     set signals [llength [lsearch -all -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
     if {$placed != $signals} {
         error "$ame(slot_lef) places $placed of the $signals signal pins"
     }
-    puts "pins: $placed signal pins from $ame(slot_lef)"
+    puts "pins: $placed signal pins from $ame(slot_lef)[expr {$same ? "" : ", slid along their edges"}]"
 } else {
 
     # ------------------------------------------------------------------ reference load

@@ -35,9 +35,9 @@ set ame(core_margin)       2.16
 set ame(outline_step)      0.54
 set ame(site)              asap7sc7p5t
 set ame(notch_pin_gap)     0.5
-# Release 1.4 takes the slot of release 1.2: its outline is release 1.2's
-# 271.35 x 180.90 um L rather than one sized from the netlist.
-set ame(outline_height)    180.90
+# Releases 1.4 and 1.6 took the slot of release 1.2 (271.35 x 180.90 um,
+# outline_height 180.90). Release 1.7's netlist gives a box more than 2%
+# smaller by the rule, so the outline is sized from the netlist again.
 
 # ------------------------------------------------------------------ macros
 # Macros sit on a grid of whole sites, rows and M4 tracks. The lane
@@ -55,7 +55,10 @@ set ame(lane_count)        4
 set ame(macro_halo)        2.0
 set ame(column_channel)    24.0
 set ame(lane_channel)      36.0
-set ame(notch_clearance)   6.0
+# Least strip between lane 3's tile and the notch, for the reference
+# pins' wires. Release 1.6's slot left 6.88 um; the tile's 84 um macros
+# in the rule's box of release 1.7 leave 5.26.
+set ame(notch_clearance)   4.5
 set ame(macro_grid_x)      0.432
 set ame(macro_grid_y)      2.16
 set ame(row_min_width)     5.0
@@ -69,8 +72,9 @@ set ame(pin_corner_clearance)      4.0
 set ame(west_ports)        {job_* src_* h* clk rst_n scan_*}
 set ame(south_ports)       {res_*}
 set ame(notch_ports)       {ref_*}
-# Pins keep the layer and shape of each pin of the release 1.2 abstract
-set ame(slot_lef)          [file join [file dirname [file dirname [info script]]] views ame.lef]
+# Pins keep the edge, order, layer and shape of each pin of the release
+# 1.2 abstract, slid along their edges to the outline
+set ame(slot_lef)          [file join [file dirname [info script]] release_1.2_pins.lef]
 
 # ------------------------------------------------------------------ power grid
 set ame(supply_pin_layer)  M9

@@ -10,7 +10,7 @@
 # ------------------------------------------------------------------ floorplan
 # The box is sized from the netlist at the starting utilization, not
 # given: the derivative takes no earlier part's slot.
-unset ame(outline_height)
+unset -nocomplain ame(outline_height)
 
 # ------------------------------------------------------------------ macros
 # The four window macros stand upright in one row along the north of the
