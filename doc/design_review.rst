@@ -206,3 +206,56 @@ of nsb subblocks takes 9 nsb cycles more than at four lanes, 310 cycles
 for 16x16. At half the part's throughput the derivative serves half the
 pixel rate, with four cycles per luma sample. The locked goal, which
 scales the step by lanes / 4, gives 155 against 176.
+
+6. Findings on release 1.7
+==========================
+
+Release 1.7 changes four units for area (specification, sections 1, 3.4,
+4 and 5). The changed specification was reviewed alone, without the RTL
+or the benches, by cases of a stall in each cycle of the changed
+pipelines, a reset in mid-step, scan shift, the loop and the budgets.
+The findings are given in the following table. Each was then checked
+against the RTL, and none needed a change of it: every fix went into the
+specification, and each cover is a run of the merged design.
+
+==  ============================================================  ========  ============================================================  ============================================
+#   Failing case                                                  Severity  Fix                                                           Cover
+==  ============================================================  ========  ============================================================  ============================================
+28  A read at edge E meets a one-cycle stall; the specification   high      section 5 states that the macros take the ungated clock and   ``make gating-check`` run ``stalls``
+    leaves the window macros no clock in a stall, so the re-read            that their enable pins stand in for a gate; the RTL already   (one-cycle and 40-cycle stalls after
+    of section 4 cannot happen and the read data is unknown                 clocks them so                                                reads, results equal to the model) and the
+                                                                                                                                          planted ``read_hold_bit_stuck``: pass (R70)
+29  The address copy "loaded with the address registers" read as  medium    section 4 states that the copy takes the old value, the       planted ``macro_reread_current`` (reads the
+    holding the advanced address: row r is lost and the last row            address that the macros read at that edge                     current address in a stall) stopped by
+    stays unknown                                                                                                                         ``make check-faults`` (R70)
+30  A stall right after a source row read leaves the source       medium    section 4 states the source macro's hold register, kept from  ``make gating-check`` run ``stalls``, whose
+    macro's data unknown, since the re-read covers the window               every earlier release                                         forced stalls reach every stall copy, and
+    macros only                                                                                                                           the planted ``source_stall_flag_stuck``
+                                                                                                                                          (R70)
+31  With two lanes the rate unit would read candidates 2 and 3    medium    section 3.4 states that the four candidates are the compare   not simulated at two lanes; the derivative
+    from lanes that hold 0 and 1, and a second pass's step start            unit's registers and that a second pass reloads the same      is made from release 1.5's RTL (section
+    would reload rates 0 and 1                                              rates from the held inputs                                    13), listed as not covered
+32  The multiplier's start value and load source are not given;   medium    section 3.4's table: digit 0 adds to zero, and the rate is    gating rules on the rate window and the
+    read one way, candidate 3 loads after the 24-cycle window               loaded from the sum of digit 3 at the end of cycle 11 + 4c    settled rates with the planted
+                                                                                                                                          ``rate_window_stuck``,
+                                                                                                                                          ``rate_load_inverted`` and
+                                                                                                                                          ``rate_digit_early`` (R70)
+33  The shared write register's gate takes the hub's stall copy   medium    section 4 states that all copies hold the same value in       sign-off's timing of every gate path
+    far from the register; a gate that closed a cycle late would            every cycle, so the copy is a matter of placement, and that   (R71)
+    write word n + 1 to word n's macro                                      sign-off times each gate's path
+34  A reference write held through a stall is dropped when the    low       section 6 states that a compute reset drops such a word and   bench ``rst_compute`` (R71)
+    stall ends in a compute reset                                           that the window and source are loaded again
+35  Section 4 cites a job rule that section 5 did not state       low       section 5 states it: one job at a time, its result pushed     gating hold assertions with the planted
+                                                                            after its last cost, so a stall never meets job data          ``start_ignores_full`` (R70)
+36  Sections 3.1 and 4 disagree on where the write enables are    low       both say: in ``ame_ref_load``, one pair a lane, placed in     text only
+                                                                            the lane's region
+37  The bench rule compares a scaled rate with lambda times its   low       section 5: bits 23 to 15 of that product                      text only; the rule already compared
+    bits                                                                                                                                  those bits
+38  Sections 1 and 14 do not say what release 1.7 is or aims at   low       section 1 names the four changed units and the area goal;     text only
+                                                                            section 14 gives release 1.7's figures
+==  ============================================================  ========  ============================================================  ============================================
+
+The review found the column store, the scan shift of the new registers,
+the loop of nine edges and the macro re-read itself (with the copy taken
+as the old value) consistent. It did not check the port budgets in
+numbers or the placed distances of section 4.

@@ -32,9 +32,15 @@ ordering rules are given in the Moulins-AME interface specification. This
 document gives the function, the structure, the clocking and the physical
 plan.
 
-The RTL is frozen at commit 697a24e. A later RTL change needs a reason
+The RTL was frozen at commit 697a24e. A later RTL change needs a reason
 from a sign-off report, a review finding or a failing test, and is made
-as an ECO on the frozen design.
+as an ECO on the frozen design. Release 1.4 changed the clock gating for
+power. Release 1.7 changes four units for area, for the open area goal of
+section 14 (at most 10,470 um2 of routed standard cells), with function,
+ports and register map unchanged: the window macros' stall behaviour
+(section 4), the rate unit (section 3.4), the column store (section 5)
+and the reference write registers (section 4). Its layout is new from
+synthesis on, in the outline that the rule of section 9 gives.
 
 2. Function
 ===========
@@ -204,7 +210,8 @@ Unit                Contents
                     counters, step start, winner update, source read schedule, result
 ``ame_rate``        window counter, one difference and exp-Golomb length encoder, bit
                     sums, serial multiplier by lambda, scaled rates, cost adders
-``ame_compare``     4-input minimum network, lowest index on ties
+``ame_compare``     4-input minimum network, lowest index on ties, CPMV set and
+                    candidate registers
 ``ame_src_store``   source macro, loader, source row broadcast registers
 ``ame_ref_load``    input register, one write register set for all lanes, write enables
                     per lane
@@ -269,8 +276,10 @@ from the step inputs (the current CPMVs, the candidates, the predictors,
 the corner, the model and lambda), which hold until the next decision.
 Cycles are counted from the one in which ``step_start`` is high (cycle
 0). The unit reads the current CPMVs and the predictors from cycle 1 and
-the candidates from cycle 7. The candidates are registered from the
-current corner vector and are valid from cycle 2.
+the candidates from cycle 7. The four candidates are registered in
+``ame_compare``, beside the CPMV set, from the current corner vector with
+the saturation of section 2.1, and are valid from cycle 2; the rate unit
+reads no lane.
 
 A counter that the step start sets to 1 selects one distance a cycle. A
 single subtractor and a single exp-Golomb length encoder give its code
@@ -298,12 +307,17 @@ Cycle                Work
 1 to 6               length of component x0, y0, x1, y1, x2, y2
 2 to 7               length measured in the cycle before, added to the sums
 7 + 4c to 10 + 4c    length of candidate c
-8 + 4c to 11 + 4c    product digits 0 to 3 of candidate c
-end of 11 + 4c       scaled rate of candidate c loaded
+8 + 4c               digit 0 of candidate c, into an accumulator taken as zero
+9 + 4c to 11 + 4c    product digits 1 to 3 of candidate c
+end of 11 + 4c       scaled rate of candidate c loaded from the sum of digit 3
 ===================  ==========================================================
 
-Every scaled rate is therefore loaded by the end of cycle 23 and is not
-written again until the next step start. The first SATD of a step
+Every scaled rate is therefore loaded by the end of cycle 23, inside the
+24-cycle window of section 5, and is not written again until the next
+step start. With two lanes the second pass's step start runs the
+schedule again on the same held inputs and loads the same rates. The
+two-lane derivative of section 13 is made from release 1.5's RTL, with
+its rate pipeline, and this RTL was not simulated at two lanes. The first SATD of a step
 arrives in cycle 9 nsb + ``SATD_LAT`` + 1, because the lane's cycle 0 is
 cycle 1 here. For the smallest CU (8x8, nsb = 4) that is cycle 56, 32
 cycles after the last rate is loaded.
@@ -328,10 +342,16 @@ The reference load therefore holds one write register set, the macro
 address and the 128-bit word, which drives the write pins of all eight
 window macros. It loads from the input register in the cycle after a word
 is taken, behind one clock gate that takes the control hub's stall copy.
-Each lane keeps its own pair of write enables (macro A and macro B) behind
-a gate with the lane's stall copy, so that the enable of every macro is
-registered next to it. A write that meets a stall is held by both and
-reaches the macro in the first cycle after the stall.
+For each lane the reference load also keeps a pair of write enables
+(macro A and macro B) behind a gate with that lane's stall copy, placed
+in the lane's region, so that the enable of every macro is registered
+next to it. All stall copies take the same inputs and hold the same
+value in every cycle, so the choice of copy is a matter of placement
+alone, and sign-off times each gate's path from its copy. A write that
+meets a stall is held by both and reaches the macro in the first cycle
+after the stall. A compute reset clears the enables, so a word accepted
+before the reset is not written and the window must be loaded again
+(section 6).
 
 The shared set is timed against the placed distances of release 1.6
 (run R65). From a point between the lanes the farthest data pin, on lane
@@ -352,8 +372,10 @@ address of its lane's last read again in every stalled cycle, so its
 output still holds that word at the first edge after the stall, where the
 read data register takes it. The stall is registered, and the address
 registers and the read flag have already advanced when it arrives. Each
-lane therefore keeps a copy of the address of each macro and of the read
-flag, loaded with the address registers. In a stall the macro pins take
+lane therefore keeps a copy of the address applied to each macro and of
+the read flag: at every edge at which the address registers load, the
+copy takes their old value, which is the address that the macros read at
+that edge. In a stall the macro pins take
 that copy, the macro is enabled only if the cycle before the stall was a
 read, and the write pin is low. A reference write that waits in a stall
 is made in the first cycle after it. The compute reset holds the macros
@@ -362,8 +384,13 @@ first cycle after a reset enables no macro either.
 
 Every stalled cycle that follows a read costs one read of each window
 macro of the lane. A stall meets a lane with a job inside only if the
-queue fills while the job runs, which section 5 rules out, so the
-workload never pays for it.
+queue fills while the job runs, which the job rule of section 5 rules
+out, so the workload never pays for it.
+
+The source macro keeps its hold register: its read data is caught in the
+first stalled cycle and taken from there at the first edge after the
+stall, as in every release before. Its 40-bit word made a copy of the
+address no cheaper.
 
 The kit's Verilog models OR each write into the stored word and start
 unknown, so they cannot serve a bit-exact testbench. ``models/`` holds the
@@ -398,7 +425,16 @@ to ``clk``, and the snapshot copy the compute reset synchronized to
 clock arrives early by the depth of the tree below it,
 and the stall path is timed against that earlier edge. Only the result
 queue, the stall registers, the synchronizers and the reset synchronizers
-run on the ungated clock.
+run on the ungated clock among the registers. The macros also take the
+ungated clock, and their enable pins stand in for a gate: the source
+macro's enable includes the stall, and a window macro's leaves it out
+only to read again (section 4).
+
+The block holds one job at a time and pushes its result after the job's
+last cost, so the queue cannot fill while a job is inside: a stall never
+meets job data in a lane or the control hub. The gating bench holds each
+stall copy low whenever its region holds job data, and forces stalls into
+running jobs only to test the stall paths.
 
 Gates follow the data, not only the stall (release 1.4). A lane's
 pipeline from the macro addresses to the transform runs only while its
@@ -412,8 +448,8 @@ cycle 11 + 4c to the end of the step. The gating bench holds the lanes'
 pipeline gates, slots and pulses to the job rule (never with no job in
 the block, never in a stall), each gate to its own enable, the rate
 schedule to its window, counted in unstalled cycles from the step starts
-alone, and each scaled rate to lambda times its bits from its settle
-cycle on and at every cost adder load.
+alone, and each scaled rate to bits 23 to 15 of lambda times its bits
+from its settle cycle on and at every cost adder load.
 
 The vertical filter's column store writes each row once and reads it
 where it stands. It is a ring of five slots for columns 0 and 1 and a
@@ -456,6 +492,9 @@ reset synchronizer in their own domain, which then resets that domain's
 registers synchronously. The minimum lengths (16 ``clk`` cycles for
 ``rst_n``, 8 ``hclk`` cycles for ``hresetn``) cover the synchronizer, the
 cycle through the gated clocks and one round trip of the crossing.
+A compute reset clears the store flags and the reference write enables,
+so a word taken before it is not written, and the window and the source
+are loaded again after it.
 
 Control crosses to ``clk`` and snapshots cross back through one four-phase
 request and acknowledge handshake with two-stage synchronizers. The
@@ -505,28 +544,34 @@ The outline is an L. Its bounding box is 3:2, and its north-east corner,
 40% of the width by 45% of the height, belongs to the reference fetch
 engine and holds no rows, grid or wires. The box is sized from the
 synthesized cells and macros at the starting utilization of 54% of the L.
-At the first synthesis (20,529 um2 with macros) this gives a box of
-271.35 x 180.90 um with a notch of 108.92 x 81.54 um.
+At the first synthesis (20,529 um2 with macros) this gave a box of
+271.35 x 180.90 um with a notch of 108.92 x 81.54 um, the slot that
+releases 1.2 to 1.6 kept. Release 1.7's netlist (7,976.1 um2 of cells and
+11,938.1 um2 of macros) gives a box of 267.30 x 178.20 um with a notch of
+107.03 x 80.46 um, 2.96% smaller than the slot, and takes it. Its pins
+keep the edges, order, layers and shapes of release 1.2's abstract and
+slide along their edges in proportion, onto the nearest track.
 
 Two bands of upright lane tiles would need 84 + 10 + 84 um of the west
-arm's 176.6 um core height, so the tiles are arranged in columns instead.
+arm's 173.9 um core height, so the tiles are arranged in columns instead.
 Macros lying east-west are no way out, because their pin edge then runs
 along M4 and no wire can leave a pin. The arrangement is listed in the
-following table, with lower-left corners in um.
+following table for release 1.7, with lower-left corners in um.
 
 =============  ====================================================================
 Tile           Place
 =============  ====================================================================
-control hub    strip along the west edge, x 2.16 to 33.42, with the source macro
+control hub    strip along the west edge, x 2.16 to 31.26, with the source macro
                at (4.32, 4.32), pins facing east into the hub
-lane 0         macros stacked in one column at x 35.42, pins east, centred in the
-               arm's height (y 4.32 to 174.72)
-lanes 0 and 1  one shared logic channel, x 52.14 to 100.22 (24 um a lane)
-lane 1         macros stacked at x 100.22, pins west
-lane 2         macros stacked at x 119.23, pins east, with its channel up to the
+lane 0         macros stacked in one column at x 33.26, pins east, flush with the
+               core's south and north edges (y 2.16 and 90.72)
+lanes 0 and 1  one shared logic channel, x 49.98 to 98.06 (24 um a lane)
+lane 1         macros stacked at x 98.06, pins west
+lane 2         macros stacked at x 117.07, pins east, with its channel up to the
                notch's west edge and into the strip under the notch
-lane 3         upright tile under the notch's south edge: macro A at x 180.58, a
-               36.4 um channel, macro B at x 233.71, pins facing the channel
+lane 3         upright tile on the south edge of the strip under the notch (y
+               4.32): macro A at x 177.55, a 36.4 um channel, macro B at x
+               230.69, pins facing the channel, at least 4.5 um below the notch
 =============  ====================================================================
 
 The control hub (sequencer, minimum network, rate, source macro, result
@@ -783,7 +828,7 @@ north edge. Each lane is a pair back to back, macro A with its pins west
 (R0) and macro B with its pins east (MY). The source macro stands
 upright at the south-west corner of the strip under the notch, with its
 pins west toward the lanes and the source store. The macro places are
-listed in the following table, with lower-left corners in um.
+listed in the following table for release 1.7, with lower-left corners in um.
 
 ===========================================  ===============  =======  ======  ===========  ========
 Instance                                     Master           x        y       Orientation  Pin edge
