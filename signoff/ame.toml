@@ -98,16 +98,16 @@ reason = "holding registers without reset that load only when a new handshake be
 # Slot of release 1.2
 # ----------------------------------------------------------------------------
 
-# Releases 1.4 and 1.6 take the slot of release 1.2 in the encoder core:
-# the outline, pins and pin order are those of the release 1.2 layout,
-# built again from its commit by make release-1.2; cells, wires and the
-# clock tree are their own. Sized by the specification's rule, release
-# 1.6's netlist gives a box larger than the slot (specification, section
-# 14), so the slot stays, and the locked outline goal states it.
+# Releases 1.4 and 1.6 took the slot of release 1.2 in the encoder core.
+# Release 1.7's netlist gives a box 2.96% smaller by the specification's
+# rule (section 9), so it takes that outline. The ports and the pins'
+# edges and order stay those of the release 1.2 layout, built again from
+# its commit by make release-1.2; pin places, cells, wires and the clock
+# tree are its own, and the locked outline goal still bounds the box.
 [frozen]
 start  = "build/release-1.2/build/eco/final.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "releases 1.4 and 1.6 are new layouts of the 1.188 GHz part, for lower power and then less area, in the slot of release 1.2"
+keep   = ["ports", "pin_order"]
+reason = "releases 1.4, 1.6 and 1.7 are new layouts of the 1.188 GHz part, for lower power and then less area; release 1.7 takes the smaller outline that the floorplan rule gives its netlist, and its pins keep release 1.2's edges and order"
 
 # ----------------------------------------------------------------------------
 # Logic power
