@@ -87,6 +87,7 @@ R66   1.6 release bars     5d7c7d4    sign-off         +9.0     0      +7.0   0 
 R67   1.6 DRC windows      5d7c7d4    sign-off drc     --       --     --     --        0    11,042    ``r67_drc_windows.txt``
 R68   1.6 survivors        e9b316b    mutants, faults  --       --     --     --        --   --        ``r68_survivors.rst``
 R69   1.7 candidates       5f34a1f    estimates        --       --     --     --        --   10,020    ``r69_area_candidates.rst``
+R70   1.7 changes          5a2211b    GDS, timing      +8.2     0      +9.6   0         --   9,568     ``r70_architecture.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 
 R15's slack is the hand-off netlist's, timed again with the views' SPEF.
