@@ -735,19 +735,37 @@ module ame_gating_tb;
   int       steps_offered = 0;
   offered_t offered[bit [7:0]];
 
+  task automatic send_offered(offered_t given, int window_gap = 0);
+    offered[given.job[7:0]] = given;
+    steps_offered += int'(given.job[48:43]);
+    fork
+      send_window(given.window_salt, window_gap, given.inverse);
+      send_source(given.width, given.height, SOURCE_POS, int'(given.job[7:0]));
+      send_job(given.job);
+    join
+  endtask
+
   task automatic offer(bit [7:0] tag, int width, int height, bit six, int steps, int window_gap = 0,
                        int mirror = -1, int length = -1);
     offered_t given;
 
-    given         = '{descriptor(tag, width, height, six, steps, SOURCE_POS, length),
-                      mirror < 0 ? int'(tag) : mirror, mirror >= 0, width, height};
-    offered[tag]  = given;
-    steps_offered += steps;
-    fork
-      send_window(given.window_salt, window_gap, given.inverse);
-      send_source(width, height, SOURCE_POS, int'(tag));
-      send_job(given.job);
-    join
+    given = '{descriptor(tag, width, height, six, steps, SOURCE_POS, length),
+              mirror < 0 ? int'(tag) : mirror, mirror >= 0, width, height};
+    send_offered(given, window_gap);
+  endtask
+
+  // A one-step job of the 6-parameter model with its own column and CPMV
+  // x components, every y component 0
+  task automatic offer_placed(bit [7:0] tag, int width, int height, int column, int mv0_x, int mv1_x, int mv2_x);
+    offered_t given;
+    int       components[3];
+
+    components = '{mv0_x, mv1_x, mv2_x};
+    given      = '{descriptor(tag, width, height, 1'b1, 1, SOURCE_POS, -1), int'(tag), 1'b0, width, height};
+    given.job[27:13] = 15'(column);
+    for (int corner = 0; corner < 3; corner++)
+      given.job[65 + 36 * corner +: 36] = {18'd0, 18'(components[corner])};
+    send_offered(given);
   endtask
 
   // --------------------------------------------------------------------------
@@ -800,6 +818,8 @@ module ame_gating_tb;
     rule_cycles[result_rule] += 1;
     if (got.cost !== want.cost)
       fail($sformatf("result 0x%02h has cost %0d, the model gives %0d", got.tag, got.cost, want.cost));
+    else if (got.clamp !== want.clamp)
+      fail($sformatf("result 0x%02h has clamp flag %b, the model gives %b", got.tag, got.clamp, want.clamp));
     else if (data !== 144'(want))
       fail($sformatf("result 0x%02h is 0x%036h, the model gives 0x%036h", got.tag, data, 144'(want)));
   endfunction
@@ -1074,6 +1094,17 @@ module ame_gating_tb;
     for (int length = 0; length < LENGTHS; length++)
       offer(8'(8'h20 + length), 8, 8, 1'b1, 1, 0, -1, length);
     wait_results(1 + LENGTHS);
+
+    // Window edge jobs. In the first, lane 1's candidate (mv0.x - 1) is
+    // the only one whose reads leave the window, and only in subblock 0,
+    // so its clamp flag must last to the end of the CU. In the second, the
+    // same candidate's unrounded x vectors fall between 2097145 and 2097151
+    // eighths in the subblocks with i + j from 12 to 14, where the clip to
+    // 131071 sixteenths takes effect. Column -8154 puts the last read
+    // column of subblock column 7 at 71, so one sixteenth more would clamp.
+    offer_placed(8'h40, 8, 8, 2, 0, -1, 0);
+    offer_placed(8'h41, 32, 32, -8154, 131071, 131071, 131071);
+    wait_results(3 + LENGTHS);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1116,6 +1147,8 @@ module ame_gating_tb;
         expected      = '{8'h14};
         for (int length = 0; length < LENGTHS; length++)
           expected.push_back(8'(8'h20 + length));
+        expected.push_back(8'h40);
+        expected.push_back(8'h41);
         test_resets();
       end
       default:  fail($sformatf("no test named %s", test_name));
