@@ -451,6 +451,8 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             source_end_phase:"source macro address moved from 0x0f to 0x09 after the last read of a step" \
 	             rate_digit_early:"GATING scaled rate of candidate 2 not settled 19 cycles after its step start" \
 	             rate_length_bit_11:"result 0x20 has cost 1247, the model gives 1248" \
+	             lane_clamp_early_lost:"result 0x40 has clamp flag 0, the model gives 1" \
+	             vector_clip_bit_8:"result 0x41 has cost 419827, the model gives 419862" \
 	             refload_word_idle:"u_ref_load.u_gate_data (shared write word) opened while its group was idle" \
 	             refload_word_in_stall:"u_ref_load.u_gate_data (shared write word) opened in a stall" \
 	             refload_enable_in_stall:"u_gate_en (lane write enables) opened in a stall" \
@@ -489,7 +491,7 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	! python3 scripts/netlist_copy.py $(FAULTS)/scan_enable.v $(FAULTS)/scan_enable_copy.v --scan-enable scan_en \
 	  > $(FAULTS)/scan_enable.log 2>&1
 	grep -q "does not follow scan_en" $(FAULTS)/scan_enable.log
-	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS) count-preset source-reset read-hold-bits source-issue source-stall-flag rate-settled source-read-end read-flag request-sync source-address rate-digit rate-length reference-write macro-reread read-copy-reset macro-stall-reset read-data-gate"
+	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS) count-preset source-reset read-hold-bits source-issue source-stall-flag rate-settled source-read-end read-flag request-sync source-address rate-digit rate-length clamp-early vector-clip reference-write macro-reread read-copy-reset macro-stall-reset read-data-gate"
 
 # The skew check must stop on a register clocked from the port. It needs
 # the routed database, so it runs with sign-off rather than in CI.

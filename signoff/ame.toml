@@ -463,6 +463,20 @@ patch   = "tests/faults/rate_length_bit_11.patch"
 command = "make --no-print-directory gating-check"
 says    = "result 0x20 has cost 1247, the model gives 1248"
 
+# Release 1.7's survivors of draw 171, stopped by the result rule of the
+# gating bench on its window edge jobs
+[[fault]]
+name    = "lane_clamp_early_lost"
+patch   = "tests/faults/lane_clamp_early_lost.patch"
+command = "make --no-print-directory gating-check"
+says    = "result 0x40 has clamp flag 0, the model gives 1"
+
+[[fault]]
+name    = "vector_clip_bit_8"
+patch   = "tests/faults/vector_clip_bit_8.patch"
+command = "make --no-print-directory gating-check"
+says    = "result 0x41 has cost 419827, the model gives 419862"
+
 # Release 1.7 shares the reference load's write register set among the
 # lanes. Its gate takes the hub's stall copy, and each lane's write enable
 # gate keeps the lane's own. A fault is planted against the rule of each.
