@@ -6,7 +6,13 @@ set stage_input $::env(AME_RESULTS)/scan_swap.odb
 source [file join [file dirname [info script]] load.tcl]
 
 set_routing_layers -signal $ame(signal_layers) -clock $ame(clock_layers)
+
+# The scan enable's tree is built from one port buffer in the repair stage,
+# so the timing-driven placement must not rebuffer its port net.
+set scan_enable_net [get_nets -of_objects [get_ports $ame(scan_enable)]]
+set_dont_touch $scan_enable_net
 global_placement -timing_driven -routability_driven -density $ame(place_density)
+unset_dont_touch $scan_enable_net
 
 # ------------------------------------------------------------------ stall copies
 # Each lane's stall copy moves to the middle of that lane's clock gates,

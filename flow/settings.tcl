@@ -53,7 +53,10 @@ set ame(source_orientation) MY
 set ame(lane_pattern)      {lane\D{0,3}(\d+)}
 set ame(lane_count)        4
 set ame(macro_halo)        2.0
-set ame(column_channel)    24.0
+# Lanes 0 and 1 share a channel of twice this width. Release 1.7's lanes
+# are smaller and its box narrower, so 23 um a lane (24 before) gives the
+# control hub's strip back the slot's width.
+set ame(column_channel)    23.0
 set ame(lane_channel)      36.0
 # Least strip between lane 3's tile and the notch, for the reference
 # pins' wires. Release 1.6's slot left 6.88 um; the tile's 84 um macros
