@@ -561,13 +561,13 @@ following table for release 1.7, with lower-left corners in um.
 =============  ====================================================================
 Tile           Place
 =============  ====================================================================
-control hub    strip along the west edge, x 2.16 to 31.26, with the source macro
+control hub    strip along the west edge, x 2.16 to 34.29, with the source macro
                at (4.32, 4.32), pins facing east into the hub
-lane 0         macros stacked in one column at x 33.26, pins east, flush with the
+lane 0         macros stacked in one column at x 36.29, pins east, flush with the
                core's south and north edges (y 2.16 and 90.72)
-lanes 0 and 1  one shared logic channel, x 49.98 to 98.06 (24 um a lane)
-lane 1         macros stacked at x 98.06, pins west
-lane 2         macros stacked at x 117.07, pins east, with its channel up to the
+lanes 0 and 1  one shared logic channel, x 53.01 to 99.36 (23 um a lane)
+lane 1         macros stacked at x 99.36, pins west
+lane 2         macros stacked at x 118.37, pins east, with its channel up to the
                notch's west edge and into the strip under the notch
 lane 3         upright tile on the south edge of the strip under the notch (y
                4.32): macro A at x 177.55, a 36.4 um channel, macro B at x
@@ -936,14 +936,25 @@ Release  Synthesized um2  Synthesized  Routed um2   Routed cells  Run
 1.2      8,590.6          58,809       10,581.5     70,890        R28
 1.4      9,448.1          64,418       11,634.7     77,931        R45
 1.6      9,108.6          60,230       11,042.1     71,442        R65
+1.7      7,976.1          52,736       9,567.6      61,787        R71
 =======  ===============  ===========  ===========  ============  ====
 
 The outline rule of section 9 applied to release 1.6's netlist (9,108.6
 um2 of cells and 11,938.1 um2 of macros at 54% of the L) gives a box of
 274.59 x 183.06 um, 50,266 um2, which is 2.4% larger than the slot of
-release 1.2. The slot therefore stays, 271.35 x 180.90 um with its pins
-and pin order, and the netlist starts in it at 54.99%.
+release 1.2. The slot therefore stayed, 271.35 x 180.90 um with its pins
+and pin order, and that netlist started in it at 54.99%. Release 1.7's
+netlist gives 267.30 x 178.20 um, 47,633 um2, 2.96% smaller than the
+slot, so it takes that box and starts at 53.65% (section 9).
 
 Release 1.6 reached 11,042.1 um2, 5.1% under release 1.4, with every
-other target met, and the goal is open. What limits the area, and the
+other target met, and left the goal open. What limited the area, and the
 attempts made, are given in Moulins-AME, release 1.6, section 3.
+
+Release 1.7 changes the architecture where the area lay: the window
+macros read again in a stall in place of 960 hold flops (section 4), the
+rate is computed one length a cycle (section 3.4), the column store is
+read through four-way selects (section 5), and one reference write set
+serves every lane (section 4). It reached 9,567.6 um2, 17.8% under
+release 1.4 and 13.4% under release 1.6, in the outline that the rule of
+section 9 gives its netlist, 267.30 x 178.20 um. The goal is met.
