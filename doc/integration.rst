@@ -49,12 +49,16 @@ pin, and no file is sourced.
 2. Outline and pins
 ===================
 
-The outline is an L of 271.35 x 180.90 um. Its north-east corner, from
-(162.432, 99.36) um to the box's corner, is the notch of 108.918 x 81.54
-um that belongs to the reference fetch engine. The block has no rows,
+The outline of release 1.7 is an L of 267.30 x 178.20 um. Its north-east
+corner, from (160.272, 97.74) um to the box's corner, is the notch of
+107.028 x 80.46 um that belongs to the reference fetch engine. Releases
+1.2 to 1.6 took a slot of 271.35 x 180.90 um with its notch from
+(162.432, 99.36) um (section 13 gives what changed). The block has no rows,
 grid, wires or obstructions there, so the fetch engine may use the whole
 notch up to the block's inner edges. The pins are placed by interface as
 listed in the following table, with their counts in the abstract (R15).
+Release 1.7 keeps each pin's edge, order, layer and shape and moves it
+along its edge in proportion to the smaller outline.
 
 ====================================================  ============================  =====  ======
 Pins                                                  Edge                          Layer  Count
@@ -70,8 +74,8 @@ Pins                                                  Edge                      
 
 The abstract blocks every routing layer from M1 to M9 over both arms of the
 L, so the core routes no wire across the block. It reaches the signal pins
-at the edges and takes the supply from the 12 VDD and 13 VSS straps of the
-block's M9 mesh, which run north and south at a 21.6 um pitch. The notch
+at the edges and takes the supply from the 12 VDD and 12 VSS straps of the
+block's M9 mesh (13 VSS straps in the slot), which run north and south at a 21.6 um pitch. The notch
 carries no obstruction on any layer.
 
 3. Clocks and resets
@@ -201,7 +205,7 @@ Rail  Bump centres (um)                 Indices                      Bumps
 ====  ================================  ===========================  =====
 VDD   (10.8 + 43.2 i, 12.0 + 43.2 j)    i = 0 to 5 for j = 0 and 1,  20
                                         i = 0 to 3 for j = 2 and 3
-VSS   (10.8 + 43.2 i, 33.6 + 43.2 j)    i = 0 to 6 for j = 0 and 1,  22
+VSS   (10.8 + 43.2 i, 33.6 + 43.2 j)    i = 0 to 5 for j = 0 and 1,  20
                                         i = 0 to 3 for j = 2 and 3
 ====  ================================  ===========================  =====
 
@@ -209,17 +213,22 @@ Each bump is a 16 um pad on M9 that lands on the strap of its rail
 nearest its centre and feeds it over the pad's length (five points in the
 analysis). The two rails share the bump columns and alternate along them,
 half a pitch apart, so the west macro column has bumps of both rails over
-it. No bump lies over the notch. The seventh column (x = 270.0) holds only VSS
-bumps, since no VDD strap lies within its pad.
+it. No bump lies over the notch. In the slot of releases 1.2 to 1.6 a
+seventh column (x = 270.0) held two more VSS bumps; release 1.7's box
+ends at 267.30 um, so that column is gone.
 ``signoff/power_sources.toml`` lists every feed point; ``make
 power-sources`` writes it from the routed layout.
 
-At these points the block's own drop is 2.58% on VDD (18.0 mV) and 2.50%
-on VSS (17.5 mV) at 103 mW (runs R13 and R18), both at the clock buffers
-on the north edge of the west arm. The drops of the two levels add, so
-the core's grid and bumps must hold the drop from the supply to these
+In the slot of release 1.2 the block's own drop at these points was
+2.58% on VDD (18.0 mV) and 2.50% on VSS (17.5 mV) at 103 mW (runs R13 and
+R18), both at the clock buffers on the north edge of the west arm, and
+the core's grid and bumps had to hold the drop from the supply to these
 feed points within the rest of the 3%: 0.42% (2.9 mV) on VDD and 0.50%
-(3.5 mV) on VSS. A core that feeds the block from fewer or farther points
+(3.5 mV) on VSS. Release 1.7's block drops 2.18% on VDD (15.3 mV, at a
+clock buffer in the strip under the notch) and 2.17% on VSS (15.2 mV, at the source
+macro) at 96.7 mW (R72), and
+the slot's shares of 0.42% and 0.50% stay the core's budget, since the
+drops of the two levels add. A core that feeds the block from fewer or farther points
 raises the block's share, and needs a new run of the drop with its own
 feed points.
 
@@ -601,3 +610,43 @@ owner:
   own layout, all free (``views/ame_spares.txt``).
 - The top's timing, LVS and scan runs are repeated with the new views;
   the four instances of section 7 take the same GDS.
+
+13. Release 1.7
+===============
+
+Release 1.7 changes four units of the 1.188 GHz part for area and lays
+it out from synthesis on in a smaller outline. Ports, function,
+descriptor and result packing and the register map are unchanged. For
+the core's owner:
+
+- Outline and pins: an L of 267.30 x 178.20 um with its notch from
+  (160.272, 97.74) um, against the slot of 271.35 x 180.90 um that
+  releases 1.2 to 1.6 took (section 2). Every pin keeps its edge, order,
+  layer and shape and moves along its edge in proportion, so the core's
+  floorplan, the pin access and the reference fetch engine's notch are
+  placed again from the new abstract (``views/ame.lef``).
+- Power grid: the M9 mesh keeps its pitch and offsets; the box now ends
+  before the slot's seventh bump column, so the core feeds VSS at 20
+  bumps and VDD at 20 (section 5). At those points the block's own drop
+  is 2.18% on VDD and 2.17% on VSS (R72).
+- Area: 9,573.1 um2 of standard cells, 13.3% under release 1.6's
+  11,042.1 um2 and 17.7% under release 1.4's 11,634.7 um2 (R72).
+- Power on the workload: 96.74 mW in all, of which 23.42 mW logic and
+  73.32 mW the macros, against release 1.6's 98.37, 25.05 and 73.31 mW
+  (R72).
+- Stall behaviour: no port behaves differently. Inside the block a
+  window macro now reads the address of its last read again in each
+  stalled cycle that follows a read, in place of a hold register. The
+  block holds one job at a time and the result queue fills only after
+  the job's last cost, so the workload has no such cycle and the macros'
+  power is unchanged.
+- Timing: the port budgets and constraints of both modes are unchanged.
+  The Liberty views, the SDC, the gate netlist and the SPEF are new.
+- Scan: 16 chains, in new orders, with fewer flops. Chains 0 to 14 hold
+  648 or 649 flops on ``clk`` and chain 15 the 167 flops on ``hclk``;
+  chains 4, 9, 14 and 15 shift out inverted (``views/ame_scan_chains.txt``).
+  The top's patterns are generated again from the new netlist.
+- Spares: 624 spares and 39 tie cells in 39 clusters of release 1.7's own
+  layout, all free (``views/ame_spares.txt``).
+- The top's timing, LVS, drop and scan runs are repeated with the new
+  views; the four instances of section 7 take the same GDS.

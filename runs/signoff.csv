@@ -1,21 +1,21 @@
 name,figure,value
 ame,bench_lanes,4
 ame,bench_step_cycles,166
-ame,cell_area_um2,11042.1
-ame,core_area_um2,47152.2
-ame,die_area_um2,49087.2
+ame,cell_area_um2,9573.05
+ame,core_area_um2,45727
+ame,die_area_um2,47632.9
 ame,excepted_endpoints,604
 ame,exceptions,15
-ame,hold_slack_ns,0.006955
-ame,logic_power_mw,25.0539
+ame,hold_slack_ns,0.010077
+ame,logic_power_mw,23.4237
 ame,max_delays_ns,0.842
 ame,period_ns,0.842
-ame,power_mw,98.365
-ame,setup_slack_ns,0.009041
+ame,power_mw,96.743
+ame,setup_slack_ns,0.015915
 ame,step_cycles_at_four_lanes,166
-ame,synth_cells,60230
-ame,timed_endpoints,61227
-ame,wire_length_um,522453
+ame,synth_cells,52736
+ame,timed_endpoints,52671
+ame,wire_length_um,463723
 ame_1250,bench_lanes,4
 ame_1250,bench_step_cycles,166
 ame_1250,cell_area_um2,10800.9
