@@ -936,7 +936,7 @@ Release  Synthesized um2  Synthesized  Routed um2   Routed cells  Run
 1.2      8,590.6          58,809       10,581.5     70,890        R28
 1.4      9,448.1          64,418       11,634.7     77,931        R45
 1.6      9,108.6          60,230       11,042.1     71,442        R65
-1.7      7,976.1          52,736       9,567.6      61,787        R71
+1.7      7,976.1          52,736       9,573.1      62,140        R72
 =======  ===============  ===========  ===========  ============  ====
 
 The outline rule of section 9 applied to release 1.6's netlist (9,108.6
@@ -955,6 +955,6 @@ Release 1.7 changes the architecture where the area lay: the window
 macros read again in a stall in place of 960 hold flops (section 4), the
 rate is computed one length a cycle (section 3.4), the column store is
 read through four-way selects (section 5), and one reference write set
-serves every lane (section 4). It reached 9,567.6 um2, 17.8% under
-release 1.4 and 13.4% under release 1.6, in the outline that the rule of
+serves every lane (section 4). It reached 9,573.1 um2, 17.7% under
+release 1.4 and 13.3% under release 1.6, in the outline that the rule of
 section 9 gives its netlist, 267.30 x 178.20 um. The goal is met.

@@ -88,6 +88,11 @@ R67   1.6 DRC windows      5d7c7d4    sign-off drc     --       --     --     --
 R68   1.6 survivors        e9b316b    mutants, faults  --       --     --     --        --   --        ``r68_survivors.rst``
 R69   1.7 candidates       5f34a1f    estimates        --       --     --     --        --   10,020    ``r69_area_candidates.rst``
 R70   1.7 changes          5a2211b    GDS, timing      +8.2     0      +9.6   0         --   9,568     ``r70_architecture.rst``
+R71   1.7 first whole run  5cce472    GDS, sign-off    +8.2     0      +9.6   0         0    9,568     ``r72_release_1_7.rst``
+R72   1.7 whole run        c1f8492    GDS, sign-off    +15.9    0      +10.1  0         0    9,573     ``r72_release_1_7.rst``
+R73   1.7 release bars     c1f8492    sign-off         +15.9    0      +10.1  0         0    9,573     ``r72_release_1_7.rst``
+R74   1.7 DRC windows      c1f8492    sign-off drc     --       --     --     --        0    9,573     ``r74_drc_windows.txt``
+R75   1.7 survivors        5d46267    mutants, faults  --       --     --     --        --   --        ``r75_survivors.rst``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 
 R15's slack is the hand-off netlist's, timed again with the views' SPEF.
@@ -136,3 +141,7 @@ R57 to R60 ran on clean clones of release 1.5's commit.
 R64 gives attempt 2's flow figures at global route; the record lists
 the other attempts and probes. R65 and R66 ran on a clean clone of
 release 1.6's commit; R65 is open and R66 fails on the area goal.
+R69 gives estimates only. R70 is the first layout of release 1.7's RTL
+in its own tree, timed by sign-off's slack group. R71 to R73 ran on clean
+clones; R71 failed on the project's floorplan check, and R72 and R73
+are release 1.7.
