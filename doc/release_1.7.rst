@@ -165,6 +165,9 @@ R72 by jobs of the gating bench. The records are
   (design review, section 6).
 - Release 1.6's final DEF rebuilt byte-equal by ``make release-1.6``
   from a fresh checkout.
+- CI on a clean clone of f979ab2 with an empty HOME, alone on an idle
+  machine: 32 of 32 steps in 15 min 30 s (release 1.6: 12 min 3 s; the
+  part's bench and planted faults take longer with the new gating jobs).
 
 6. What was not checked
 =======================
