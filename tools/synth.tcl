@@ -63,6 +63,12 @@ read_sdc -read_dir /opt/signoff $::env(AME_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
 
 # ------------------------------------------------------------------ build
+# At the 1.25 GHz grade's 800 ps, the default price of leakage put 37.7% of
+# the cells on SLVT, over the specification's 35%; at 0.10 the netlist has
+# 23.4%, 6.5% fewer cells and 1.5% less area, and the same estimate of the
+# clock. The layout's repair then spends SLVT where the paths need it.
+set_layout_estimate -figures {leak_price 0.10}
+
 # The inner stages guide the equivalence proof and leave the netlist as it is.
 # The longest search on the sized cells gave 3.6% less area than the default
 # effort at the same clock, for about seven times the run time.
