@@ -10,33 +10,20 @@ DESIGN      := ame
 THREADS     := 4
 
 # ------------------------------------------------------------------ parts
-# The 1.188 GHz part is the default and is made from this tree.
-# GRADE=1250 names the 1.25 GHz grade of release 1.3, which carries the
-# release 1.2 RTL, and LEVEL=ame_2lane the two-lane derivative of release
-# 1.5. Each of these is made in a checkout of its release's commit, in a
-# folder of its own, so later changes to the shared sources leave it as
+# One layout of this tree serves the 1.188 GHz part and the 1.25 GHz grade
+# of release 1.8. The part's configuration is the default; GRADE=1250
+# names the grade's, which signs the same layout off at 800 ps
+# (signoff/ame_1250.toml). LEVEL=ame_2lane names the two-lane derivative
+# of release 1.5, which is made in a checkout of its release's commit, in
+# a folder of its own, so later changes to the shared sources leave it as
 # released, and paths on the command line count from that folder.
+# Earlier releases are rebuilt by make release-1.2 to release-1.7.
 GRADE              ?=
 LEVEL              ?= ame
-RELEASE_1_3        := 997ada43d85b05208267b366d35b652543fe70a5
-RELEASE_1_3_FOLDER ?= build/release-1.3
 RELEASE_1_5        := c9154f5ad6fd31fa6cf72bfc8ee17066a985eb55
 RELEASE_1_5_FOLDER ?= build/release-1.5
 
-ifeq ($(GRADE),1250)
-
-.PHONY: release-1.3-tree
-
-$(or $(MAKECMDGOALS),all): release-1.3-tree
-	$(MAKE) -C $(RELEASE_1_3_FOLDER) GRADE=1250 $@
-
-release-1.3-tree:
-	@if [ "$$(git -C $(RELEASE_1_3_FOLDER) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_3)" ]; then \
-	  rm -rf $(RELEASE_1_3_FOLDER) && git worktree prune && \
-	  git worktree add --detach $(RELEASE_1_3_FOLDER) $(RELEASE_1_3); \
-	fi
-
-else ifneq ($(GRADE),)
+ifneq ($(filter-out 1250,$(GRADE)),)
 $(error GRADE is empty for the 1.188 GHz part or 1250 for the 1.25 GHz grade, not $(GRADE))
 
 else ifeq ($(LEVEL),ame_2lane)
@@ -123,11 +110,16 @@ DESIGN_FILE := $(if $(filter ame,$(LEVEL)),design.json,designs/$(LEVEL).json)
 LEVEL_SETTINGS := $(wildcard flow/levels/$(LEVEL).tcl)
 export AME_LEVEL_SETTINGS := $(abspath $(LEVEL_SETTINGS))
 
-CONFIG      := $(LEVEL)
+CONFIG      := $(LEVEL)$(if $(GRADE),_$(GRADE))
 BUILD       := build/$(LEVEL)
 FUNC_SDC    := constraints/ame_func.sdc
 SHIFT_SDC   := constraints/ame_shift.sdc
 ifeq ($(LEVEL),ame)
+# One layout serves the 1.188 GHz part and the 1.25 GHz grade: it is
+# synthesized and laid out against the grade's 800 ps, and each is signed
+# off on it with its own constraints (signoff/ame.toml, ame_1250.toml).
+FUNC_SDC    := constraints/ame_1250_func.sdc
+SHIFT_SDC   := constraints/ame_1250_shift.sdc
 # The part keeps the pin edges, order and shapes of release 1.2's abstract
 SLOT_PINS   := flow/release_1.2_pins.lef
 VIEWS_DIR   := views
@@ -277,6 +269,43 @@ release-1.6-tree:
 
 release-1.6: release-1.6-tree
 	$(MAKE) -C $(RELEASE_1_6_FOLDER) layout
+
+# ------------------------------------------------------------------ release 1.7
+# Release 1.7's layout of the part, from its commit in a checkout of its
+# own; its final DEF must equal R72's (SHA-256 3c301d61).
+RELEASE_1_7        := c1f84920380d4635b5d2873d3b1a81967b9a7bbe
+RELEASE_1_7_FOLDER ?= build/release-1.7
+
+.PHONY: release-1.7 release-1.7-tree
+
+release-1.7-tree:
+	@if [ "$$(git -C $(RELEASE_1_7_FOLDER) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_7)" ]; then \
+	  rm -rf $(RELEASE_1_7_FOLDER) && git worktree prune && \
+	  git worktree add --detach $(RELEASE_1_7_FOLDER) $(RELEASE_1_7); \
+	fi
+
+release-1.7: release-1.7-tree
+	$(MAKE) -C $(RELEASE_1_7_FOLDER) layout
+
+# ------------------------------------------------------------------ release 1.3
+# The 1.25 GHz grade of release 1.3, a layout of release 1.2's RTL in
+# release 1.2's slot, from its commit in a checkout of its own, where
+# GRADE=1250 names it; its final DEF (build/ame_1250/final.def there) must
+# equal R36's (SHA-256 8d67e244). Its views are views/1250/ of that
+# commit, which make views rebuilds there.
+RELEASE_1_3        := 997ada43d85b05208267b366d35b652543fe70a5
+RELEASE_1_3_FOLDER ?= build/release-1.3
+
+.PHONY: release-1.3 release-1.3-tree
+
+release-1.3-tree:
+	@if [ "$$(git -C $(RELEASE_1_3_FOLDER) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_3)" ]; then \
+	  rm -rf $(RELEASE_1_3_FOLDER) && git worktree prune && \
+	  git worktree add --detach $(RELEASE_1_3_FOLDER) $(RELEASE_1_3); \
+	fi
+
+release-1.3: release-1.3-tree
+	$(MAKE) -C $(RELEASE_1_3_FOLDER) GRADE=1250 layout
 
 layout: $(LAYOUT)/final.gds
 

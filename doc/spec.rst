@@ -40,7 +40,9 @@ section 14 (at most 10,470 um2 of routed standard cells), with function,
 ports and register map unchanged: the window macros' stall behaviour
 (section 4), the rate unit (section 3.4), the column store (section 5)
 and the reference write registers (section 4). Its layout is new from
-synthesis on, in the outline that the rule of section 9 gives.
+synthesis on, in the outline that the rule of section 9 gives. Release
+1.8 keeps release 1.7's RTL and outline and closes one layout at the
+grade's 800 ps for both the part and the grade (section 11).
 
 2. Function
 ===========
@@ -550,7 +552,11 @@ releases 1.2 to 1.6 kept. Release 1.7's netlist (7,976.1 um2 of cells and
 11,938.1 um2 of macros) gives a box of 267.30 x 178.20 um with a notch of
 107.03 x 80.46 um, 2.96% smaller than the slot, and takes it. Its pins
 keep the edges, order, layers and shapes of release 1.2's abstract and
-slide along their edges in proportion, onto the nearest track.
+slide along their edges in proportion, onto the nearest track. Release
+1.8's netlist, synthesized at 800 ps (8,148.3 um2 of cells), would ask
+for 268.11 x 178.74 um, a box 0.6% larger; a change under 2% keeps the
+outline, so release 1.8 stays in release 1.7's and starts there at
+54.12% of the L.
 
 Two bands of upright lane tiles would need 84 + 10 + 84 um of the west
 arm's 173.9 um core height, so the tiles are arranged in columns instead.
@@ -693,12 +699,16 @@ compute period, 800 ps. A stage then has 800 ps less 25 ps of setup
 uncertainty, about 42 ps less logic and wire than in section 8, and the
 block's share of each ``clk`` port path is 42 ps shorter.
 
-The grade takes the slot of the 1.188 GHz part. Its outline, pin shapes
-and pin order are those of release 1.2, its abstract equals release
-1.2's, and its die stays within 49,100 um2. Synthesis, cells, threshold
-mix, placement, the clock tree and the spares are its own. Its targets
-are held by its own sign-off configuration with the part's limits at
-800 ps.
+Up to release 1.7 the grade was a layout of its own: release 1.3's, of
+release 1.2's RTL, in release 1.2's slot, with its own synthesis, cells,
+threshold mix, placement, clock tree and spares. From release 1.8 the
+part and the grade are one layout of one RTL: it is synthesized and laid
+out against the grade's 800 ps, and the same GDS, netlist and abstract
+are signed off twice, as the grade with its own configuration at 800 ps
+and as the part with the part's at 842 ps, each holding every target of
+its own. The outline and pins are the part's of release 1.7 (section 9),
+and the die stays within 49,100 um2. The hand-off views are one set, with
+the constraints of each mode at each frequency.
 
 12. Power
 =========

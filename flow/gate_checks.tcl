@@ -6,7 +6,8 @@
 # placed database leaves the stage with one of these faults.
 
 set gate_failures {}
-set gate_sdcs       {constraints/ame_func.sdc constraints/ame_shift.sdc}
+set gate_sdcs       {constraints/ame_func.sdc constraints/ame_shift.sdc constraints/ame_1250_func.sdc
+                     constraints/ame_1250_shift.sdc}
 if {[info exists ::env(AME_GATE_SDCS)]} {
     set gate_sdcs $::env(AME_GATE_SDCS)
 }

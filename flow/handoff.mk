@@ -12,9 +12,14 @@
 HANDOFF         := $(LAYOUT)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
+# One set of views serves the part and the grade: the constraints of each
+# mode come at each frequency, ame_MODE.sdc at 842 ps and ame_1250_MODE.sdc
+# at 800 ps. A configuration's checks read its own (HANDOFF_TAG).
+HANDOFF_SDC_SETS := $(HANDOFF_MODES) $(addprefix 1250_,$(HANDOFF_MODES))
+HANDOFF_TAG     := $(if $(GRADE),$(GRADE)_)
 HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
 HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
-HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+HANDOFF_SDCS    := $(foreach set,$(HANDOFF_SDC_SETS),$(HANDOFF)/$(DESIGN)_$(set).sdc)
 HANDOFF_SCAN    := $(HANDOFF)/$(DESIGN)_scan_chains.txt
 HANDOFF_SPARES  := $(HANDOFF)/$(DESIGN)_spares.txt
 HANDOFF_VIEWS   := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
@@ -93,6 +98,8 @@ HANDOFF_CHECK_RUN     := $(VIEWER_RUN) -threads $(THREADS)
 HANDOFF_RESETS        := rst_n hresetn
 HANDOFF_FREE_func     := $(HANDOFF_RESETS) scan_in*
 HANDOFF_FREE_shift    := $(HANDOFF_RESETS)
+HANDOFF_FREE_1250_func  := $(HANDOFF_FREE_func)
+HANDOFF_FREE_1250_shift := $(HANDOFF_FREE_shift)
 
 handoff-check: handoff-check-lef handoff-check-lib handoff-check-netlist handoff-check-sdc
 	@echo "handoff: every check passed"
@@ -146,7 +153,7 @@ handoff-check-netlist: $(HANDOFF_NETLIST) $(LAYOUT)/final.def $(HANDOFF_SPEFS) $
 	  for corner in $(HANDOFF_CORNERS); do \
 	    for mode in $(HANDOFF_MODES); do \
 	      AME_TIMING_CORNER=$$corner AME_TIMING_MODE=$$mode AME_TIMING_NETLIST=$(HANDOFF_NETLIST) \
-	        AME_TIMING_SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef AME_TIMING_SDC=$(HANDOFF)/$(DESIGN)_$$mode.sdc \
+	        AME_TIMING_SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef AME_TIMING_SDC=$(HANDOFF)/$(DESIGN)_$(HANDOFF_TAG)$$mode.sdc \
 	        $(HANDOFF_CHECK_RUN) scripts/handoff_netlist_timing.tcl > $(HANDOFF_CHECKS)/timing_$${corner}_$$mode.log 2>&1 \
 	        || { tail -3 $(HANDOFF_CHECKS)/timing_$${corner}_$$mode.log; exit 1; }; \
 	      grep "^TIMING " $(HANDOFF_CHECKS)/timing_$${corner}_$$mode.log >> $(HANDOFF_CHECKS)/timing.txt; \
@@ -156,12 +163,13 @@ handoff-check-netlist: $(HANDOFF_NETLIST) $(LAYOUT)/final.def $(HANDOFF_SPEFS) $
 	    --def $(LAYOUT)/final.def --def-key $(LAYOUT)/final.def; \
 	fi
 
-# Each mode's SDC stands alone and matches the hand-off netlist
-handoff-check-sdc: $(HANDOFF)/$(DESIGN).v $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(DESIGN)_$(mode).sdc) \
+# Each mode's SDC at each frequency stands alone and matches the hand-off
+# netlist
+handoff-check-sdc: $(HANDOFF)/$(DESIGN).v $(foreach set,$(HANDOFF_SDC_SETS),$(HANDOFF_SDC_DIR)/$(DESIGN)_$(set).sdc) \
                    scripts/handoff_sdc_check.tcl
 	@mkdir -p $(HANDOFF_CHECKS)
 	status=0; \
-	$(foreach mode,$(HANDOFF_MODES), \
+	$(foreach mode,$(HANDOFF_SDC_SETS), \
 	  AME_SDC_MODE=$(mode) AME_SDC_FILE=$(HANDOFF_SDC_DIR)/$(DESIGN)_$(mode).sdc AME_SDC_NETLIST=$(HANDOFF)/$(DESIGN).v \
 	    AME_SDC_FREE="$(HANDOFF_FREE_$(mode))" $(HANDOFF_CHECK_RUN) scripts/handoff_sdc_check.tcl \
 	    > $(HANDOFF_CHECKS)/sdc_$(mode).log 2>&1 || status=1; \
@@ -198,7 +206,7 @@ handoff-faults: $(HANDOFF_VIEWS)
 	! $(MAKE) --no-print-directory handoff-check-netlist HANDOFF_NETLIST=$(HANDOFF_FAULTS)/$(DESIGN).v \
 	  HANDOFF_CHECKS=$(HANDOFF_FAULTS)/netlist HANDOFF_EQUIV=0 HANDOFF_TIMING=0 > $(HANDOFF_FAULTS)/netlist.log 2>&1
 	grep -q "^FAIL  .* differs at A" $(HANDOFF_FAULTS)/netlist.log
-	cp $(HANDOFF)/$(DESIGN)_shift.sdc $(HANDOFF_FAULTS)/
+	cp $(HANDOFF)/$(DESIGN)_shift.sdc $(HANDOFF)/$(DESIGN)_1250_func.sdc $(HANDOFF)/$(DESIGN)_1250_shift.sdc $(HANDOFF_FAULTS)/
 	sed -e '1a source /tmp/ame_budgets.tcl' -e 's/{job_valid}/{jobs_valid}/' \
 	    -e '/^set_output_delay.*\[get_ports {res_valid}\]$$/d' $(HANDOFF)/$(DESIGN)_func.sdc > $(HANDOFF_FAULTS)/$(DESIGN)_func.sdc
 	! $(MAKE) --no-print-directory handoff-check-sdc HANDOFF_SDC_DIR=$(HANDOFF_FAULTS) \

@@ -36,8 +36,13 @@ set ame(outline_step)      0.54
 set ame(site)              asap7sc7p5t
 set ame(notch_pin_gap)     0.5
 # Releases 1.4 and 1.6 took the slot of release 1.2 (271.35 x 180.90 um,
-# outline_height 180.90). Release 1.7's netlist gives a box more than 2%
-# smaller by the rule, so the outline is sized from the netlist again.
+# outline_height 180.90). Release 1.7's netlist gave a box more than 2%
+# smaller by the rule, so its outline was sized from the netlist again:
+# 267.30 x 178.20 um. Release 1.8 keeps that outline, so that the core's
+# owner keeps one abstract for both frequencies. Its netlist at 800 ps
+# asks the rule for 268.11 x 178.74 um, a box 0.6% larger, under the 2%
+# at which the outline would be sized again.
+set ame(outline_height)    178.20
 
 # ------------------------------------------------------------------ macros
 # Macros sit on a grid of whole sites, rows and M4 tracks. The lane

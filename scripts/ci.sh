@@ -12,9 +12,10 @@ mkdir -p "$logs"
 
 # ------------------------------------------------------------------ steps
 # Each level runs its steps in order in a group of its own, and the groups
-# run side by side: the part, the two-lane derivative and the grade each
-# build in their own folder, the latter two in checkouts of their
-# releases. A group writes one line a step to its list.
+# run side by side: the part and the two-lane derivative each build in
+# their own folder, the derivative in a checkout of its release, and the
+# grade reads the part's placement. A group writes one line a step to its
+# list.
 step() {
   local group=$1 name=$2
   shift 2
@@ -71,16 +72,27 @@ derivative_steps() {
   level_steps ame_2lane build/release-1.5/build/ame_2lane/detail_place.def
 }
 
-# The 1.25 GHz grade of release 1.3, in a checkout of its commit: its own
-# synthesis and placement, with its constraints judged early; its paths
-# count from its checkout
+# The 1.25 GHz grade is the part's layout under the grade's configuration
+# (signoff/ame_1250.toml): its function group runs from that
+# configuration, and its constraints are judged early on the part's
+# placement once the part's group has built it
 grade_steps() {
-  step ame_1250 place      make GRADE=1250 place
-  step ame_1250 floorplan  make GRADE=1250 check-floorplan
-  step ame_1250 slvt-share make GRADE=1250 check-slvt
-  step ame_1250 early      make GRADE=1250 early
-  step ame_1250 equiv      make GRADE=1250 equiv CHECK_DEF=build/ame_1250/detail_place.def \
-                           CHECKS=build/ame_1250/checks_place
+  step ame_1250 function signoff run signoff/ame_1250.toml --only lock,design,bench,coverage,mutants \
+                         --out build/signoff/ci-function-ame_1250
+  local waited=0
+  until grep -q ' ame place ' "$logs/ame.list" 2>/dev/null; do
+    sleep 10
+    waited=$((waited + 10))
+    if [ "$waited" -ge 3600 ]; then
+      break
+    fi
+  done
+  if grep -q '^PASS  ame place ' "$logs/ame.list" 2>/dev/null; then
+    step ame_1250 early signoff run signoff/ame_1250.toml --early build/ame/detail_place.def \
+                        --out build/signoff/ci-early-ame_1250
+  else
+    echo "FAIL  ame_1250 early: the part's placement was not built" >> "$logs/ame_1250.list"
+  fi
 }
 
 # ------------------------------------------------------------------ run
@@ -93,4 +105,4 @@ cat "$logs"/ame.list "$logs"/ame_2lane.list "$logs"/ame_1250.list
 passed=$(cat "$logs"/*.list | grep -c '^PASS')
 failed=$(cat "$logs"/*.list | grep -c '^FAIL')
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 32 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 29 ]

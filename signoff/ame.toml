@@ -6,7 +6,9 @@ include = ["signoff/ame.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
-# The layout is release 1.4, laid out from its own synthesis of the RTL
+# The layout is release 1.8's, laid out from its own synthesis of the RTL at
+# the grade's 800 ps; signoff/ame_1250.toml signs the same layout off as
+# the 1.25 GHz grade
 [files]
 synth = "build/ame/synth.v"
 def   = "build/ame/final.def"
