@@ -642,7 +642,7 @@ ci:
 # Sign-off judges what the committed files build: the stages rebuild from
 # them, then the sign-off run and the project's own checks read the final
 # layout and netlist. SIGNOFF_DIRTY=1 lets a work tree with changes run.
-SIGNOFF_SOURCES := rtl constraints flow tools scripts signoff models tb tests views design.json designs Makefile
+SIGNOFF_SOURCES := rtl constraints flow tools scripts signoff models tb tests views design.json design_1250.json designs Makefile
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Each
 # run writes its reports to a folder of its own, SIGNOFF_OUT, which a run
 # empties first: give a --release or --only run another one.
