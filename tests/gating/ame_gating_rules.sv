@@ -555,6 +555,8 @@ module ame_gating_macro #(
     string side;
 
     side = macro == 0 ? "A" : "B";
+    if (stall && enable !== 1'b1 && write_pin !== 1'b0)
+      return $sformatf("GATING window macro %s of lane %0d has its write pin high in a stall", side, LANE);
     if (enable !== 1'b1)
       return "";
     if (stall) begin

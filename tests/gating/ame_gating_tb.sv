@@ -354,8 +354,9 @@ module ame_gating_tb;
   // there and the pipeline runs on for a subblock after the walk ends. The
   // flag holds through a stall, whose edges leave the gate closed. In
   // a stall a macro may only read again the address of its read in the
-  // last cycle before the stall. The pins of one cycle are judged at the
-  // next falling edge, once the stall of that cycle is known.
+  // last cycle before the stall, and its write pin stays low whether it is
+  // enabled or not. The pins of one cycle are judged at the next falling
+  // edge, once the stall of that cycle is known.
   typedef struct {
     int         macro;
     int         address_gate;
@@ -367,6 +368,8 @@ module ame_gating_tb;
     bit         reading;
     bit         last_read;
     logic [7:0] last_address;
+    int         stalled;
+    int         held_writes;
   } window_pins_t;
 
   string        window_sides[2] = '{"A", "B"};
@@ -374,6 +377,7 @@ module ame_gating_tb;
   int           source_macro    = -1;
   int           macro_rule      = -1;
   int           address_rule    = -1;
+  int           write_rule      = -1;
   int           source_lines    = 0;
   int           source_total    = 0;
   bit           source_after    = 1'b0;
@@ -393,7 +397,7 @@ module ame_gating_tb;
         foreach (window_sides[k])
           if (macro_names[m] == $sformatf("g_lane[%0d].u_lane.u_read.u_ram_%s.u_macro", lane, window_sides[k].tolower()))
             window_pins.push_back('{m, address_gates.exists(lane) ? address_gates[lane] : -1, lane, window_sides[k],
-                                    1'bx, 1'bx, 'x, 1'b0, 1'b0, 'x});
+                                    1'bx, 1'bx, 'x, 1'b0, 1'b0, 'x, 0, 0});
     end
 
     foreach (window_pins[w])
@@ -403,6 +407,7 @@ module ame_gating_tb;
       fail($sformatf("%0d macros probed, %0d window macros and %s source macro (%0d and one expected)",
                      macro_names.size(), window_pins.size(), source_macro < 0 ? "no" : "one", 2 * LANES));
     macro_rule   = enrol_rule("the window macro pins");
+    write_rule   = enrol_rule("the window macro write pins in a stall");
     address_rule = enrol_rule("the source macro address after a step's reads");
   endfunction
 
@@ -425,6 +430,21 @@ module ame_gating_tb;
         else if (!stall_now && window_pins[w].write !== 1'b1 && !window_pins[w].reading)
           violation($sformatf("window macro %s of lane %0d enabled with no read or write%s, at its pins",
                               window_pins[w].side, window_pins[w].lane, previous.reset ? " in the compute reset" : ""));
+      end
+
+      // A write that waits in a stall must keep the write pin low while the
+      // macro is disabled too. Such a write is counted when it is made in
+      // the first cycle after the stall.
+      if (judging && stall_now) begin
+        rule_cycles[write_rule] += 1;
+        window_pins[w].stalled  += 1;
+        if (window_pins[w].enable !== 1'b1 && window_pins[w].write !== 1'b0)
+          violation($sformatf("window macro %s of lane %0d has its write pin high in a stall, at its pins",
+                              window_pins[w].side, window_pins[w].lane));
+      end else begin
+        if (judging && window_pins[w].stalled != 0 && window_pins[w].write === 1'b1)
+          window_pins[w].held_writes += 1;
+        window_pins[w].stalled = 0;
       end
 
       // The stall of a reset cycle is not seen, and its pins start no re-read
@@ -1175,6 +1195,19 @@ module ame_gating_tb;
 
     $display("GATING counts from a preset of 0x%08h: JOBS 0x%08h, STEPS 0x%08h, STALLS 0x%08h", preset, jobs, steps,
              stalls);
+
+    // The stalls run's queue stalls meet words waiting for every macro
+    begin
+      int held[2];
+
+      foreach (window_pins[w]) begin
+        held[window_pins[w].side == "B"] += window_pins[w].held_writes;
+        if (test_name == "stalls" && window_pins[w].held_writes == 0)
+          fail($sformatf("no write to window macro %s of lane %0d waited in a stall, so its write pin rule judged nothing",
+                         window_pins[w].side, window_pins[w].lane));
+      end
+      $display("GATING window macro writes held over a stall: %0d at macros A and %0d at macros B", held[0], held[1]);
+    end
 
     foreach (hold_names[i])
       if (hold_cycles[i] == 0)
