@@ -409,8 +409,8 @@ gate-faults: $(BUILD)/global_place.odb
 # data over a stall, source macro, pipeline run, column store slot, column
 # store row, pulse, rate window, register count, source issue, source stall
 # flag, scaled rate, source read end, macro pin, request synchronizer,
-# model result and reference write gate rules. Every fault aimed at a lane
-# plants in lane 1, which both levels have.
+# model result, reference write gate and window macro write pin rules.
+# Faults aimed at a lane plant in lane 0 or 1, which both levels have.
 # One late cycle would still meet the loop limit of ten. The design's
 # testbench must stop on a fabric domain that leaves reset a cycle late, a
 # result count that misses a push in a pop, a lane that skips its last
@@ -488,7 +488,8 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             macro_reread_current:"GATING window macro A of lane 1 read 0x4c in a stall, not 0x49 of its last read" \
 	             last_read_reset_kept:"GATING window macro A of lane 1 enabled in a stall after a cycle with no read" \
 	             stall_read_in_reset:"GATING window macro A of lane 1 enabled in a stall in the compute reset" \
-	             word_gate_free:"u_lane.u_read.u_gate_word (read data) opened while its group was idle"; do \
+	             word_gate_free:"u_lane.u_read.u_gate_word (read data) opened while its group was idle" \
+	             macro_a_write_in_stall:"GATING window macro A of lane 0 has its write pin high in a stall"; do \
 	  rm -rf $(FAULTS)/gating_tree && mkdir -p $(FAULTS)/gating_tree && cp -r rtl $(FAULTS)/gating_tree/; \
 	  patch -s -p1 -d $(FAULTS)/gating_tree < tests/faults/$${fault%%:*}.patch; \
 	  ! $(MAKE) --no-print-directory gating-check GATING_RTL="$(FAULT_GATING_RTL)" GATING=$(FAULTS)/$${fault%%:*} \
@@ -520,7 +521,7 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	! python3 scripts/netlist_copy.py $(FAULTS)/scan_enable.v $(FAULTS)/scan_enable_copy.v --scan-enable scan_en \
 	  > $(FAULTS)/scan_enable.log 2>&1
 	grep -q "does not follow scan_en" $(FAULTS)/scan_enable.log
-	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS) count-preset source-reset read-hold-bits source-issue source-stall-flag rate-settled source-read-end read-flag request-sync source-address rate-digit rate-length clamp-early vector-clip reference-write macro-reread read-copy-reset macro-stall-reset read-data-gate"
+	@echo "every own check stopped on its planted fault: $(FAULT_CHECKS) count-preset source-reset read-hold-bits source-issue source-stall-flag rate-settled source-read-end read-flag request-sync source-address rate-digit rate-length clamp-early vector-clip reference-write macro-reread read-copy-reset macro-stall-reset read-data-gate write-pin-stall"
 
 # The skew check must stop on a register clocked from the port. It needs
 # the routed database, so it runs with sign-off rather than in CI.

@@ -500,6 +500,14 @@ patch   = "tests/faults/refload_enable_in_stall.patch"
 command = "make --no-print-directory gating-check"
 says    = "u_gate_en (lane write enables) opened in a stall"
 
+# Release 1.8's survivor of draw 180, stopped by the write pin rule of the
+# gating bench in the queue stalls of its stalls run
+[[fault]]
+name    = "macro_a_write_in_stall"
+patch   = "tests/faults/macro_a_write_in_stall.patch"
+command = "make --no-print-directory gating-check"
+says    = "GATING window macro A of lane 0 has its write pin high in a stall"
+
 [[fault]]
 name    = "queue_pop_at_push"
 patch   = "tests/faults/queue_pop_at_push.patch"
