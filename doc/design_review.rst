@@ -259,3 +259,50 @@ The review found the column store, the scan shift of the new registers,
 the loop of nine edges and the macro re-read itself (with the copy taken
 as the old value) consistent. It did not check the port budgets in
 numbers or the placed distances of section 4.
+
+7. Findings on release 1.8
+==========================
+
+Release 1.8 signs one layout off as the 1.188 GHz part and as the
+1.25 GHz grade (specification, sections 1, 9 and 11). The RTL is release
+1.7's, so no finding touches it. The findings below came from the gap
+run R76, the first synthesis at 800 ps, and a reading of the sign-off
+configurations, views, README and CI against the one-layout plan.
+
+==  ============================================================  ========  ============================================================  ============================================
+#   Failing case                                                  Severity  Fix                                                           Cover
+==  ============================================================  ========  ============================================================  ============================================
+39  Synthesis at 800 ps with the default price on leakage put     high      synthesis prices leakage at 0.10: 23.4% SLVT at synthesis,    the synthesis script's own SLVT check and
+    37.7% of the cells on SLVT, over the specification's 35%,               31.7% after the layout's threshold recovery                   ``make check-slvt`` on the routed DEF, with
+    and its own check stopped the flow                                                                                                    the planted ``slvt_share`` (R80, R81)
+40  Two hand-off sets named the same cell ``ame`` with different  high      one set of views for both frequencies; release 1.3's          sign-off's ``rebuilt`` group in both
+    outlines and pins (``views/`` and release 1.3's                         ``views/1250/`` leaves the tree; each frequency has its own   configurations and ``make handoff-check``
+    ``views/1250/``), so a core could pair one part's abstract              SDC pair                                                      with each configuration's SDC (R80, R81)
+    with the other's GDS
+41  A fix to the RTL of one part did not reach the other: the     medium    one RTL and one gating bench in this tree, read by both       both whole runs read this tree's RTL and
+    grade's RTL, checks and gating bench were release 1.2's,                configurations                                                gating bench (R80, R81)
+    in a checkout of 997ada4
+42  The grade's configuration signs off a layout laid out for     medium    the grade's configuration holds every target of its own:      the grade's whole run and release bars
+    another period; a target of the grade could then be judged              the goals of its limits and release 1.3's 105.8 mW as a       (R81, R83)
+    only by the part's runs                                                 power goal
+43  The part's sign-off configuration still said "The layout is   low       each configuration names release 1.8's layout and how it      text only
+    release 1.4"                                                            was made
+44  The README listed as open the grade's old RTL and gating      low       the README's open list drops what release 1.8 closes and      text only
+    bench, which release 1.8 closes                                         keeps the rest
+45  Hold at FF fell from +10.1 to +5.6 ps, least into the window  low       none: hold repair works to the flow's 5 ps margins, and       sign-off's hold at FF in both
+    macros; no step aims beyond the flow's margins                          sign-off passes; listed as weak                               configurations (R80, R81)
+46  The gap table of R76 counts 459 missed endpoints where        low       the record takes the worst path and totals from sign-off      R76 record, section 2
+    sign-off counts 436: the own session reads the platform's               and the classes from the own table, and says so
+    Liberty, sign-off its own copies of the sequential cells
+47  The gating bench judged a window macro's write pin in a       medium    a rule holds every window macro's write pin low in a stall,   planted ``macro_a_write_in_stall`` stopped
+    stall only while the macro was enabled, so a write pin                  enabled or not (specification, section 4), and the stalls     by ``make gating-check`` and in sign-off's
+    without the stall term survived draw 180                                run requires a write held over a stall at every macro         mutation draw 180 run again (R80)
+48  The register port's comment says a transfer placed as the     low       none in the RTL, whose sources were under sign-off; the       release 1.8's record, section 6, and the
+    fabric reset ends waits two cycles at most; a transfer                  hold count survivors of draws 182 and 183 are argued with     README's open list
+    placed by the interface's rules waits one                               it
+==  ============================================================  ========  ============================================================  ============================================
+
+The findings were not reviewed by anyone who reads only the requirements
+and the changed text: the specification's changes of release 1.8 touch
+no RTL, and the review of a changed specification is asked for changes
+of the RTL.

@@ -29,13 +29,15 @@ View                        Contents
 ``ame_slow.spef``           extracted parasitics for the SS session
 ``ame_typical.spef``        extracted parasitics for the TT session
 ``ame_fast.spef``           extracted parasitics for the FF session
-``ame_func.sdc``            functional mode constraints
-``ame_shift.sdc``           scan shift mode constraints
+``ame_func.sdc``            functional mode constraints, ``clk`` at 842 ps
+``ame_shift.sdc``           scan shift mode constraints, crossings bounded at 842 ps
+``ame_1250_func.sdc``       functional mode constraints, ``clk`` at 800 ps (release 1.8)
+``ame_1250_shift.sdc``      scan shift mode constraints, crossings bounded at 800 ps (release 1.8)
 ``ame_scan_chains.txt``     ports, clock, length, flop order and inversion of each chain
 ``ame_spares.txt``          spare clusters, their centres and tie nets, and each spare cell
 ==========================  =============================================================
 
-``make views`` copies the abstract, the three timing views, both SDC files,
+``make views`` copies the abstract, the three timing views, the SDC files,
 the scan chain description and the list of spare cells into ``views/``, where they are committed
 for readers without the flow. Sign-off holds each committed copy to the one
 just built. The GDS, the netlist and the SPEF stay build products. Every
@@ -346,7 +348,10 @@ from synthesis on, in the slot of the 1.188 GHz part, so the encoder core
 can take either GDS into the same place. ``make GRADE=1250 handoff``
 writes its views into ``build/ame_1250/handoff/`` under the same names as
 the part's, and ``make GRADE=1250 views`` copies them into the committed
-``views/1250/``. The two parts compare as in the following table.
+``views/1250/``. This section describes release 1.3's grade; from
+release 1.8 the grade and the part are one layout (section 14), and
+release 1.3's views stand in its commit, 997ada4. The two parts of
+release 1.3 compare as in the following table.
 
 ==========================  ===========================================  ===========================================
 Item                        1.188 GHz part (release 1.2)                 1.25 GHz grade
@@ -648,5 +653,53 @@ the core's owner:
   The top's patterns are generated again from the new netlist.
 - Spares: 624 spares and 39 tie cells in 39 clusters of release 1.7's own
   layout, all free (``views/ame_spares.txt``).
+- The top's timing, LVS, drop and scan runs are repeated with the new
+  views; the four instances of section 7 take the same GDS.
+
+14. Release 1.8
+===============
+
+Release 1.8 closes one layout of release 1.7's RTL at the grade's 800 ps
+and signs it off twice: as the 1.25 GHz grade at 800 ps and as the
+1.188 GHz part at 842 ps. Ports, function, descriptor and result
+packing and the register map are unchanged. For the core's owner:
+
+- One GDS, one cell ``ame``, one abstract, one netlist, one set of
+  Liberty views and SPEF at SS, TT and FF, one scan chain list and one
+  spare list serve both frequencies. Only the SDC differs:
+  ``views/ame_func.sdc`` and ``views/ame_shift.sdc`` give ``clk`` at
+  842 ps, ``views/ame_1250_func.sdc`` and ``views/ame_1250_shift.sdc`` at
+  800 ps. The core reads the pair of its own ``clk`` period; the Liberty
+  views carry the block's arcs, which do not depend on the period.
+  ``views/1250/`` of release 1.3, whose cell was also named ``ame`` with
+  another outline and other pins, is gone from the tree; release 1.3's
+  views stay in its commit, 997ada4.
+- Outline and pins: release 1.7's, 267.30 x 178.20 um with the notch from
+  (160.272, 97.74) um; ``views/ame.lef`` is byte-equal to release 1.7's.
+  Against release 1.3's grade, which took release 1.2's slot (271.35 x
+  180.90 um, section 9), a core at 800 ps places the block again from
+  this abstract, as a core at 842 ps did for release 1.7 (section 13);
+  every pin keeps release 1.2's edge, order, layer and shape.
+- Power grid and feed points: unchanged from release 1.7 (section 5,
+  20 bumps a rail); ``signoff/power_sources.toml`` written from the new
+  layout equals release 1.7's.
+- Area: 9,796.5 um2 of standard cells, against release 1.7's 9,573.1 and
+  release 1.3's grade's 10,800.9 um2.
+- Power on the workload: at 842 ps, 97.08 mW in all, of which 23.73 mW
+  logic (release 1.7: 96.74 and 23.42); at 800 ps, 98.42 mW (release
+  1.3's grade: 105.78).
+- Timing: setup +52.0 ps at 842 ps and +10.0 ps at 800 ps, hold +5.6 ps
+  (the runs of release 1.8's record). The port budgets in ps are those
+  of section 4 at both frequencies, so the block's share of each ``clk``
+  port path is 42 ps shorter at 800 ps.
+- Scan: 16 chains, in new orders: chains 0 to 14 hold 648 or 649 flops on
+  ``clk`` and chain 15 the 167 flops on ``hclk``; chains 4, 9, 14 and 15
+  shift out inverted (``views/ame_scan_chains.txt``). One set of patterns,
+  generated from the new netlist, serves both frequencies; patterns of
+  release 1.7 or release 1.3 do not.
+- Spares: 640 spares and 40 tie cells in 40 clusters of the new layout,
+  all free (``views/ame_spares.txt``). A metal-only change made on this
+  database serves both frequencies and is signed off in both
+  configurations.
 - The top's timing, LVS, drop and scan runs are repeated with the new
   views; the four instances of section 7 take the same GDS.

@@ -180,3 +180,12 @@ From a clean checkout of 997ada4 with the machine's tools
 The grade's sign-off builds the part's layout first, since its
 ``[frozen]`` table starts from release 1.2's DEF. A rebuilt GDS differs
 from an earlier one only in the dates that the stream writes.
+
+The commands above are those of commit 997ada4. From release 1.8 on,
+``GRADE=1250`` names the grade's configuration of the one layout of the
+current tree, and release 1.3's grade is built by ``make release-1.3``,
+which runs ``make GRADE=1250 layout`` in a checkout of 997ada4 in
+``build/release-1.3/`` (final DEF SHA-256 8d67e244, as R36's). Its
+committed views, ``views/1250/``, left the tree in release 1.8; they
+stand in commit 997ada4, and ``make GRADE=1250 views`` in that checkout
+writes them again.

@@ -93,6 +93,15 @@ R72   1.7 whole run        c1f8492    GDS, sign-off    +15.9    0      +10.1  0 
 R73   1.7 release bars     c1f8492    sign-off         +15.9    0      +10.1  0         0    9,573     ``r72_release_1_7.rst``
 R74   1.7 DRC windows      c1f8492    sign-off drc     --       --     --     --        0    9,573     ``r74_drc_windows.txt``
 R75   1.7 survivors        5d46267    mutants, faults  --       --     --     --        --   --        ``r75_survivors.rst``
+R76   1.7 at 800 ps        c1f8492+   sign-off timing  -26.1    -3687  +10.1  --        --   9,573     ``r76_gap_800.rst``
+R77   1.8 attempts         789d883+   GDS, groups      +10.0    0      +5.6   0         --   9,797     ``r77_release_1_8.rst``
+R78   1.8 part, first      1b4de3b    GDS, sign-off    +52.0    0      +5.6   0         0    9,797     ``r77_release_1_8.rst``
+R79   1.8 grade, disk      1b4de3b    routing          --       --     --     --        --   --        ``r77_release_1_8.rst``
+R80   1.8 part whole       9e889cd    GDS, sign-off    +52.0    0      +5.6   0         0    9,797     ``r77_release_1_8.rst``
+R81   1.8 grade whole      9e889cd    GDS, sign-off    +10.0    0      +5.6   0         0    9,797     ``r77_release_1_8.rst``
+R82   1.8 part bars        9e889cd    sign-off         +52.0    0      +5.6   0         0    9,797     ``r77_release_1_8.rst``
+R83   1.8 grade bars       9e889cd    sign-off         +10.0    0      +5.6   0         0    9,797     ``r77_release_1_8.rst``
+R84   1.8 DRC windows      9e889cd    sign-off drc     --       --     --     --        0    9,797     ``r84_drc_windows.txt``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 
 R15's slack is the hand-off netlist's, timed again with the views' SPEF.
@@ -145,3 +154,8 @@ R69 gives estimates only. R70 is the first layout of release 1.7's RTL
 in its own tree, timed by sign-off's slack group. R71 to R73 ran on clean
 clones; R71 failed on the project's floorplan check, and R72 and R73
 are release 1.7.
+R76 times release 1.7's layout at the grade's 800 ps, and its TNS is
+sign-off's, in ps. R77 gives attempt 2's sign-off slack at 800 ps; R79
+stopped in the flow on a full disk. From R78 on, one layout serves both
+parts: the part's runs (R78, R80, R82) give slack at 842 ps and the
+grade's (R81, R83) at 800 ps.
