@@ -179,7 +179,10 @@ The records are ``runs/r76_gap_800.rst`` and ``runs/r77_release_1_8.rst``.
   outside the repository (180/23, 182/29, 183/92).
 - ``make release-1.7`` and ``make release-1.3`` rebuilt their DEFs
   byte-equal to R72's and R36's from fresh checkouts.
-- CI on a clean clone with an empty HOME: CI_LINE
+- CI on a clean clone of e4aa577 with an empty HOME, alone on an idle
+  machine: 29 of 29 steps in 11 min 56 s (the part, the grade's
+  configuration and the derivative side by side; release 1.7's CI had
+  32 steps with release 1.3's grade in its checkout).
 
 7. What was not checked
 =======================

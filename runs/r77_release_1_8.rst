@@ -31,13 +31,12 @@ for hold, in ps at 800 ps; cells and area with the flow's buffers).
 Attempt 1: the 800 ps constraints alone
 ---------------------------------------
 
-Synthesis at 800 ps with the script of release 1.7 stopped at its own
-threshold check:
+Synthesis at 800 ps with the script of release 1.7 gave 58,499 cells
+and, by its own estimate of the layout, missed the clock by 12 ps. It
+then stopped at the script's threshold check:
 
 .. code-block:: text
 
-   Note: [FLOW-040] 58499 cells, 9890 of them registers, area 20144.2; the clock of 800 ps is missed
-   by 12 ps, by an estimate of the layout (wires, clock tree, buffers at the ports)
    SLVT cells: 22057 of 58490 (37.7%)
    ERROR: SLVT share 37.7% is over 35%
 

@@ -47,7 +47,9 @@ Function, ports, descriptor and result packing and the register map are
 unchanged and bit-exact against the locked model; the step stays 166
 cycles and the loop nine. The part and the grade carry release 1.7's RTL,
 the derivative release 1.4's at two lanes (c9154f5). CI builds and checks
-the one layout in both configurations and the derivative (`make ci`).
+the one layout in both configurations and the derivative (`make ci`): on
+a clean clone of e4aa577 with an empty HOME, alone on an idle machine,
+29 of 29 steps passed in 11 min 56 s.
 
 Release 1.8 is signed off in both configurations: on clean clones of
 commit 9e889cd the whole runs R80 (part) and R81 (grade) and the release
