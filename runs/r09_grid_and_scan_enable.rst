@@ -3,9 +3,9 @@
    r09_grid_and_scan_enable.rst : denser M5 and M6 straps, scan enable timing
    ==========================================================================
 
-=============================================
+==============================================
 R09 Denser power straps and scan enable timing
-=============================================
+==============================================
 
 R07 failed the static drop on both rails (VDD 4.26% on the north edge over
 lane 1, VSS 4.03% at the source macro) and two DRC rules on the grid. The

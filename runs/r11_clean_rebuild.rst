@@ -3,9 +3,9 @@
    r11_clean_rebuild.rst : sign-off repeated from a clean clone
    ==========================================================================
 
-======================================
+========================================
 R11 Sign-off repeated from a clean clone
-======================================
+========================================
 
 ``make signoff SIGNOFF_JOBS=8`` ran in a fresh clone of commit 0e7ed5c,
 with an empty build folder, so every stage was rebuilt from the committed
