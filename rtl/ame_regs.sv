@@ -37,7 +37,7 @@ module ame_regs
   output logic        enable
 );
 
-  localparam int SNAP_W = 2 + 6 + 4 * 32;
+  localparam int SNAP_W = 3 + 6 + 4 * 32;
 
   // ==========================================================================
   // Fabric side
@@ -178,18 +178,21 @@ module ame_regs
     .sync_out (ack_seen)
   );
 
+  // The request is held low while the compute domain is seen in reset,
+  // which clears the compute end, so the first handshake after a compute
+  // reset starts afresh and carries the current CTRL.
   assign capture       = req_q & ack_seen & ~hrst;
-  assign request_start = ~req_q & ~ack_seen & ~hrst;
+  assign request_start = ~req_q & ~ack_seen & ~hrst & ~clk_in_reset;
 
   ame_clock_gate u_gate_req (
     .clk         (hclk),
-    .enable      ((req_q == ack_seen) | hrst),
+    .enable      ((req_q == ack_seen) | hrst | clk_in_reset),
     .test_enable (scan_en),
     .gated_clk   (req_clk)
   );
 
   always_ff @(posedge req_clk) begin
-    if (hrst)
+    if (hrst | clk_in_reset)
       req_q <= 1'b0;
     else
       req_q <= ~ack_seen;
@@ -200,7 +203,14 @@ module ame_regs
   logic              ctrl_enable_q;
   logic              illegal_seen_q;
   logic              clamp_seen_q;
+  logic              set_tag_q;
+  logic              new_set;
   logic [SNAP_W-1:0] snap_hold_q;
+
+  // A snapshot carries a set of events and the set's tag. A set that the
+  // compute end sends again after a compute reset keeps its tag, so a set
+  // captured before the reset is not counted twice.
+  assign new_set = capture & (snap_hold_q[SNAP_W-1] != set_tag_q);
 
   ame_clock_gate u_gate_ctrl (
     .clk         (hclk),
@@ -215,13 +225,16 @@ module ame_regs
       ctrl_enable_q  <= 1'b0;
       illegal_seen_q <= 1'b0;
       clamp_seen_q   <= 1'b0;
+      set_tag_q      <= 1'b0;
     end else begin
       if (write_ctrl)
         ctrl_enable_q <= hwdata[0];
       illegal_seen_q <= (illegal_seen_q & ~(write_status & hwdata[8]))
-                      | (capture & snap_hold_q[SNAP_W-2]);
+                      | (new_set & snap_hold_q[SNAP_W-3]);
       clamp_seen_q   <= (clamp_seen_q & ~(write_status & hwdata[9]))
-                      | (capture & snap_hold_q[SNAP_W-1]);
+                      | (new_set & snap_hold_q[SNAP_W-2]);
+      if (capture)
+        set_tag_q <= snap_hold_q[SNAP_W-1];
     end
   end
 
@@ -263,7 +276,7 @@ module ame_regs
       busy_cycles_q  <= '0;
       stall_cycles_q <= '0;
     end else begin
-      {status_q, stall_cycles_q, busy_cycles_q, steps_q, jobs_q} <= snap_hold_q[SNAP_W-3:0];
+      {status_q, stall_cycles_q, busy_cycles_q, steps_q, jobs_q} <= snap_hold_q[SNAP_W-4:0];
     end
   end
 
@@ -294,6 +307,7 @@ module ame_regs
 
   logic req_seen;
   logic take;
+  logic release_seen;
   logic ack_clk;
 
   ame_sync u_req_sync (
@@ -303,7 +317,11 @@ module ame_regs
     .sync_out (req_seen)
   );
 
-  assign take = req_seen & ~ack_q & ~rst;
+  // The request falls while the acknowledge is high only once the fabric
+  // has captured the snapshot: the fabric reset is the other cause, and the
+  // compute reset clears the acknowledge before the fabric sees it.
+  assign take         = req_seen & ~ack_q & ~rst;
+  assign release_seen = ~req_seen & ack_q & ~rst;
 
   // Handshake, compute end
   ame_clock_gate u_gate_ack (
@@ -340,16 +358,25 @@ module ame_regs
 
   assign enable = enable_q;
 
-  // One-shot events, cleared when they go into a snapshot. A compute reset
-  // keeps them, since their results were given, and the fabric reset clears
-  // them together with the sticky bits.
+  // One-shot events. An event waits until a take with no set in flight,
+  // which moves the waiting events into the snapshot as a new set. The set
+  // stays in flight until the release shows that the fabric captured it;
+  // a take in flight sends the same set with the same tag again, and a new
+  // tag follows the release. A compute reset keeps all of this, since the
+  // results were given, and the fabric reset clears it together with the
+  // sticky bits.
   logic event_clk;
   logic illegal_event_q;
   logic clamp_event_q;
+  logic in_flight_q;
+  logic tag_q;
+  logic new_events;
+
+  assign new_events = take & ~in_flight_q;
 
   ame_clock_gate u_gate_event (
     .clk         (clk),
-    .enable      (illegal_given | clamp_given | take | fabric_rst),
+    .enable      (illegal_given | clamp_given | take | release_seen | fabric_rst),
     .test_enable (scan_en),
     .gated_clk   (event_clk)
   );
@@ -358,9 +385,13 @@ module ame_regs
     if (fabric_rst) begin
       illegal_event_q <= 1'b0;
       clamp_event_q   <= 1'b0;
+      in_flight_q     <= 1'b0;
+      tag_q           <= 1'b1;
     end else begin
-      illegal_event_q <= (illegal_event_q & ~take) | illegal_given;
-      clamp_event_q   <= (clamp_event_q & ~take) | clamp_given;
+      illegal_event_q <= (illegal_event_q & ~new_events) | illegal_given;
+      clamp_event_q   <= (clamp_event_q & ~new_events) | clamp_given;
+      in_flight_q     <= (in_flight_q | take) & ~release_seen;
+      tag_q           <= tag_q ^ release_seen;
     end
   end
 
@@ -375,9 +406,11 @@ module ame_regs
   );
 
   always_ff @(posedge snap_clk) begin
-    snap_hold_q <= {clamp_event_q, illegal_event_q,
-                    enable_q, source_closed, window_closed, queue_level, busy,
-                    stall_count, busy_count, steps_count, jobs_count};
+    snap_hold_q[SNAP_W-1]      <= tag_q;
+    if (~in_flight_q)
+      snap_hold_q[SNAP_W-2 -: 2] <= {clamp_event_q, illegal_event_q};
+    snap_hold_q[SNAP_W-4:0]    <= {enable_q, source_closed, window_closed, queue_level, busy,
+                                   stall_count, busy_count, steps_count, jobs_count};
   end
 
 endmodule

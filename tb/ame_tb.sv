@@ -269,8 +269,6 @@ module ame_tb;
   bit [31:0]   ctrl_shadow      = '0;
   bit [31:0]   sticky_expect    = '0;
   bit [31:0]   sticky_maybe     = '0;
-  realtime     illegal_time     = -1.0e9;
-  realtime     clamp_time       = -1.0e9;
 
   typedef struct {
     bit        sel;
@@ -381,14 +379,6 @@ module ame_tb;
       source_known[a] = 1'b0;
   endfunction
 
-  // An event still in the crossing when the compute reset comes may be lost.
-  function automatic void note_recent_events();
-    if ($realtime - illegal_time < 2.0 * ROUND_TRIP_NS + clk_period * CLK_RESET_MIN)
-      sticky_maybe[ST_ILLEGAL_SEEN] = 1'b1;
-    if ($realtime - clamp_time < 2.0 * ROUND_TRIP_NS + clk_period * CLK_RESET_MIN)
-      sticky_maybe[ST_CLAMP_SEEN] = 1'b1;
-  endfunction
-
   // Jobs discarded by a compute reset may already have raised a sticky bit.
   function automatic void note_discarded_jobs();
     foreach (job_q[n])
@@ -485,14 +475,10 @@ module ame_tb;
     busy_estimate += clk_cycle - accept_cycle - 1;
     if (!is_illegal(job))
       steps_given += int'(job.steps);
-    if (want.illegal) begin
+    if (want.illegal)
       sticky_expect[ST_ILLEGAL_SEEN] = 1'b1;
-      illegal_time = $realtime;
-    end
-    if (want.clamp) begin
+    if (want.clamp)
       sticky_expect[ST_CLAMP_SEEN] = 1'b1;
-      clamp_time = $realtime;
-    end
   endfunction
 
   // Every port is sampled at the falling edge, where it holds the value that
@@ -510,7 +496,6 @@ module ame_tb;
       if (rst_low_count == 0) begin
         clk_epoch++;
         forget_stores();
-        note_recent_events();
       end
       rst_low_count++;
       rst_high_count = 0;
@@ -2103,6 +2088,7 @@ module ame_tb;
     bit [31:0] status;
     int        reset_cycle;
     int        limit;
+    bit        on;
 
     p           = default_profile();
     p.max_steps = 2;
@@ -2149,6 +2135,63 @@ module ame_tb;
     expect_reg(REG_STATUS, idle_status(), '1, "rst_compute STATUS after reset and drain");
     expect_reg(REG_CTRL, 32'h1, '1, "rst_compute CTRL");
     check_counters("rst_compute");
+
+    // CTRL written while the compute domain is held in reset
+    for (int n = 0; n < 4; n++) begin
+      on = n % 2;
+      set_enable(!on);
+      @(posedge clk);
+      #(clk_period / 4.0);
+      rst_n = 1'b0;
+      #(rnd(60, 120) * 1.0);
+      reg_write(REG_CTRL, {31'd0, on});
+      #(rnd(60, 120) * 1.0);
+      @(posedge clk);
+      #(clk_period / 4.0);
+      rst_n = 1'b1;
+      @(posedge clk);
+      new_plan_epoch();
+      p.illegal_percent = 0;
+      push_random(p, plain_opts());
+      reset_cycle = clk_cycle;
+      if (on) begin
+        limit = int'((2.0 * ROUND_TRIP_NS) / clk_period) + 10;
+        while (jobs_taken == 0 && clk_cycle - reset_cycle <= limit)
+          @(posedge clk);
+        if (jobs_taken == 0)
+          fail($sformatf("rst_compute: CTRL.ENABLE written 1 during the compute reset, no job taken within %0d cycles of its end",
+                         limit));
+      end else begin
+        limit = int'((6.0 * ROUND_TRIP_NS) / clk_period);
+        while (jobs_taken == 0 && clk_cycle - reset_cycle <= limit)
+          @(posedge clk);
+        if (jobs_taken != 0)
+          fail($sformatf("rst_compute: job taken %0d cycles after the compute reset, with CTRL.ENABLE written 0 during it",
+                         clk_cycle - reset_cycle));
+        set_enable(1'b1);
+      end
+      wait_idle($sformatf("rst_compute CTRL written in reset %0d", n));
+    end
+    set_enable(1'b1);
+
+    // Illegal results taken just before a compute reset
+    reg_write(REG_STATUS, 32'h300);
+    p.illegal_percent = 100;
+    for (int sweep = 0; sweep < 128; sweep++) begin
+      push_random(p, plain_opts());
+      wait_results(results_given + 1, 4000);
+      #((sweep % 64) * 0.25);
+      compute_reset(CLK_RESET_MIN);
+      new_plan_epoch();
+      wait_out_of_reset();
+      settle();
+      expect_reg(REG_STATUS, idle_status(), 32'h100,
+                 $sformatf("rst_compute ILLEGAL_SEEN with a compute reset %0.2f ns after the illegal result was taken",
+                           (sweep % 64) * 0.25));
+      reg_write(REG_STATUS, 32'h100);
+    end
+    settle();
+    expect_reg(REG_STATUS, idle_status(), '1, "rst_compute STATUS after the event sweep");
   endtask
 
   task automatic test_rst_fabric();

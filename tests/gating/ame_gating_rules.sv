@@ -961,13 +961,13 @@ bind ame_satd           ame_gating_group #("u_gate_valid")     u_gating_valid   
 bind ame_regs ame_gating_group #("u_gate_ap")        u_gating_ap        (.clk(hclk), .gated_clk(ap_clk),        .load(hready),                                       .stall(1'b0), .reset(1'b0));
 bind ame_regs ame_gating_group #("u_gate_hold")      u_gating_hold      (.clk(hclk), .gated_clk(hold_clk),      .load(held_in_reset | (hold_count_q != 2'd0)),      .stall(1'b0), .reset(hrst));
 bind ame_regs ame_gating_group #("u_gate_err")       u_gating_err       (.clk(hclk), .gated_clk(err_clk),       .load(ap_valid_q | err_second_q),                    .stall(1'b0), .reset(hrst));
-bind ame_regs ame_gating_group #("u_gate_req")       u_gating_req       (.clk(hclk), .gated_clk(req_clk),       .load(req_q == ack_seen),                            .stall(1'b0), .reset(hrst));
+bind ame_regs ame_gating_group #("u_gate_req")       u_gating_req       (.clk(hclk), .gated_clk(req_clk),       .load(req_q == ack_seen),                            .stall(1'b0), .reset(hrst | clk_in_reset));
 bind ame_regs ame_gating_group #("u_gate_ctrl")      u_gating_ctrl      (.clk(hclk), .gated_clk(ctrl_clk),      .load(write_ctrl | write_status | capture),          .stall(1'b0), .reset(hrst));
 bind ame_regs ame_gating_group #("u_gate_ctrl_hold") u_gating_ctrl_hold (.clk(hclk), .gated_clk(ctrl_hold_clk), .load(request_start),                                .stall(1'b0), .reset(1'b0));
 bind ame_regs ame_gating_group #("u_gate_shadow")    u_gating_shadow    (.clk(hclk), .gated_clk(shadow_clk),    .load(capture),                                      .stall(1'b0), .reset(clk_in_reset));
 bind ame_regs ame_gating_group #("u_gate_ack")       u_gating_ack       (.clk(clk),  .gated_clk(ack_clk),       .load(ack_q ^ req_seen),                             .stall(1'b0), .reset(rst));
 bind ame_regs ame_gating_group #("u_gate_enable")    u_gating_enable    (.clk(clk),  .gated_clk(enable_clk),    .load(take),                                         .stall(1'b0), .reset(rst));
-bind ame_regs ame_gating_group #("u_gate_event")     u_gating_event     (.clk(clk),  .gated_clk(event_clk),     .load(illegal_given | clamp_given | take),           .stall(1'b0), .reset(fabric_rst));
+bind ame_regs ame_gating_group #("u_gate_event")     u_gating_event     (.clk(clk),  .gated_clk(event_clk),     .load(illegal_given | clamp_given | take | release_seen), .stall(1'b0), .reset(fabric_rst));
 bind ame_regs ame_gating_group #("u_gate_snap")      u_gating_snap      (.clk(clk),  .gated_clk(snap_clk),      .load(take),                                         .stall(1'b0), .reset(1'b0));
 
 // ============================================================================
