@@ -14,9 +14,9 @@ Moulins-AME (block ``ame``) has four streaming ports on the compute clock
 ``clk`` and one AHB-Lite register port on the fabric clock ``hclk``. The two
 clocks are asynchronous. Every streaming port uses valid/ready, and a
 transfer happens on a rising edge of ``clk`` where both are high. Valid and
-data must be held until the transfer happens. Ready may be low for any
-number of cycles, and a source must not wait for ready before it asserts
-valid.
+data must be held until the transfer happens, except around a compute
+reset (section 8.1). Ready may be low for any number of cycles, and a
+source must not wait for ready before it asserts valid.
 
 This document gives what is seen at the ports and registers. The function
 that produces each result is defined in the specification (Moulins-AME
@@ -105,8 +105,8 @@ and ``pred2`` are not used and ``cpmv2`` is returned unchanged.
 =========
 
 One result is given for every descriptor, in the order in which the
-descriptors were taken. The result fields are packed into ``res_data`` as
-follows.
+descriptors were taken. A result is given when it is taken on the result
+port. The result fields are packed into ``res_data`` as follows.
 
 ==========  =========  ===================================================
 Field       Bits       Meaning
@@ -134,9 +134,9 @@ The window store holds one 72 x 72 sample reference window. Each row is
 six words of 12 samples. A word is written to row ``ref_addr[9:3]`` and
 word ``ref_addr[2:0]``. A word with a row above 71 or a word index above 5
 is accepted and discarded. Words may come in any order, and a word written
-twice keeps its last value. The word that carries ``ref_last`` is written
-and closes the window. Words of a window that are never sent keep whatever
-the store held before.
+twice keeps its last value. The word that carries ``ref_last`` is written,
+or discarded if out of range, and closes the window. Words of a window
+that are never sent keep whatever the store held before.
 
 ``ref_ready`` is high only when all of the following hold:
 
@@ -155,9 +155,9 @@ the window has made its last reference read (section 5.3).
 The source store holds one CU of up to 32 x 32 samples, one 4-sample row
 segment a word, in raster order. Words are written to addresses 0, 1, 2
 and on, in the order in which they are taken. The word that carries
-``src_last`` closes the store. A CU of width w and height h takes exactly
-w x h / 4 words. Words past 256 are discarded. ``src_ready`` follows the
-same rules as ``ref_ready``.
+``src_last`` closes the store. A CU of width w and height h is sent as at
+least w x h / 4 words, and the job reads the first w x h / 4. Words past
+256 are discarded. ``src_ready`` follows the same rules as ``ref_ready``.
 
 5.3 Pairing of jobs, windows and sources
 ----------------------------------------
@@ -176,7 +176,8 @@ while its result waits in the result queue.
 Descriptors are taken only while ``CTRL.ENABLE`` is 1 in the compute
 domain's copy, the compute domain is out of reset, the stall is low and no
 other job is waiting for its stores or running, so the block holds one job
-at a time.
+at a time. A job runs until its result enters the result queue, so
+``job_ready`` can rise in that cycle.
 
 6. Result queue and stall
 =========================
@@ -218,9 +219,9 @@ Offset  Name          Access  Reset       Contents
 0x000   ID            RO      see below   0x414D451 followed by LANES in bits [3:0]
 0x004   CTRL          RW      0x0         [0] ENABLE: job intake enabled
 0x008   STATUS        RO/W1C  0x0         status bits, see below
-0x010   JOBS          RO      0x0         results given since the compute reset
+0x010   JOBS          RO      0x0         results given (section 4) since the compute reset
 0x014   STEPS         RO      0x0         refinement steps run
-0x018   BUSY_CYCLES   RO      0x0         ``clk`` cycles with a job taken and not yet answered
+0x018   BUSY_CYCLES   RO      0x0         ``clk`` cycles with a job in the block
 0x01C   STALL_CYCLES  RO      0x0         ``clk`` cycles with the stall high
 ======  ============  ======  ==========  ========================================
 
@@ -229,16 +230,22 @@ The status bits are given in the following table.
 =====  =============  ======  ==================================================
 Bit    Name           Access  Meaning
 =====  =============  ======  ==================================================
-0      BUSY           RO      a job has been taken and not yet answered
+0      BUSY           RO      a job is in the block
 1      CLK_RESET      RO      the compute domain is in reset
 3:2    QUEUE_LEVEL    RO      results in the result queue, 0 to 2
 4      WINDOW_FULL    RO      the window store is closed
 5      SOURCE_FULL    RO      the source store is closed
 6      ENABLED        RO      the compute domain's copy of CTRL.ENABLE
 7      BUS_ERROR      W1C     the register port gave an ERROR response
-8      ILLEGAL_SEEN   W1C     an illegal descriptor was answered
-9      CLAMP_SEEN     W1C     a result with the clamp flag was given
+8      ILLEGAL_SEEN   W1C     the result of an illegal descriptor has been given
+9      CLAMP_SEEN     W1C     a result with the clamp flag has been given
 =====  =============  ======  ==================================================
+
+A job is in the block from its descriptor's transfer until its result
+enters the result queue, and BUSY_CYCLES counts those ``clk`` cycles. A
+result that a compute reset discards before it is given sets neither
+ILLEGAL_SEEN nor CLAMP_SEEN. CTRL bits [31:1] and STATUS bits [31:10] read
+as 0 and ignore writes.
 
 The counters are 32 bits wide and wrap. All bits other than CLK_RESET,
 BUS_ERROR, ILLEGAL_SEEN and CLAMP_SEEN, and the four counters, come from
@@ -258,12 +265,16 @@ also clears it, and a reset of the compute domain alone does not.
 A four-phase request and acknowledge handshake runs continuously between
 the domains. Each round trip carries the whole CTRL value to the compute
 domain and a snapshot of the status bits, the counters and the error
-events back. A round trip takes at most about 12 ns. As a result:
+events back. A round trip takes six to eight ``hclk`` cycles, 12 to 16 ns.
+As a result:
 
-- a CTRL write takes effect in the compute domain within two round trips;
-- a register read returns a value that is at most two round trips old;
-- ILLEGAL_SEEN and CLAMP_SEEN are set within two round trips of the
-  result that caused them.
+- a CTRL write takes effect in the compute domain within two round trips
+  (32 ns);
+- outside the first round trip after a fabric reset (section 8.2), a
+  register read returns a value that is at most two round trips (32 ns)
+  old;
+- ILLEGAL_SEEN and CLAMP_SEEN are set within two round trips (32 ns) of
+  the transfer of the result that sets them.
 
 Each error event is reported once, so clearing a sticky bit never loses an
 event that has not yet been reported.
@@ -285,10 +296,14 @@ it rises. A reset of the compute domain alone:
   low from two cycles after ``rst_n`` falls until two cycles after it
   rises;
 - clears the counters and the compute copy of CTRL, which takes the fabric
-  domain's value again with the next round trip.
+  domain's value with the first round trip after the reset, so a CTRL
+  value written during the reset, or just before it, is the one it takes;
+- keeps the error events of results given before it, which are still
+  reported (section 7.3).
 
-A transfer that was offered but not taken before the reset must be
-offered again. The first job, window and source after the reset pair up
+A source may drop valid from the fall of ``rst_n`` until the compute
+domain leaves reset. A transfer not taken before the reset must be offered
+again after it. The first job, window and source after the reset pair up
 as the first after any reset.
 
 8.2 Fabric reset ``hresetn``
@@ -309,8 +324,14 @@ as in section 7.1.
 A reset of the fabric domain alone clears CTRL, so job intake stops in the
 compute domain after the next round trip. Jobs in progress finish and
 their results are given. It also clears BUS_ERROR, ILLEGAL_SEEN and
-CLAMP_SEEN. The counters, which live in the compute domain, keep their
-values.
+CLAMP_SEEN, and drops the error events of results given before
+``hresetn`` rises or in the two ``clk`` cycles after it, whether or not
+they had been reported. The counters, which live in the compute domain,
+keep their values. The fabric's copy of the snapshot keeps its value
+through the reset, so during the first round trip after the fabric domain
+leaves reset, the STATUS bits from the compute domain and the counters
+read the last snapshot taken before the reset, however long the reset
+lasts.
 
 9. Ordering where requests meet
 ===============================
@@ -328,7 +349,7 @@ window or source before its descriptor          the store stays closed until its
 illegal descriptor                              waits for its window and source, frees both unread, answers in order
 result queue full                               stall; loads and descriptors wait, no word is lost
 two results ready in consecutive cycles         both enter the queue; the stall cannot admit a third
-register read against a counter update          the read returns the last snapshot, at most two round trips old
+register read against a counter update          the read returns the last snapshot, at most two round trips old except in the first round trip after a fabric reset
 CTRL write against a job offered at once        order free: the job is taken under the old or the new value
 W1C of a sticky bit against a new event         the event sets the bit after the clear, since events are reported once
 W1C of BUS_ERROR against an ERROR response      the bit stays set
