@@ -492,20 +492,42 @@ them.
 Both resets are asynchronous at the pins and pass through a two-stage
 reset synchronizer in their own domain, which then resets that domain's
 registers synchronously. The minimum lengths (16 ``clk`` cycles for
-``rst_n``, 8 ``hclk`` cycles for ``hresetn``) cover the synchronizer, the
-cycle through the gated clocks and one round trip of the crossing.
+``rst_n``, 8 ``hclk`` cycles for ``hresetn``) cover the reset synchronizer
+and the cycle through the gated clocks, and for ``rst_n`` also the compute
+reset's way to the fabric side through a two-stage synchronizer on
+``hclk``, at most three ``hclk`` cycles after the compute domain enters
+reset. The fabric side then holds the request low, so the handshake is
+cleared at both ends and need not complete inside the reset.
 A compute reset clears the store flags and the reference write enables,
 so a word taken before it is not written, and the window and the source
 are loaded again after it.
 
 Control crosses to ``clk`` and snapshots cross back through one four-phase
 request and acknowledge handshake with two-stage synchronizers. The
-request and acknowledge registers are the only signals that cross. The
-data travels in holding registers that have no reset and load only when a
-new handshake begins, so they are stable while the other side captures
-them, also when either domain is reset at that moment. The handshake
-restarts by itself after either reset, and both copies of CTRL agree
-within one round trip after either reset alone.
+request and the acknowledge are the only signals that cross, besides the
+compute reset state synchronized to ``hclk``. The data travels in holding
+registers that have no reset and load only when a handshake begins: CTRL
+at the request's rise on the fabric side, the snapshot at the take, where
+the compute end first sees the request. They are therefore stable while
+the other side captures them. The fabric side holds its request low while
+it sees the compute domain in reset, and a compute reset clears the
+compute end, the acknowledge and the request's synchronizer. The first
+handshake after a compute reset therefore starts afresh and carries the
+CTRL value current at its start, so both copies of CTRL agree within one
+round trip after either reset alone.
+
+An error event waits in the compute domain until a take with no event set
+in flight, which moves the waiting events into the snapshot as a new set
+under a one-bit tag that alternates from set to set. The set stays in
+flight until the compute end sees the request fall while its acknowledge
+is high, which happens only after the fabric side has captured the
+snapshot. A take while a set is in flight, after a compute reset cut the
+handshake, sends the same set under the same tag again. The fabric side
+sets ILLEGAL_SEEN and CLAMP_SEEN only from a set whose tag differs from
+the last one it captured, so each event is reported exactly once, also
+when a compute reset falls between the capture and the end of that
+handshake. A compute reset keeps the waiting events and the set in
+flight; the fabric reset clears them and the fabric side's last tag.
 
 The fabric side captures an AHB-Lite address phase into registers that
 have no reset whenever ``hready`` is high, so a transfer in the first
