@@ -265,8 +265,8 @@ also clears it, and a reset of the compute domain alone does not.
 A four-phase request and acknowledge handshake runs continuously between
 the domains. Each round trip carries the whole CTRL value to the compute
 domain and a snapshot of the status bits, the counters and the error
-events back. A round trip takes six to eight ``hclk`` cycles, 12 to 16 ns.
-As a result:
+events back. A round trip takes at most eight ``hclk`` cycles (16 ns). As a
+result:
 
 - a CTRL write takes effect in the compute domain within two round trips
   (32 ns);
@@ -322,7 +322,8 @@ A transfer whose address phase falls in the first two cycles after
 as in section 7.1.
 
 A reset of the fabric domain alone clears CTRL, so job intake stops in the
-compute domain after the next round trip. Jobs in progress finish and
+compute domain with the first round trip after the fabric domain leaves
+reset. Jobs in progress finish and
 their results are given. It also clears BUS_ERROR, ILLEGAL_SEEN and
 CLAMP_SEEN, and drops the error events of results given before
 ``hresetn`` rises or in the two ``clk`` cycles after it, whether or not

@@ -527,7 +527,7 @@ sets ILLEGAL_SEEN and CLAMP_SEEN only from a set whose tag differs from
 the last one it captured, so each event is reported exactly once, also
 when a compute reset falls between the capture and the end of that
 handshake. A compute reset keeps the waiting events and the set in
-flight; the fabric reset clears them and the fabric side's last tag.
+flight, and the fabric reset clears them and the fabric side's last tag.
 
 The fabric side captures an AHB-Lite address phase into registers that
 have no reset whenever ``hready`` is high, so a transfer in the first
