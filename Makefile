@@ -13,15 +13,16 @@ THREADS     := 4
 # One layout of this tree serves the 1.188 GHz part and the 1.25 GHz grade
 # of release 1.8. The part's configuration is the default; GRADE=1250
 # names the grade's, which signs the same layout off at 800 ps
-# (signoff/ame_1250.toml). LEVEL=ame_2lane names the two-lane derivative
-# of release 1.5, which is made in a checkout of its release's commit, in
-# a folder of its own, so later changes to the shared sources leave it as
-# released, and paths on the command line count from that folder.
-# Earlier releases are rebuilt by make release-1.2 to release-1.7.
+# (signoff/ame_1250.toml). LEVEL=ame_2lane names the two-lane derivative,
+# release 1.5's sources with the crossing repair of release 1.9, which is
+# made in a checkout of its commit, in a folder of its own, so later
+# changes to the shared sources leave it as released, and paths on the
+# command line count from that folder. Earlier releases are rebuilt by
+# make release-1.2 to release-1.8.
 GRADE              ?=
 LEVEL              ?= ame
-RELEASE_1_5        := c9154f5ad6fd31fa6cf72bfc8ee17066a985eb55
-RELEASE_1_5_FOLDER ?= build/release-1.5
+DERIVATIVE_COMMIT  := af3a0f26b4df0bb5067e46244aefb3050f83e425
+DERIVATIVE_FOLDER  ?= build/derivative
 
 ifneq ($(filter-out 1250,$(GRADE)),)
 $(error GRADE is empty for the 1.188 GHz part or 1250 for the 1.25 GHz grade, not $(GRADE))
@@ -34,7 +35,7 @@ else ifeq ($(LEVEL),ame_2lane)
 # written from the checkout's with the RTL and constraints taken there and
 # the bench, which is locked, taken here. Every other goal is made in the
 # checkout.
-DERIVATIVE        := $(RELEASE_1_5_FOLDER)/build/ame_2lane
+DERIVATIVE        := $(DERIVATIVE_FOLDER)/build/ame_2lane
 DERIVATIVE_DESIGN := $(DERIVATIVE)/signoff_design.json
 SIGNOFF_JOBS      ?= $(THREADS)
 SIGNOFF_ARGS      ?=
@@ -47,50 +48,50 @@ SIGNOFF_VIEWS     := CHECK_DEF=build/ame_2lane/final.def XCHECK_NETLIST=build/am
                      CLOCK_SDC=build/ame_2lane/synth.sdc CHECK_SIZES=build/ame_2lane/floorplan_sizes.tcl \
                      SCAN_CHAINS=build/ame_2lane/scan_chains.txt REGS_NETLIST=build/ame_2lane/final.v \
                      SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT))
-IN_THIS_TREE      := signoff signoff-tree signoff-design early release-1.5-tree
+IN_THIS_TREE      := signoff signoff-tree signoff-design early derivative-tree
 IN_CHECKOUT       := $(filter-out $(IN_THIS_TREE),$(or $(MAKECMDGOALS),all))
 
 .PHONY: $(IN_THIS_TREE) $(IN_CHECKOUT)
 
 ifneq ($(IN_CHECKOUT),)
-$(IN_CHECKOUT): release-1.5-tree
-	$(MAKE) -C $(RELEASE_1_5_FOLDER) LEVEL=ame_2lane $@
+$(IN_CHECKOUT): derivative-tree
+	$(MAKE) -C $(DERIVATIVE_FOLDER) LEVEL=ame_2lane $@
 endif
 
-release-1.5-tree:
-	@if [ "$$(git -C $(RELEASE_1_5_FOLDER) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_5)" ]; then \
-	  rm -rf $(RELEASE_1_5_FOLDER) && git worktree prune && \
-	  git worktree add --detach $(RELEASE_1_5_FOLDER) $(RELEASE_1_5); \
+derivative-tree:
+	@if [ "$$(git -C $(DERIVATIVE_FOLDER) rev-parse HEAD 2>/dev/null)" != "$(DERIVATIVE_COMMIT)" ]; then \
+	  rm -rf $(DERIVATIVE_FOLDER) && git worktree prune && \
+	  git worktree add --detach $(DERIVATIVE_FOLDER) $(DERIVATIVE_COMMIT); \
 	fi
 
 # The hand-off check finds the layout in the sign-off report by its path
 # from the checkout, so build/ame_2lane here is a link to the checkout's.
-signoff-design: release-1.5-tree
+signoff-design: derivative-tree
 	@mkdir -p $(DERIVATIVE)
 	if [ -d build/ame_2lane ] && [ ! -L build/ame_2lane ]; then rm -rf build/ame_2lane; fi
 	ln -sfn $(patsubst build/%,%,$(DERIVATIVE)) build/ame_2lane
-	python3 scripts/checkout_design.py --design $(RELEASE_1_5_FOLDER)/designs/ame_2lane.json \
-	  --checkout $(RELEASE_1_5_FOLDER) --out $(DERIVATIVE_DESIGN)
+	python3 scripts/checkout_design.py --design $(DERIVATIVE_FOLDER)/designs/ame_2lane.json \
+	  --checkout $(DERIVATIVE_FOLDER) --out $(DERIVATIVE_DESIGN)
 
 # Both trees must match their commits
-signoff-tree: release-1.5-tree
-	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES); git -C $(RELEASE_1_5_FOLDER) status --porcelain); \
+signoff-tree: derivative-tree
+	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES); git -C $(DERIVATIVE_FOLDER) status --porcelain); \
 	if [ -n "$$changed" ] && [ -z "$(SIGNOFF_DIRTY)" ]; then \
 	  echo "signoff: these files differ from the last commit:"; echo "$$changed"; exit 1; \
 	fi
 
 signoff: signoff-tree signoff-design
-	$(MAKE) -C $(RELEASE_1_5_FOLDER) LEVEL=ame_2lane build/ame_2lane/synth.v build/ame_2lane/final.gds handoff
+	$(MAKE) -C $(DERIVATIVE_FOLDER) LEVEL=ame_2lane build/ame_2lane/synth.v build/ame_2lane/final.gds handoff
 	status=0; \
 	signoff run signoff/ame_2lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory -C $(RELEASE_1_5_FOLDER) LEVEL=ame_2lane $$check $(SIGNOFF_VIEWS) || \
+	  $(MAKE) --no-print-directory -C $(DERIVATIVE_FOLDER) LEVEL=ame_2lane $$check $(SIGNOFF_VIEWS) || \
 	    { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
 early: signoff-design
-	$(MAKE) -C $(RELEASE_1_5_FOLDER) LEVEL=ame_2lane build/ame_2lane/detail_place.def
+	$(MAKE) -C $(DERIVATIVE_FOLDER) LEVEL=ame_2lane build/ame_2lane/detail_place.def
 	signoff run signoff/ame_2lane.toml --early $(DERIVATIVE)/detail_place.def -j $(THREADS)
 
 else
@@ -286,6 +287,41 @@ release-1.7-tree:
 
 release-1.7: release-1.7-tree
 	$(MAKE) -C $(RELEASE_1_7_FOLDER) layout
+
+# ------------------------------------------------------------------ release 1.8
+# Release 1.8's layout of the part and the grade, from its commit in a
+# checkout of its own; its final DEF must equal R80's (SHA-256 64ff0956).
+RELEASE_1_8        := 9e889cde4ff41c3ba52276e4267e01237d8ee07a
+RELEASE_1_8_FOLDER ?= build/release-1.8
+
+.PHONY: release-1.8 release-1.8-tree
+
+release-1.8-tree:
+	@if [ "$$(git -C $(RELEASE_1_8_FOLDER) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_8)" ]; then \
+	  rm -rf $(RELEASE_1_8_FOLDER) && git worktree prune && \
+	  git worktree add --detach $(RELEASE_1_8_FOLDER) $(RELEASE_1_8); \
+	fi
+
+release-1.8: release-1.8-tree
+	$(MAKE) -C $(RELEASE_1_8_FOLDER) layout
+
+# ------------------------------------------------------------------ release 1.5
+# Release 1.5's two-lane derivative, from its commit in a checkout of its
+# own, where LEVEL=ame_2lane names it; its final DEF
+# (build/ame_2lane/final.def there) must equal R57's (SHA-256 94adc254).
+RELEASE_1_5        := c9154f5ad6fd31fa6cf72bfc8ee17066a985eb55
+RELEASE_1_5_FOLDER ?= build/release-1.5
+
+.PHONY: release-1.5 release-1.5-tree
+
+release-1.5-tree:
+	@if [ "$$(git -C $(RELEASE_1_5_FOLDER) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_1_5)" ]; then \
+	  rm -rf $(RELEASE_1_5_FOLDER) && git worktree prune && \
+	  git worktree add --detach $(RELEASE_1_5_FOLDER) $(RELEASE_1_5); \
+	fi
+
+release-1.5: release-1.5-tree
+	$(MAKE) -C $(RELEASE_1_5_FOLDER) LEVEL=ame_2lane layout
 
 # ------------------------------------------------------------------ release 1.3
 # The 1.25 GHz grade of release 1.3, a layout of release 1.2's RTL in

@@ -69,7 +69,7 @@ part_steps() {
 # checkout
 derivative_steps() {
   step ame_2lane design make LEVEL=ame_2lane signoff-design
-  level_steps ame_2lane build/release-1.5/build/ame_2lane/detail_place.def
+  level_steps ame_2lane build/derivative/build/ame_2lane/detail_place.def
 }
 
 # The 1.25 GHz grade is the part's layout under the grade's configuration

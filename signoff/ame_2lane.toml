@@ -2,7 +2,7 @@
 # ame_2lane.toml : sign-off configuration of the two-lane derivative
 # ============================================================================
 
-include = ["signoff/ame_2lane.limits.toml", "build/release-1.5/signoff/power_sources_2lane.toml"]
+include = ["signoff/ame_2lane.limits.toml", "build/derivative/signoff/power_sources_2lane.toml"]
 design  = "build/ame_2lane/signoff_design.json"
 patience = 3
 
@@ -24,11 +24,11 @@ gds   = "build/ame_2lane/final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["build/release-1.5/constraints/ame_func.sdc"]
+sdc  = ["build/derivative/constraints/ame_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["build/release-1.5/constraints/ame_shift.sdc"]
+sdc  = ["build/derivative/constraints/ame_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -36,11 +36,11 @@ sdc  = ["build/release-1.5/constraints/ame_shift.sdc"]
 
 [[macro]]
 name  = "fakeram_256x128"
-model = ["build/release-1.5/models/fakeram_256x128.v"]
+model = ["build/derivative/models/fakeram_256x128.v"]
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["build/release-1.5/models/fakeram_256x64.v"]
+model = ["build/derivative/models/fakeram_256x64.v"]
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -61,7 +61,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # design, so it is not the design's own bench
 [[extra_bench]]
 top      = "ame_gating_tb"
-files    = ["build/release-1.5/tests/gating/ame_gating_rules.sv", "build/release-1.5/tests/gating/ame_gating_tb.sv"]
+files    = ["build/derivative/tests/gating/ame_gating_rules.sv", "build/derivative/tests/gating/ame_gating_tb.sv"]
 plusargs = ["+test=stalls +seed=1", "+test=resets +seed=2"]
 
 # ----------------------------------------------------------------------------
@@ -150,240 +150,240 @@ reason = "write data bits of reserved register fields and the low bit of htrans,
 
 [[fault]]
 name    = "floorplan_signal_layers"
-build   = "sed -i 's/^set ame(signal_layers) .*/set ame(signal_layers)     M2-M8/' build/release-1.5/flow/settings.tcl"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane -o build/ame_2lane/final.def -o build/ame_2lane/floorplan_sizes.tcl check-floorplan CHECK_DEF=build/ame_2lane/final.def CHECK_SIZES=build/ame_2lane/floorplan_sizes.tcl"
+build   = "sed -i 's/^set ame(signal_layers) .*/set ame(signal_layers)     M2-M8/' build/derivative/flow/settings.tcl"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane -o build/ame_2lane/final.def -o build/ame_2lane/floorplan_sizes.tcl check-floorplan CHECK_DEF=build/ame_2lane/final.def CHECK_SIZES=build/ame_2lane/floorplan_sizes.tcl"
 says    = "FAIL  setting signal layers"
-needs   = ["build/release-1.5/build/ame_2lane/final.def", "build/release-1.5/build/ame_2lane/floorplan_sizes.tcl"]
+needs   = ["build/derivative/build/ame_2lane/final.def", "build/derivative/build/ame_2lane/floorplan_sizes.tcl"]
 
 # Lane 1's A macro turned to face east, and its B macro turned to face
 # west, so that the reference pins on the notch's west edge face its back;
 # the placement density below the lanes' cell density
 [[fault]]
 name    = "floorplan_lane_orientation"
-build   = "sed -i 's/^\\(    - g_lane.\\[1.\\]\\.u_lane\\.u_read\\.u_ram_a\\.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\\) N ;/\\1 FN ;/' build/release-1.5/build/ame_2lane/final.def"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane -o build/ame_2lane/final.def check-floorplan CHECK_DEF=build/ame_2lane/final.def"
+build   = "sed -i 's/^\\(    - g_lane.\\[1.\\]\\.u_lane\\.u_read\\.u_ram_a\\.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\\) N ;/\\1 FN ;/' build/derivative/build/ame_2lane/final.def"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane -o build/ame_2lane/final.def check-floorplan CHECK_DEF=build/ame_2lane/final.def"
 says    = "FAIL  lane macro orientation"
-needs   = ["build/release-1.5/build/ame_2lane/final.def", "build/release-1.5/build/ame_2lane/floorplan_sizes.tcl"]
+needs   = ["build/derivative/build/ame_2lane/final.def", "build/derivative/build/ame_2lane/floorplan_sizes.tcl"]
 
 [[fault]]
 name    = "floorplan_pin_back"
-build   = "sed -i 's/^\\(    - g_lane.\\[1.\\]\\.u_lane\\.u_read\\.u_ram_b\\.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\\) FN ;/\\1 N ;/' build/release-1.5/build/ame_2lane/final.def"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane -o build/ame_2lane/final.def check-floorplan CHECK_DEF=build/ame_2lane/final.def"
+build   = "sed -i 's/^\\(    - g_lane.\\[1.\\]\\.u_lane\\.u_read\\.u_ram_b\\.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\\) FN ;/\\1 N ;/' build/derivative/build/ame_2lane/final.def"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane -o build/ame_2lane/final.def check-floorplan CHECK_DEF=build/ame_2lane/final.def"
 says    = "FAIL  edge pins face macro pins"
-needs   = ["build/release-1.5/build/ame_2lane/final.def", "build/release-1.5/build/ame_2lane/floorplan_sizes.tcl"]
+needs   = ["build/derivative/build/ame_2lane/final.def", "build/derivative/build/ame_2lane/floorplan_sizes.tcl"]
 
 [[fault]]
 name    = "floorplan_lane_budget"
-build   = "sed -i 's/^set ame(place_density) .*/set ame(place_density)     0.40/' build/release-1.5/flow/settings.tcl"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane -o build/ame_2lane/final.def check-floorplan CHECK_DEF=build/ame_2lane/final.def"
+build   = "sed -i 's/^set ame(place_density) .*/set ame(place_density)     0.40/' build/derivative/flow/settings.tcl"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane -o build/ame_2lane/final.def check-floorplan CHECK_DEF=build/ame_2lane/final.def"
 says    = "FAIL  lane 0 budget density"
-needs   = ["build/release-1.5/build/ame_2lane/final.def", "build/release-1.5/build/ame_2lane/floorplan_sizes.tcl"]
+needs   = ["build/derivative/build/ame_2lane/final.def", "build/derivative/build/ame_2lane/floorplan_sizes.tcl"]
 
 [[fault]]
 name    = "slvt_share"
-build   = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/release-1.5/build/ame_2lane/final.def"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane -o build/ame_2lane/final.def check-slvt CHECK_DEF=build/ame_2lane/final.def"
+build   = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/derivative/build/ame_2lane/final.def"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane -o build/ame_2lane/final.def check-slvt CHECK_DEF=build/ame_2lane/final.def"
 says    = "FAIL  SLVT share"
-needs   = ["build/release-1.5/build/ame_2lane/final.def"]
+needs   = ["build/derivative/build/ame_2lane/final.def"]
 
 [[fault]]
 name    = "xcheck_unknown_count"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/xcheck_unknown_count.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane xcheck-rtl"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/xcheck_unknown_count.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane xcheck-rtl"
 says    = "res_valid is x"
 
 [[fault]]
 name    = "loop_late_decision"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/loop_late_decision.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane loop-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/loop_late_decision.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane loop-check"
 says    = "longest 11 cycles (limit 10)"
 
 [[fault]]
 name    = "scan_chain_length"
-build   = "awk 'NR == 2 { $3 = $3 + 1 } { print }' build/release-1.5/build/ame_2lane/scan_chains.txt > scan_chains.txt && mv scan_chains.txt build/release-1.5/build/ame_2lane/scan_chains.txt"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane -o build/ame_2lane/final.def -o build/ame_2lane/scan_chains.txt scan-sim CHECK_DEF=build/ame_2lane/final.def SCAN_CHAINS=build/ame_2lane/scan_chains.txt"
+build   = "awk 'NR == 2 { $3 = $3 + 1 } { print }' build/derivative/build/ame_2lane/scan_chains.txt > scan_chains.txt && mv scan_chains.txt build/derivative/build/ame_2lane/scan_chains.txt"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane -o build/ame_2lane/final.def -o build/ame_2lane/scan_chains.txt scan-sim CHECK_DEF=build/ame_2lane/final.def SCAN_CHAINS=build/ame_2lane/scan_chains.txt"
 says    = "SCAN FAIL: 1 of 16 chains"
-needs   = ["build/release-1.5/build/ame_2lane/final.def", "build/release-1.5/build/ame_2lane/scan_chains.txt"]
+needs   = ["build/derivative/build/ame_2lane/final.def", "build/derivative/build/ame_2lane/scan_chains.txt"]
 
 [[fault]]
 name    = "gate_rate_open"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/gate_rate_open.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/gate_rate_open.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "u_rate.u_gate_rate (rate pipeline) opened with no job in the block"
 
 [[fault]]
 name    = "start_ignores_full"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/start_ignores_full.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/start_ignores_full.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "GATING stall while the control hub holds job data"
 
 [[fault]]
 name    = "lane_stall_on_level"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/lane_stall_on_level.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/lane_stall_on_level.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "GATING stall while a lane holds job data"
 
 [[fault]]
 name    = "source_open_early"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/source_open_early.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/source_open_early.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "GATING source word taken while the source store reads"
 
 [[fault]]
 name    = "walk_row_end_early"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/walk_row_end_early.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/walk_row_end_early.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "GATING walk reached a row end at its first subblock"
 
 [[fault]]
 name    = "gate_clock_inverted"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/gate_clock_inverted.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/gate_clock_inverted.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "u_gate_hold pulsed while its clk was low"
 
 [[fault]]
 name    = "walk_width_late"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/walk_width_late.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/walk_width_late.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "GATING walk started a subblock with a stale width code"
 
 [[fault]]
 name    = "reset_hold_stuck"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/reset_hold_stuck.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/reset_hold_stuck.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "GATING transfer taken in the fabric reset still held after hresetn rose"
 
 [[fault]]
 name    = "macro_enable_stuck"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/macro_enable_stuck.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/macro_enable_stuck.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "GATING window macro B of lane 1 enabled with no read or write"
 
 [[fault]]
 name    = "read_valid_reset_high"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/read_valid_reset_high.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/read_valid_reset_high.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "GATING window macro A of lane 1 enabled with no read or write in the compute reset"
 
 [[fault]]
 name    = "macro_b_in_stall"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/macro_b_in_stall.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/macro_b_in_stall.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "GATING window macro B of lane 0 enabled in a stall"
 
 [[fault]]
 name    = "read_hold_bit_stuck"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/read_hold_bit_stuck.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/read_hold_bit_stuck.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "GATING read data of window macro B of lane 1 changed over a stall"
 
 [[fault]]
 name    = "source_enable_stuck"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/source_enable_stuck.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/source_enable_stuck.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "GATING source macro enabled with no write or read"
 
 [[fault]]
 name    = "pipe_run_held"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/pipe_run_held.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/pipe_run_held.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "u_lane.u_address.u_gate_address (macro addresses) opened with no job in the block"
 
 [[fault]]
 name    = "slot_enable_open"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/slot_enable_open.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/slot_enable_open.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "u_gate_slot (column store slot, columns 0 and 1) opened while its group was idle"
 
 [[fault]]
 name    = "pulse_shift_idle"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/pulse_shift_idle.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/pulse_shift_idle.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "u_lane.u_gate_pulse (subblock pulses) opened with no job in the block"
 
 [[fault]]
 name    = "rate_window_stuck"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/rate_window_stuck.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/rate_window_stuck.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "GATING rate pipeline ran more than 32 cycles after a step start"
 
 # Release 1.4's mutant survivors of draw 56 and draw 51's survivor 110,
 # each stopped by a rule of the gating bench
 [[fault]]
 name    = "steps_count_bit_stuck"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/steps_count_bit_stuck.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/steps_count_bit_stuck.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "STEPS reads 0x00000000, expected 0x40000000"
 
 [[fault]]
 name    = "source_enable_in_reset"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/source_enable_in_reset.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/source_enable_in_reset.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "GATING source macro enabled with no write or read"
 
 [[fault]]
 name    = "read_hold_bit_48"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/read_hold_bit_48.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/read_hold_bit_48.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "GATING read data of window macro B of lane 1 changed over a stall, first at bit 48"
 
 [[fault]]
 name    = "source_issue_idle"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/source_issue_idle.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/source_issue_idle.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "u_src_store.u_gate_data (source read data) opened with no job in the block"
 
 [[fault]]
 name    = "source_stall_flag_stuck"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/source_stall_flag_stuck.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/source_stall_flag_stuck.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "u_src_store.u_gate_prev (source stall flag) did not open in exactly the stall and the cycle after"
 
 [[fault]]
 name    = "rate_load_inverted"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/rate_load_inverted.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/rate_load_inverted.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "GATING scaled rate of candidate 2 not settled"
 
 [[fault]]
 name    = "source_end_column"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/source_end_column.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane gating-check"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/source_end_column.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane gating-check"
 says    = "GATING source read position moved after the last read of a step"
 
 [[fault]]
 name    = "queue_pop_at_push"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/queue_pop_at_push.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane bench-check BENCH_RUNS=illegal,10"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/queue_pop_at_push.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane bench-check BENCH_RUNS=illegal,10"
 says    = "illegal take at the push: newer result lost"
 
 [[fault]]
 name    = "lane_clamp_last_skipped"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/lane_clamp_last_skipped.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane bench-check BENCH_RUNS=smoke,1"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/lane_clamp_last_skipped.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane bench-check BENCH_RUNS=smoke,1"
 says    = "(-256,-256) (0,0)): field clamp got 0 expected 1"
 
 [[fault]]
 name    = "fabric_reset_late"
-build   = "patch -s -p1 -d build/release-1.5 < build/release-1.5/tests/faults/fabric_reset_late.patch"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane bench-check BENCH_RUNS=rst_fabric,8"
+build   = "patch -s -p1 -d build/derivative < build/derivative/tests/faults/fabric_reset_late.patch"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane bench-check BENCH_RUNS=rst_fabric,8"
 says    = "AHB write 0x004: 2 wait states, expected 1"
 
 [[fault]]
 name    = "spare_reach"
-build   = "sed -i 's/^set spare(reach) .*/set spare(reach)           10.0/' build/release-1.5/flow/spare_settings.tcl"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane -o build/ame_2lane/final.def check-spares CHECK_DEF=build/ame_2lane/final.def"
+build   = "sed -i 's/^set spare(reach) .*/set spare(reach)           10.0/' build/derivative/flow/spare_settings.tcl"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane -o build/ame_2lane/final.def check-spares CHECK_DEF=build/ame_2lane/final.def"
 says    = "FAIL  spare reach"
-needs   = ["build/release-1.5/build/ame_2lane/final.def"]
+needs   = ["build/derivative/build/ame_2lane/final.def"]
 
 # The planted clock pin has no extracted parasitics, so the skew check runs
 # with placement estimates of the wires here
 [[fault]]
 name    = "clock_skew_port_register"
-build   = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane skew-plant SKEW_PLANT_OUT=build/ame_2lane/final.odb"
-command = "make --no-print-directory -C build/release-1.5 LEVEL=ame_2lane clock-skew CLOCK_DB=build/ame_2lane/final.odb CLOCK_SDC=build/ame_2lane/synth.sdc"
+build   = "make --no-print-directory -C build/derivative LEVEL=ame_2lane skew-plant SKEW_PLANT_OUT=build/ame_2lane/final.odb"
+command = "make --no-print-directory -C build/derivative LEVEL=ame_2lane clock-skew CLOCK_DB=build/ame_2lane/final.odb CLOCK_SDC=build/ame_2lane/synth.sdc"
 says    = "FAIL  clk skew"
-needs   = ["build/release-1.5/build/ame_2lane/final.odb", "build/release-1.5/build/ame_2lane/synth.sdc"]
+needs   = ["build/derivative/build/ame_2lane/final.odb", "build/derivative/build/ame_2lane/synth.sdc"]
 
 # ----------------------------------------------------------------------------
 # Hand-off views
