@@ -180,6 +180,30 @@ bench-check: $(BENCH_FILES) $(BENCH_RTL)
 	  echo "bench: $${run%,*} passed"; \
 	done
 
+# ------------------------------------------------------------------ register block crossing
+# The crossing bench runs the register block alone, with its resets given
+# as the synchronizers deliver them. CROSSING_RUNS lists period,seed pairs,
+# one for each clk period.
+CROSSING       := $(CHECKS)/crossing
+CROSSING_BENCH := tests/crossing/ame_crossing_tb.sv
+CROSSING_RTL   ?= rtl/levels/$(LEVEL)/ame_level_pkg.sv rtl/ame_pkg.sv rtl/ame_clock_gate.sv rtl/ame_sync.sv \
+                  rtl/ame_regs.sv
+CROSSING_RUNS  := 0.842,1 0.8,2
+
+.PHONY: crossing-check
+
+crossing-check: $(CROSSING_BENCH) $(CROSSING_RTL)
+	@mkdir -p $(CROSSING)
+	for run in $(CROSSING_RUNS); do \
+	  log=$(CROSSING)/clk_$${run%,*}.log; \
+	  if ! $(SIM) $(SIM_FLAGS) --top ame_crossing_tb $(CROSSING_BENCH) $(CROSSING_RTL) $(CELL_MODELS) \
+	         +period_ns=$${run%,*} +seed=$${run#*,} > $$log 2>&1 || ! grep -qx "CROSSING PASS" $$log; then \
+	    { grep -m5 "ERROR" $$log; grep "CROSSING FAIL" $$log; } || true; \
+	    exit 1; \
+	  fi; \
+	  echo "crossing: clk $${run%,*} ns passed"; \
+	done
+
 # ------------------------------------------------------------------ scan shift
 SCAN_SIM      := $(CHECKS)/scan_sim
 SCAN_BENCH    := tests/scan/ame_scan_tb.sv
