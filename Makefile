@@ -440,12 +440,13 @@ gate-faults: $(BUILD)/global_place.odb
 # turned SLVT, an RTL copy whose result count leaves reset unknown, an RTL
 # copy whose step decision is registered two cycles late, a chain list one
 # flop too long, an RTL copy whose rate gate is held open, one whose stall
-# rises a cycle late, and more than thirty others against the gating
-# testbench's hold, load, walk, width, edge, reset hold, window macro, read
-# data over a stall, source macro, pipeline run, column store slot, column
-# store row, pulse, rate window, register count, source issue, source stall
-# flag, scaled rate, source read end, macro pin, request synchronizer,
-# model result, reference write gate and window macro write pin rules.
+# rises a cycle late, three that break the register block's crossing, and
+# more than thirty others against the gating testbench's hold, load, walk,
+# width, edge, reset hold, window macro, read data over a stall, source
+# macro, pipeline run, column store slot, column store row, pulse, rate
+# window, register count, source issue, source stall flag, scaled rate,
+# source read end, macro pin, request synchronizer, model result, reference
+# write gate and window macro write pin rules.
 # Faults aimed at a lane plant in lane 0 or 1, which both levels have.
 # One late cycle would still meet the loop limit of ten. The design's
 # testbench must stop on a fabric domain that leaves reset a cycle late, a
@@ -458,9 +459,10 @@ FAULT_RTL      := $(patsubst rtl/%,$(FAULTS)/xcheck_tree/rtl/%,$(RTL))
 FAULT_LOOP_RTL := $(patsubst rtl/%,$(FAULTS)/loop_tree/rtl/%,$(RTL))
 FAULT_GATING_RTL := $(patsubst rtl/%,$(FAULTS)/gating_tree/rtl/%,$(RTL))
 FAULT_BENCH_RTL := $(patsubst rtl/%,$(FAULTS)/bench_tree/rtl/%,$(RTL))
+FAULT_CROSSING_RTL = $(patsubst rtl/%,$(FAULTS)/crossing_tree/rtl/%,$(CROSSING_RTL))
 FAULT_CHECKS   := floorplan slvt xcheck loop scan-sim gating stall-hold source-load walk gate-edge walk-width reset-hold \
                   macro-idle macro-reset macro-stall read-hold source-macro pipe-run column-slot column-row pulse-idle \
-                  rate-window bench-reset-hold bench-queue bench-clamp bench-column scan-enable
+                  rate-window bench-reset-hold bench-queue bench-clamp bench-column crossing scan-enable
 
 .PHONY: check-faults skew-fault
 
@@ -552,6 +554,15 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	! $(MAKE) --no-print-directory bench-check BENCH_RTL="$(FAULT_BENCH_RTL)" BENCH=$(FAULTS)/bench BENCH_RUNS=smoke,1 \
 	  > $(FAULTS)/upper_row_late.log 2>&1
 	grep -q "field cost got 16294 expected 102" $(FAULTS)/upper_row_late.log
+	for fault in request_kept_in_compute_reset:"enable showed 1 after the compute reset, CTRL last written 0" \
+	             events_cleared_at_take:"SEEN seen set 0 times, expected 1" \
+	             event_set_counted_twice:"SEEN seen set 2 times, expected 1"; do \
+	  rm -rf $(FAULTS)/crossing_tree && mkdir -p $(FAULTS)/crossing_tree && cp -r rtl $(FAULTS)/crossing_tree/; \
+	  patch -s -p1 -d $(FAULTS)/crossing_tree < tests/faults/$${fault%%:*}.patch; \
+	  ! $(MAKE) --no-print-directory crossing-check CROSSING_RTL="$(FAULT_CROSSING_RTL)" CROSSING=$(FAULTS)/$${fault%%:*} \
+	    > $(FAULTS)/$${fault%%:*}.log 2>&1; \
+	  grep -q "$${fault#*:}" $(FAULTS)/$${fault%%:*}.log || { echo "crossing check missed $${fault%%:*}"; exit 1; }; \
+	done
 	$(MAKE) --no-print-directory $(CHECK_NETLIST)
 	sed '0,/\.SE(net[0-9]*)/s//.SE(clk)/' $(CHECK_NETLIST) > $(FAULTS)/scan_enable.v
 	! python3 scripts/netlist_copy.py $(FAULTS)/scan_enable.v $(FAULTS)/scan_enable_copy.v --scan-enable scan_en \
@@ -686,7 +697,7 @@ SIGNOFF_SOURCES := rtl constraints flow tools scripts signoff models tb tests vi
 SIGNOFF_JOBS    ?= $(THREADS)
 SIGNOFF_ARGS    ?=
 SIGNOFF_OUT     ?= build/signoff/$(CONFIG)
-SIGNOFF_CHECKS  := xcheck loop-check gating-check scan-sim equiv clock-skew skew-fault check-floorplan check-spares check-slvt \
+SIGNOFF_CHECKS  := xcheck loop-check gating-check crossing-check scan-sim equiv clock-skew skew-fault check-floorplan check-spares check-slvt \
                    handoff-check handoff-faults power-table power-table-fault area-signoff area-table-fault \
                    $(if $(filter ame,$(LEVEL)),regs-routed,regs-netlist)
 SIGNOFF_VIEWS   := CHECK_DEF=$(LAYOUT)/final.def XCHECK_NETLIST=$(LAYOUT)/final.v \

@@ -43,6 +43,10 @@ level_steps() {
   step "$level" reset-x      $make xcheck
   step "$level" loop         $make loop-check
   step "$level" gating       $make gating-check
+  # The derivative's checkout predates the crossing bench
+  if [ "$level" = ame ]; then
+    step "$level" crossing   $make crossing-check
+  fi
   step "$level" scan-shift   $make scan-sim
   # The part's flow brings the SLVT share to its target after the clock
   # tree and global route, so its placed design is not held to it here;
@@ -105,4 +109,4 @@ cat "$logs"/ame.list "$logs"/ame_2lane.list "$logs"/ame_1250.list
 passed=$(cat "$logs"/*.list | grep -c '^PASS')
 failed=$(cat "$logs"/*.list | grep -c '^FAIL')
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 29 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 30 ]
