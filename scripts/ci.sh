@@ -43,7 +43,8 @@ level_steps() {
   step "$level" reset-x      $make xcheck
   step "$level" loop         $make loop-check
   step "$level" gating       $make gating-check
-  # The derivative's checkout predates the crossing bench
+  # The derivative's checkout has no crossing bench; its register block is
+  # the same file as the part's
   if [ "$level" = ame ]; then
     step "$level" crossing   $make crossing-check
   fi
