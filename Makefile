@@ -60,7 +60,8 @@ ifeq ($(LEVEL),ame)
 SLOT_PINS   := views/$(DESIGN).lef
 VIEWS_DIR   := views
 else
-SLOT_PINS   :=
+# The derivative keeps release 1.5's pins
+SLOT_PINS   := flow/release_1.5_pins.lef
 VIEWS_DIR   := views/$(patsubst ame_%,%,$(LEVEL))
 endif
 LEVEL_TAG   := $(if $(filter ame,$(LEVEL)),,_$(patsubst ame_%,%,$(LEVEL)))

@@ -30,8 +30,9 @@ set ame(band_min_height)   40.0
 set ame(source_orientation) R0
 
 # ------------------------------------------------------------------ pins
-# Pins are placed by the flow: reference pins on the notch's two inner
-# edges, job, source, register, clock, reset and scan pins on the west
-# edge, result pins on the south edge east of the source macro.
-unset ame(slot_lef)
+# Every signal pin keeps release 1.5's place, layer and shape, copied from
+# its abstract: reference pins on the notch's two inner edges, job,
+# source, register, clock, reset and scan pins on the west edge, result
+# pins on the south edge east of the source macro.
+set ame(slot_lef) [file join [file dirname [file dirname [info script]]] release_1.5_pins.lef]
 set ame(south_pins_east_of_source) 1
