@@ -11,17 +11,17 @@ THREADS     := 4
 
 # ------------------------------------------------------------------ parts
 # One layout of this tree serves the 1.188 GHz part and the 1.25 GHz grade
-# of release 1.8. The part's configuration is the default; GRADE=1250
+# of release 1.9. The part's configuration is the default; GRADE=1250
 # names the grade's, which signs the same layout off at 800 ps
 # (signoff/ame_1250.toml). LEVEL=ame_2lane names the two-lane derivative,
-# release 1.5's sources with the crossing repair of release 1.9, which is
-# made in a checkout of its commit, in a folder of its own, so later
-# changes to the shared sources leave it as released, and paths on the
-# command line count from that folder. Earlier releases are rebuilt by
-# make release-1.2 to release-1.8.
+# release 1.5's sources with release 1.9's crossing repair and release
+# 1.5's pins, which is made in a checkout of its commit, in a folder of
+# its own, so later changes to the shared sources leave it as released,
+# and paths on the command line count from that folder. Earlier releases
+# are rebuilt by make release-1.2 to release-1.8.
 GRADE              ?=
 LEVEL              ?= ame
-DERIVATIVE_COMMIT  := af3a0f26b4df0bb5067e46244aefb3050f83e425
+DERIVATIVE_COMMIT  := 51eeac2fd03a4e601f9314e91cb99cbba84d3848
 DERIVATIVE_FOLDER  ?= build/derivative
 
 ifneq ($(filter-out 1250,$(GRADE)),)
@@ -80,7 +80,9 @@ signoff-tree: derivative-tree
 	  echo "signoff: these files differ from the last commit:"; echo "$$changed"; exit 1; \
 	fi
 
+# Release 1.5's layout is the start of the frozen pins and outline
 signoff: signoff-tree signoff-design
+	$(MAKE) LEVEL=ame release-1.5
 	$(MAKE) -C $(DERIVATIVE_FOLDER) LEVEL=ame_2lane build/ame_2lane/synth.v build/ame_2lane/final.gds handoff
 	status=0; \
 	signoff run signoff/ame_2lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \

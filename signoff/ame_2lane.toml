@@ -75,6 +75,17 @@ plusargs = ["+test=stalls +seed=1", "+test=resets +seed=2"]
 workload = "test=workload,seed=12"
 
 # ----------------------------------------------------------------------------
+# Pins of release 1.5
+# ----------------------------------------------------------------------------
+
+# The derivative keeps release 1.5's outline and every signal pin's place,
+# layer and shape, built again from its commit by make release-1.5.
+[frozen]
+start  = "build/release-1.5/build/ame_2lane/final.def"
+keep   = ["ports", "pins", "outline"]
+reason = "the crossing repair of the register block is laid out again in release 1.5's outline, with its pins copied from release 1.5's abstract, so the block's edge is unchanged for the core"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
