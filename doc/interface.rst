@@ -250,7 +250,11 @@ as 0 and ignore writes.
 The counters are 32 bits wide and wrap. All bits other than CLK_RESET,
 BUS_ERROR, ILLEGAL_SEEN and CLAMP_SEEN, and the four counters, come from
 the compute domain through the crossing (section 7.3). While the compute
-domain is in reset, they read as 0 with an OKAY response.
+domain is in reset, they read as 0 with an OKAY response. The register
+port sees the compute reset through a synchronizer on ``hclk``, so
+CLK_RESET and these fields follow the compute domain's entry into reset
+and its exit up to three ``hclk`` cycles late, and a read in that window
+returns either value.
 
 BUS_ERROR lives in the fabric domain and resets to 0 with it. It is set at
 the end of the first cycle of every ERROR response, whatever the cause, so
@@ -277,7 +281,8 @@ result:
   the transfer of the result that sets them.
 
 Each error event is reported once, so clearing a sticky bit never loses an
-event that has not yet been reported.
+event that has not yet been reported. Where an event and a clear of its bit
+fall in the same cycle, the bit stays set.
 
 8. Resets
 =========
@@ -299,7 +304,9 @@ it rises. A reset of the compute domain alone:
   domain's value with the first round trip after the reset, so a CTRL
   value written during the reset, or just before it, is the one it takes;
 - keeps the error events of results given before it, which are still
-  reported (section 7.3).
+  reported (section 7.3). An event whose two round trips are cut by the
+  reset sets its bit within two round trips (32 ns) after the compute
+  domain leaves reset.
 
 A source may drop valid from the fall of ``rst_n`` until the compute
 domain leaves reset. A transfer not taken before the reset must be offered
@@ -313,26 +320,28 @@ as the first after any reset.
 clocks running. The fabric domain's registers are reset synchronously, two
 ``hclk`` cycles after ``hresetn`` falls, and leave reset two cycles after it
 rises. While the fabric domain is in reset, ``hreadyout`` is high and
-``hresp`` is OKAY, and the bus is ignored. Masters drive IDLE while
+``hresp`` is OKAY, and the bus is ignored, except in the data phase of a
+transfer captured as the reset ends (below). Masters drive IDLE while
 ``hresetn`` is low, as AHB-Lite requires.
 
-A transfer whose address phase falls in the first two cycles after
-``hresetn`` rises is captured and held in its data phase, with
+A transfer whose address phase falls after ``hresetn`` rises and before
+the fabric domain leaves reset is captured and held in its data phase, with
 ``hreadyout`` low, until the fabric domain leaves reset. It then completes
 as in section 7.1.
 
 A reset of the fabric domain alone clears CTRL, so job intake stops in the
 compute domain with the first round trip after the fabric domain leaves
-reset. Jobs in progress finish and
-their results are given. It also clears BUS_ERROR, ILLEGAL_SEEN and
-CLAMP_SEEN, and drops the error events of results given before
-``hresetn`` rises or in the two ``clk`` cycles after it, whether or not
-they had been reported. The counters, which live in the compute domain,
-keep their values. The fabric's copy of the snapshot keeps its value
-through the reset, so during the first round trip after the fabric domain
+reset. Jobs in progress finish and their results are given. It also
+clears BUS_ERROR, ILLEGAL_SEEN and CLAMP_SEEN, and drops the error events
+of results given before ``hresetn`` rises or in the two ``clk`` cycles
+after it, whether or not they had been reported. The counters, which live
+in the compute domain, keep their values.
+
+The fabric's copy of the snapshot keeps its value through the fabric
+reset, however long it lasts, unless a compute reset falls in it, which
+clears the copy. During the first round trip after the fabric domain
 leaves reset, the STATUS bits from the compute domain and the counters
-read the last snapshot taken before the reset, however long the reset
-lasts.
+read that copy.
 
 9. Ordering where requests meet
 ===============================

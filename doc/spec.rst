@@ -514,7 +514,9 @@ it sees the compute domain in reset, and a compute reset clears the
 compute end, the acknowledge and the request's synchronizer. The first
 handshake after a compute reset therefore starts afresh and carries the
 CTRL value current at its start, so both copies of CTRL agree within one
-round trip after either reset alone.
+round trip after either reset alone, unless CTRL is written after the
+reset. The compute reset state reaches the fabric side through a
+synchronizer that no reset clears.
 
 An error event waits in the compute domain until a take with no event set
 in flight, which moves the waiting events into the snapshot as a new set
@@ -526,8 +528,11 @@ handshake, sends the same set under the same tag again. The fabric side
 sets ILLEGAL_SEEN and CLAMP_SEEN only from a set whose tag differs from
 the last one it captured, so each event is reported exactly once, also
 when a compute reset falls between the capture and the end of that
-handshake. A compute reset keeps the waiting events and the set in
-flight, and the fabric reset clears them and the fabric side's last tag.
+handshake. The events, the set in flight and the compute side's tag take
+only the fabric reset, which clears the events and the set and sets the
+tag opposite to the fabric side's last tag, so the first set after it is
+taken as new. A snapshot with no event in its set carries the set's tag
+all the same.
 
 The fabric side captures an AHB-Lite address phase into registers that
 have no reset whenever ``hready`` is high, so a transfer in the first
