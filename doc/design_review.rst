@@ -306,3 +306,64 @@ The findings were not reviewed by anyone who reads only the requirements
 and the changed text: the specification's changes of release 1.8 touch
 no RTL, and the review of a changed specification is asked for changes
 of the RTL.
+
+8. Findings on release 1.9
+==========================
+
+Release 1.9 changes the register block's crossing (specification,
+section 6; interface specification, sections 7.3, 8.1 and 8.2), so the
+changed plan was reviewed again by a reviewer who had no part in it and
+read only the requirements and the two specifications. Findings 49 to 54
+came from the design testbench's compute reset sweep, the crossing's own
+bench and the derivative's first new layout; findings 55 to 62 from that
+review.
+
+==  ============================================================  ========  ============================================================  ============================================
+#   Failing case                                                  Severity  Fix                                                           Cover
+==  ============================================================  ========  ============================================================  ============================================
+49  CTRL written 0 halfway through a compute reset: a descriptor  high      the fabric holds its request low while it sees the compute    design bench ``rst_compute`` at 842 and 800
+    is taken five ``clk`` cycles after the reset, since the                 domain in reset, so the first handshake after the reset       ps, four and two lanes; the crossing bench;
+    pending request carried the CTRL value held before the write            loads the current CTRL                                        planted ``request_kept_in_compute_reset``
+                                                                                                                                          (R85 to R89)
+50  A compute reset one or two ``clk`` edges after a take cut     high      events move into the snapshot as a set that stays in flight   design bench ``rst_compute``, 128 resets
+    the acknowledge to a pulse the fabric could miss, and the               until the request falls while the acknowledge is high, and a  after illegal results; the crossing bench;
+    event flags, cleared at the take, were lost (9 of 128                   take in flight sends the same set again                       planted ``events_cleared_at_take`` (R85 to
+    trials)                                                                                                                               R89)
+51  The design testbench excused ILLEGAL_SEEN and CLAMP_SEEN      medium    the locked bench no longer excuses them                       design bench ``rst_compute`` passes in every
+    lost at a compute reset, which hid finding 50                                                                                         configuration (R87 to R89)
+52  With the set kept in flight, a compute reset between the      medium    each set carries a one-bit tag, and the fabric counts only a  the crossing bench counts each bit's
+    fabric's capture and the end of the handshake sends a                   set whose tag differs from the last captured; the design      reports; planted ``event_set_counted_twice``
+    captured set again, so a bit cleared in between is set twice            bench cannot see a second report, since it reads the bit      (R86)
+                                                                            once after the reset
+53  The interface specification gave a round trip of at most 12   medium    at most eight ``hclk`` cycles (16 ns), bounds of 32 ns, and   the crossing bench's bounds: a CTRL write in
+    ns where one takes up to 16 ns, and left "given", BUSY,                 the missing definitions in sections 4, 5, 7.2, 8.1 and 8.2    18.9 ns, an event in 22.0 ns (R86); text
+    unlisted bits, the intake rule, an out-of-range                                                                                       otherwise
+    ``ref_last``, the source length, valid around a compute
+    reset, reads after a fabric reset and events at a fabric
+    reset undefined
+54  The derivative's new layout moved 447 of its pin shapes,      medium    the derivative copies every signal pin from release 1.5's     sign-off's ``frozen`` check (ports, pins,
+    although only its register block changed                                abstract                                                      outline) against release 1.5's DEF (R89)
+55  An event given just after a take, with a compute reset of 16  medium    the interface specification bounds such an event by two       the crossing bench holds every event to 32
+    ``clk`` cycles at once, is reported about 45 ns after its               round trips after the compute domain leaves reset             ns after the reset's end (R86)
+    result, beyond the 32 ns bound of section 7.3
+56  A first synchronizer stage that resolves late adds an         low       none: the bounds at the ports keep their margin (24 ns for a  the crossing bench's random clock phases
+    ``hclk`` cycle to each half of the handshake, for a round               CTRL write, 30 ns for a read's age and an event), and the 16  (R86)
+    trip of up to 20 ns                                                     ns that the interface gives is the round trip of a settled
+                                                                            synchronizer
+57  A register read up to three ``hclk`` cycles after the         medium    section 7.2 gives the window, in which either value may be    text only
+    compute domain enters or leaves reset returns the old value             read
+    of CLK_RESET and the compute-side fields
+58  Section 8.2 held ``hreadyout`` high throughout the fabric     medium    section 8.2 excepts the data phase of a transfer captured as  design bench ``rst_fabric`` (the access in
+    reset and also low in the data phase of a transfer captured             the reset ends, and counts that phase from the rise of        the first cycle after the reset)
+    as it ends                                                              ``hresetn`` to the domain's exit
+59  With both resets, a read after the fabric reset could return  medium    section 8.2: a compute reset inside the fabric reset clears   text only                
+    the last snapshot or 0                                                  the fabric's copy, and the compute reset's ``hclk``
+                                                                            synchronizer has no reset
+60  The tag's reset was not stated, and a tag that took the       medium    section 6: the tag and the set in flight take only the        the crossing bench's fabric and compute
+    compute reset could repeat the fabric's last tag and lose an            fabric reset, which sets the tag opposite to the fabric's     resets; planted ``event_set_counted_twice``
+    event                                                                                                                                 (R86)
+61  An event and a W1C of its bit in one cycle had no rule        low       section 7.3: the bit stays set                                text only
+62  A CTRL write held in its data phase as the fabric reset ends  low       section 6: the copies agree within one round trip unless      text only
+    completes after the first request, so the copies agree only             CTRL is written after the reset, and a write takes effect
+    within two round trips                                                  within two (section 7.3)
+==  ============================================================  ========  ============================================================  ============================================
