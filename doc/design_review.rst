@@ -356,7 +356,7 @@ review.
 58  Section 8.2 held ``hreadyout`` high throughout the fabric     medium    section 8.2 excepts the data phase of a transfer captured as  design bench ``rst_fabric`` (the access in
     reset and also low in the data phase of a transfer captured             the reset ends, and counts that phase from the rise of        the first cycle after the reset)
     as it ends                                                              ``hresetn`` to the domain's exit
-59  With both resets, a read after the fabric reset could return  medium    section 8.2: a compute reset inside the fabric reset clears   text only                
+59  With both resets, a read after the fabric reset could return  medium    section 8.2: a compute reset inside the fabric reset clears   text only
     the last snapshot or 0                                                  the fabric's copy, and the compute reset's ``hclk``
                                                                             synchronizer has no reset
 60  The tag's reset was not stated, and a tag that took the       medium    section 6: the tag and the set in flight take only the        the crossing bench's fabric and compute
