@@ -42,7 +42,11 @@ ports and register map unchanged: the window macros' stall behaviour
 and the reference write registers (section 4). Its layout is new from
 synthesis on, in the outline that the rule of section 9 gives. Release
 1.8 keeps release 1.7's RTL and outline and closes one layout at the
-grade's 800 ps for both the part and the grade (section 11).
+grade's 800 ps for both the part and the grade (section 11). Release 1.9
+changes the register block's crossing (section 6), for two faults that
+the design testbench found at a compute reset, and lays the part and
+grade, and the derivative, out again from synthesis on, each in its
+outline and with its pins.
 
 2. Function
 ===========
@@ -319,7 +323,8 @@ Every scaled rate is therefore loaded by the end of cycle 23, inside the
 step start. With two lanes the second pass's step start runs the
 schedule again on the same held inputs and loads the same rates. The
 two-lane derivative of section 13 is made from release 1.5's RTL, with
-its rate pipeline, and this RTL was not simulated at two lanes. The first SATD of a step
+its rate pipeline and release 1.9's register block, and this RTL was not
+simulated at two lanes. The first SATD of a step
 arrives in cycle 9 nsb + ``SATD_LAT`` + 1, because the lane's cycle 0 is
 cycle 1 here. For the smallest CU (8x8, nsb = 4) that is cycle 56, 32
 cycles after the last rate is loaded.
@@ -766,7 +771,9 @@ pixel rate. Function, ports, register map, clocks (``clk`` 842 ps,
 ``hclk`` 2.0 ns), modes, corners, margins and port budgets are those of
 the part, and so are the grid, the scan chains and the spare scheme of
 sections 7, 9 and 10. Its outline and floorplan are its own, sized from
-its own synthesis.
+its own synthesis in release 1.5. Release 1.9 lays out release 1.5's RTL
+with the part's register block in that outline, and every signal pin
+keeps release 1.5's place, layer and shape.
 
 13.1 Level and names
 --------------------
