@@ -667,15 +667,23 @@ module ame_gating_tb;
     ref_valid = 1'b0;
   endtask
 
-  // The source is the window moved by one sample, so that costs differ
-  task automatic send_source(int width, int height, int pos, int salt);
-    for (int word = 0; word < width * height / 4; word++) begin
+  // The source is the window moved by one sample, so that costs differ.
+  // Surplus words past the CU repeat it inverted, so that any of them
+  // written over the CU changes the result.
+  task automatic send_source(int width, int height, int pos, int salt, int surplus = 0);
+    int words;
+    int place;
+
+    words = width * height / 4;
+    for (int word = 0; word < words + surplus; word++) begin
       @(posedge clk);
       #(clk_drive);
+      place     = word % words;
       src_valid = 1'b1;
-      src_last  = word == width * height / 4 - 1;
+      src_last  = word == words + surplus - 1;
       for (int k = 0; k < 4; k++)
-        src_data[10 * k +: 10] = sample(pos + 1 + 4 * (word % (width / 4)) + k, pos + word / (width / 4), salt);
+        src_data[10 * k +: 10] = sample(pos + 1 + 4 * (place % (width / 4)) + k, pos + place / (width / 4), salt)
+                               ^ {10{word >= words}};
       do @(negedge clk); while (!src_ready);
     end
     @(posedge clk);
@@ -755,12 +763,12 @@ module ame_gating_tb;
   int       steps_offered = 0;
   offered_t offered[bit [7:0]];
 
-  task automatic send_offered(offered_t given, int window_gap = 0);
+  task automatic send_offered(offered_t given, int window_gap = 0, int surplus = 0);
     offered[given.job[7:0]] = given;
     steps_offered += int'(given.job[48:43]);
     fork
       send_window(given.window_salt, window_gap, given.inverse);
-      send_source(given.width, given.height, SOURCE_POS, int'(given.job[7:0]));
+      send_source(given.width, given.height, SOURCE_POS, int'(given.job[7:0]), surplus);
       send_job(given.job);
     join
   endtask
@@ -776,7 +784,8 @@ module ame_gating_tb;
 
   // A one-step job of the 6-parameter model with its own column and CPMV
   // x components, every y component 0
-  task automatic offer_placed(bit [7:0] tag, int width, int height, int column, int mv0_x, int mv1_x, int mv2_x);
+  task automatic offer_placed(bit [7:0] tag, int width, int height, int column, int mv0_x, int mv1_x, int mv2_x,
+                              int surplus = 0);
     offered_t given;
     int       components[3];
 
@@ -785,7 +794,7 @@ module ame_gating_tb;
     given.job[27:13] = 15'(column);
     for (int corner = 0; corner < 3; corner++)
       given.job[65 + 36 * corner +: 36] = {18'd0, 18'(components[corner])};
-    send_offered(given);
+    send_offered(given, 0, surplus);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1122,8 +1131,12 @@ module ame_gating_tb;
     // eighths in the subblocks with i + j from 12 to 14, where the clip to
     // 131071 sixteenths takes effect. Column -8154 puts the last read
     // column of subblock column 7 at 71, so one sixteenth more would clamp.
-    offer_placed(8'h40, 8, 8, 2, 0, -1, 0);
-    offer_placed(8'h41, 32, 32, -8154, 131071, 131071, 131071);
+    // Both sources run past their CU, by 6 and by 264 words. The second
+    // ends at word 519 because a write pointer that counts on past 256
+    // wraps to address 0 at word 512, and words 512 to 519 then overwrite
+    // the CU's first row.
+    offer_placed(8'h40, 8, 8, 2, 0, -1, 0, 6);
+    offer_placed(8'h41, 32, 32, -8154, 131071, 131071, 131071, 264);
     wait_results(3 + LENGTHS);
   endtask
 
