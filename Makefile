@@ -518,6 +518,7 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	             read_valid_stuck:"GATING window macro A of lane 0 enabled with no read or write" \
 	             request_sync_unreset:"u_regs.u_gate_ack (acknowledge) opened within two edges of the compute reset's end" \
 	             source_end_phase:"source macro address moved from 0x0f to 0x09 after the last read of a step" \
+	             source_past_256_written:"result 0x41 has cost 437641, the model gives 419862" \
 	             rate_digit_early:"GATING scaled rate of candidate 2 not settled 19 cycles after its step start" \
 	             rate_length_bit_11:"result 0x20 has cost 1247, the model gives 1248" \
 	             lane_clamp_early_lost:"result 0x40 has clamp flag 0, the model gives 1" \
