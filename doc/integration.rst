@@ -83,31 +83,36 @@ carries no obstruction on any layer.
 3. Clocks and resets
 ====================
 
-``clk`` (842 ps, 1.188 GHz) and ``hclk`` (2.0 ns, 500 MHz) are
-asynchronous. The insertion delay of each clock and the capacitance of its
-pin are given in the following table, in ps and fF. The earliest and
-latest arrivals are the timing views' clock-tree arcs, nominal and counted
-from an ideal edge at the pin. The mean is taken over the registers with
-the OCV derates, which is where the port budgets count from.
+``clk`` (842 ps, 1.188 GHz, or 800 ps for the 1.25 GHz grade) and
+``hclk`` (2.0 ns, 500 MHz) are asynchronous. The insertion delay of each
+clock and the capacitance of its pin are given in the following table, in
+ps and fF. The earliest and latest arrivals are the timing views'
+clock-tree arcs at zero input slew, nominal and counted from an ideal
+edge at the pin. The mean is taken over the registers with the OCV
+derates, which is where the port budgets count from.
 
 ======  =========  ========  ======  ========  =========  ========  ======  ========
 Corner  ``clk``                                ``hclk``
 ------  -------------------------------------  -------------------------------------
 \       earliest   mean      latest  pin cap   earliest   mean      latest  pin cap
 ======  =========  ========  ======  ========  =========  ========  ======  ========
-SS      211.0      226.7     245.5   2.71      80.9       85.6      92.9    5.56
-TT      163.2      174.3     187.0   2.90      60.6       64.7      69.6    5.79
-FF      136.1      146.5     156.1   3.20      48.7       53.4      56.5    6.14
+SS      260.2      277.7     300.8   2.58      98.7       106.0     113.4   3.76
+TT      191.9      205.7     222.9   2.76      72.2       77.4      83.0    3.94
+FF      153.9      165.4     180.1   3.03      57.4       61.6      66.8    4.22
 ======  =========  ========  ======  ========  =========  ========  ======  ========
 
-The figures are from the hand-off run R15. With the SDC's BUFx4 driver at
-the pin, sign-off measured a mean of 237.7 ps on ``clk`` at SS (R10). The
-core's tree must bring its own interface registers to the block's mean
-arrival. The block's port registers lie within 13.4 ps of that mean (R10),
+The figures are release 1.9's: the arcs and pin capacitances from its
+timing views, the means from the hand-off check of the whole run R88,
+which equal R87's. With the SDC's BUFx4 driver at the pin, sign-off
+measured a mean of 287.8 ps on ``clk`` and 119.1 ps on ``hclk`` at SS
+(R87). The core's tree must bring its own interface registers to the
+block's mean arrival. The block's port registers lie within 11.1 ps of
+that mean on ``clk`` and 4.0 ps on ``hclk`` at every corner (R87),
 against sign-off's bar of 5% of the period, which is 42.1 ps on ``clk``
-and 100 ps on ``hclk``. The core may therefore add up to 28.7 ps of skew
-on ``clk`` and 86.6 ps on ``hclk`` at the block's pins, and its own
-interface paths must absorb whatever it adds.
+at 842 ps, 40.0 ps at 800 ps, and 100 ps on ``hclk``. The core may therefore add up to 31.0 ps
+of skew on ``clk`` at 842 ps (28.9 ps at 800 ps) and 96.0 ps on ``hclk``
+at the block's pins, and its own interface paths must absorb whatever it
+adds.
 
 The block holds its own two-stage reset synchronizers and takes ``rst_n``
 and ``hresetn`` asynchronously, so the timing views carry no arc for
@@ -701,5 +706,37 @@ packing and the register map are unchanged. For the core's owner:
   all free (``views/ame_spares.txt``). A metal-only change made on this
   database serves both frequencies and is signed off in both
   configurations.
+- The top's timing, LVS, drop and scan runs are repeated with the new
+  views; the four instances of section 7 take the same GDS.
+
+15. Release 1.9
+===============
+
+Release 1.9 repairs the register block's crossing and lays the part and
+the grade (one layout, as in section 14) and the two-lane derivative out
+again with it. Ports, function, descriptor and result packing and the
+register map are unchanged. For the core's owner:
+
+- Register port: a CTRL value written during a compute reset, or just
+  before it, is the one that the compute domain takes after the reset,
+  with the first round trip after it. An error event of a result given
+  before a compute reset is still reported, exactly once. A round trip
+  takes at most 16 ns, so a CTRL write takes effect and a sticky bit is
+  set within 32 ns (interface specification, sections 7.3 and 8.1).
+- Outline and pins: unchanged. ``views/ame.lef`` is byte-equal to
+  release 1.8's, and ``views/2lane/ame.lef`` to release 1.5's.
+- Timing views, SDC, scan chains and spares are new for each layout.
+  The insertion delays of section 3 are release 1.9's; ``clk`` arrives
+  about 25 ps later than in release 1.8, and the port budgets count from
+  the block's own mean arrival as before.
+- Scan: 9,894 flops in 16 chains, in new orders. Chains 0 to 14 hold 648
+  or 649 flops on ``clk`` and chain 15 the 168 flops on ``hclk``; chains
+  2, 4, 7, 9, 12 and 14 shift out inverted (``views/ame_scan_chains.txt``).
+  One set of patterns, generated from the new netlist, serves both
+  frequencies; earlier patterns do not.
+- Spares: a new set in the new layout (``views/ame_spares.txt``); a
+  metal-only change made on release 1.8's database does not apply.
+- The derivative's scan chains and spares are likewise new
+  (``views/2lane/``).
 - The top's timing, LVS, drop and scan runs are repeated with the new
   views; the four instances of section 7 take the same GDS.
