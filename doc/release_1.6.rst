@@ -20,7 +20,7 @@ mW, and every other target of the specification holds. The part keeps
 release 1.2's slot, its pins and its pin order, and its RTL is release
 1.4's, unchanged. Its sources are commit 5d7c7d4.
 
-.. image:: layout.png
+.. image:: layout_1.6.png
    :width: 600
    :alt: Routed layout of release 1.6
 

@@ -22,7 +22,7 @@ the specification, section 9, so the part leaves release 1.2's slot for
 an L of 267.30 x 178.20 um, with its pins in release 1.2's edges and
 order. Its sources are commit c1f8492.
 
-.. image:: layout.png
+.. image:: layout_1.7.png
    :width: 600
    :alt: Routed layout of release 1.7
 

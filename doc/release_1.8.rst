@@ -20,7 +20,7 @@ unchanged and bit-exact against the locked model. The outline and pins
 are release 1.7's, 267.30 x 178.20 um, and the abstract is byte-equal to
 it. The sources are commit 9e889cd.
 
-.. image:: layout.png
+.. image:: layout_1.8.png
    :width: 600
    :alt: Routed layout of release 1.8
 
