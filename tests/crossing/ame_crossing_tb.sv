@@ -25,6 +25,8 @@ module ame_crossing_tb;
   localparam int        LONGEST_RESET       = 300;
   localparam int        FABRIC_RESET_CYCLES = 8;
   localparam int        FABRIC_TRIALS       = 16;
+  localparam int        FABRIC_LONGEST      = 60;
+  localparam int        FABRIC_CTRL_TRIALS  = 48;
   localparam int        COUNTER_READS       = 400;
   localparam int        PRINT_LIMIT         = 20;
 
@@ -288,9 +290,10 @@ module ame_crossing_tb;
   // Resets
   // --------------------------------------------------------------------------
 
-  realtime reset_rise = 0.0;
-  realtime reset_fall = 0.0;
-  realtime fabric_end = 0.0;
+  realtime reset_rise   = 0.0;
+  realtime reset_fall   = 0.0;
+  realtime fabric_start = 0.0;
+  realtime fabric_end   = 0.0;
 
   task automatic compute_reset_on();
     @(posedge clk);
@@ -310,13 +313,14 @@ module ame_crossing_tb;
 
   // hrst and its copy on clk rise together, and the copy falls about two
   // clk cycles before hrst, as the two synchronizers release them
-  task automatic fabric_reset();
+  task automatic fabric_reset(int cycles = FABRIC_RESET_CYCLES);
     bus_quiet();
     @(posedge hclk);
     #(HCLK_DRIVE_NS);
-    hrst       = 1'b1;
-    fabric_rst = 1'b1;
-    repeat (FABRIC_RESET_CYCLES - 1) @(posedge hclk);
+    hrst         = 1'b1;
+    fabric_rst   = 1'b1;
+    fabric_start = $realtime;
+    repeat (cycles - 1) @(posedge hclk);
     #(HCLK_PERIOD_NS - 2.0 * clk_period);
     @(posedge clk);
     #(clk_drive);
@@ -812,6 +816,74 @@ module ame_crossing_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // CTRL across a fabric reset
+  // --------------------------------------------------------------------------
+
+  bit      fabric_watch       = 1'b0;
+  bit      fabric_fell;
+  realtime fabric_fall;
+  string   fabric_note;
+  int      fabric_ctrl_trials = 0;
+  int      fabric_shortest    = FABRIC_LONGEST;
+  int      fabric_longest     = 0;
+  realtime fabric_earliest    = 1.0e9;
+  realtime fabric_latest      = -1.0e9;
+
+  // Enable showed CTRL 1 as the reset rose, so it may only fall until CTRL
+  // is written again
+  always @(enable)
+    if (fabric_watch) begin
+      if (enable === 1'b0 && !fabric_fell) begin
+        fabric_fell = 1'b1;
+        fabric_fall = $realtime;
+      end else if (enable !== 1'b0) begin
+        fail($sformatf("enable went %b %s, CTRL written 1 before it (%s)", enable,
+                       hrst ? "in the fabric reset" : "after the fabric reset", fabric_note));
+        fabric_watch = 1'b0;
+      end
+    end
+
+  task automatic fabric_ctrl_trial(int index);
+    int      cycles;
+    int      held;
+    realtime delay;
+
+    shift_phase();
+    fabric_watch = 1'b0;
+    set_ctrl(1'b1);
+    #($urandom_range(0, 1600) / 100.0);
+
+    cycles       = (index == 0) ? FABRIC_RESET_CYCLES : (index == 1) ? FABRIC_LONGEST :
+                   $urandom_range(FABRIC_RESET_CYCLES, FABRIC_LONGEST);
+    fabric_note  = $sformatf("fabric reset of %0d hclk cycles", cycles);
+    fabric_fell  = 1'b0;
+    fabric_watch = 1'b1;
+    fabric_reset(cycles);
+    #(2.0 * BOUND_NS);
+
+    held = int'((fabric_end - fabric_start) / HCLK_PERIOD_NS);
+    if (held < fabric_shortest)
+      fabric_shortest = held;
+    if (held > fabric_longest)
+      fabric_longest = held;
+
+    if (fabric_watch && !fabric_fell) begin
+      fail($sformatf("enable still 1 %0.0f ns after the fabric domain left reset, CTRL written 1 before it (%s)",
+                     2.0 * BOUND_NS, fabric_note));
+    end else if (fabric_watch) begin
+      delay = fabric_fall - fabric_end;
+      if (delay > ROUND_TRIP_NS)
+        fail($sformatf("enable fell %0.2f ns after the fabric domain left reset (limit %0.0f ns), CTRL written 1 before it (%s)",
+                       delay, ROUND_TRIP_NS, fabric_note));
+      if (delay < fabric_earliest)
+        fabric_earliest = delay;
+      if (delay > fabric_latest)
+        fabric_latest = delay;
+    end
+    fabric_ctrl_trials++;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main sequence
   // --------------------------------------------------------------------------
 
@@ -868,6 +940,13 @@ module ame_crossing_tb;
     counter_check();
     $display("CROSSING counters: %0d reads judged, %0d in the first round trip after a fabric reset skipped, oldest %0.2f ns",
              counter_reads, counter_skipped, counter_oldest);
+
+    // CTRL after a fabric reset
+    for (int i = 0; i < FABRIC_CTRL_TRIALS; i++)
+      fabric_ctrl_trial(i);
+    fabric_watch = 1'b0;
+    $display("CROSSING CTRL: %0d fabric resets of %0d to %0d hclk cycles with CTRL 1 before them, enable fell %0.2f to %0.2f ns after the fabric domain left reset and stayed 0",
+             fabric_ctrl_trials, fabric_shortest, fabric_longest, fabric_earliest, fabric_latest);
 
     if (errors == 0)
       $display("CROSSING PASS");
