@@ -442,7 +442,7 @@ gate-faults: $(BUILD)/global_place.odb
 # turned SLVT, an RTL copy whose result count leaves reset unknown, an RTL
 # copy whose step decision is registered two cycles late, a chain list one
 # flop too long, an RTL copy whose rate gate is held open, one whose stall
-# rises a cycle late, three that break the register block's crossing, and
+# rises a cycle late, four that break the register block's crossing, and
 # more than thirty others against the gating testbench's hold, load, walk,
 # width, edge, reset hold, window macro, read data over a stall, source
 # macro, pipeline run, column store slot, column store row, pulse, rate
@@ -559,7 +559,8 @@ check-faults: $(BUILD)/detail_place.def $(BUILD)/synth.v $(BUILD)/scan_chains.tx
 	grep -q "field cost got 16294 expected 102" $(FAULTS)/upper_row_late.log
 	for fault in request_kept_in_compute_reset:"enable showed 1 after the compute reset, CTRL last written 0" \
 	             events_cleared_at_take:"SEEN seen set 0 times, expected 1" \
-	             event_set_counted_twice:"SEEN seen set 2 times, expected 1"; do \
+	             event_set_counted_twice:"SEEN seen set 2 times, expected 1" \
+	             request_kept_in_fabric_reset:"ns after the fabric domain left reset (limit 16 ns)"; do \
 	  rm -rf $(FAULTS)/crossing_tree && mkdir -p $(FAULTS)/crossing_tree && cp -r rtl $(FAULTS)/crossing_tree/; \
 	  patch -s -p1 -d $(FAULTS)/crossing_tree < tests/faults/$${fault%%:*}.patch; \
 	  ! $(MAKE) --no-print-directory crossing-check CROSSING_RTL="$(FAULT_CROSSING_RTL)" CROSSING=$(FAULTS)/$${fault%%:*} \
