@@ -102,6 +102,15 @@ R81   1.8 grade whole      9e889cd    GDS, sign-off    +10.0    0      +5.6   0 
 R82   1.8 part bars        9e889cd    sign-off         +52.0    0      +5.6   0         0    9,797     ``r77_release_1_8.rst``
 R83   1.8 grade bars       9e889cd    sign-off         +10.0    0      +5.6   0         0    9,797     ``r77_release_1_8.rst``
 R84   1.8 DRC windows      9e889cd    sign-off drc     --       --     --     --        0    9,797     ``r84_drc_windows.txt``
+R85   1.9 bench on 1.8     9e889cd    RTL bench        --       --     --     --        --   --        ``r85_release_1_9.rst``
+R86   1.9 layouts          2a21388    GDS, groups      +58.9    0      +7.2   0         --   9,794     ``r85_release_1_9.rst``
+R87   1.9 part whole       ef1500c    GDS, sign-off    +58.9    0      +7.2   0         0    9,794     ``r85_release_1_9.rst``
+R88   1.9 grade whole      ef1500c    GDS, sign-off    +16.9    0      +7.2   0         0    9,794     ``r85_release_1_9.rst``
+R89   1.9 2-lane whole     a0203b2    GDS, sign-off    +22.9    0      +5.0   0         0    6,552     ``r85_release_1_9.rst``
+R90   1.9 part bars        ab62dc3    sign-off         +58.9    0      +7.2   0         0    9,794     ``r85_release_1_9.rst``
+R91   1.9 grade bars       ab62dc3    sign-off         +16.9    0      +7.2   0         0    9,794     ``r85_release_1_9.rst``
+R92   1.9 2-lane bars      ab62dc3    sign-off         +22.9    0      +5.0   0         0    6,552     ``r85_release_1_9.rst``
+R93   1.9 DRC windows      ab62dc3    sign-off drc     --       --     --     --        0    9,794     ``r93_drc_windows.txt``
 ====  ===================  =========  ===============  =======  =====  =====  ========  ===  ========  ==============================
 
 R15's slack is the hand-off netlist's, timed again with the views' SPEF.
@@ -158,4 +167,9 @@ R76 times release 1.7's layout at the grade's 800 ps, and its TNS is
 sign-off's, in ps. R77 gives attempt 2's sign-off slack at 800 ps; R79
 stopped in the flow on a full disk. From R78 on, one layout serves both
 parts: the part's runs (R78, R80, R82) give slack at 842 ps and the
-grade's (R81, R83) at 800 ps.
+grade's (R81, R83) at 800 ps. R85 is the locked design bench's
+``rst_compute`` run on release 1.8's RTL; R86 gives sign-off's slack at
+842 ps for the part in the work tree, with the grade's and the
+derivative's in the record. From R87 on, the part's runs give slack at
+842 ps and the grade's at 800 ps; R87 failed on one planted fault
+(section 4 of the record).
