@@ -17,8 +17,11 @@ derivative in release 1.5's outline. Function, ports, descriptor and
 result packing and the register map are unchanged and bit-exact against
 the locked model. Every outline and every signal pin is that of the
 release it replaces, and both abstracts are byte-equal to theirs. The
-sources are commit ef1500c for the part and the grade, and the
-derivative's commit 51eeac2, which the same tree names.
+release sources are commit ab62dc3, on which the release bars of all
+three ran; its layouts equal those built from ef1500c by the whole runs,
+and it differs from that commit by one mended planted fault and the
+gating bench's longer sources. The derivative is made from its own
+commit 51eeac2, which the tree names.
 
 .. image:: layout.png
    :width: 600
@@ -114,7 +117,8 @@ Against release 1.8 (R80, R81): setup +58.9 ps against +52.0 at 842 ps
 and +16.9 against +10.0 at 800 ps, hold +7.2 against +5.6 ps, area
 9,794.3 against 9,796.5 um2, logic power 23.83 against 23.73 mW. The
 static drop rose from 1.93 to 2.39% on VDD, worst at a clock buffer near
-the die's top edge (137.7, 174.7 um). The derivative against release 1.5 (R57): setup
+the die's top edge (137.7, 174.7 um). The derivative against release 1.5
+(R57): setup
 +22.9 against +24.1 ps, hold +5.0 against +8.1 ps, area 6,551.6 against
 6,584.6 um2, power 54.80 against 54.88 mW. The mutation draws of the
 whole runs (187, 188, 189) are new; the release bars draw the default
@@ -168,8 +172,9 @@ The record is ``runs/r85_release_1_9.rst``.
 - Each survivor of draws 187 to 189: stopped by the gating bench, by a
   new test and planted fault, or by a written argument checked with a
   probe of the gating bench (187/103, 189/94).
-- ``make release-1.5`` rebuilt release 1.5's derivative, DEF byte-equal
-  to R57's; the derivative's abstract is byte-equal to release 1.5's and
+- ``make release-1.5`` and ``make release-1.8`` rebuilt release 1.5's
+  derivative and release 1.8's layout, DEFs byte-equal to R57's and
+  R80's; the derivative's abstract is byte-equal to release 1.5's and
   the part's to release 1.8's.
 - CI on a clean clone of 41c8c87 with an empty HOME, beside the
   derivative's release run: 30 of 30 steps in 21 min 43 s.
@@ -177,8 +182,8 @@ The record is ``runs/r85_release_1_9.rst``.
 7. What was not checked
 =======================
 
-- DRC windows never drawn on the release layouts: 164 of the part's 406 and 140 of
-  the derivative's 246, listed in ``runs/r93_drc_windows.txt`` and
+- DRC windows never drawn on the release layouts: 164 of the part's 406
+  and 140 of the derivative's 246, listed in ``runs/r93_drc_windows.txt`` and
   ``runs/r93_drc_windows_2lane.txt``.
 - Survivors 187/103 and 189/94 are argued, not tested, and the register
   port's hold count survivors of release 1.8 stay argued.
