@@ -176,8 +176,9 @@ The record is ``runs/r85_release_1_9.rst``.
   derivative and release 1.8's layout, DEFs byte-equal to R57's and
   R80's; the derivative's abstract is byte-equal to release 1.5's and
   the part's to release 1.8's.
-- CI on a clean clone of 41c8c87 with an empty HOME, beside the
-  derivative's release run: 30 of 30 steps in 21 min 43 s.
+- CI on a clean clone of 83bb647 with an empty HOME, alone on an idle
+  machine: 30 of 30 steps in 18 min 52 s (and in 21 min 43 s on 41c8c87,
+  beside the derivative's release run).
 
 7. What was not checked
 =======================

@@ -55,8 +55,9 @@ Function, ports, descriptor and result packing and the register map are
 unchanged and bit-exact against the locked model; the step stays 166
 cycles and the loop nine. CI builds and checks the one layout in both
 configurations and the derivative (`make ci`): on a clean clone of
-41c8c87 with an empty HOME, beside the derivative's release run, 30 of
-30 steps passed in 21 min 43 s.
+83bb647 with an empty HOME, alone on an idle machine, 30 of 30 steps
+passed in 18 min 52 s (21 min 43 s on 41c8c87 beside the derivative's
+release run).
 
 Release 1.9 is signed off in all three configurations: the whole runs
 of the grade (R88) and the derivative (R89) and the release bars of all
